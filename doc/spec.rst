@@ -6,14 +6,14 @@ triangles from the tiler as global index triples, compresses each primitive bloc
 it to the parameter buffer through the L2 slice. It runs on one clock, ``clk``, at 1.2 GHz
 (833 ps) and is built on ASAP7 as one strip of two hardened partitions and a top level.
 
-==================  ========  ==========  ==========================================
-level               module    copies      contents
-==================  ========  ==========  ==========================================
-top                 pbc       1           distributor, reset, L2 port, corridor
-lane partition      pbc_lane  ``LANES``   vertex and edge tables, history ring,
-                                          vertex list, encoder
-packer partition    pbc_packer 1          code stream packing, headers, L2 writes
-==================  ========  ==========  ==========================================
+==================  ==========  ==========  ==========================================
+level               module      copies      contents
+==================  ==========  ==========  ==========================================
+top                 pbc         1           distributor, reset, L2 port, corridor
+lane partition      pbc_lane    ``LANES``   vertex and edge tables, history ring,
+                                            vertex list, encoder
+packer partition    pbc_packer  1           code stream packing, headers, L2 writes
+==================  ==========  ==========  ==========================================
 
 ``LANES`` is ``pbc_pkg::LANES`` (4). Every constant named in capitals below is in ``pbc_pkg``.
 Bit fields are written ``[msb:lsb]``. Multi-bit fields of the code stream are sent least
@@ -27,7 +27,8 @@ The tiler drives ``tiler_valid`` and ``tiler_data[255:0]`` and the strip answers
 ``tiler_ready``. A beat is transferred in a cycle in which both ``tiler_valid`` and
 ``tiler_ready`` are high. A beat holds two 128-bit slots, slot 0 in bits ``[127:0]`` and slot 1
 in bits ``[255:128]``. Slot 0 is handled before slot 1, and every slot of a beat before any slot
-of the next beat.
+of the next beat. ``tiler_ready`` is registered and does not depend on ``tiler_valid`` in the
+same cycle. A beat that is not transferred has no effect, so the tiler may change or withdraw it.
 
 =============  =========  ====================================================
 bits of slot   field      meaning
@@ -83,8 +84,8 @@ Triangle with ``start`` clear:
    triangle as its first.
 3. If the tag is closed, the triangle is dropped and one protocol error is counted.
 
-A triangle sent to an open block is counted against the triangle limit in force when the block
-started. A triangle with ``end`` set closes the block and frees the lane. Otherwise, a triangle
+Every triangle of a block, its first included, is counted against the triangle limit in force
+when the block started. A triangle with ``end`` set closes the block and frees the lane. Otherwise, a triangle
 that brings the count to the limit is sent with ``end`` and *limit* set, the lane becomes free,
 and the tag waits for continuation.
 
@@ -106,7 +107,8 @@ Opening a block:
    the region size.
 
 Sums are formed on 35 bits, so the buffer end of all ones works as the end of the address
-space. Blocks are numbered in the order in which they open. Lane choice changes no written word,
+space. Blocks are numbered from 0 after each reset, in the order in which they open. A triangle
+refused in step 2 opens no block and takes no number. Lane choice changes no written word,
 because every lane starts a block with cleared tables.
 
 
@@ -114,8 +116,9 @@ Records from the distributor to a lane
 --------------------------------------
 
 A record of ``REC_W`` (144) bits is sent in two consecutive beats on ``tri_valid`` and
-``tri_data[71:0]``, bits ``[71:0]`` first. The lane returns one ``tri_credit`` pulse for each
-record that leaves its input queue, and the distributor starts with ``TRI_CREDITS`` (8).
+``tri_data[71:0]``, bits ``[71:0]`` first, with ``tri_valid`` high in both. The distributor
+spends one credit for each record. The lane returns one ``tri_credit`` pulse (one cycle high) for
+each record that leaves its input queue, and the distributor starts with ``TRI_CREDITS`` (8).
 
 ===========  =========  ===============================================================
 bits         record     field
@@ -138,7 +141,8 @@ bits         record     field
 ===========  =========  ===============================================================
 
 Unused bits are zero. A configuration record applies to the blocks that start after it on that
-lane.
+lane. After reset a lane holds the reset values of the seeds and the region size, as though it had
+received them in a configuration record.
 
 
 Compression
@@ -211,10 +215,10 @@ Code beats from a lane to the packer
 ------------------------------------
 
 A lane sends beats on ``code_valid``, ``code_data[63:0]``, ``code_len[6:0]`` and
-``code_kind[2:0]``. ``code_kind[2]`` names the block context, 0 for the lane's even blocks and
-1 for its odd blocks, counted from reset. ``code_kind[1:0]`` is the beat type. The packer
-returns one ``code_credit`` pulse for each beat it takes, and the lane starts with
-``CODE_CREDITS`` (16).
+``code_kind[2:0]``, one beat in each cycle with ``code_valid`` high. ``code_kind[2]`` names the
+block context, 0 for the lane's even blocks and 1 for its odd blocks, counted from reset.
+``code_kind[1:0]`` is the beat type. A lane spends one credit for each beat. The packer returns
+one ``code_credit`` pulse for each beat it takes, and the lane starts with ``CODE_CREDITS`` (16).
 
 ======  =====  ================================================================================
 type    name   ``code_data`` and ``code_len``
@@ -282,10 +286,12 @@ L2 port
 -------
 
 A write is one cycle of ``l2_valid`` with ``l2_addr[33:0]`` and ``l2_data[255:0]``. Each write
-spends one credit, and each ``l2_credit`` pulse returns one. The strip counts credits only while
-``l2_ready`` is high. The count is zero while ``l2_ready`` is low, and pulses in those cycles are
-ignored. The L2 slice grants its full credit count after ``l2_ready`` rises, and takes a fall of
-``l2_ready`` as the loss of every outstanding credit.
+spends one credit, and each cycle with ``l2_credit`` high returns one. The strip counts credits
+only while ``l2_ready`` is high, and writes only while it holds a credit. The count is zero while
+``l2_ready`` is low, and pulses in those cycles are ignored. A pulse in the first cycle with
+``l2_ready`` high is counted. The L2 slice grants its full credit count after ``l2_ready`` rises,
+and takes a fall of ``l2_ready`` as the loss of every outstanding credit. That count is at most
+255, the largest that ``L2_CREDIT_W`` (8) bits hold.
 
 Between the packer and the top's L2 port, ``wr_valid``, ``wr_addr`` and ``wr_data`` carry one
 write, and the top returns one ``wr_credit`` pulse for each write that leaves its output queue.
@@ -295,11 +301,12 @@ The packer starts with ``WR_CREDITS`` (4).
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. The top
-holds every level in reset for ``RESET_STRETCH`` (32) cycles after the synchronizer releases,
-then releases the partitions and the top logic together. ``tiler_ready`` and ``l2_ready`` are low
-from the assertion of ``rst_n`` until the cycle after that release, so no port accepts a transfer
-while the logic behind it is in reset. A reset loses every block in the strip, restores every
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. A low pulse
+of one clock cycle or more resets the strip. The top holds every level in reset for
+``RESET_STRETCH`` (32) cycles after the synchronizer releases, then releases the partitions and
+the top logic together. While a level is in reset, its valid and credit outputs are low.
+``tiler_ready`` and ``l2_ready`` are low from the assertion of ``rst_n`` until the cycle after
+that release, so no port accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip, restores every
 register of the configuration table to its reset value, and loses every outstanding L2 credit.
 Writes of blocks that opened before the reset may or may not have reached the L2 slice, and none
 is sent after it. The L2 slice must return every credit within ``RESET_STRETCH`` cycles of the
@@ -313,3 +320,10 @@ A triangle's table writes are visible to the lookups of the next triangle of the
 the lane can take two cycles later. One of those two cycles holds the macro read, the tag compare
 and the way select. The first code beat of a triangle leaves the lane at most eight cycles after
 the lane takes its record from its input queue, unless the lane has no code credit.
+
+A lane sends at most one beat a cycle, and vertex list beats never delay a code beat. While it has
+input and code credit, it sustains one triangle every two cycles as long as its code and list
+beats average at most two a triangle. Each beat carries at most 64 bits, so a block that averages
+more than 128 bits of code and list a triangle (the code length plus 32 bits for each literal)
+runs at one beat a cycle and below the full rate. A block of separate quads needs 147 code bits
+and four list entries for every two triangles, and runs at about 0.47 triangles a cycle at best.
