@@ -1,0 +1,54 @@
+include = "signoff/pbc_lane.limits.toml"
+design = "designs/pbc_lane.json"
+
+[files]
+synth = "build/pbc_lane/synth/pbc_lane.v"
+def = "build/pbc_lane/final/pbc_lane.def"
+gds = "build/pbc_lane/final/pbc_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbc_lane_func.sdc", "constraints/pbc_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbc_lane_shift.sdc"]
+
+# port budgets of the partition, 650 ps outside in func so that each side of a hop keeps about 160 ps
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, so the RTL has the scan ports but no chains"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
