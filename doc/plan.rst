@@ -236,11 +236,11 @@ The top joins the partitions through M7 and carries the strip's power straps on 
 Clock distribution
 ------------------
 
-The clock enters at the west edge, and the packer's macros stand up to about 590 um away at the east
-end. Insertion delay must not exceed 650 ps from ``clk`` to any flip-flop or macro clock pin, and
-skew must not exceed 120 ps. Skew is the spread of propagated arrival over every flip-flop and
-macro clock pin of the strip, from extracted parasitics, at SS and at FF, without derates. Both
-are measured flat across the two levels.
+The clock enters at the west edge, and the packer's macros stand up to about 590 um away at the
+east end. Insertion delay must not exceed 650 ps from ``clk`` to any flip-flop or macro clock pin,
+and skew must not exceed 120 ps. Skew is the spread of propagated arrival over every flip-flop and
+macro clock pin of the strip, from extracted parasitics, at SS and at FF, without derates. Both are
+measured flat across the two levels.
 
 The trunk runs along the corridor on M6 with a double-width rule and large LVT buffers. Each
 branch to a partition clock pin has the same wire length and buffer count where the floorplan

@@ -84,10 +84,10 @@ Triangle with ``start`` clear:
    triangle as its first.
 3. If the tag is closed, the triangle is dropped and one protocol error is counted.
 
-Every triangle of a block, its first included, is counted against the triangle limit in force
-when the block started. A triangle with ``end`` set closes the block and frees the lane. Otherwise, a triangle
-that brings the count to the limit is sent with ``end`` and *limit* set, the lane becomes free,
-and the tag waits for continuation.
+Every triangle of a block, its first included, is counted against the triangle limit in force when
+the block started. A triangle with ``end`` set closes the block and frees the lane. Otherwise, a
+triangle that brings the count to the limit is sent with ``end`` and *limit* set, the lane becomes
+free, and the tag waits for continuation.
 
 Opening a block:
 
@@ -301,16 +301,16 @@ The packer starts with ``WR_CREDITS`` (4).
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. A low pulse
-of one clock cycle or more resets the strip. The top holds every level in reset for
-``RESET_STRETCH`` (32) cycles after the synchronizer releases, then releases the partitions and
-the top logic together. While a level is in reset, its valid and credit outputs are low.
-``tiler_ready`` and ``l2_ready`` are low from the assertion of ``rst_n`` until the cycle after
-that release, so no port accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip, restores every
-register of the configuration table to its reset value, and loses every outstanding L2 credit.
-Writes of blocks that opened before the reset may or may not have reached the L2 slice, and none
-is sent after it. The L2 slice must return every credit within ``RESET_STRETCH`` cycles of the
-write that spent it, so that no credit of an old write arrives after ``l2_ready`` rises again.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. A low pulse of
+one clock cycle or more resets the strip. The top holds every level in reset for ``RESET_STRETCH``
+(32) cycles after the synchronizer releases, then releases the partitions and the top logic
+together. While a level is in reset, its valid and credit outputs are low. ``tiler_ready`` and
+``l2_ready`` are low from the assertion of ``rst_n`` until the cycle after that release, so no port
+accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip,
+restores every register of the configuration table to its reset value, and loses every outstanding
+L2 credit. Writes of blocks that opened before the reset may or may not have reached the L2 slice,
+and none is sent after it. The L2 slice must return every credit within ``RESET_STRETCH`` cycles of
+the write that spent it, so that no credit of an old write arrives after ``l2_ready`` rises again.
 
 
 Latencies
