@@ -1,0 +1,138 @@
+Balalaika-PBC design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it and reported only
+faults that they could show with a failing case. Rows R1 to R11 are those faults. A second review
+of the fixed plan found the faults in rows S1 to S5. Every fix is now part of the Balalaika-PBC
+implementation plan or the Balalaika-PBC specification.
+
+The covering runs are the testbench's runs, named by their ``+test`` argument. Rows marked "to
+come" are covered by runs of the next stage, which have not been made yet.
+
++-----+-------------------------------+----------+------------------------------+------------------+
+| id  | failing case                  | severity | fix                          | covered by       |
++=====+===============================+==========+==============================+==================+
+| R1  | A 32-bit vertex way cannot    | high     | Invertible hash, so the      | ``limits`` (an   |
+|     | hold an exact 25-bit tag and  |          | 25-bit tag is exact. The     | index and its    |
+|     | an 8-bit slot. With a 24-bit  |          | macro holds the tag and 7    | alias in one     |
+|     | tag each index has an alias   |          | slot bits, and the top slot  | block)           |
+|     | of equal set and tag, and a   |          | bit and valid bit are        |                  |
+|     | block holding an index and    |          | flip-flops.                  |                  |
+|     | then its alias gives the      |          |                              |                  |
+|     | alias the first slot.         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R2  | Block A ends with a triangle  | high     | Every queued insert and      | ``lanes``        |
+|     | of three new vertices and     |          | bypass entry carries its     |                  |
+|     | block B follows on the same   |          | block's identity, and older  |                  |
+|     | lane. B's first triangle hits |          | blocks' pending writes are   |                  |
+|     | A's slots through the bypass, |          | dropped at a start.          |                  |
+|     | or through A's queued writes  |          |                              |                  |
+|     | landing after the clear.      |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R3  | Credit pulses that arrive     | high     | Registered output            | ``reset_mid``    |
+|     | before the internal reset     |          | ``l2_ready``, low in reset.  |                  |
+|     | ends are lost, and a reset    |          | The L2 slice grants its full |                  |
+|     | with writes in flight leaves  |          | count after it rises and     |                  |
+|     | the credit count short for    |          | forgets outstanding credits  |                  |
+|     | good.                         |          | when it falls.               |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R4  | Region addresses from a block | high     | Region pointer loaded by a   | ``limits`` and   |
+|     | number that never restarts    |          | base write and advanced by   | ``config``       |
+|     | overlap or leave the buffer   |          | the size in force, a buffer  |                  |
+|     | after a configuration write,  |          | end with a flagged wrap, and |                  |
+|     | and a region under 34 words   |          | sizes under 34 words         |                  |
+|     | puts a vertex list over the   |          | rejected.                    |                  |
+|     | next header.                  |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R5  | Registering ``scan_en`` at    | medium   | ``scan_en`` is buffered and  | scan shift and   |
+|     | the top pin and at the        |          | never registered, timed in   | capture          |
+|     | partition ports delays shift  |          | ``shift`` and held by case   | simulation       |
+|     | and capture by two edges and  |          | analysis in ``func``.        | through every    |
+|     | moves every pattern.          |          |                              | chain, of the    |
+|     |                               |          |                              | next stage and   |
+|     |                               |          |                              | not yet written  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R6  | A run of 100 triangles of one | high     | At most 16 consecutive       | ``workload`` and |
+|     | tag fills one lane's queue    |          | triangles of one block while | ``errors``       |
+|     | and holds the strip to 0.5    |          | others are open, 16-record   |                  |
+|     | triangles a cycle. With       |          | queues, a 3-bit tag,         |                  |
+|     | ``LANES`` below the tiler's   |          | ``LANES`` set with the       |                  |
+|     | open-block count, a further   |          | open-block count, and an     |                  |
+|     | start drops a tag's triangles |          | excess start closing the     |                  |
+|     | or deadlocks the stream.      |          | least recently used block,   |                  |
+|     |                               |          | flagged.                     |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R7  | Draining a block's vertex     | high     | List beats go in free        | ``lanes``        |
+|     | list holds the next block's   |          | code-bus beats behind code   |                  |
+|     | codes for up to 128 cycles,   |          | beats, the packer keeps two  |                  |
+|     | breaking the eight-cycle      |          | contexts a lane, and the     |                  |
+|     | latency and cutting a lane to |          | literal-heavy bound is       |                  |
+|     | 0.40 to 0.44 triangles a      |          | stated.                      |                  |
+|     | cycle on full blocks.         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R8  | A separate start record costs | medium   | The start rides in the first | ``workload``     |
+|     | one lane slot a block, which  |          | triangle's record, and       |                  |
+|     | gives 498 triangles per 1000  |          | configuration records go to  |                  |
+|     | cycles against the locked     |          | a lane only after a change.  |                  |
+|     | 500.                          |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R9  | A 55,000-cell partition needs | high     | Trunk of at most 300 ps with | trial clock tree |
+|     | about 300 ps of insertion     |          | branches offset to published | on the first     |
+|     | against a 220 ps budget, the  |          | figures, partitions          | placed lane and  |
+|     | trunk about 280 ps rather     |          | publishing about 300 ps held | the flat clock   |
+|     | than 400, and ceilings alone  |          | within 15 ps with 40 ps of   | report at SS and |
+|     | let a lane sit at 220 ps and  |          | spread, and a stated skew    | FF, to come      |
+|     | the packer at 120 ps.         |          | measure and split.           |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R10 | A 12 um corridor cannot carry | high     | Record buses of 72 data bits | the top's first  |
+|     | about 500 east-west nets      |          | carrying a record in two     | global route     |
+|     | (four 114-bit record buses,   |          | beats, scan links chained to | with its         |
+|     | 40 scan links, resets and     |          | 16 nets a cut, and a         | congestion map,  |
+|     | clock) on M4 and M6.          |          | corridor of about 16 um.     | to come          |
++-----+-------------------------------+----------+------------------------------+------------------+
+| R11 | A 2% IR share at the top      | medium   | Shares of 2.25% at the top   | IR drop at every |
+|     | fails with 60 um bumps,       |          | and 0.75% in each partition, | level with the   |
+|     | because the macros alone draw |          | with 16 um pads for each     | plan's pads, to  |
+|     | 1.4 W/mm2 and the total is at |          | rail on a 50 um pitch        | come             |
+|     | least 2.25 W/mm2.             |          | feeding the M9 straps under  |                  |
+|     |                               |          | them.                        |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| S1  | With one block parity bit, a  | high     | Block identity wider than    | ``lanes``        |
+|     | lane that takes block A, then |          | one parity bit, so that it   |                  |
+|     | a one-triangle block B, then  |          | cannot repeat while an entry |                  |
+|     | block C lets C match A's      |          | lives.                       |                  |
+|     | queued inserts and bypass     |          |                              |                  |
+|     | entries, because A and C have |          |                              |                  |
+|     | equal parity.                 |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| S2  | A third block that starts on  | high     | The lane holds a start       | ``lanes``        |
+|     | a lane while the first one's  |          | record until the block two   |                  |
+|     | vertex list still drains      |          | before it on that lane has   |                  |
+|     | takes the first block's       |          | sent its end beat and its    |                  |
+|     | packer context and mixes two  |          | whole list.                  |                  |
+|     | blocks in it.                 |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| S3  | Port delays counted from the  | high     | Port budgets count from the  | the sign-off     |
+|     | clock port ignore about 600   |          | mean register clock arrival, | timing run and   |
+|     | ps of clock insertion, so a   |          | and the strip publishes the  | the constraints  |
+|     | register clocked at 600 ps    |          | arrival that its neighbours  |                  |
+|     | cannot meet the 433 ps left   |          | must match.                  |                  |
+|     | before the L2 pins.           |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| S4  | The pointer advances without  | high     | The wrap test comes before   | ``limits``       |
+|     | a test against the buffer     |          | allocation, and a region     |                  |
+|     | end, so the last region       |          | larger than the whole buffer |                  |
+|     | before the end writes past it |          | is refused.                  |                  |
+|     | (a buffer of 1000 words and   |          |                              |                  |
+|     | regions of 300 put the fourth |          |                              |                  |
+|     | block at 900 to 1200).        |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| S5  | After a short reset, credits  | high     | Reset stretch of             | ``reset_mid``    |
+|     | of writes made before it      |          | ``RESET_STRETCH`` cycles,    |                  |
+|     | arrive after ``l2_ready``     |          | credits ignored while        |                  |
+|     | rises and are counted on top  |          | ``l2_ready`` is low, and the |                  |
+|     | of the full grant.            |          | L2 slice bound to return     |                  |
+|     |                               |          | every credit within that     |                  |
+|     |                               |          | time.                        |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
