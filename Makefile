@@ -1,0 +1,112 @@
+include flow/platform.mk
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD ?= build
+STAMP := python3 flow/stamp.py
+
+PARTITIONS := pbc_lane pbc_packer
+LEVELS := $(PARTITIONS) pbc
+
+# sources: each package ahead of the modules that import it
+sv_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+RTL_COMMON := $(call sv_files,rtl/common)
+RTL_pbc_lane ?= $(RTL_COMMON) $(call sv_files,rtl/lane)
+RTL_pbc_packer ?= $(RTL_COMMON) $(call sv_files,rtl/packer)
+RTL_pbc ?= $(RTL_COMMON) $(call sv_files,rtl/lane) $(call sv_files,rtl/packer) $(call sv_files,rtl/top)
+BLACKBOXES_pbc := pbc_lane pbc_packer
+
+SDC_pbc_lane ?= constraints/pbc_lane.sdc
+SDC_pbc_packer ?= constraints/pbc_packer.sdc
+SDC_pbc ?= constraints/pbc.sdc
+
+# a level's own value of a setting, else the common one
+setting = $(or $($(1)_$(2)),$($(1)))
+
+SYNTH_SETTINGS = SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYNTH_DONT_USE
+FLOORPLAN_SETTINGS = PARTITION_HEIGHT CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_DISTANCE \
+  MACRO_HALO_X MACRO_HALO_Y PIN_ROOM_DEPTH PIN_ROOM_DENSITY PIN_PITCH LANE_PROBE_SHARE \
+  PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PARTITION_WIDTH
+PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS PLACE_DONT_USE
+VIEW_SETTINGS = VIEW_CORNERS CLOCK_LATENCY_PS
+
+# NAME=VALUE words for the stamps and the environment of a stage
+values = $(foreach name,$(2),$(name)='$(call setting,$(name),$(1))')
+
+FLOORPLAN_SCRIPTS := flow/libs.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/libs.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
+VIEW_SCRIPTS := flow/libs.tcl flow/views.tcl flow/timing.tcl flow/view_sdc.py
+
+.PHONY: all synth floorplan place views images FORCE
+all: views synth-pbc
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(PARTITIONS),floorplan-$(level))
+place: $(foreach level,$(PARTITIONS),place-$(level))
+views: $(foreach level,$(PARTITIONS),views-$(level))
+images: $(foreach level,$(PARTITIONS),image-$(level))
+
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(TOOL_SCRIPTS) flow/platform.mk \
+	  -- $(call values,$(1),$(SYNTH_SETTINGS)) BLACKBOXES='$(BLACKBOXES_$(1))'
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	rm -rf $(BUILD)/$(1)/synth/stages
+	mkdir -p $(BUILD)/$(1)/synth/stages
+	LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_THREADS=4 \
+	  SYNTH_LIBS='$(LIBS_SS)' SYNTH_LEFS='$(LEFS)' \
+	  RTL_FILES='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' \
+	  SIGNOFF_DIR=/opt/signoff DONT_USE_CELLS='$(call setting,SYNTH_DONT_USE,$(1))' \
+	  $(call values,$(1),SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS) \
+	  $(call synthesize,$(BUILD)/$(1)/synth)
+	python3 flow/cell_counts.py $$@ > $(BUILD)/$(1)/synth/counts.txt
+endef
+
+define layout_rules
+.PHONY: floorplan-$(1) place-$(1) views-$(1) image-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place/place.odb
+views-$(1): $(BUILD)/$(1)/views/views.done
+image-$(1): $(BUILD)/$(1)/place/place.png
+
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth/inputs.sha $(FLOORPLAN_SCRIPTS) flow/floorplan_$(1).tcl $(TOOL_SCRIPTS) \
+	  -- $(call values,$(1),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
+	LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v STAGE_DIR=$(BUILD)/$(1)/floorplan \
+	  $(call values,$(1),$(FLOORPLAN_SETTINGS)) \
+	  $(call lay_out,flow/floorplan.tcl,$(BUILD)/$(1)/floorplan)
+
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/inputs.sha $(SDC_$(1)) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,$(1),$(PLACE_SETTINGS))
+
+$(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
+	LEVEL=$(1) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/place FLOORPLAN=$(BUILD)/$(1)/floorplan/floorplan.odb \
+	  $(call values,$(1),$(PLACE_SETTINGS)) \
+	  $(call lay_out,flow/place.tcl,$(BUILD)/$(1)/place)
+
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/inputs.sha $(SDC_$(1)) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,$(1),$(VIEW_SETTINGS))
+
+$(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
+	python3 flow/view_sdc.py $(SDC_$(1)) > $(BUILD)/$(1)/views/view.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  LEVEL=$(1) CORNER=$(corner) SDC=$(BUILD)/$(1)/views/view.sdc STAGE_DIR=$(BUILD)/$(1)/views \
+	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) \
+	  $(call lay_out_to,flow/views.tcl,$(BUILD)/$(1)/views/log_$(corner).txt) &&) true
+	touch $$@
+
+$(BUILD)/$(1)/place/place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/place/place.def IMAGE=$$@ \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/place/image_log.txt 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
+

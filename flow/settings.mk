@@ -1,0 +1,39 @@
+# synthesis
+SYNTH_EFFORT := medium
+LEAK_PRICE := 0.5
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS := 4
+# thin cells ease congestion; no flop may lack a scan twin; flops and clock gates stay LVT
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+  ICGx*DC* ICG*_R ICG*_SL DFF*_R DFF*_SL
+# the reset synchronizer at the top needs the asynchronous clear
+SYNTH_DONT_USE_pbc := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
+
+# floorplan
+PARTITION_HEIGHT := 104
+CORE_MARGIN := 1.08
+CORE_UTILIZATION := 0.63
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+MACRO_HALO_X := 2
+MACRO_HALO_Y := 2
+PIN_ROOM_DEPTH := 5
+PIN_ROOM_DENSITY := 40
+PIN_PITCH := 0.192
+PIN_PITCH_pbc_packer := 0.096
+LANE_PROBE_SHARE := 0.55
+PDN_M5_PITCH := 5.4
+PDN_M5_OFFSET := 1.0
+PDN_M6_PITCH := 5.4
+PDN_M6_OFFSET := 1.0
+
+# placement
+PLACE_THREADS := 8
+PLACE_DENSITY := 0.70
+SCAN_CHAINS := 4
+CLOCK_LATENCY_PS := 300
+PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* \
+  ICGx*DC* ICG*_R ICG*_SL DFF*_R DFF*_SL SDF*_R SDF*_SL
+
+# views
+VIEW_CORNERS := SS TT FF
