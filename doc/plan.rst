@@ -302,9 +302,10 @@ the partitions keep their signed-off views.
 
 The macro input pins need hold padding at every corner, about 50 ps from the typical view, which
 is an estimate. A lane has 971 macro input pins (144 on each vertex table copy, 142 on each edge
-macro, 42 on the ring and 73 on the list). Five ``HB1xp67`` buffers of 0.058 um\ :sup:`2` on every
-pin would take 283 um\ :sup:`2`, 4.9% of the lane's planned 5,780 um\ :sup:`2` of cells. Hold
-buffers must stay under 7% of cell area.
+macro, 42 on the ring and 73 on the list). Five hold cells on every pin would take 283 um\ :sup:`2`
+as ``HB1xp67`` (0.058 um\ :sup:`2`) or 354 um\ :sup:`2` as ``BUFx2`` (0.073 um\ :sup:`2`), which
+is 4.9% or 6.1% of the lane's planned 5,780 um\ :sup:`2` of cells. Hold buffers must stay under 7%
+of cell area, so the delay cells must be allowed in hold repair.
 
 
 Power and IR drop
