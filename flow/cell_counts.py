@@ -44,7 +44,8 @@ def main(argv):
 
     total = sum(counts.values())
     macros = {c: n for c, n in counts.items() if c.startswith("fake")}
-    cells = {c: n for c, n in counts.items() if c not in macros}
+    blocks = {c: n for c, n in counts.items() if c.startswith("pbc_")}
+    cells = {c: n for c, n in counts.items() if c not in macros and c not in blocks}
     flops = sum(n for c, n in cells.items() if re.match(r"(DFF|SDF)", c))
     gates = sum(n for c, n in cells.items() if c.startswith("ICG"))
     ties = sum(n for c, n in cells.items() if c.startswith("TIE"))
@@ -54,12 +55,14 @@ def main(argv):
         flavour[tag] = flavour.get(tag, 0) + n
     area = sum(sizes.get(c, 0.0) * n for c, n in cells.items())
     macro_area = sum(sizes.get(c, 0.0) * n for c, n in macros.items())
-    unknown = sorted(c for c in counts if c not in sizes)
+    unknown = sorted(c for c in cells if c not in sizes)
 
     standard = sum(cells.values())
     print(f"instances {total}")
     print(f"standard_cells {standard}")
     print(f"macros {sum(macros.values())}")
+    for block, number in sorted(blocks.items()):
+        print(f"block {block} {number}")
     print(f"flops {flops}")
     print(f"clock_gates {gates}")
     print(f"tie_cells {ties}")
