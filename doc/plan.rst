@@ -49,7 +49,7 @@ Lane
     cleared in one cycle at a block start.
 
 Packer
-    Four code inputs, one staging buffer for each lane, the bit packer, the header buffer, a
+    ``LANES`` code inputs, one staging buffer for each lane, the bit packer, the header buffer, a
     round-robin word arbiter in which headers take priority, and the write port to the top.
 
 Each queued insert and bypass entry of a lane carries the serial number of its block, wide
@@ -95,7 +95,7 @@ mode       period      ``scan_en``   use
 
 ``clk`` is the only clock. Both modes use an uncertainty of 25 ps for setup and 8 ps for hold and
 5% on-chip variation on cells and nets. Setup is closed at SS (0.63 V, 100 C) and hold at SS and
-FF. TT is used for power.
+FF. Timing views are written at SS, TT and FF.
 
 
 Reset
