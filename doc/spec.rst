@@ -307,8 +307,9 @@ one clock cycle or more resets the strip. The top holds every level in reset for
 together. While a level is in reset, its valid and credit outputs are low. ``tiler_ready`` and
 ``l2_ready`` are low from the assertion of ``rst_n`` until the cycle after that release, so no port
 accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip,
-restores every register of the configuration table to its reset value, and loses every outstanding
-L2 credit. Writes of blocks that opened before the reset may or may not have reached the L2 slice,
+closes every tag, restores every register of the configuration table to its reset value, sets the
+region pointer to the reset buffer base (0), clears the protocol error count, and loses every
+outstanding L2 credit. Writes of blocks that opened before the reset may or may not have reached the L2 slice,
 and none is sent after it. The L2 slice must return every credit within ``RESET_STRETCH`` cycles of
 the write that spent it, so that no credit of an old write arrives after ``l2_ready`` rises again.
 
