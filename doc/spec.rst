@@ -309,9 +309,10 @@ together. While a level is in reset, its valid and credit outputs are low. ``til
 accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip,
 closes every tag, restores every register of the configuration table to its reset value, sets the
 region pointer to the reset buffer base (0), clears the protocol error count, and loses every
-outstanding L2 credit. Writes of blocks that opened before the reset may or may not have reached the L2 slice,
-and none is sent after it. The L2 slice must return every credit within ``RESET_STRETCH`` cycles of
-the write that spent it, so that no credit of an old write arrives after ``l2_ready`` rises again.
+outstanding L2 credit. Writes of blocks that opened before the reset may or may not have reached
+the L2 slice, and none is sent after it. The L2 slice must return every credit within
+``RESET_STRETCH`` cycles of the write that spent it, so that no credit of an old write arrives
+after ``l2_ready`` rises again.
 
 
 Latencies
