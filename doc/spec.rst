@@ -15,6 +15,7 @@ lane partition      pbc_lane    ``LANES``   vertex and edge tables, history ring
 packer partition    pbc_packer  1           code stream packing, headers, L2 writes
 ==================  ==========  ==========  ==========================================
 
+Port lists, timing budgets and reset values are given in the Balalaika-PBC interface.
 ``LANES`` is ``pbc_pkg::LANES`` (4). Every constant named in capitals below is in ``pbc_pkg``.
 Bit fields are written ``[msb:lsb]``. Multi-bit fields of the code stream are sent least
 significant bit first.
