@@ -160,7 +160,8 @@ raises ``tri_credit`` for one cycle for each record that leaves its input queue.
 most one triangle every two cycles.
 
 A block reaches its lane as an optional configuration record, a start record carrying the first
-triangle, triangle records, and either a last triangle record with ``end`` set or a close record.
+triangle and any further triangle records. It ends with the first of its records that has ``end``
+set, the start record included, or with a close record.
 A lane holds a start record in its input queue until the block two before it on that lane has
 sent its end beat and its whole vertex list, and it holds a triangle record until its vertex list
 buffer has room for three entries. Both holds delay the lane and change no written word.
