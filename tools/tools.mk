@@ -16,3 +16,28 @@ lay_out = $(LAYOUT) -no_init -no_splash -exit $(1) > $(2)/log.txt 2>&1 $(call sh
 lay_out_to = $(LAYOUT) -no_init -no_splash -exit $(1) > $(2) 2>&1 $(call show_failure,$(2))
 
 TOOL_SCRIPTS := tools/synth.tcl tools/tools.mk
+
+# equivalence of a netlist with its RTL; $(1): level, $(2): real folder of the job, $(3): netlist.
+# The checker refuses inputs reached through a link or lying in its own folder, so the
+# job runs in the real folder with copies of its inputs one folder below.
+equiv_reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --findings $(2)/in/findings.txt \
+  -o $(2)/in/reference.v $(RTL_$(1)) > $(2)/reference_log.txt 2>&1 $(call show_failure,$(2)/reference_log.txt)
+
+equiv_job = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: $(1)" \
+  "verilog_design2_top: $(1)" \
+  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBS_SS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [clk]" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 3600" \
+  "threads: 4" \
+  "report_json: report.json" > $(2)/job.yaml
+
+equivalence = cd -P $(2) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 $(call show_failure,log.txt)
