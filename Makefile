@@ -20,6 +20,10 @@ SDC_pbc_lane ?= constraints/pbc_lane.sdc
 SDC_pbc_packer ?= constraints/pbc_packer.sdc
 SDC_pbc ?= constraints/pbc.sdc
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 # a level's own value of a setting, else the common one
 setting = $(or $($(1)_$(2)),$($(1)))
 
@@ -46,8 +50,9 @@ views: $(foreach level,$(PARTITIONS),views-$(level))
 images: $(foreach level,$(PARTITIONS),image-$(level))
 
 define synth_rules
-.PHONY: synth-$(1)
+.PHONY: synth-$(1) equiv-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(TOOL_SCRIPTS) flow/platform.mk \
@@ -63,6 +68,16 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	  $(call values,$(1),SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS) \
 	  $(call synthesize,$(BUILD)/$(1)/synth)
 	python3 flow/cell_counts.py $$@ > $(BUILD)/$(1)/synth/counts.txt
+
+# the synthesized netlist against its RTL
+$(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
+	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/equiv/in/netlist.v
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv)
+	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv)
+	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv)
 endef
 
 define layout_rules
