@@ -296,7 +296,7 @@ and takes a fall of ``l2_ready`` as the loss of every outstanding credit. That c
 
 Between the packer and the top's L2 port, ``wr_valid``, ``wr_addr`` and ``wr_data`` carry one
 write, and the top returns one ``wr_credit`` pulse for each write that leaves its output queue.
-The packer starts with ``WR_CREDITS`` (4).
+The packer starts with ``WR_CREDITS`` (8).
 
 
 Reset

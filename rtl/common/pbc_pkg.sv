@@ -56,7 +56,7 @@ package pbc_pkg;
   localparam int DIST_QUEUE_RECORDS = 16;
   localparam int TRI_CREDITS = 8;
   localparam int CODE_CREDITS = 16;
-  localparam int WR_CREDITS = 4;
+  localparam int WR_CREDITS = 8;
   localparam int L2_CREDIT_W = 8;
 
   // reset stretch and corridor pipeline
