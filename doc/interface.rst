@@ -185,7 +185,7 @@ Writes from the packer to the top
 ---------------------------------
 
 A write is one cycle with ``wr_valid`` high, carrying ``wr_addr`` and ``wr_data``. The packer
-holds ``WR_CREDITS`` (4) credits after reset and spends one for each write. The top raises
+holds ``WR_CREDITS`` (8) credits after reset and spends one for each write. The top raises
 ``wr_credit`` for one cycle for each write that leaves its output queue toward the L2 pins.
 
 

@@ -359,9 +359,9 @@ distributor queue           a run of 16 triangles arrives in 8 cycles while the 
                             one record every two cycles 4 records are in flight
 ``CODE_CREDITS``            the loop through the port registers and the corridor stages     16
                             is about 6 cycles, at one beat a cycle
-``WR_CREDITS``              the loop is about 6 cycles, so 4 credits allow about 0.67       4
-                            words a cycle against about 0.62 for two triangles a cycle at
-                            one new vertex each (79 bits of code and list a triangle)
+``WR_CREDITS``              the loop is about 6 cycles, and two triangles a cycle at one    8
+                            new vertex each need about 0.62 words a cycle (79 bits of code
+                            and list a triangle), which 4 credits would barely cover
 reset region size           1 header word, 32 list words and 100 code words, since          133
                             256 triangles of at most 100 bits fill 100 words
 smallest region             header, list and one code word                                  34
