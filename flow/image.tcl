@@ -2,4 +2,8 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 600 $::env(IMAGE)
+
+# the rails and straps would hide the cells at this size
+save_image -width 600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)
