@@ -40,3 +40,8 @@ report_design_area >> $reports/summary.txt
 write_db $reports/place.odb
 write_def $reports/place.def
 write_verilog $reports/place.v
+
+# congestion on the partition's own layers, after the database is saved
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
