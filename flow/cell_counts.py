@@ -45,7 +45,9 @@ def main(argv):
     total = sum(counts.values())
     macros = {c: n for c, n in counts.items() if c.startswith("fake")}
     blocks = {c: n for c, n in counts.items() if c.startswith("pbc_")}
-    cells = {c: n for c, n in counts.items() if c not in macros and c not in blocks}
+    taps = sum(n for c, n in counts.items() if c.startswith("TAPCELL"))
+    cells = {c: n for c, n in counts.items()
+             if c not in macros and c not in blocks and not c.startswith("TAPCELL")}
     flops = sum(n for c, n in cells.items() if re.match(r"(DFF|SDF)", c))
     gates = sum(n for c, n in cells.items() if c.startswith("ICG"))
     ties = sum(n for c, n in cells.items() if c.startswith("TIE"))
@@ -63,6 +65,7 @@ def main(argv):
     print(f"macros {sum(macros.values())}")
     for block, number in sorted(blocks.items()):
         print(f"block {block} {number}")
+    print(f"tap_cells {taps}")
     print(f"flops {flops}")
     print(f"clock_gates {gates}")
     print(f"tie_cells {ties}")
