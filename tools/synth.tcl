@@ -35,6 +35,13 @@ read_rtl {*}$read_options {*}$env(RTL_FILES)
 
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 
+# the planned insertion as placement times it; a given latency also stops
+# synthesis from charging its own tree estimate against the ports
+set latency $env(CLOCK_LATENCY_PS)
+set spread $env(LATENCY_SPREAD)
+set_clock_latency -max [expr {$latency * (1.0 + $spread)}] [get_clocks clk]
+set_clock_latency -min [expr {$latency * (1.0 - $spread)}] [get_clocks clk]
+
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
