@@ -27,11 +27,12 @@ comma := ,
 # a level's own value of a setting, else the common one
 setting = $(or $($(1)_$(2)),$($(1)))
 
-SYNTH_SETTINGS = SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYNTH_DONT_USE
+SYNTH_SETTINGS = SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYNTH_DONT_USE \
+  CLOCK_LATENCY_PS LATENCY_SPREAD
 FLOORPLAN_SETTINGS = PARTITION_HEIGHT CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_DISTANCE \
   MACRO_HALO_X MACRO_HALO_Y PIN_ROOM_DEPTH PIN_ROOM_DENSITY PIN_PITCH LANE_PROBE_SHARE \
   PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PARTITION_WIDTH
-PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS PLACE_DONT_USE
+PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS LATENCY_SPREAD PLACE_DONT_USE
 VIEW_SETTINGS = VIEW_CORNERS CLOCK_LATENCY_PS
 
 # NAME=VALUE words for the stamps and the environment of a stage
@@ -65,7 +66,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	  SYNTH_LIBS='$(LIBS_SS)' SYNTH_LEFS='$(LEFS)' \
 	  RTL_FILES='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' \
 	  SIGNOFF_DIR=/opt/signoff DONT_USE_CELLS='$(call setting,SYNTH_DONT_USE,$(1))' \
-	  $(call values,$(1),SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS) \
+	  $(call values,$(1),SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_LATENCY_PS LATENCY_SPREAD) \
 	  $(call synthesize,$(BUILD)/$(1)/synth)
 	python3 flow/cell_counts.py $$@ > $(BUILD)/$(1)/synth/counts.txt
 
@@ -113,7 +114,7 @@ $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
 	python3 flow/view_sdc.py $(SDC_$(1)) > $(BUILD)/$(1)/views/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
 	  LEVEL=$(1) CORNER=$(corner) SDC=$(BUILD)/$(1)/views/view.sdc STAGE_DIR=$(BUILD)/$(1)/views \
-	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) \
+	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) LATENCY_SPREAD=0 \
 	  $(call lay_out_to,flow/views.tcl,$(BUILD)/$(1)/views/log_$(corner).txt) &&) true
 	touch $$@
 

@@ -1,3 +1,7 @@
+# planned insertion of a partition tree, 5% of it early and late
+CLOCK_LATENCY_PS := 300
+LATENCY_SPREAD := 0.05
+
 # synthesis
 SYNTH_EFFORT := medium
 LEAK_PRICE := 0.5
@@ -31,7 +35,6 @@ PDN_M6_OFFSET := 1.0
 PLACE_THREADS := 8
 PLACE_DENSITY := 0.70
 SCAN_CHAINS := 4
-CLOCK_LATENCY_PS := 300
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* \
   ICGx*DC* ICG*_R ICG*_SL DFF*_R DFF*_SL SDF*_R SDF*_SL
 

@@ -2,7 +2,6 @@ source flow/libs.tcl
 
 read_db $::env(PLACED)
 read_sdc $::env(SDC)
-set ::env(LATENCY_SPREAD) 0
 source flow/timing.tcl
 estimate_parasitics -placement
 
