@@ -29,6 +29,8 @@ estimate_parasitics -placement
 set reports $::env(STAGE_DIR)
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/setup_paths.txt
+report_checks -path_delay max -group_path_count 10 -from [all_registers] -to [all_registers] \
+  -format full_clock_expanded > $reports/internal_paths.txt
 report_checks -path_delay min -group_path_count 10 > $reports/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
