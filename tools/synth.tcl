@@ -22,6 +22,7 @@ set_dont_use $env(DONT_USE_CELLS)
 # registers pair by name with the RTL for the equivalence and rtl checks
 set_register_policy keep
 set_keep_registers
+set_reset_inputs rst_n
 set_design_rules -same_polarity -keep_macros
 
 set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS)
