@@ -126,3 +126,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
 
+
+# the top level builds on the partitions' views
+-include flow/top.mk
