@@ -42,5 +42,13 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
