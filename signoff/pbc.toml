@@ -33,59 +33,65 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, so the RTL has the scan ports but no chains"
 
-# supply pads, 16 um for each rail on a 50 um pitch with the rails staggered, over a
-# 600 by 120 um outline; each pad feeds the M9 strap of its rail that runs under its
-# centre, at three points along the pad
+# supply pads, 16 um for each rail on a 50 um pitch, the rails staggered by 25 um both
+# ways; each pad sits over an M9 strap of its rail and feeds it at three points along
+# the pad, so this list follows the M9 strap offsets of the top floorplan
 [power]
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-  ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0],
-  ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0],
-  ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0],
-  ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
-  ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
-  ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0],
-  ["M9", 575.0, 19.0], ["M9", 575.0, 25.0], ["M9", 575.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
-  ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0],
-  ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0],
-  ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0],
-  ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0],
-  ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
-  ["M9", 525.0, 69.0], ["M9", 525.0, 75.0], ["M9", 525.0, 81.0],
-  ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
+  ["M9", 38.08, 44.0], ["M9", 38.08, 50.0], ["M9", 38.08, 56.0],
+  ["M9", 88.08, 44.0], ["M9", 88.08, 50.0], ["M9", 88.08, 56.0],
+  ["M9", 138.08, 44.0], ["M9", 138.08, 50.0], ["M9", 138.08, 56.0],
+  ["M9", 188.08, 44.0], ["M9", 188.08, 50.0], ["M9", 188.08, 56.0],
+  ["M9", 238.08, 44.0], ["M9", 238.08, 50.0], ["M9", 238.08, 56.0],
+  ["M9", 288.08, 44.0], ["M9", 288.08, 50.0], ["M9", 288.08, 56.0],
+  ["M9", 338.08, 44.0], ["M9", 338.08, 50.0], ["M9", 338.08, 56.0],
+  ["M9", 388.08, 44.0], ["M9", 388.08, 50.0], ["M9", 388.08, 56.0],
+  ["M9", 438.08, 44.0], ["M9", 438.08, 50.0], ["M9", 438.08, 56.0],
+  ["M9", 488.08, 44.0], ["M9", 488.08, 50.0], ["M9", 488.08, 56.0],
+  ["M9", 538.08, 44.0], ["M9", 538.08, 50.0], ["M9", 538.08, 56.0],
+  ["M9", 588.08, 44.0], ["M9", 588.08, 50.0], ["M9", 588.08, 56.0],
+  ["M9", 638.08, 44.0], ["M9", 638.08, 50.0], ["M9", 638.08, 56.0],
+  ["M9", 38.08, 94.0], ["M9", 38.08, 100.0], ["M9", 38.08, 106.0],
+  ["M9", 88.08, 94.0], ["M9", 88.08, 100.0], ["M9", 88.08, 106.0],
+  ["M9", 138.08, 94.0], ["M9", 138.08, 100.0], ["M9", 138.08, 106.0],
+  ["M9", 188.08, 94.0], ["M9", 188.08, 100.0], ["M9", 188.08, 106.0],
+  ["M9", 238.08, 94.0], ["M9", 238.08, 100.0], ["M9", 238.08, 106.0],
+  ["M9", 288.08, 94.0], ["M9", 288.08, 100.0], ["M9", 288.08, 106.0],
+  ["M9", 338.08, 94.0], ["M9", 338.08, 100.0], ["M9", 338.08, 106.0],
+  ["M9", 388.08, 94.0], ["M9", 388.08, 100.0], ["M9", 388.08, 106.0],
+  ["M9", 438.08, 94.0], ["M9", 438.08, 100.0], ["M9", 438.08, 106.0],
+  ["M9", 488.08, 94.0], ["M9", 488.08, 100.0], ["M9", 488.08, 106.0],
+  ["M9", 538.08, 94.0], ["M9", 538.08, 100.0], ["M9", 538.08, 106.0],
+  ["M9", 588.08, 94.0], ["M9", 588.08, 100.0], ["M9", 588.08, 106.0],
+  ["M9", 638.08, 94.0], ["M9", 638.08, 100.0], ["M9", 638.08, 106.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0],
-  ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0],
-  ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0],
-  ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0],
-  ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0],
-  ["M9", 300.0, 44.0], ["M9", 300.0, 50.0], ["M9", 300.0, 56.0],
-  ["M9", 350.0, 44.0], ["M9", 350.0, 50.0], ["M9", 350.0, 56.0],
-  ["M9", 400.0, 44.0], ["M9", 400.0, 50.0], ["M9", 400.0, 56.0],
-  ["M9", 450.0, 44.0], ["M9", 450.0, 50.0], ["M9", 450.0, 56.0],
-  ["M9", 500.0, 44.0], ["M9", 500.0, 50.0], ["M9", 500.0, 56.0],
-  ["M9", 550.0, 44.0], ["M9", 550.0, 50.0], ["M9", 550.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0],
-  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0],
-  ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0],
-  ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0],
-  ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0],
-  ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0],
-  ["M9", 350.0, 94.0], ["M9", 350.0, 100.0], ["M9", 350.0, 106.0],
-  ["M9", 400.0, 94.0], ["M9", 400.0, 100.0], ["M9", 400.0, 106.0],
-  ["M9", 450.0, 94.0], ["M9", 450.0, 100.0], ["M9", 450.0, 106.0],
-  ["M9", 500.0, 94.0], ["M9", 500.0, 100.0], ["M9", 500.0, 106.0],
-  ["M9", 550.0, 94.0], ["M9", 550.0, 100.0], ["M9", 550.0, 106.0],
+  ["M9", 13.08, 19.0], ["M9", 13.08, 25.0], ["M9", 13.08, 31.0],
+  ["M9", 63.08, 19.0], ["M9", 63.08, 25.0], ["M9", 63.08, 31.0],
+  ["M9", 113.08, 19.0], ["M9", 113.08, 25.0], ["M9", 113.08, 31.0],
+  ["M9", 163.08, 19.0], ["M9", 163.08, 25.0], ["M9", 163.08, 31.0],
+  ["M9", 213.08, 19.0], ["M9", 213.08, 25.0], ["M9", 213.08, 31.0],
+  ["M9", 263.08, 19.0], ["M9", 263.08, 25.0], ["M9", 263.08, 31.0],
+  ["M9", 313.08, 19.0], ["M9", 313.08, 25.0], ["M9", 313.08, 31.0],
+  ["M9", 363.08, 19.0], ["M9", 363.08, 25.0], ["M9", 363.08, 31.0],
+  ["M9", 413.08, 19.0], ["M9", 413.08, 25.0], ["M9", 413.08, 31.0],
+  ["M9", 463.08, 19.0], ["M9", 463.08, 25.0], ["M9", 463.08, 31.0],
+  ["M9", 513.08, 19.0], ["M9", 513.08, 25.0], ["M9", 513.08, 31.0],
+  ["M9", 563.08, 19.0], ["M9", 563.08, 25.0], ["M9", 563.08, 31.0],
+  ["M9", 613.08, 19.0], ["M9", 613.08, 25.0], ["M9", 613.08, 31.0],
+  ["M9", 13.08, 69.0], ["M9", 13.08, 75.0], ["M9", 13.08, 81.0],
+  ["M9", 63.08, 69.0], ["M9", 63.08, 75.0], ["M9", 63.08, 81.0],
+  ["M9", 113.08, 69.0], ["M9", 113.08, 75.0], ["M9", 113.08, 81.0],
+  ["M9", 163.08, 69.0], ["M9", 163.08, 75.0], ["M9", 163.08, 81.0],
+  ["M9", 213.08, 69.0], ["M9", 213.08, 75.0], ["M9", 213.08, 81.0],
+  ["M9", 263.08, 69.0], ["M9", 263.08, 75.0], ["M9", 263.08, 81.0],
+  ["M9", 313.08, 69.0], ["M9", 313.08, 75.0], ["M9", 313.08, 81.0],
+  ["M9", 363.08, 69.0], ["M9", 363.08, 75.0], ["M9", 363.08, 81.0],
+  ["M9", 413.08, 69.0], ["M9", 413.08, 75.0], ["M9", 413.08, 81.0],
+  ["M9", 463.08, 69.0], ["M9", 463.08, 75.0], ["M9", 463.08, 81.0],
+  ["M9", 513.08, 69.0], ["M9", 513.08, 75.0], ["M9", 513.08, 81.0],
+  ["M9", 563.08, 69.0], ["M9", 563.08, 75.0], ["M9", 563.08, 81.0],
+  ["M9", 613.08, 69.0], ["M9", 613.08, 75.0], ["M9", 613.08, 81.0],
 ]
 
 [[macro]]
