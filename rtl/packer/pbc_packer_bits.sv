@@ -16,12 +16,12 @@ module pbc_packer_bits
   input  logic              op_code,
   input  logic              op_list,
   input  logic              op_flush,
-  input  logic [CODE_W-1:0] op_data,
-  input  logic [5:0]        op_offset,
+  input  logic [CODE_W+55:0] op_data,
+  input  logic [2:0]        op_offset,
   input  logic              op_row_done,
   input  logic              op_keep,
   input  logic [1:0]        op_row,
-  input  logic [8:0]        op_word,
+  input  logic [7:0]        op_index,
   input  logic              op_mark_code,
   input  logic [1:0]        op_code_last,
   input  logic              op_mark_list,
@@ -53,11 +53,11 @@ module pbc_packer_bits
   logic          list_open [2];
   logic [SW-1:0] list_slot [2];
 
-  // bit alignment
+  // bit part of the alignment
   logic [126:0] shifted;
   logic [63:0]  merged;
 
-  assign shifted = {63'd0, op_data} << op_offset;
+  assign shifted = {7'd0, op_data} << op_offset;
   assign merged = partial[op_ctx] | shifted[63:0];
 
   // row and slot of this op
@@ -77,7 +77,7 @@ module pbc_packer_bits
 
   assign alloc = write_any && !stream_open;
   assign alloc_tracker = op_tracker;
-  assign alloc_word = op_word;
+  assign alloc_word = op_list ? 9'(op_index) + 9'd1 : 9'(op_index) + 9'(CODE_WORD0);
 
   // partial rows and open slots
   for (genvar c = 0; c < 2; c++) begin : g_ctx
@@ -148,7 +148,7 @@ module pbc_packer_bits
 
   always_ff @(posedge row_clk) begin
     stage_write_addr <= {write_slot, op_row};
-    stage_write_data <= op_list ? op_data : merged;
+    stage_write_data <= op_list ? op_data[63:0] : merged;
   end
 
   always_ff @(posedge clk) begin

@@ -29,15 +29,25 @@ module pbc_packer_header
   logic          read_any;
 
   // rotating priority, writes before reads
+  logic [LANES-1:0] write_late;
+  logic [LANES-1:0] read_late;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      write_late[l] = row_valid[l] && LW'(l) >= write_turn;
+      read_late[l] = read_request[l] && LW'(l) >= read_turn;
+    end
+  end
+
   always_comb begin
     write_lane = '0;
     read_lane = '0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      if (row_valid[(int'(write_turn) + k) % LANES]) begin
-        write_lane = LW'((int'(write_turn) + k) % LANES);
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (write_late[l] || (!(|write_late) && row_valid[l])) begin
+        write_lane = LW'(l);
       end
-      if (read_request[(int'(read_turn) + k) % LANES]) begin
-        read_lane = LW'((int'(read_turn) + k) % LANES);
+      if (read_late[l] || (!(|read_late) && read_request[l])) begin
+        read_lane = LW'(l);
       end
     end
   end

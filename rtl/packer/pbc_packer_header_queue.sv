@@ -66,7 +66,15 @@ module pbc_packer_header_queue #(
   end
 
   assign head_valid = (count != '0);
-  assign head_tracker = entry_tracker[read_ptr];
-  assign head_row = entry_row[read_ptr];
+  always_comb begin
+    head_tracker = entry_tracker[0];
+    head_row = entry_row[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_ptr == PW'(e)) begin
+        head_tracker = entry_tracker[e];
+        head_row = entry_row[e];
+      end
+    end
+  end
 
 endmodule

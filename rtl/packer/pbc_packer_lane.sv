@@ -53,12 +53,12 @@ module pbc_packer_lane
   logic              op_code;
   logic              op_list;
   logic              op_flush;
-  logic [CODE_W-1:0] op_data;
-  logic [5:0]        op_offset;
+  logic [CODE_W+55:0] op_data;
+  logic [2:0]        op_offset;
   logic              op_row_done;
   logic              op_keep;
   logic [1:0]        op_row;
-  logic [8:0]        op_word;
+  logic [7:0]        op_index;
   logic              op_mark_code;
   logic [1:0]        op_code_last;
   logic              op_mark_list;
@@ -92,7 +92,7 @@ module pbc_packer_lane
     .op_row_done(op_row_done),
     .op_keep(op_keep),
     .op_row(op_row),
-    .op_word(op_word),
+    .op_index(op_index),
     .op_mark_code(op_mark_code),
     .op_code_last(op_code_last),
     .op_mark_list(op_mark_list),
@@ -133,7 +133,7 @@ module pbc_packer_lane
     .op_row_done(op_row_done),
     .op_keep(op_keep),
     .op_row(op_row),
-    .op_word(op_word),
+    .op_index(op_index),
     .op_mark_code(op_mark_code),
     .op_code_last(op_code_last),
     .op_mark_list(op_mark_list),
@@ -161,8 +161,8 @@ module pbc_packer_lane
   logic [8:0]      ready_word;
   logic [1:0]      ready_last;
   logic            slot_pick;
-  logic            slot_release;
-  logic [SW-1:0]   slot_release_index;
+  logic            word_sent;
+  logic [SW-1:0]   sent_slot;
 
   pbc_packer_slots #(
     .SLOTS(SLOTS),
@@ -187,8 +187,8 @@ module pbc_packer_lane
     .ready_word(ready_word),
     .ready_last(ready_last),
     .pick(slot_pick),
-    .release_slot(slot_release),
-    .release_index(slot_release_index)
+    .release_slot(word_sent),
+    .release_index(sent_slot)
   );
 
   // block trackers
@@ -196,7 +196,6 @@ module pbc_packer_lane
   logic              header_ready;
   logic [TW-1:0]     header_tracker;
   logic              header_pick;
-  logic              word_sent;
   logic              header_sent;
   logic [TW-1:0]     sent_tracker;
   logic [TW-1:0]     base_tracker;
@@ -297,9 +296,8 @@ module pbc_packer_lane
     .word_addr(word_addr),
     .word_data(word_data),
     .word_grant(word_grant),
-    .slot_release(slot_release),
-    .slot_release_index(slot_release_index),
     .word_sent(word_sent),
+    .sent_slot(sent_slot),
     .header_sent(header_sent),
     .sent_tracker(sent_tracker)
   );

@@ -34,11 +34,19 @@ module pbc_packer_output
   assign request = (|header_wanted) ? header_wanted : word_valid;
   assign send = |request && credits != '0;
 
+  logic [LANES-1:0] late;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      late[l] = request[l] && LW'(l) >= turn;
+    end
+  end
+
   always_comb begin
     lane = '0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      if (request[(int'(turn) + k) % LANES]) begin
-        lane = LW'((int'(turn) + k) % LANES);
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (late[l] || (!(|late) && request[l])) begin
+        lane = LW'(l);
       end
     end
   end

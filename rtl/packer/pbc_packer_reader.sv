@@ -44,9 +44,8 @@ module pbc_packer_reader
   input  logic               word_grant,
 
   // what the granted word releases
-  output logic               slot_release,
-  output logic [SW-1:0]      slot_release_index,
   output logic               word_sent,
+  output logic [SW-1:0]      sent_slot,
   output logic               header_sent,
   output logic [TW-1:0]      sent_tracker
 );
@@ -68,6 +67,7 @@ module pbc_packer_reader
   logic          header;
   logic          top_row_valid;
   logic [63:0]   row_data [3];
+  logic [ADDR_W-1:0] region_base;
 
   // next word, header first
   logic free_now;
@@ -160,9 +160,9 @@ module pbc_packer_reader
     logic [63:0] data;
 
     if (r == 0) begin : g_first
-      assign header_row = {base[14:0], header_read_data[47:41], 1'b0, header_read_data[40:0]};
+      assign header_row = {region_base[14:0], header_read_data[47:41], 1'b0, header_read_data[40:0]};
     end else if (r == 1) begin : g_second
-      assign header_row = {29'd0, header_read_data[63:48], base[33:15]};
+      assign header_row = {29'd0, header_read_data[63:48], region_base[33:15]};
     end else begin : g_third
       assign header_row = '0;
     end
@@ -181,18 +181,49 @@ module pbc_packer_reader
     assign row_data[r] = data;
   end
 
-  // address of the word
-  logic addr_clk;
+  // address of the word, from the region base of its tracker
+  logic              base_clk;
+  logic              addr_clk;
+
+  pbc_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(state == HEADER_WAIT || (state == READ && read_row == 2'd1)),
+    .scan_en(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    region_base <= base;
+  end
+
+  // the sum is split over two cycles, low bits first
+  logic [9:0] low_sum;
+  logic       low_clk;
+
+  pbc_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(state == READ && read_row == 2'd2),
+    .scan_en(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_sum <= {1'b0, region_base[8:0]} + {1'b0, word};
+  end
 
   pbc_clock_gate u_addr_gate (
     .clk(clk),
-    .enable(state == HEADER_LOAD || (state == READ && read_row == 2'd1)),
+    .enable(state == HEADER_LOAD || (state == READ && read_row == 2'd3)),
     .scan_en(scan_en),
     .gated_clk(addr_clk)
   );
 
   always_ff @(posedge addr_clk) begin
-    word_addr <= header ? base : base + ADDR_W'(word);
+    if (header) begin
+      word_addr <= region_base;
+    end else begin
+      word_addr <= {region_base[ADDR_W-1:9] + (ADDR_W-9)'(low_sum[9]), low_sum[8:0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,11 +238,22 @@ module pbc_packer_reader
   assign word_header = header;
   assign word_data = {top_row_valid ? stage_read_data : 64'd0, row_data[2], row_data[1], row_data[0]};
 
-  // release on grant
-  assign slot_release = word_grant && !header;
-  assign slot_release_index = slot;
-  assign word_sent = word_grant && !header;
-  assign header_sent = word_grant && header;
-  assign sent_tracker = tracker;
+  // releases follow the grant by a cycle, which only delays reuse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_sent <= 1'b0;
+      header_sent <= 1'b0;
+    end else begin
+      word_sent <= word_grant && !header;
+      header_sent <= word_grant && header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_grant) begin
+      sent_slot <= slot;
+      sent_tracker <= tracker;
+    end
+  end
 
 endmodule

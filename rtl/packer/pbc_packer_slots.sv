@@ -37,7 +37,7 @@ module pbc_packer_slots #(
 
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] ready;
-  logic [SW-1:0]    last_pick;
+  logic [SLOTS-1:0] after_pick;
   logic [SLOTS-1:0] ready_after;
   logic [SW-1:0]    after_slot;
   logic [SW-1:0]    first_slot;
@@ -58,7 +58,7 @@ module pbc_packer_slots #(
   // round robin over ready slots, starting after the last pick
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      ready_after[s] = ready[s] && (SW'(s) > last_pick);
+      ready_after[s] = ready[s] && after_pick[s];
     end
   end
 
@@ -75,8 +75,24 @@ module pbc_packer_slots #(
     end
   end
 
-  assign ready_any = |ready;
-  assign ready_slot = (|ready_after) ? after_slot : first_slot;
+  // the choice is registered and dropped for one cycle after a pick, so that
+  // it never names the slot just taken
+  logic [SW-1:0] choice;
+
+  assign choice = (|ready_after) ? after_slot : first_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_any <= 1'b0;
+    end else begin
+      ready_any <= |ready && !pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_slot <= choice;
+  end
+
   assign ready_tracker = slot_tracker[ready_slot];
   assign ready_word = slot_word[ready_slot];
   assign ready_last = slot_last[ready_slot];
@@ -116,13 +132,19 @@ module pbc_packer_slots #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_pick <= '0;
+      after_pick <= '1;
       free_count <= NW'(SLOTS);
     end else begin
       if (pick) begin
-        last_pick <= ready_slot;
+        for (int s = 0; s < SLOTS; s++) begin
+          after_pick[s] <= SW'(s) > ready_slot;
+        end
       end
-      free_count <= free_count - NW'(alloc) + NW'(release_slot);
+      if (alloc && !release_slot) begin
+        free_count <= free_count - 1'b1;
+      end else if (release_slot && !alloc) begin
+        free_count <= free_count + 1'b1;
+      end
     end
   end
 

@@ -42,6 +42,8 @@ module pbc_packer_trackers
   logic [TRACKERS-1:0] free;
   logic [TRACKERS-1:0] written;
   logic [TRACKERS-1:0] idle;
+  logic [TRACKERS-1:0] opened;
+  logic [TRACKERS-1:0] sent;
   logic [NW-1:0]       live [TRACKERS];
   logic [ADDR_W-1:0]   region_base [TRACKERS];
 
@@ -71,6 +73,8 @@ module pbc_packer_trackers
     logic base_clk;
 
     assign idle[t] = (live[t] == '0);
+    assign opened[t] = word_open && word_open_tracker == TW'(t);
+    assign sent[t] = word_sent && word_sent_tracker == TW'(t);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -88,7 +92,11 @@ module pbc_packer_trackers
         end else if (header_pick && header_tracker == TW'(t)) begin
           written[t] <= 1'b0;
         end
-        live[t] <= live[t] + NW'(word_open && word_open_tracker == TW'(t)) - NW'(word_sent && word_sent_tracker == TW'(t));
+        if (opened[t] && !sent[t]) begin
+          live[t] <= live[t] + 1'b1;
+        end else if (sent[t] && !opened[t]) begin
+          live[t] <= live[t] - 1'b1;
+        end
       end
     end
 
