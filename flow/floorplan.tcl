@@ -17,10 +17,14 @@ proc snap_up {value step} {
 # counted as the scan flop that replaces it after this stage
 set cell_area 0.0
 set macro_area 0.0
+set halo_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set w [ord::dbu_to_microns [$master getWidth]]
+    set h [ord::dbu_to_microns [$master getHeight]]
+    set macro_area [expr {$macro_area + $w * $h}]
+    set halo_area [expr {$halo_area + 2 * $::env(MACRO_HALO_X) * $h + 2 * $::env(MACRO_HALO_Y) * $w}]
     continue
   }
   set name [$master getName]
@@ -31,19 +35,20 @@ foreach inst [$block getInsts] {
 }
 
 # the width holds the row area at the starting utilization plus the macros
+# and their halos, which no row enters
 set margin $::env(CORE_MARGIN)
 set height $::env(PARTITION_HEIGHT)
 set core_height [expr {$height - 2 * $margin}]
 set utilization $::env(CORE_UTILIZATION)
-set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
+set core_width [expr {($cell_area / $utilization + $macro_area + $halo_area) / $core_height}]
 set width [snap_up [expr {$core_width + 2 * $margin}] $grid]
 if {[info exists ::env(PARTITION_WIDTH)] && $::env(PARTITION_WIDTH) ne ""} {
   set width $::env(PARTITION_WIDTH)
 }
 set core_area [expr {($width - 2 * $margin) * $core_height}]
-puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, rows %.1f%% full, core %.1f%% full" \
-  $width $height $cell_area $macro_area \
-  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] \
+puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, halos %.1f um2, rows %.1f%% full, core %.1f%% full" \
+  $width $height $cell_area $macro_area $halo_area \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area - $halo_area)}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site $site \
@@ -95,9 +100,10 @@ proc place_column {names x_edge pin_side} {
   }
 }
 
-# room for hold buffers beside each macro pin edge, clear of the endcaps
-# and of the rows that belong to the next macro
-proc keep_pin_room {names depth density} {
+# Room for hold buffers beside each macro pin edge, clear of the endcaps and
+# of the rows that belong to the next macro. The blockage is soft: global
+# placement leaves it empty, and later buffers may still be legalized there.
+proc keep_pin_room {names depth} {
   set block [ord::get_db_block]
   set clearance [expr {$::env(MACRO_HALO_X) + 0.5}]
   set boxes {}
@@ -131,7 +137,7 @@ proc keep_pin_room {names depth density} {
       }
     }
     if {$to > $from} {
-      create_blockage -region [list $from $y0 $to $y1] -max_density $density
+      create_blockage -region [list $from $y0 $to $y1] -soft
     }
   }
 }

@@ -13,8 +13,7 @@ place_column [list [lindex $vertex_tables 0] [lindex $edge_tables 0] [lindex $ed
 place_column [list [lindex $vertex_tables 1] [lindex $edge_tables 2] [lindex $edge_tables 3]] $probe_east west
 place_column [concat $ring $vertex_list] $core_x1 west
 
-keep_pin_room [concat $vertex_tables $edge_tables $ring $vertex_list] \
-  $::env(PIN_ROOM_DEPTH) $::env(PIN_ROOM_DENSITY)
+keep_pin_room [concat $vertex_tables $edge_tables $ring $vertex_list] $::env(PIN_ROOM_DEPTH)
 
 # records arrive from the distributor in the west, codes leave for the packer in the east
 set record_pins [concat tri_valid [bus tri_data 72] tri_credit]

@@ -7,7 +7,7 @@ set headers [macros_of fakeram7_128x64]
 place_column [concat [lrange $staging 0 1] $headers] $core_x0 east
 place_column [lrange $staging 2 3] $core_x1 west
 
-keep_pin_room [concat $staging $headers] $::env(PIN_ROOM_DEPTH) $::env(PIN_ROOM_DENSITY)
+keep_pin_room [concat $staging $headers] $::env(PIN_ROOM_DEPTH)
 
 # code buses come from the lanes in the west, writes leave for the L2 port
 # registers in the corridor below the packer
