@@ -82,7 +82,7 @@ $(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/synth/$(1).v
 endef
 
 define layout_rules
-.PHONY: floorplan-$(1) place-$(1) views-$(1) image-$(1)
+.PHONY: floorplan-$(1) place-$(1) views-$(1) image-$(1) check-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place/place.odb
 views-$(1): $(BUILD)/$(1)/views/views.done
@@ -117,6 +117,13 @@ $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
 	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) LATENCY_SPREAD=0 \
 	  $(call lay_out_to,flow/views.tcl,$(BUILD)/$(1)/views/log_$(corner).txt) &&) true
 	touch $$@
+
+# the placed partition against its floorplan and scan targets
+check-$(1): $(BUILD)/$(1)/place/place.odb
+	LEVEL=$(1) PLACED=$(BUILD)/$(1)/place/place.odb OUTLINE_REPORT=$(BUILD)/$(1)/floorplan/outline.txt \
+	  $(call values,$(1),PARTITION_HEIGHT CORE_UTILIZATION MACRO_HALO_X MACRO_HALO_Y PIN_ROOM_DEPTH SCAN_CHAINS) \
+	  $(call lay_out_to,flow/check_layout.tcl,$(BUILD)/$(1)/place/check_log.txt)
+	@grep -h "^checked\|^FAIL" $(BUILD)/$(1)/place/check_log.txt
 
 $(BUILD)/$(1)/place/place.png: $(BUILD)/$(1)/place/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/place/place.def IMAGE=$$@ \

@@ -51,6 +51,10 @@ puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, halos %.1
   [expr {100.0 * $cell_area / ($core_area - $macro_area - $halo_area)}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+set outline [open $::env(STAGE_DIR)/outline.txt w]
+puts $outline "width $width\nheight $height\ncell_area $cell_area\nmacro_area $macro_area\nhalo_area $halo_area"
+close $outline
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
