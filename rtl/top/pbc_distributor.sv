@@ -289,6 +289,8 @@ module pbc_distributor
   logic [LANE_W-1:0]  choice1_lane;
   logic               stale1;
   logic               share1;
+  logic               after_close1;
+  logic               opener1;
   logic               opener1_ok;
   logic               go_follow1;
   logic               go_plain1_same;
@@ -337,10 +339,20 @@ module pbc_distributor
     go_plain1_same = done0 && same_tag && go_plain0 && !closes0 && plain[1] && own_room2[0];
     go_plain1_other = done0 && !same_tag && plain[1] && own_room1[1] && !(go_open0 && stale0);
     go_plain1 = go_plain1_same || go_plain1_other;
-    go_drop1 = done0 && drop[1] && !(same_tag && opener[0]);
     go_cfg1 = done0 && is_cfg[1] && !is_cfg[0];
 
-    opener1_ok = done0 && opener[1] && !opener[0] && !(is_cfg[0] && cfg_ok[0]) && !(same_tag && plain[0]) && region_valid_q;
+    // slot 1 on the tag that slot 0 has just closed: a start or a continuation
+    // opens a new block, and a plain triangle after an end is dropped
+    after_close1 = same_tag && go_plain0 && closes0;
+    if (after_close1) begin
+      go_drop1 = done0 && !start[1] && last[0];
+      opener1 = start[1] || !last[0];
+    end else begin
+      go_drop1 = done0 && drop[1] && !(same_tag && opener[0]);
+      opener1 = opener[1] && !(same_tag && plain[0]);
+    end
+
+    opener1_ok = done0 && opener1 && !opener[0] && !(is_cfg[0] && cfg_ok[0]) && region_valid_q;
     refuse1 = opener1_ok && region_refused;
     go_open1 = opener1_ok && !region_refused && |free1 && !(stale1 && go_plain0)
              && |(choice1 & ((stale1 || share1) ? room2 : room1));
