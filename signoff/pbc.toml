@@ -1,6 +1,11 @@
 include = "signoff/pbc.limits.toml"
 design = "design.json"
 
+# folders of the partitions' views; an early run on a top placed with other views names them by -D
+[vars]
+pbc_lane_views = "build/pbc_lane/views"
+pbc_packer_views = "build/pbc_packer/views"
+
 [files]
 synth = "build/pbc/synth/pbc.v"
 def = "build/pbc/final/pbc.def"
@@ -112,12 +117,12 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "pbc_lane"
-lef = "build/pbc_lane/views/pbc_lane.lef"
+lef = "$pbc_lane_views/pbc_lane.lef"
 gds = "build/pbc_lane/final/pbc_lane.gds"
-lib = { slow = "build/pbc_lane/views/pbc_lane_SS.lib", typical = "build/pbc_lane/views/pbc_lane_TT.lib", fast = "build/pbc_lane/views/pbc_lane_FF.lib" }
+lib = { slow = "$pbc_lane_views/pbc_lane_SS.lib", typical = "$pbc_lane_views/pbc_lane_TT.lib", fast = "$pbc_lane_views/pbc_lane_FF.lib" }
 
 [[macro]]
 name = "pbc_packer"
-lef = "build/pbc_packer/views/pbc_packer.lef"
+lef = "$pbc_packer_views/pbc_packer.lef"
 gds = "build/pbc_packer/final/pbc_packer.gds"
-lib = { slow = "build/pbc_packer/views/pbc_packer_SS.lib", typical = "build/pbc_packer/views/pbc_packer_TT.lib", fast = "build/pbc_packer/views/pbc_packer_FF.lib" }
+lib = { slow = "$pbc_packer_views/pbc_packer_SS.lib", typical = "$pbc_packer_views/pbc_packer_TT.lib", fast = "$pbc_packer_views/pbc_packer_FF.lib" }
