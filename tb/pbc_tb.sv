@@ -705,7 +705,8 @@ module pbc_tb;
         since = last_write_cycle;
       end
       if (cycle - since > STALL_CYCLES) begin
-        fault($sformatf("no beat taken and no write for %0d cycles", STALL_CYCLES));
+        fault($sformatf("no beat taken and no write for %0d cycles, after %0d beats and %0d writes, %0d credits held",
+                        STALL_CYCLES, beats_taken, writes, u_l2.held));
         finish_run();
       end
       @(posedge clk);

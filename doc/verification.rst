@@ -1,0 +1,260 @@
+Balalaika-PBC verification
+==========================
+
+The strip is verified at its ports by one self-checking testbench, ``pbc_tb``. It drives the
+tiler stream from a case's stimulus, plays the L2 slice, and compares every L2 write with the
+words that the reference model expects for that case. It never looks inside ``dut``, so every
+check below rests on what the ports show. The case files come from the reference model (the
+generator under ``tests/``), and the bench reads them at run time.
+
+=====================  ==================================================================
+file                   contents
+=====================  ==================================================================
+``tb/pbc_tb.sv``       top: clock, reset, stimulus, write scoreboard, reset checks, figures
+``tb/pbc_tb_l2.sv``    model of the L2 slice: credit grants and returns, credit checks
+``tb/pbc_tb_pkg.sv``   credit modes and their figures
+=====================  ==================================================================
+
+
+Runs
+----
+
+Each run reads ``tests/cases/<name>.stim`` and ``tests/cases/<name>.exp``, where the name is the
+value of ``+test`` followed by ``_<seed>`` when ``+seed`` is given. ``+case_dir=DIR`` reads the
+cases from another folder. ``+period_ns`` sets the clock period (0.833 ns by default).
+
+==========================  ================================================================
+run                         covers
+==========================  ================================================================
+``+test=workload``          ``LANES`` blocks open, runs of at most 16 triangles of one block,
+                            two triangles a beat and no idle beats, mesh blocks of about 250
+                            triangles (R6, R8), and the throughput figures
+``+test=sequential``        blocks sent one after another, one open at a time (R6)
+``+test=limits``            triangle limit and continuation, code streams cut at the region
+                            end, wraps and refused regions, region sums at the top of the
+                            address space, a full slot table, an index with its hash alias
+                            (R1), a vertex that leaves its set and returns
+``+test=errors``            eviction beyond ``LANES`` open blocks (R6) and the dropped
+                            triangles of the evicted tag, restarts, triangles for a closed
+                            tag, reserved slots, rejected configuration writes, the
+                            saturating error count
+``+test=config``            seed, limit, base, end and size changes while a block is open, a
+                            wrap after an end change, a configuration slot and a start in one
+                            beat
+``+test=lanes``             back-to-back blocks on one lane sharing vertices and a
+                            continuation on the same lane (R2), back-to-back full blocks and
+                            a literal-heavy block of quads (R7)
+``+test=credits_scarce``    interleaved traffic with one L2 credit
+``+test=credits_bursty``    interleaved traffic with credits returned in bursts, and a mode
+                            switch in mid-traffic
+``+test=reset_mid``         resets in mid-traffic with blocks open and writes in flight (R3),
+                            one-cycle resets, a beat and a credit pulse in the first cycle
+                            after each reset
+``+test=random +seed=1``    random mix of blocks, configuration, errors, credit modes and
+                            resets
+``+test=random +seed=2``    the same with another seed
+==========================  ================================================================
+
+The rows R1 to R8 are those of the Balalaika-PBC design review.
+
+The run named ``credits_scarce`` starts in the scarce credit mode and ``credits_bursty`` in the
+bursty mode. Every other run starts with plenty of credits. A ``C`` record switches the mode
+wherever it stands in the stimulus.
+
+
+Case files
+----------
+
+Both files are text with one record a line, and ``#`` starts a comment.
+
+===========================================  ===================================================
+record                                       meaning
+===========================================  ===================================================
+``B <idle> <data>``                          one tiler beat (64 hex digits) after ``idle``
+                                             cycles with ``tiler_valid`` low, held until taken
+``R <cycles>``                               ``rst_n`` low for that many cycles
+``D``                                        wait until every closed block has been written
+``C <mode>``                                 L2 credit mode: ``plenty``, ``scarce`` or ``bursty``
+``W <epoch> <block> <kind> <addr> <data>``   an expected write, kind ``H`` (header), ``L``
+                                             (vertex list) or ``C`` (code)
+``X <epoch> <block> <base> <size>``          the region of a block that a reset cut short
+===========================================  ===================================================
+
+An epoch counts the resets of the stimulus from 0, and blocks are numbered from 0 in each epoch.
+
+
+Stimulus
+--------
+
+Inputs are driven on the falling edge and outputs are sampled on the rising edge. A beat is
+taken at a rising edge with ``tiler_valid`` and ``tiler_ready`` both high, and the next beat
+follows in the next cycle when its idle count is 0. ``scan_en`` and ``scan_in`` are held at 0.
+
+The run begins with ``rst_n`` low for 16 cycles. It falls 1 ps after time 0, before the first
+clock edge, so that the synchronizer sees a real assertion. The first beat after every reset is
+presented in the first cycle after ``rst_n`` rises, whatever its idle count, while
+``tiler_ready`` is still low. During an ``R`` record and a ``D`` record ``tiler_valid`` is low.
+
+
+L2 slice model
+--------------
+
+The model counts the credits that the strip holds exactly as the strip must count them. A pulse
+sampled at a rising edge is counted when ``l2_ready`` is high at that edge, and a write at the
+same edge uses only credits counted at earlier edges.
+
+======  =======  ===========================================================
+mode    credits  return of the credit of a write
+======  =======  ===========================================================
+plenty  32       2 to 24 cycles after the write, pseudo-random per run
+scarce  1        16 cycles after the write
+bursty  8        at the next multiple of 16 cycles, back to back
+======  =======  ===========================================================
+
+At most one pulse is sent a cycle, so returns that fall in one cycle are sent one after
+another. Every return still arrives within 24 cycles of its write, inside the 32 cycles that the
+specification allows. After ``l2_ready`` rises the model sends one credit in the first cycle and
+the rest of the mode's count only after the strip's first write. A strip that loses the pulse of
+the first cycle therefore holds no credit and stops, and the run fails on its missing writes.
+While ``l2_ready`` is low the model sends a pulse in every cycle, which the strip must ignore,
+and it forgets every credit that was out. A mode switch to a larger count grants the
+difference at once. A switch to a smaller count keeps back returned credits until no more than
+the new count is out.
+
+
+Checks
+------
+
+A fault prints a line that starts with ``BENCH FAIL`` and the cycle number. The run stops after
+10 faults, and a failed run ends with ``$error``. A run that passes prints ``BENCH PASS`` last.
+
+==================  ===========================================================================
+check               rule
+==================  ===========================================================================
+case                Both files are read in full before the clock starts, and a line that
+                    cannot be read fails. The bench follows the opening and closing of blocks
+                    through the stimulus by the distributor rules of the specification. Every
+                    block closed there must be listed with ``W`` lines, and every block still
+                    open at a reset or at the end must have an ``X`` line.
+write               Each write matches one expected write of its epoch that has not been seen,
+                    by address and data, or lies in a cut region (``X``) of its epoch.
+repeat              A write that matches an expected write already seen fails.
+after reset         A write that repeats a word of an earlier epoch, or lies in a region that an
+                    earlier reset cut, fails.
+header last         A header is written only after every other listed word of its block.
+drain               At a ``D`` record every block closed so far in the epoch must be written
+                    completely. The bench waits for it until 256 cycles pass without a write.
+end                 After the last record every closed block of the last epoch must be written
+                    completely, and 64 further cycles must pass without an unexpected write.
+credit              A write needs a credit held by the strip.
+L2 ready            ``l2_valid`` is never high while ``l2_ready`` is low.
+unknown             ``tiler_ready``, ``l2_ready`` and ``l2_valid`` are never X or Z once the
+                    first reset has acted, nor ``l2_addr`` and ``l2_data`` during a write.
+reset levels        ``tiler_ready`` and ``l2_ready`` are low from the second rising edge with
+                    ``rst_n`` low and at each of the first 34 rising edges after it rises (2 for
+                    the synchronizer and 32 for the stretch). Both have risen by the 40th.
+watchdog            A beat that waits 4,096 cycles with no write in that time fails the run.
+==================  ===========================================================================
+
+Writes of a block that was closed but not drained before a reset are optional, because the
+reset may have come before they reached the L2 port. They are matched when they appear and are
+not missed when they do not. The order of words other than the header is free, within a block
+and across blocks, so it is not checked.
+
+Blocks are numbered in the order in which they open, so the bench needs no lane number to name
+them. The triangle limit, continuation, eviction, restart and the region fit test all move the
+block numbers, and the bench follows each of them. A disagreement between that count and the
+expected writes is reported as a fault of the case, before the clock starts.
+
+
+Reset
+-----
+
+Each reset is checked in mid-traffic by ``reset_mid`` and the random runs. Because a reset loses
+every block, the words written after it must all belong to the new epoch, and a stale write
+fails the ``after reset`` check even when it carries the right address. The first beat after a
+reset waits at the tiler port for the whole stretch. A strip that took it while ``tiler_ready``
+was low would compress the triangle twice or out of order, and the comparison would fail. The
+credit pulse sent in the first cycle with ``l2_ready`` high is checked by the grant rule of the
+L2 slice model above.
+
+
+Throughput
+----------
+
+The workload run measures triangles taken at the tiler port over a steady window. The window
+opens at the first beat taken 400 cycles or more after the first beat of the run, and closes at
+the beat that leaves 64 beats of the stimulus still to send, so the tiler always has input
+inside it. Every triangle slot of a beat taken in the window counts, and a figure is rounded
+down to one decimal.
+
+======================================  ======================================================
+figure                                  meaning
+======================================  ======================================================
+``triangles_per_kcycle``                triangles per 1000 cycles in the window (workload)
+``lane_triangles_per_kcycle``           the same divided by ``LANES`` (workload), 500 at four
+                                        lanes by the plan's budget
+``window_start_ns``, ``window_end_ns``  the window, for the power activity (workload)
+``sequential_triangles_per_kcycle``     the same measure in the sequential run
+``cycles``                              rising edges in the run, printed by every run
+======================================  ======================================================
+
+A figure below the budget is printed as measured. The sign-off goal judges it, not the bench.
+
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail once against a stand-in strip that replays the expected writes of a
+case with one fault injected. The stand-in is scratch work and is not kept in the repository.
+
+==================  ===========================================================  ===============
+check               fault injected                                               run
+==================  ===========================================================  ===============
+case                a block open at a reset listed with ``W`` lines               hand-made case
+write               one bit of one word inverted                                  ``reset_mid``
+repeat              one word written twice                                        ``reset_mid``
+after reset         a word of epoch 0 written again after the reset               ``reset_mid``
+after reset         a word of a cut region written after the reset                ``reset_mid``
+header last         a header written before the other words of its block          hand-made case
+drain               one word never written                                        ``reset_mid``
+credit              writes made with no credit held                               ``credits_scarce``
+credit              pulses counted while ``l2_ready`` is low                      ``credits_scarce``
+grant               the pulse of the first cycle with ``l2_ready`` high ignored   ``reset_mid``
+L2 ready            ``l2_valid`` high during the reset stretch                    ``reset_mid``
+unknown             ``l2_valid`` driven X for one cycle (four-state simulator)    ``reset_mid``
+reset levels        readies raised two cycles early, ten cycles late, and         ``reset_mid``
+                    ``tiler_ready`` held high through a reset
+watchdog            ``tiler_ready`` stuck low after five beats                    ``reset_mid``
+==================  ===========================================================  ===============
+
+
+Not checked here
+----------------
+
+The eight-cycle code latency of a lane and the rule that a triangle's table insertions are
+visible to the next triangle are internal to the lane, and the bench may not reach inside
+``dut``. Both are asserted in the lane's RTL. The bench shows insert visibility only through the
+exact comparison with the model, since a triangle that reuses its predecessor's vertex must code
+that vertex as a slot, and a missed insert turns the slot into a literal.
+
+Verilator simulates in two states, so the ``unknown`` check acts only in the four-state
+simulator. Words written into a cut region are not compared. Scan is not exercised by this
+bench.
+
+
+Running
+-------
+
+The sign-off command builds and runs the bench from the list in ``design.json``. By hand, from
+the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module pbc_tb \
+     -Mdir build/bench/obj -o bench -f build/bench/files.f
+   build/bench/obj/bench +test=random +seed=1
+
+where ``build/bench/files.f`` lists the RTL files of ``design.json``, ``tb/macros/*.sv``,
+``tb/cells/*.sv`` and the bench files, packages first. The same list runs in the four-state
+simulator through the project's make include (see ``tools/README.rst``).
