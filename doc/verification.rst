@@ -90,10 +90,17 @@ Inputs are driven on the falling edge and outputs are sampled on the rising edge
 taken at a rising edge with ``tiler_valid`` and ``tiler_ready`` both high, and the next beat
 follows in the next cycle when its idle count is 0. ``scan_en`` and ``scan_in`` are held at 0.
 
+A beat that is not taken has no effect, so the bench uses the cycles in which a beat waits. In
+every other cycle with ``tiler_ready`` low it presents a decoy instead, a beat of two triangles
+with every bit but the slot kinds inverted, and idle cycles carry the decoy with ``tiler_valid``
+low. Because ``tiler_ready`` is registered, the level seen on the falling edge is the one that
+the next rising edge samples, so a decoy never meets ``tiler_ready`` high. A strip that took a
+decoy would write words of triangles that the case never sent.
+
 The run begins with ``rst_n`` low for 16 cycles. It falls 1 ps after time 0, before the first
 clock edge, so that the synchronizer sees a real assertion. The first beat after every reset is
 presented in the first cycle after ``rst_n`` rises, whatever its idle count, while
-``tiler_ready`` is still low. During an ``R`` record and a ``D`` record ``tiler_valid`` is low.
+``tiler_ready`` is still low, and is held without decoys until it is taken. During an ``R`` record and a ``D`` record ``tiler_valid`` is low.
 
 
 L2 slice model
@@ -206,7 +213,8 @@ Checks seen to fail
 -------------------
 
 Each check was seen to fail once against a stand-in strip that replays the expected writes of a
-case with one fault injected. The stand-in is scratch work and is not kept in the repository.
+case with one fault injected, and the decoy beats against the strip's own RTL behind a wrapper
+that masks its ``tiler_ready``. Both are scratch work and are not kept in the repository.
 
 ==================  ===========================================================  ===============
 check               fault injected                                               run
@@ -226,6 +234,8 @@ unknown             ``l2_valid`` driven X for one cycle (four-state simulator)  
 reset levels        readies raised two cycles early, ten cycles late, and         ``reset_mid``
                     ``tiler_ready`` held high through a reset
 watchdog            ``tiler_ready`` stuck low after five beats                    ``reset_mid``
+beat taken          a strip that shows ``tiler_ready`` low one cycle in eight     ``sequential``
+                    but takes the beat (the strip's RTL with its ready masked)
 ==================  ===========================================================  ===============
 
 

@@ -686,9 +686,19 @@ module pbc_tb;
     end
   endtask
 
+  // a beat of other triangles, which the strip must never take
+  function automatic logic [255:0] decoy(logic [255:0] data);
+    logic [255:0] other = ~data;
+    other[127:126] = SLOT_TRI;
+    other[255:254] = SLOT_TRI;
+    return other;
+  endfunction
+
   task automatic present(int idle, logic [255:0] data);
-    longint since;
+    longint since = cycle;
+    bit holding = fresh_reset;
     tiler_valid = 1'b0;
+    tiler_data = decoy(data);
     if (fresh_reset) begin
       // tiler_ready is low for the whole stretch, so the beat goes out at once
       fresh_reset = 1'b0;
@@ -696,10 +706,13 @@ module pbc_tb;
       wait_cycles(idle);
     end
     tiler_valid = 1'b1;
-    tiler_data = data;
-    since = cycle;
-    @(posedge clk);
-    while (tiler_ready !== 1'b1) begin
+    forever begin
+      // tiler_ready is registered, so the level seen here is the one the next edge samples
+      tiler_data = (tiler_ready !== 1'b1 && !holding && cycle % 2 == 1) ? decoy(data) : data;
+      @(posedge clk);
+      if (tiler_ready === 1'b1) begin
+        break;
+      end
       @(negedge clk);
       if (last_write_cycle > since) begin
         since = last_write_cycle;
@@ -709,7 +722,6 @@ module pbc_tb;
                         STALL_CYCLES, beats_taken, writes, u_l2.held));
         finish_run();
       end
-      @(posedge clk);
     end
     @(negedge clk);
     tiler_valid = 1'b0;
