@@ -12,40 +12,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# The neighbours must clock their interface registers as late as the strip's own registers
-# (600 ps after clk at SS and 360 ps at FF, each within 30 ps), because every port budget
-# below counts from the mean register arrival and not from the clock port.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source constraints/pbc_ports.tcl
 
-# tiler interface
-set tiler_inputs [get_ports {tiler_valid tiler_data[*]}]
-set_input_delay {*}$outside -max 330 $tiler_inputs
-set_input_delay {*}$outside -min 0 $tiler_inputs
-set_output_delay {*}$outside -max 330 [get_ports tiler_ready]
-set_output_delay {*}$outside -min 0 [get_ports tiler_ready]
-
-# l2 interface
-set_input_delay {*}$outside -max 375 [get_ports l2_credit]
-set_input_delay {*}$outside -min 0 [get_ports l2_credit]
-set l2_outputs [get_ports {l2_valid l2_addr[*] l2_data[*] l2_ready}]
-set_output_delay {*}$outside -max 375 $l2_outputs
-set_output_delay {*}$outside -min 0 $l2_outputs
-
-# scan
-set_input_delay {*}$outside -max 375 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 375 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-
-# scan_en is left free in the flow so that shift paths get hold repair. Both sign-off
-# modes hold it by case analysis, so it is given the whole cycle here, not a port budget.
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+# scan enable
+# scan_en is left free in the flow so that shift paths get hold repair. It changes only
+# between shift and capture, at the shift clock, so it is timed as in shift: 3 ns outside
+# and twelve cycles (10 ns) to every scan flop and clock gate, with hold at the usual edge.
+# Both sign-off modes hold it by case analysis and do not read these lines.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-
-# reset
-# rst_n is asserted without the clock and released through pbc_sync, so it is bounded
-# to one cycle from its pin, and its removal check is dropped because the synchronizer
-# settles the release.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+set_multicycle_path -hold 11 -from [get_ports scan_en]

@@ -17,33 +17,14 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source constraints/pbc_lane_ports.tcl
 
-# records from the distributor
-set_input_delay {*}$outside -max 650 [get_ports {tri_valid tri_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {tri_valid tri_data[*]}]
-set_output_delay {*}$outside -max 650 [get_ports tri_credit]
-set_output_delay {*}$outside -min 0 [get_ports tri_credit]
-
-# code to the packer
-set code_outputs [get_ports {code_valid code_data[*] code_len[*] code_kind[*]}]
-set_output_delay {*}$outside -max 650 $code_outputs
-set_output_delay {*}$outside -min 0 $code_outputs
-set_input_delay {*}$outside -max 650 [get_ports code_credit]
-set_input_delay {*}$outside -min 0 [get_ports code_credit]
-
-# reset, a registered synchronous input from the top
-set_input_delay {*}$outside -max 650 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# scan
-set_input_delay {*}$outside -max 650 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-
-# scan_en is left free in the flow so that shift paths get hold repair. Both sign-off
-# modes hold it by case analysis, so it is given the whole cycle here, not a port budget.
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+# scan enable
+# scan_en is left free in the flow so that shift paths get hold repair. It changes only
+# between shift and capture, at the shift clock, so it is timed as in shift: 3 ns outside
+# and twelve cycles (10 ns) to every scan flop and clock gate, with hold at the usual edge.
+# Both sign-off modes hold it by case analysis and do not read these lines.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+set_multicycle_path -hold 11 -from [get_ports scan_en]

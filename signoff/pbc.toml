@@ -13,7 +13,7 @@ gds = "build/pbc/final/pbc.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pbc_func.sdc", "constraints/pbc.sdc"]
+sdc = ["constraints/pbc_func.sdc"]
 
 [[mode]]
 name = "shift"

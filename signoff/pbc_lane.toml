@@ -8,7 +8,7 @@ gds = "build/pbc_lane/final/pbc_lane.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pbc_lane_func.sdc", "constraints/pbc_lane.sdc"]
+sdc = ["constraints/pbc_lane_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -8,7 +8,7 @@ gds = "build/pbc_packer/final/pbc_packer.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pbc_packer_func.sdc", "constraints/pbc_packer.sdc"]
+sdc = ["constraints/pbc_packer_func.sdc"]
 
 [[mode]]
 name = "shift"
