@@ -1,0 +1,386 @@
+module pbc_lane_vertex (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  issue_tri,
+  input  logic [6:0]            issue_set0,
+  input  logic [6:0]            issue_set1,
+  input  logic                  s1_tri,
+  input  logic [6:0]            s1_set2,
+
+  input  logic                  s2_tri,
+  input  logic                  s2_start,
+  input  logic [2:0][6:0]       s2_set,
+  input  logic [2:0][24:0]      s2_tag,
+  output logic [2:0][1:0]       s3_holds,
+  output logic [2:0][1:0][7:0]  s3_slot,
+  output logic [2:0]            s3_ptr,
+
+  input  logic                  s3_tri,
+  input  logic                  s3_start,
+  input  logic [2:0][6:0]       s3_set,
+  input  logic [2:0][24:0]      s3_tag,
+  input  logic [2:0]            last_new,
+  input  logic [2:0]            last_way,
+  input  logic [2:0][7:0]       last_slot,
+  input  logic                  s4_tri,
+
+  output logic [3:0]            queue_load
+);
+
+  localparam int QUEUE = 5;
+  localparam int RECENT = 2;
+
+  typedef struct packed {
+    logic        valid;
+    logic [6:0]  set;
+    logic        way;
+    logic [24:0] tag;
+    logic [7:0]  slot;
+  } insert_t;
+
+  // last resolved triangle
+  logic            last_start;
+  logic [2:0][6:0] last_set;
+  logic [2:0][24:0] last_tag;
+
+  always_ff @(posedge clk) begin
+    if (s3_tri) begin
+      last_start <= s3_start;
+      last_set <= s3_set;
+      last_tag <= s3_tag;
+    end
+  end
+
+  insert_t last_entry [3];
+
+  for (genvar q = 0; q < 3; q++) begin : g_last
+    assign last_entry[q] = '{valid: last_new[q], set: last_set[q], way: last_way[q],
+                             tag: last_tag[q], slot: last_slot[q]};
+  end
+
+  // a block start clears the flip-flop state in the cycle after its resolve
+  logic flush;
+  assign flush = s4_tri && last_start;
+
+  // insert queue and the last writes that a read may have missed
+  insert_t queue [QUEUE];
+  insert_t recent [RECENT];
+  logic    write;
+
+  assign write = queue[0].valid && !flush;
+
+  logic [2:0] kept_count;
+  logic [2:0] queue_count;
+  insert_t    kept [QUEUE];
+  insert_t    queue_next [QUEUE];
+  logic [1:0] rank [3];
+
+  always_comb begin
+    queue_count = '0;
+    for (int j = 0; j < QUEUE; j++) begin
+      queue_count = queue_count + queue[j].valid;
+    end
+  end
+
+  assign rank[0] = 2'd0;
+  assign rank[1] = {1'b0, last_new[0]};
+  assign rank[2] = last_new[0] + last_new[1];
+
+  always_comb begin
+    for (int j = 0; j < QUEUE; j++) begin
+      if (flush) begin
+        kept[j] = '0;
+      end else if (write) begin
+        kept[j] = (j < QUEUE - 1) ? queue[j + 1] : '0;
+      end else begin
+        kept[j] = queue[j];
+      end
+    end
+    kept_count = flush ? 3'd0 : queue_count - write;
+    for (int j = 0; j < QUEUE; j++) begin
+      queue_next[j] = kept[j];
+      if (s4_tri) begin
+        for (int q = 0; q < 3; q++) begin
+          if (last_new[q] && kept_count + rank[q] == j) begin
+            queue_next[j] = last_entry[q];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < QUEUE; j++) begin
+        queue[j].valid <= 1'b0;
+      end
+      for (int j = 0; j < RECENT; j++) begin
+        recent[j].valid <= 1'b0;
+      end
+    end else begin
+      for (int j = 0; j < QUEUE; j++) begin
+        queue[j].valid <= queue_next[j].valid;
+      end
+      recent[0].valid <= write;
+      recent[1].valid <= recent[0].valid && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < QUEUE; j++) begin
+      queue[j].set <= queue_next[j].set;
+      queue[j].way <= queue_next[j].way;
+      queue[j].tag <= queue_next[j].tag;
+      queue[j].slot <= queue_next[j].slot;
+    end
+    recent[0].set <= queue[0].set;
+    recent[0].way <= queue[0].way;
+    recent[0].tag <= queue[0].tag;
+    recent[0].slot <= queue[0].slot;
+    recent[1].set <= recent[0].set;
+    recent[1].way <= recent[0].way;
+    recent[1].tag <= recent[0].tag;
+    recent[1].slot <= recent[0].slot;
+  end
+
+  assign queue_load = queue_count + (s4_tri ? last_new[0] + last_new[1] + last_new[2] : 4'd0);
+
+  // table copies, both written alike
+  logic        read_en [2];
+  logic [6:0]  read_addr [2];
+  logic [63:0] read_data [2];
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  assign read_en[0] = issue_tri || s1_tri;
+  assign read_addr[0] = s1_tri ? s1_set2 : issue_set0;
+  assign read_en[1] = issue_tri;
+  assign read_addr[1] = issue_set1;
+  assign write_data = {2{queue[0].slot[6:0], queue[0].tag}};
+  assign write_mask = queue[0].way ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
+
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    pbc_ram_1r1w #(.DEPTH(128), .WIDTH(64)) u_ram (
+      .clk(clk),
+      .read_en(read_en[c]),
+      .read_addr(read_addr[c]),
+      .read_data(read_data[c]),
+      .write_en(write),
+      .write_addr(queue[0].set),
+      .write_data(write_data),
+      .write_mask(write_mask)
+    );
+  end
+
+  logic [63:0] first_data;
+
+  always_ff @(posedge clk) begin
+    if (s1_tri) begin
+      first_data <= read_data[0];
+    end
+  end
+
+  // valid, top slot bit and replacement pointer of every set
+  logic [127:0][1:0] valid;
+  logic [127:0][1:0] top;
+  logic [127:0]      ptr;
+  logic              state_clk;
+
+  pbc_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(s4_tri || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      ptr <= '0;
+    end else begin
+      for (int s = 0; s < 128; s++) begin
+        logic toggle;
+        toggle = 1'b0;
+        for (int w = 0; w < 2; w++) begin
+          if (flush) begin
+            valid[s][w] <= 1'b0;
+          end
+          for (int q = 0; q < 3; q++) begin
+            if (last_new[q] && last_set[q] == s && last_way[q] == w) begin
+              valid[s][w] <= 1'b1;
+            end
+          end
+        end
+        for (int q = 0; q < 3; q++) begin
+          toggle = toggle ^ (last_new[q] && last_set[q] == s);
+        end
+        ptr[s] <= (ptr[s] && !flush) ^ toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    for (int s = 0; s < 128; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int q = 0; q < 3; q++) begin
+          if (last_new[q] && last_set[q] == s && last_way[q] == w) begin
+            top[s][w] <= last_slot[q][7];
+          end
+        end
+      end
+    end
+  end
+
+  // merge the macro words with every write they may lack
+  localparam int SOURCES = 3 + QUEUE + RECENT;
+
+  insert_t source [SOURCES];
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      source[q] = last_entry[2 - q];
+    end
+    for (int j = 0; j < QUEUE; j++) begin
+      source[3 + j] = queue[QUEUE - 1 - j];
+      source[3 + j].valid = queue[QUEUE - 1 - j].valid && !flush;
+    end
+    for (int j = 0; j < RECENT; j++) begin
+      source[3 + QUEUE + j] = recent[j];
+      source[3 + QUEUE + j].valid = recent[j].valid && !flush;
+    end
+  end
+
+  logic [2:0][63:0] way_data;
+
+  assign way_data[0] = first_data;
+  assign way_data[1] = read_data[1];
+  assign way_data[2] = read_data[0];
+
+  logic [2:0][1:0]      holds;
+  logic [2:0][1:0][7:0] slot;
+  logic [2:0]           pointer;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      logic toggle;
+      for (int w = 0; w < 2; w++) begin
+        logic       found;
+        logic       found_equal;
+        logic [7:0] found_slot;
+        logic [24:0] macro_tag;
+        logic [6:0]  macro_slot;
+        found = 1'b0;
+        found_equal = 1'b0;
+        found_slot = '0;
+        for (int i = SOURCES - 1; i >= 0; i--) begin
+          if (source[i].valid && source[i].set == s2_set[p] && source[i].way == w) begin
+            found = 1'b1;
+            found_equal = source[i].tag == s2_tag[p];
+            found_slot = source[i].slot;
+          end
+        end
+        macro_tag = way_data[p][32 * w +: 25];
+        macro_slot = way_data[p][32 * w + 25 +: 7];
+        if (found) begin
+          holds[p][w] = found_equal;
+          slot[p][w] = found_slot;
+        end else begin
+          holds[p][w] = valid[s2_set[p]][w] && !flush && macro_tag == s2_tag[p];
+          slot[p][w] = {top[s2_set[p]][w], macro_slot};
+        end
+        if (s2_start) begin
+          holds[p][w] = 1'b0;
+        end
+      end
+      toggle = 1'b0;
+      if (s4_tri) begin
+        for (int q = 0; q < 3; q++) begin
+          toggle = toggle ^ (last_new[q] && last_set[q] == s2_set[p]);
+        end
+      end
+      pointer[p] = s2_start ? 1'b0 : (ptr[s2_set[p]] && !flush) ^ toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_tri) begin
+      s3_holds <= holds;
+      s3_slot <= slot;
+      s3_ptr <= pointer;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // reference table, updated one cycle after each resolve
+  logic        ref_valid [128][2];
+  logic [24:0] ref_tag [128][2];
+  logic [7:0]  ref_slot [128][2];
+  logic        ref_ptr [128];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 128; s++) begin
+        ref_valid[s][0] <= 1'b0;
+        ref_valid[s][1] <= 1'b0;
+        ref_ptr[s] <= 1'b0;
+      end
+    end else if (s4_tri) begin
+      for (int s = 0; s < 128; s++) begin
+        logic toggle;
+        toggle = 1'b0;
+        for (int q = 0; q < 3; q++) begin
+          toggle = toggle ^ (last_new[q] && last_set[q] == s);
+        end
+        ref_ptr[s] <= (ref_ptr[s] && !last_start) ^ toggle;
+        for (int w = 0; w < 2; w++) begin
+          logic       written;
+          logic [24:0] tag;
+          logic [7:0] slot_value;
+          written = 1'b0;
+          tag = ref_tag[s][w];
+          slot_value = ref_slot[s][w];
+          for (int q = 0; q < 3; q++) begin
+            if (last_new[q] && last_set[q] == s && last_way[q] == w) begin
+              written = 1'b1;
+              tag = last_tag[q];
+              slot_value = last_slot[q];
+            end
+          end
+          ref_valid[s][w] <= written || (ref_valid[s][w] && !last_start);
+          ref_tag[s][w] <= tag;
+          ref_slot[s][w] <= slot_value;
+        end
+      end
+    end
+  end
+
+  // every lookup sees the table as the writes of all earlier triangles left it
+  always_ff @(posedge clk) begin
+    if (rst_n && s3_tri) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          logic expect_holds;
+          expect_holds = !s3_start && ref_valid[s3_set[p]][w] && ref_tag[s3_set[p]][w] == s3_tag[p];
+          assert (s3_holds[p][w] == expect_holds)
+            else $error("vertex lookup %0d way %0d misses a pending insert", p, w);
+          assert (!expect_holds || s3_slot[p][w] == ref_slot[s3_set[p]][w])
+            else $error("vertex lookup %0d way %0d reads a stale slot", p, w);
+        end
+        assert (s3_start || s3_ptr[p] == ref_ptr[s3_set[p]])
+          else $error("vertex lookup %0d reads a stale replacement pointer", p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_count - write + (s4_tri ? last_new[0] + last_new[1] + last_new[2] : 0) <= QUEUE
+              || flush)
+        else $error("vertex insert queue overflow");
+    end
+  end
+`endif
+
+endmodule
