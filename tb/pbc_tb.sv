@@ -798,7 +798,7 @@ module pbc_tb;
       follow_stimulus();
       loaded = check_case();
     end
-    $display("case %s: %0d stimulus records, %0d beats, %0d expected writes, %0d cut regions",
+    $display("case %s: %0d records, %0d beats, %0d listed writes, %0d cut regions",
              case_name, record_kind.size(), total_beats, expect_epoch.size(), cut_epoch.size());
     if (!loaded) begin
       finish_run();
