@@ -1,5 +1,4 @@
 module pbc_tb_l2
-  import pbc_pkg::*;
   import pbc_tb_pkg::*;
 (
   input  logic         clk,
