@@ -100,7 +100,8 @@ decoy would write words of triangles that the case never sent.
 The run begins with ``rst_n`` low for 16 cycles. It falls 1 ps after time 0, before the first
 clock edge, so that the synchronizer sees a real assertion. The first beat after every reset is
 presented in the first cycle after ``rst_n`` rises, whatever its idle count, while
-``tiler_ready`` is still low, and is held without decoys until it is taken. During an ``R`` record and a ``D`` record ``tiler_valid`` is low.
+``tiler_ready`` is still low, and is held without decoys until it is taken. During an ``R``
+record and a ``D`` record ``tiler_valid`` is low.
 
 
 L2 slice model
@@ -154,6 +155,8 @@ drain               At a ``D`` record every block closed so far in the epoch mus
 end                 After the last record every closed block of the last epoch must be written
                     completely, and 64 further cycles must pass without an unexpected write.
 credit              A write needs a credit held by the strip.
+first credit        The pulse in the first cycle with ``l2_ready`` high is counted, shown by
+                    the grant rule of the L2 slice model.
 L2 ready            ``l2_valid`` is never high while ``l2_ready`` is low.
 unknown             ``tiler_ready``, ``l2_ready`` and ``l2_valid`` are never X or Z once the
                     first reset has acted, nor ``l2_addr`` and ``l2_data`` during a write.
@@ -228,7 +231,7 @@ header last         a header written before the other words of its block        
 drain               one word never written                                        ``reset_mid``
 credit              writes made with no credit held                               ``credits_scarce``
 credit              pulses counted while ``l2_ready`` is low                      ``credits_scarce``
-grant               the pulse of the first cycle with ``l2_ready`` high ignored   ``reset_mid``
+first credit        the pulse of the first cycle with ``l2_ready`` high ignored   ``reset_mid``
 L2 ready            ``l2_valid`` high during the reset stretch                    ``reset_mid``
 unknown             ``l2_valid`` driven X for one cycle (four-state simulator)    ``reset_mid``
 reset levels        readies raised two cycles early, ten cycles late, and         ``reset_mid``
@@ -249,8 +252,9 @@ exact comparison with the model, since a triangle that reuses its predecessor's 
 that vertex as a slot, and a missed insert turns the slot into a literal.
 
 Verilator simulates in two states, so the ``unknown`` check acts only in the four-state
-simulator. Words written into a cut region are not compared. Scan is not exercised by this
-bench.
+simulator. Words written into a cut region are not compared. ``l2_addr`` and ``l2_data`` are not
+defined while ``l2_valid`` is low and are not looked at then. ``scan_out`` is not checked,
+because the stitched netlist carries chain data on it, and scan is not exercised by this bench.
 
 
 Running
@@ -267,4 +271,4 @@ the repository root:
 
 where ``build/bench/files.f`` lists the RTL files of ``design.json``, ``tb/macros/*.sv``,
 ``tb/cells/*.sv`` and the bench files, packages first. The same list runs in the four-state
-simulator through the project's make include (see ``tools/README.rst``).
+simulator that ``tools/README.rst`` names.
