@@ -6,8 +6,8 @@ module pbc_record_queue
   input  logic                  scan_en,
   input  logic                  write_a,
   input  logic                  write_b,
-  input  logic [REC_W-1:0]      record_a,
-  input  logic [REC_W-1:0]      record_b,
+  input  logic [REC_W-2:0]      record_a,
+  input  logic [REC_W-2:0]      record_b,
   output logic                  pop,
   output logic                  tri_valid,
   output logic [REC_BEAT_W-1:0] tri_data,
@@ -18,7 +18,11 @@ module pbc_record_queue
   localparam int PTR_W = $clog2(DEPTH);
   localparam int CREDIT_W = $clog2(TRI_CREDITS + 1);
 
-  logic [REC_W-1:0]    entry [DEPTH];
+  // the top record bit is zero in every kind and is not stored
+  localparam int STORED_W = REC_W - 1;
+
+  logic [STORED_W-1:0] entry [DEPTH];
+  logic [STORED_W-1:0] bank_data [2];
   logic [DEPTH-1:0]    entry_clk;
   logic [PTR_W-1:0]    write_ptr_q;
   logic [PTR_W-1:0]    write_ptr_b;
@@ -29,26 +33,27 @@ module pbc_record_queue
   logic                launch;
 
   // record b goes behind record a when both are written
+  // even and odd entries form two banks, and the two records of a cycle always
+  // land in different banks, so one select per bank serves all its entries
   assign write_ptr_b = write_ptr_q + PTR_W'(write_a);
+  assign bank_data[0] = (write_a && !write_ptr_q[0]) ? record_a : record_b;
+  assign bank_data[1] = (write_a && write_ptr_q[0]) ? record_a : record_b;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic take_a;
-    logic take_b;
+    logic                take;
+    logic [STORED_W-1:0] entry_q;
 
-    assign take_a = write_a && write_ptr_q == PTR_W'(e);
-    assign take_b = write_b && write_ptr_b == PTR_W'(e);
+    assign take = (write_a && write_ptr_q == PTR_W'(e)) || (write_b && write_ptr_b == PTR_W'(e));
 
     pbc_clock_gate u_gate (
       .clk(clk),
-      .enable(take_a | take_b),
+      .enable(take),
       .scan_en(scan_en),
       .gated_clk(entry_clk[e])
     );
 
-    logic [REC_W-1:0] entry_q;
-
     always_ff @(posedge entry_clk[e]) begin
-      entry_q <= take_b ? record_b : record_a;
+      entry_q <= bank_data[e % 2];
     end
 
     assign entry[e] = entry_q;
@@ -80,7 +85,7 @@ module pbc_record_queue
 
   always_ff @(posedge clk) begin
     if (second_q) begin
-      tri_data <= entry[read_ptr_q][REC_W-1:REC_BEAT_W];
+      tri_data <= {1'b0, entry[read_ptr_q][STORED_W-1:REC_BEAT_W]};
     end else begin
       tri_data <= entry[read_ptr_q][REC_BEAT_W-1:0];
     end
