@@ -21,6 +21,14 @@ module pbc_lane
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // The partition reset arrives late in the cycle, so only the port registers take it
+  // directly and the rest of the lane leaves reset one edge later, with the first beat.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // port registers
   logic                  beat_valid;
   logic [REC_BEAT_W-1:0] beat_data;
@@ -53,7 +61,7 @@ module pbc_lane
 
   pbc_lane_intake u_intake (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -95,7 +103,7 @@ module pbc_lane
 
   pbc_lane_issue u_issue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .head_valid(head_valid),
     .head_kind(head_kind),
     .head_end(head_end),
@@ -118,7 +126,7 @@ module pbc_lane
   logic [58:0] start_fields;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       region_size <= RESET_SIZE;
       block_ctx <= 1'b1;
     end else begin
@@ -150,7 +158,7 @@ module pbc_lane
   logic [2:0]       s1_edge_swap;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_valid <= 1'b0;
       s1_tri <= 1'b0;
     end else begin
@@ -201,7 +209,7 @@ module pbc_lane
   logic             s2_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_valid <= 1'b0;
       s2_tri <= 1'b0;
     end else begin
@@ -256,7 +264,7 @@ module pbc_lane
   logic             s3_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s3_valid <= 1'b0;
       s3_tri <= 1'b0;
     end else begin
@@ -301,7 +309,7 @@ module pbc_lane
   logic             s4_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s4_valid <= 1'b0;
       s4_tri <= 1'b0;
     end else begin
@@ -339,7 +347,7 @@ module pbc_lane
   logic        block_full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s5_valid <= 1'b0;
       s5_tri <= 1'b0;
     end else begin
@@ -378,7 +386,7 @@ module pbc_lane
 
   pbc_lane_vertex u_vertex (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .issue_tri(issue_tri),
     .issue_set0(head_vertex_set[0]),
@@ -410,7 +418,7 @@ module pbc_lane
 
   pbc_lane_edge u_edge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .issue_tri(issue_tri),
     .issue_bank(head_edge_bank[1:0]),
@@ -442,7 +450,7 @@ module pbc_lane
   // resolve
   pbc_lane_resolve u_resolve (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .s3_tri(s3_tri),
     .s3_start(s3_start),
     .s3_holds(s3_holds),
@@ -473,7 +481,7 @@ module pbc_lane
 
   pbc_lane_confirm u_confirm (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .s3_tri(s3_tri),
     .s3_match(s3_match),
     .s3_t(s3_t),
@@ -493,9 +501,10 @@ module pbc_lane
   );
 
   // triangle codes
-  logic [99:0] code;
-  logic [6:0]  first_length;
-  logic [6:0]  second_length;
+  logic [99:0] plain_code;
+  logic [6:0]  plain_length;
+  logic [46:0] reused_code;
+  logic [5:0]  reused_length;
   logic        two_beats;
 
   pbc_lane_encode u_encode (
@@ -508,11 +517,10 @@ module pbc_lane
     .candidate_k(candidate_k),
     .candidate_t(candidate_t),
     .candidate_e(candidate_e),
-    .reuse(reuse),
-    .swap(swap),
-    .code(code),
-    .first_length(first_length),
-    .second_length(second_length),
+    .plain_code(plain_code),
+    .plain_length(plain_length),
+    .reused_code(reused_code),
+    .reused_length(reused_length),
     .two_beats(two_beats)
   );
 
@@ -526,7 +534,7 @@ module pbc_lane
 
   pbc_lane_list u_list (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .reserve(reserve),
     .room(list_room),
     .s4_valid(s4_valid),
@@ -550,7 +558,7 @@ module pbc_lane
 
   pbc_lane_output u_output (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .e5_valid(s5_valid),
     .e5_start(s5_start),
@@ -558,9 +566,12 @@ module pbc_lane
     .e5_two(s5_tri && two_beats),
     .e5_end(s5_end),
     .e5_ctx(s5_ctx),
-    .e5_data(code),
-    .e5_first_length(first_length),
-    .e5_second_length(second_length),
+    .e5_plain(plain_code),
+    .e5_plain_length(plain_length),
+    .e5_reused(reused_code),
+    .e5_reused_length(reused_length),
+    .e5_reuse(reuse),
+    .e5_swap(swap),
     .e5_summary(s5_summary),
     .start_issue(issue_start),
     .start_ctx(!block_ctx),
@@ -594,7 +605,7 @@ module pbc_lane
   logic [3:0]  check_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cycle <= 0;
       waited <= 0;
       issue_slot <= '0;

@@ -41,17 +41,30 @@ module pbc_lane_confirm (
     assign qualified[k] = last_hit[k] && last_hit[(k + 1) % 3] && match[k];
   end
 
+  logic [7:0] near_slot;
+  logic [7:0] far_slot;
+
   always_comb begin
     candidate = |qualified;
     if (qualified[0]) begin
       candidate_k = 2'd0;
+      candidate_t = number[0];
+      candidate_e = edge_number[0];
+      near_slot = last_slot[0];
+      far_slot = last_slot[1];
     end else if (qualified[1]) begin
       candidate_k = 2'd1;
+      candidate_t = number[1];
+      candidate_e = edge_number[1];
+      near_slot = last_slot[1];
+      far_slot = last_slot[2];
     end else begin
       candidate_k = 2'd2;
+      candidate_t = number[2];
+      candidate_e = edge_number[2];
+      near_slot = last_slot[2];
+      far_slot = last_slot[0];
     end
-    candidate_t = number[candidate_k];
-    candidate_e = edge_number[candidate_k];
   end
 
   // ring entry of each triangle, one {none, slot} field per position
@@ -79,8 +92,8 @@ module pbc_lane_confirm (
   always_ff @(posedge clk) begin
     if (s4_tri) begin
       first_end <= 3'b001 << candidate_e;
-      near <= {1'b0, last_slot[candidate_k]};
-      far <= {1'b0, last_slot[(candidate_k == 2'd2) ? 2'd0 : candidate_k + 2'd1]};
+      near <= {1'b0, near_slot};
+      far <= {1'b0, far_slot};
       write_entry <= entry;
       write_number <= last_number;
     end

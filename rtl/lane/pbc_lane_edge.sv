@@ -89,25 +89,34 @@ module pbc_lane_edge (
   logic [1:0]       write_en;
   logic [1:0][5:0]  write_addr;
   logic [1:0][63:0] write_data;
+  logic [1:0]       has_first;
+  logic [1:0]       has_second;
+  logic [1:0][1:0]  first_edge;
+  logic [1:0][1:0]  second_edge;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [1:0] seen;
-      seen = '0;
-      write_en[b] = 1'b0;
-      write_addr[b] = '0;
-      write_data[b] = '0;
-      for (int k = 0; k < 3; k++) begin
+      has_first[b] = 1'b0;
+      has_second[b] = 1'b0;
+      first_edge[b] = 2'd0;
+      second_edge[b] = 2'd0;
+      for (int k = 2; k >= 0; k--) begin
         if (last_written[k] && last_place[k].bank == b) begin
-          if ((s4_tri && seen == 2'd0) || (s5_tri && seen == 2'd1)) begin
-            write_en[b] = 1'b1;
-            write_addr[b] = last_place[k].set;
-            write_data[b] = {k[1:0], last_number, last_place[k].tag};
-          end
-          seen = seen + 1'b1;
+          has_second[b] = has_first[b];
+          second_edge[b] = first_edge[b];
+          has_first[b] = 1'b1;
+          first_edge[b] = k[1:0];
         end
       end
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic [1:0] chosen;
+    assign chosen = s5_tri ? second_edge[b] : first_edge[b];
+    assign write_en[b] = (s4_tri && has_first[b]) || (s5_tri && has_second[b]);
+    assign write_addr[b] = last_place[chosen].set;
+    assign write_data[b] = {chosen, last_number, last_place[chosen].tag};
   end
 
   // two copies of two banks

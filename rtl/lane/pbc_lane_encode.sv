@@ -10,11 +10,10 @@ module pbc_lane_encode (
   input  logic [7:0]            candidate_t,
   input  logic [1:0]            candidate_e,
 
-  input  logic                  reuse,
-  input  logic                  swap,
-  output logic [99:0]           code,
-  output logic [6:0]            first_length,
-  output logic [6:0]            second_length,
+  output logic [99:0]           plain_code,
+  output logic [6:0]            plain_length,
+  output logic [46:0]           reused_code,
+  output logic [5:0]            reused_length,
   output logic                  two_beats
 );
 
@@ -26,10 +25,12 @@ module pbc_lane_encode (
   end
 
   logic [99:0] plain;
-  logic [6:0]  plain_length;
+  logic [6:0]  plain_bits;
   logic [1:0]  third;
+  logic [32:0] third_field;
+  logic        third_hit;
   logic [46:0] reused;
-  logic [5:0]  reused_length;
+  logic [5:0]  reused_bits;
 
   always_comb begin
     plain = {66'b0, field[0], 1'b0};
@@ -39,11 +40,24 @@ module pbc_lane_encode (
       2'b00:   plain = plain | {field[2], 67'b0};
       default: plain = plain | {24'b0, field[2], 43'b0};
     endcase
-    plain_length = 7'd28 + (last_hit[0] ? 7'd0 : 7'd24) + (last_hit[1] ? 7'd0 : 7'd24)
+    plain_bits = 7'd28 + (last_hit[0] ? 7'd0 : 7'd24) + (last_hit[1] ? 7'd0 : 7'd24)
                    + (last_hit[2] ? 7'd0 : 7'd24);
-    third = (candidate_k == 2'd0) ? 2'd2 : candidate_k - 2'd1;
-    reused = {field[third], 1'b0, candidate_e, candidate_t, candidate_k, 1'b1};
-    reused_length = last_hit[third] ? 6'd23 : 6'd47;
+    case (candidate_k)
+      2'd0: begin
+        third_field = field[2];
+        third_hit = last_hit[2];
+      end
+      2'd1: begin
+        third_field = field[0];
+        third_hit = last_hit[0];
+      end
+      default: begin
+        third_field = field[1];
+        third_hit = last_hit[1];
+      end
+    endcase
+    reused = {third_field, 1'b0, candidate_e, candidate_t, candidate_k, 1'b1};
+    reused_bits = third_hit ? 6'd23 : 6'd47;
   end
 
   logic [99:0] plain_q;
@@ -55,25 +69,19 @@ module pbc_lane_encode (
   always_ff @(posedge clk) begin
     if (s4_tri) begin
       plain_q <= plain;
-      plain_length_q <= plain_length;
+      plain_length_q <= plain_bits;
       two_literals_q <= last_two_literals;
       reused_q <= reused;
-      reused_length_q <= reused_length;
+      reused_length_q <= reused_bits;
     end
   end
 
-  // the reuse decision arrives late from the ring, so it only selects
-  always_comb begin
-    if (reuse) begin
-      code = {53'b0, reused_q[46:14], swap, reused_q[12:0]};
-      first_length = {1'b0, reused_length_q};
-    end else begin
-      code = plain_q;
-      first_length = two_literals_q ? 7'd64 : plain_length_q;
-    end
-  end
+  assign plain_code = plain_q;
+  assign plain_length = plain_length_q;
+  assign reused_code = reused_q;
+  assign reused_length = reused_length_q;
 
-  assign second_length = plain_length_q - 7'd64;
-  assign two_beats = !reuse && two_literals_q;
+  // two literals leave no edge with both ends hit, so such a code is never a reuse
+  assign two_beats = two_literals_q;
 
 endmodule

@@ -153,7 +153,7 @@ module pbc_lane_intake
       if (dequeue) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + order_valid - dequeue;
+      count <= next_count;
     end
   end
 
@@ -167,16 +167,48 @@ module pbc_lane_intake
       .gated_clk(entry_clk)
     );
 
+    logic [142:0]    stored_record;
+    logic [2:0][6:0] stored_vertex_set;
+    logic [2:0][6:0] stored_edge_place;
+    logic [2:0]      stored_edge_swap;
+
     always_ff @(posedge entry_clk) begin
-      entry_record[i] <= order_record;
-      entry_vertex_set[i] <= new_vertex_set;
-      entry_edge_place[i] <= new_edge_place;
-      entry_edge_swap[i] <= order_swap;
+      stored_record <= order_record;
+      stored_vertex_set <= new_vertex_set;
+      stored_edge_place <= new_edge_place;
+      stored_edge_swap <= order_swap;
+    end
+
+    assign entry_record[i] = stored_record;
+    assign entry_vertex_set[i] = stored_vertex_set;
+    assign entry_edge_place[i] = stored_edge_place;
+    assign entry_edge_swap[i] = stored_edge_swap;
+  end
+
+  // the kind and end of the next record are kept in flops, because issue decides on them
+  logic [$clog2(DEPTH)-1:0] next_read_ptr;
+  logic [$clog2(DEPTH):0]   next_count;
+  logic [142:0]             next_head;
+  logic                     ready_valid;
+  logic [2:0]               ready_flags;
+
+  assign next_read_ptr = read_ptr + dequeue;
+  assign next_count = count + order_valid - dequeue;
+  assign next_head = (order_valid && write_ptr == next_read_ptr) ? order_record : entry_record[next_read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+      ready_flags <= '0;
+    end else begin
+      ready_valid <= next_count != 0;
+      ready_flags <= {next_head[98], next_head[1:0]};
     end
   end
 
-  assign head_valid = count != 0;
-  assign head_record = entry_record[read_ptr];
+  assign head_valid = ready_valid;
+  assign head_record = {entry_record[read_ptr][142:99], ready_flags[2], entry_record[read_ptr][97:2],
+                        ready_flags[1:0]};
   assign head_vertex_set = entry_vertex_set[read_ptr];
   assign head_edge_swap = entry_edge_swap[read_ptr];
 

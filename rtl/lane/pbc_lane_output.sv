@@ -11,9 +11,12 @@ module pbc_lane_output
   input  logic                  e5_two,
   input  logic                  e5_end,
   input  logic                  e5_ctx,
-  input  logic [99:0]           e5_data,
-  input  logic [6:0]            e5_first_length,
-  input  logic [6:0]            e5_second_length,
+  input  logic [99:0]           e5_plain,
+  input  logic [6:0]            e5_plain_length,
+  input  logic [46:0]           e5_reused,
+  input  logic [5:0]            e5_reused_length,
+  input  logic                  e5_reuse,
+  input  logic                  e5_swap,
   input  logic [21:0]           e5_summary,
 
   input  logic                  start_issue,
@@ -51,11 +54,18 @@ module pbc_lane_output
     logic [21:0] summary;
   } record_t;
 
-  record_t    incoming;
-  logic [3:0] incoming_owed;
+  record_t     incoming;
+  logic [3:0]  incoming_owed;
+  logic [99:0] reused_data;
+  logic [6:0]  plain_first_length;
 
-  assign incoming = '{ctx: e5_ctx, data: e5_data, first_length: e5_first_length,
-                      second_length: e5_second_length, summary: e5_summary};
+  assign reused_data = {53'b0, e5_reused[46:14], e5_swap, e5_reused[12:0]};
+  assign plain_first_length = e5_two ? 7'd64 : e5_plain_length;
+  assign incoming = '{ctx: e5_ctx,
+                      data: e5_reuse ? reused_data : e5_plain,
+                      first_length: e5_reuse ? {1'b0, e5_reused_length} : plain_first_length,
+                      second_length: e5_plain_length - 7'd64,
+                      summary: e5_summary};
   assign incoming_owed = e5_valid ? {e5_end, e5_two, e5_code, e5_start} : 4'b0000;
 
   record_t    entry [DEPTH];
@@ -127,9 +137,13 @@ module pbc_lane_output
       .gated_clk(entry_clk)
     );
 
+    record_t held;
+
     always_ff @(posedge entry_clk) begin
-      entry[i] <= incoming;
+      held <= incoming;
     end
+
+    assign entry[i] = held;
   end
 
   assign backlog = count;
@@ -149,9 +163,13 @@ module pbc_lane_output
       .gated_clk(context_clk)
     );
 
+    logic [58:0] held;
+
     always_ff @(posedge context_clk) begin
-      start_record[c] <= start_fields;
+      held <= start_fields;
     end
+
+    assign start_record[c] = held;
   end
 
   // a context is busy until its end beat and its last list beat have gone
@@ -189,31 +207,53 @@ module pbc_lane_output
   logic [1:0]            type_next;
   logic                  ctx_next;
 
+  // The ring decides reuse late in the cycle, so a first code beat that goes out as it
+  // arrives takes reuse as its last select.
+  logic        direct_code;
+  logic [99:0] head_data;
+  logic [6:0]  head_first_length;
+  logic [63:0] other_data;
+  logic [6:0]  other_length;
+
+  assign direct_code = !stored && beat[1];
+  assign head_data = stored ? entry[read_ptr].data : e5_plain;
+  assign head_first_length = stored ? entry[read_ptr].first_length : plain_first_length;
+
   always_comb begin
-    data_next = '0;
-    length_next = '0;
+    other_data = '0;
+    other_length = '0;
     type_next = BEAT_START;
     ctx_next = head.ctx;
     if (send_list) begin
-      data_next = list_data;
-      length_next = list_length;
+      other_data = list_data;
+      other_length = list_length;
       type_next = BEAT_LIST;
       ctx_next = list_ctx;
     end else if (beat[0]) begin
-      data_next = {5'b0, start_record[head.ctx]};
+      other_data = {5'b0, start_record[head.ctx]};
     end else if (beat[1]) begin
-      data_next = head.data[63:0];
-      length_next = head.first_length;
+      other_data = head_data[63:0];
+      other_length = head_first_length;
       type_next = BEAT_CODE;
     end else if (beat[2]) begin
-      data_next = {28'b0, head.data[99:64]};
-      length_next = head.second_length;
+      other_data = {28'b0, head_data[99:64]};
+      other_length = head.second_length;
       type_next = BEAT_CODE;
     end else begin
-      data_next = {42'b0, head.summary};
+      other_data = {42'b0, head.summary};
       type_next = BEAT_END;
     end
   end
+
+  assign data_next = (direct_code && e5_reuse) ? reused_data[63:0] : other_data;
+  assign length_next = (direct_code && e5_reuse) ? {1'b0, e5_reused_length} : other_length;
+
+  // the send decision is late, so both counts are formed ahead of it
+  logic [4:0] credits_kept;
+  logic [4:0] credits_spent;
+
+  assign credits_kept = credits + credit;
+  assign credits_spent = credits + credit - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +261,7 @@ module pbc_lane_output
       credits <= 5'(CODE_CREDITS);
     end else begin
       code_valid <= send_code || send_list;
-      credits <= credits - (send_code || send_list) + credit;
+      credits <= (send_code || send_list) ? credits_spent : credits_kept;
     end
   end
 

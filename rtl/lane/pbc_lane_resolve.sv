@@ -33,6 +33,13 @@ module pbc_lane_resolve (
   assign used = s3_start ? 9'd0 : block_slots;
   assign s3_number = count[7:0];
 
+  // the next slots are formed ahead of the late hit decisions
+  logic [3:0][8:0] next_used;
+
+  for (genvar i = 0; i < 4; i++) begin : g_next
+    assign next_used[i] = used + 9'(i);
+  end
+
   logic [2:0] room;
   assign room[0] = used < 9'd256;
   assign room[1] = used < 9'd255;
@@ -69,7 +76,7 @@ module pbc_lane_resolve (
     fresh[1] = !hit[1] && (fresh[0] ? room[1] : room[0]);
     way[1] = s3_ptr[1] ^ (fresh[0] && s3_same_set[0]);
     if (!hit[1]) begin
-      slot[1] = used[7:0] + fresh[0];
+      slot[1] = fresh[0] ? next_used[1][7:0] : used[7:0];
     end else if (holds_second[0] ? over[0] : over[1]) begin
       slot[1] = slot[0];
     end else begin
@@ -95,7 +102,7 @@ module pbc_lane_resolve (
     way[2] = s3_ptr[2] ^ (fresh[0] && s3_same_set[1]) ^ (fresh[1] && s3_same_set[2]);
     chosen = !holds[0];
     if (!hit[2]) begin
-      slot[2] = used[7:0] + earlier;
+      slot[2] = next_used[earlier][7:0];
     end else if (by_second[chosen]) begin
       slot[2] = slot[1];
     end else if (by_first[chosen]) begin
@@ -114,7 +121,7 @@ module pbc_lane_resolve (
       block_full <= 1'b0;
     end else if (s3_tri) begin
       block_triangles <= count + 1'b1;
-      block_slots <= used + fresh[0] + fresh[1] + fresh[2];
+      block_slots <= fresh[2] ? next_used[earlier + 2'd1] : next_used[earlier];
       block_full <= (block_full && !s3_start) || !(defined[0] && defined[1] && defined[2]);
     end
   end

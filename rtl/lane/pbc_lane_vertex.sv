@@ -77,10 +77,13 @@ module pbc_lane_vertex (
   insert_t    queue_next [QUEUE];
   logic [1:0] rank [3];
 
-  always_comb begin
-    queue_count = '0;
-    for (int j = 0; j < QUEUE; j++) begin
-      queue_count = queue_count + queue[j].valid;
+  logic [2:0] count_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= count_next;
     end
   end
 
@@ -99,6 +102,7 @@ module pbc_lane_vertex (
       end
     end
     kept_count = flush ? 3'd0 : queue_count - write;
+    count_next = kept_count + (s4_tri ? last_new[0] + last_new[1] + last_new[2] : 3'd0);
     for (int j = 0; j < QUEUE; j++) begin
       queue_next[j] = kept[j];
       if (s4_tri) begin
@@ -111,38 +115,41 @@ module pbc_lane_vertex (
     end
   end
 
+  logic [QUEUE-1:0]  queue_valid;
+  logic [RECENT-1:0] recent_valid;
+  insert_t           queue_held [QUEUE];
+  insert_t           recent_held [RECENT];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int j = 0; j < QUEUE; j++) begin
-        queue[j].valid <= 1'b0;
-      end
-      for (int j = 0; j < RECENT; j++) begin
-        recent[j].valid <= 1'b0;
-      end
+      queue_valid <= '0;
+      recent_valid <= '0;
     end else begin
       for (int j = 0; j < QUEUE; j++) begin
-        queue[j].valid <= queue_next[j].valid;
+        queue_valid[j] <= queue_next[j].valid;
       end
-      recent[0].valid <= write;
-      recent[1].valid <= recent[0].valid && !flush;
+      recent_valid[0] <= write;
+      recent_valid[1] <= recent_valid[0] && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < QUEUE; j++) begin
-      queue[j].set <= queue_next[j].set;
-      queue[j].way <= queue_next[j].way;
-      queue[j].tag <= queue_next[j].tag;
-      queue[j].slot <= queue_next[j].slot;
+      queue_held[j] <= queue_next[j];
     end
-    recent[0].set <= queue[0].set;
-    recent[0].way <= queue[0].way;
-    recent[0].tag <= queue[0].tag;
-    recent[0].slot <= queue[0].slot;
-    recent[1].set <= recent[0].set;
-    recent[1].way <= recent[0].way;
-    recent[1].tag <= recent[0].tag;
-    recent[1].slot <= recent[0].slot;
+    recent_held[0] <= queue[0];
+    recent_held[1] <= recent[0];
+  end
+
+  always_comb begin
+    for (int j = 0; j < QUEUE; j++) begin
+      queue[j] = queue_held[j];
+      queue[j].valid = queue_valid[j];
+    end
+    for (int j = 0; j < RECENT; j++) begin
+      recent[j] = recent_held[j];
+      recent[j].valid = recent_valid[j];
+    end
   end
 
   assign queue_load = queue_count + (s4_tri ? last_new[0] + last_new[1] + last_new[2] : 4'd0);
