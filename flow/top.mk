@@ -1,0 +1,108 @@
+# alone, as make -f flow/top.mk, after make synth-pbc
+ifndef lay_out
+include flow/platform.mk
+include flow/settings.mk
+include tools/tools.mk
+BUILD ?= build
+STAMP := python3 flow/stamp.py
+SDC_pbc ?= constraints/pbc.sdc
+setting = $(or $($(1)_$(2)),$($(1)))
+values = $(foreach name,$(2),$(name)='$(call setting,$(name),$(1))')
+.PHONY: FORCE
+endif
+
+# top floorplan
+CORRIDOR_HEIGHT := 16
+PARTITION_GAP := 2
+PARTITION_GAP_LIMIT := 12
+BLOCK_HALO := 2
+CORRIDOR_CELLS := g_lane* u_write_stage* u_write_credit_stage* u_l2_port*
+CORRIDOR_DENSITY := 30
+PIN_PITCH_pbc := 0.192
+PDN_M5_PITCH_pbc := 5.4
+PDN_M5_OFFSET_pbc := 1.0
+PDN_M6_PITCH_pbc := 10.8
+PDN_M6_OFFSET_pbc := 3.0
+PDN_M7_PITCH := 10.8
+PDN_M7_OFFSET := 2.0
+PDN_M8_PITCH := 20
+PDN_M8_OFFSET := 4.0
+PDN_M9_PITCH := 50
+PDN_M9_OFFSET := 12.0
+
+# top placement
+PLACE_THREADS_pbc := 4
+PLACE_DENSITY_pbc := 0.85
+SCAN_CHAINS_pbc := 8
+CLOCK_LATENCY_PS_pbc := 600
+
+# top routing
+SIGNAL_LAYERS_pbc := M2-M7
+CLOCK_LAYERS_pbc := M4-M7
+ROUTE_ADJUSTMENT := 0.25
+
+TOP_BLOCKS := pbc_lane pbc_packer
+VIEWS_pbc_lane ?= $(BUILD)/pbc_lane/views
+VIEWS_pbc_packer ?= $(BUILD)/pbc_packer/views
+TOP_BLOCK_LEFS = $(foreach block,$(TOP_BLOCKS),$(VIEWS_$(block))/$(block).lef)
+TOP_BLOCK_LIBS = $(foreach block,$(TOP_BLOCKS),$(VIEWS_$(block))/$(block)_SS.lib)
+
+TOP_FLOORPLAN_SETTINGS = CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_DISTANCE CORRIDOR_HEIGHT \
+  PARTITION_GAP PARTITION_GAP_LIMIT BLOCK_HALO CORRIDOR_CELLS CORRIDOR_DENSITY PIN_PITCH \
+  PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_M7_OFFSET \
+  PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_PITCH PDN_M9_OFFSET
+TOP_PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CORRIDOR_HEIGHT CLOCK_LATENCY_PS LATENCY_SPREAD \
+  PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+TOP_ROUTE_SETTINGS = PLACE_THREADS CORRIDOR_HEIGHT PARTITION_GAP CLOCK_LATENCY_PS LATENCY_SPREAD \
+  SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT
+
+TOP_FLOORPLAN_SCRIPTS := flow/libs.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan_swap.tcl
+TOP_PLACE_SCRIPTS := flow/libs.tcl flow/top/place.tcl flow/top/scan_stitch.tcl flow/timing.tcl
+TOP_ROUTE_SCRIPTS := flow/libs.tcl flow/top/global_route.tcl flow/timing.tcl
+
+TOP_DIR := $(BUILD)/pbc
+TOP_SDC_SOURCES := $(wildcard constraints/pbc_*.tcl)
+top_views = LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' LIBS_SS='$(LIBS_SS) $(TOP_BLOCK_LIBS)'
+
+.PHONY: floorplan-pbc place-pbc route-pbc image-pbc check-floorplan
+floorplan-pbc: $(TOP_DIR)/floorplan/floorplan.odb
+place-pbc: $(TOP_DIR)/place/place.odb
+route-pbc: $(TOP_DIR)/route/global_route.odb
+image-pbc: $(TOP_DIR)/route/images.done
+
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/pbc.v FORCE
+	@$(STAMP) $@ $(TOP_DIR)/synth/pbc.v $(TOP_BLOCK_LEFS) $(TOP_FLOORPLAN_SCRIPTS) $(TOOL_SCRIPTS) flow/top.mk \
+	  -- $(call values,pbc,$(TOP_FLOORPLAN_SETTINGS))
+
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan/inputs.sha
+	NETLIST=$(TOP_DIR)/synth/pbc.v STAGE_DIR=$(TOP_DIR)/floorplan $(top_views) \
+	  $(call values,pbc,$(TOP_FLOORPLAN_SETTINGS)) \
+	  $(call lay_out,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan)
+
+$(TOP_DIR)/place/inputs.sha: $(TOP_DIR)/floorplan/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/floorplan/inputs.sha $(TOP_BLOCK_LIBS) $(SDC_pbc) $(TOP_SDC_SOURCES) $(TOP_PLACE_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,pbc,$(TOP_PLACE_SETTINGS))
+
+$(TOP_DIR)/place/place.odb: $(TOP_DIR)/place/inputs.sha
+	SDC=$(SDC_pbc) STAGE_DIR=$(TOP_DIR)/place FLOORPLAN=$(TOP_DIR)/floorplan/floorplan.odb $(top_views) \
+	  $(call values,pbc,$(TOP_PLACE_SETTINGS)) \
+	  $(call lay_out,flow/top/place.tcl,$(TOP_DIR)/place)
+
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/place/place.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/place/inputs.sha $(SDC_pbc) $(TOP_SDC_SOURCES) $(TOP_ROUTE_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,pbc,$(TOP_ROUTE_SETTINGS))
+
+$(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/route/inputs.sha
+	SDC=$(SDC_pbc) STAGE_DIR=$(TOP_DIR)/route PLACED=$(TOP_DIR)/place/place.odb $(top_views) \
+	  $(call values,pbc,$(TOP_ROUTE_SETTINGS)) \
+	  $(call lay_out,flow/top/global_route.tcl,$(TOP_DIR)/route)
+
+$(TOP_DIR)/route/images.done: $(TOP_DIR)/route/global_route.odb flow/top/images.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' DEF=$(TOP_DIR)/place/place.def \
+	  PLACE_IMAGE=$(TOP_DIR)/place/place.png CONGESTION_IMAGE=$(TOP_DIR)/route/congestion.png \
+	  $(call values,pbc,SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT) \
+	  openroad -no_init -no_splash -exit flow/top/images.tcl > $(TOP_DIR)/route/image_log.txt 2>&1
+	touch $@
+
+check-floorplan:
+	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/check_floorplan.py --build $(BUILD)
