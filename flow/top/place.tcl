@@ -1,0 +1,51 @@
+source flow/libs.tcl
+set_thread_count $::env(PLACE_THREADS)
+
+read_db $::env(FLOORPLAN)
+read_sdc $::env(SDC)
+source flow/timing.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# a first spread of the cells gives the chains their order
+global_placement -density $::env(PLACE_DENSITY)
+source flow/top/scan_stitch.tcl
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The corridor's partial blockage has steered global placement. It goes
+# before legalization, because the detailed placer counts the taps under it
+# as cells outside the rows.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set reports $::env(STAGE_DIR)
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_worst_slack -max > $reports/summary.txt
+report_tns >> $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+
+write_db $reports/place.odb
+write_def $reports/place.def
+write_verilog $reports/place.v
