@@ -87,7 +87,7 @@ proc macro_size {name} {
 # one column of macros, stacked from the top of the core down; pin_side
 # says where the macro pins face: east (MY) or west (R0)
 proc place_column {names x_edge pin_side} {
-  global core_y1 macro_y_step grid
+  global core_y0 core_y1 macro_y_step grid
   set y_top $core_y1
   foreach name $names {
     lassign [macro_size $name] w h
@@ -98,6 +98,9 @@ proc place_column {names x_edge pin_side} {
     } else {
       set x [expr {floor(($x_edge - $w) / $grid) * $grid}]
       set orient R0
+    }
+    if {$y < $core_y0} {
+      error "macro column at x $x_edge is too tall for the core at $name"
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     set y_top [expr {$y - $macro_y_step}]

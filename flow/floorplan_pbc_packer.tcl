@@ -1,11 +1,12 @@
-# Each lane packs into its own staging buffer, and the arbiter reads all
-# four toward the L2 port, so the staging macros stand in two facing
+# Each lane packs into its own staging buffer, and the arbiter reads them
+# all toward the L2 port, so the staging macros stand in two facing
 # columns around the packing logic. The header buffer joins the west column.
 set staging [macros_of fakeregfile_128x64]
 set headers [macros_of fakeram7_128x64]
+set half [expr {([llength $staging] + 1) / 2}]
 
-place_column [concat [lrange $staging 0 1] $headers] $core_x0 east
-place_column [lrange $staging 2 3] $core_x1 west
+place_column [concat [lrange $staging 0 [expr {$half - 1}]] $headers] $core_x0 east
+place_column [lrange $staging $half end] $core_x1 west
 
 keep_pin_room [concat $staging $headers] $::env(PIN_ROOM_DEPTH)
 
