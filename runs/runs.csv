@@ -2,3 +2,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_p
 packer-1,pbc_packer,place,c0a941e,24.0,0.0,-22.9,0,n/a,7483,70,30913,6.9
 packer-2,pbc_packer,place,13d6029,18.5,0.0,-23.1,0,n/a,7794,70,33085,4.1
 packer-3,pbc_packer,place,02c2554,31.1,0.0,-22.5,0,n/a,7852,65,33311,3.4
+lane-1,pbc_lane,place,6da14f9/a1cd8d8,-80.0,-47401.6,-16.9,2,n/a,6300,65,24429,5.5
+lane-2,pbc_lane,place,c0013f6,31.1,0.0,-23.4,1,n/a,6296,65,24275,4.0
+packer-4,pbc_packer,place,c0013f6,12.1,0.0,-20.6,0,n/a,7833,65,33549,3.6
