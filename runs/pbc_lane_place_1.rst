@@ -66,12 +66,15 @@ worst setup slack           -80.0 ps        +31.1 ps
 total negative slack        -47,402 ps      0
 worst path                  ``rst_n`` to    ``code_len[6]``
                             flop resets     output port
-worst internal slack        -3.5 ps         +58.2 ps
+worst internal slack        -50.0 ps        +58.2 ps
 global route overflow       2               1
 SLVT share                  5.5%            4.0%
 ==========================  ==============  ==============
 
-The worst internal path at 6bb620a runs from ``s2_edge_swap[1]`` to ``u_edge.s3_match[1]``,
+At 6da14f9 the worst path between registers also missed, by 50 ps, from
+``u_intake.low_beat[69]`` to ``u_intake.order_swap[1]`` through a chain of 17 compare cells
+(OA332 and AO332) in one cycle. At 6bb620a that compare no longer limits, and the worst
+internal path runs from ``s2_edge_swap[1]`` to ``u_edge.s3_match[1]``,
 the edge tag compare of the probe cycle, with 58 ps to spare.
 
 Open
