@@ -29,5 +29,6 @@ Records
 -------
 
 - ``pbc_packer_place_1.rst``: first placement of the packer, its outline and timing.
+- ``lanes.rst``: cell counts of the strip at two to five lanes.
 - ``pbc_lane_place_1.rst``: first placements of the lane, the halo rule of the outline and
   the reset port.
