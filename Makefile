@@ -89,7 +89,7 @@ views-$(1): $(BUILD)/$(1)/views/views.done
 image-$(1): $(BUILD)/$(1)/place/place.png
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/synth/inputs.sha $(FLOORPLAN_SCRIPTS) flow/floorplan_$(1).tcl $(TOOL_SCRIPTS) \
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS) flow/floorplan_$(1).tcl $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
@@ -98,7 +98,7 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	  $(call lay_out,flow/floorplan.tcl,$(BUILD)/$(1)/floorplan)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/inputs.sha $(SDC_$(1)) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) \
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/floorplan.def $(SDC_$(1)) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
@@ -107,7 +107,7 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 	  $(call lay_out,flow/place.tcl,$(BUILD)/$(1)/place)
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/inputs.sha $(SDC_$(1)) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) \
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(VIEW_SETTINGS))
 
 $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
