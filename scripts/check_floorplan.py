@@ -287,7 +287,7 @@ class Level:
             master = components[inst]["master"]
             if master.startswith("SDF"):
                 return "flop"
-            if re.match(r"(BUF|INV|HB)", master):
+            if re.match(r"(CK)?(BUF|INV)|HB", master):
                 return "buffer"
             return "block" if self.masters[master]["class"].startswith("BLOCK") else "other"
 
