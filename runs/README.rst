@@ -17,13 +17,15 @@ swap.
 ==============  ==========  =========  ===========  ===========  ============  ========
 level           RTL commit  cells      flip-flops   clock gates  area (um2)    SLVT
 ==============  ==========  =========  ===========  ===========  ============  ========
-``pbc_lane``    6da14f9     22,631     5,657        305          3,488         3.0%
-``pbc_packer``  d34bf78     28,787     10,415       469          5,015         1.1%
-``pbc``         6da14f9     36,339     15,032       117          6,793         0.6%
+``pbc_lane``    6da14f9     22,623     5,657        305          3,488         3.0%
+``pbc_packer``  d34bf78     28,782     10,415       469          5,015         1.1%
+``pbc``         6da14f9     36,334     15,032       117          6,793         0.6%
 ==============  ==========  =========  ===========  ===========  ============  ========
 
 The top is synthesized with the partitions as black boxes, so its count is its own logic.
-At 6da14f9 the strip holds 4 x 22,631 + 28,787 + 36,339 = 155,650 cells after synthesis.
+Cells are standard cells, macros and partitions left out. With the packer at d34bf78 and
+the rest at 6da14f9, the strip holds 4 x 22,623 + 28,782 + 36,334 = 155,608 cells after
+synthesis.
 
 Records
 -------

@@ -60,7 +60,7 @@ registered ``rst_n`` once and used the register inside placed at +36.9 ps. The c
 ==========================  ==============  ==============
 figure                      6da14f9         6bb620a
 ==========================  ==============  ==============
-cells after synthesis       22,631          22,577
+cells after synthesis       22,623          22,577
 placed cells                24,429          24,275
 worst setup slack           -80.0 ps        +31.1 ps
 total negative slack        -47,402 ps      0

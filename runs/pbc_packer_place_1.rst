@@ -10,7 +10,7 @@ hold for this partition.
 Outline
 -------
 
-Synthesis gave 28,787 cells, against 50,000 planned, but 10,415 of them are flip-flops. After
+Synthesis gave 28,782 cells, against 50,000 planned, but 10,415 of them are flip-flops. After
 the scan swap the cells cover 5,774 um\ :sup:`2`, an average of 0.20 um\ :sup:`2` a cell where
 the plan took 0.105. The width follows from that area at 63% of the rows plus the 1,485
 um\ :sup:`2` of macros, over the 101.8 um of core height.
@@ -18,7 +18,7 @@ um\ :sup:`2` of macros, over the 101.8 um of core height.
 ==========================  ============  ============
 figure                      plan          this run
 ==========================  ============  ============
-cells after synthesis       50,000        28,787
+cells after synthesis       50,000        28,782
 flip-flops                  not planned   10,415
 cell area (um2)             5,250         5,774
 outline (um)                94 x 104      107.136 x 104
