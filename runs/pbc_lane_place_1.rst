@@ -12,12 +12,9 @@ Outline and keep-outs
 ---------------------
 
 The pre-commit copy gave an outline of 85.1 by 104 um by the plan's rule, row area at 63%
-plus macro area. Detailed placement then failed::
-
-    [INFO DPL-0009] Utilization: 74.6%
-    [ERROR DPL-0036] Detailed placement failed, 1401 sites short
-
-Global placement had counted 87% of its free area as taken. The rows cut around the eight
+plus macro area. Detailed placement then failed 1,401 sites short at 74.6% of the core, after
+global placement had counted 87% of its free area as taken (the log lines are in
+``tools/logs/pbc_lane_place_short.txt``). The rows cut around the eight
 macros by their 2 um halos hold no cells, and the placer also treated the 40% partial
 blockages at the macro pin edges as full. The width now counts each macro with its halo, and
 the room for hold buffers is a soft blockage 2 um deep at each pin edge, which global
