@@ -3,10 +3,10 @@ Runs
 
 ``runs.csv`` has one row for each recorded run: the stage reached, setup and hold slack at SS,
 the global route overflow, router DRC markers, cell and macro area, core utilization, placed
-cells (taps left out) and the SLVT share. The commit is the tree that the run was built
-from; a pair names the RTL commit and the flow commit. Hold slack before the clock tree is with ideal
-clocks and is not repaired. Each run that decided something has a record beside it, named
-after its level and stage, with a picture of the layout.
+cells (taps left out) and the SLVT share. The commit is the tree that the run was built from,
+and a pair names the RTL commit and the flow commit. Hold slack before the clock tree is with
+ideal clocks and is not repaired. Each run that decided something has a record beside it,
+named after its level and stage, with a picture of the layout.
 
 Synthesis cell counts
 ---------------------
