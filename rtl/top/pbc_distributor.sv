@@ -399,6 +399,56 @@ module pbc_distributor
     done1 = done0 && (is_empty[1] || is_bad[1] || go_cfg1 || go_drop1 || go_plain1 || go_follow1 || go_open1 || refuse1);
   end
 
+  // every sum that the next state needs, formed from the flops so that the
+  // late decisions only select among them
+  logic [OCC_W-1:0]   occ_less1 [LANES];
+  logic [OCC_W-1:0]   occ_plus1 [LANES];
+  logic [OCC_W-1:0]   occ_plus2 [LANES];
+  logic [LEFT_W-1:0]  left_less1 [LANES];
+  logic [LEFT_W-1:0]  left_less2 [LANES];
+  logic [ERR_W-1:0]   err_plus1;
+  logic [ERR_W-1:0]   err_plus2;
+
+  logic [8:0]         order_at [PAIRS];
+  logic [2:0]         order_next [PAIRS][3][3];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        logic signed [OCC_W+1:0] diff;
+        diff = $signed({2'b00, occ_q[i]}) - $signed({2'b00, occ_q[j]});
+        for (int t = 0; t < 9; t++) begin
+          order_at[pair_index(i, j)][t] = diff <= $signed((OCC_W+2)'(t - 4));
+        end
+
+        // offsets by the pops, which come early, for every count of writes
+        for (int wi = 0; wi < 3; wi++) begin
+          for (int wj = 0; wj < 3; wj++) begin
+            for (int c = 0; c < 3; c++) begin
+              case ({pop[i], pop[j]})
+                2'b10: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 4];
+                2'b01: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 2];
+                default: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 3];
+              endcase
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      occ_less1[l] = occ_q[l] - 1'b1;
+      occ_plus1[l] = occ_q[l] + 1'b1;
+      occ_plus2[l] = occ_q[l] + OCC_W'(2);
+      left_less1[l] = lane_left_q[l] - 1'b1;
+      left_less2[l] = lane_left_q[l] - LEFT_W'(2);
+    end
+    err_plus1 = err_step(err_q);
+    err_plus2 = err_step(err_plus1);
+  end
+
   // records, without the top bit, which is zero in every kind
   // the data is chosen from the slot classes alone, and only the write enables
   // wait for the room and lane checks
@@ -515,56 +565,6 @@ module pbc_distributor
     end else if (go_open1) begin
       write_b = choice1;
     end
-  end
-
-  // every sum that the next state needs, formed from the flops so that the
-  // late decisions only select among them
-  logic [OCC_W-1:0]   occ_less1 [LANES];
-  logic [OCC_W-1:0]   occ_plus1 [LANES];
-  logic [OCC_W-1:0]   occ_plus2 [LANES];
-  logic [LEFT_W-1:0]  left_less1 [LANES];
-  logic [LEFT_W-1:0]  left_less2 [LANES];
-  logic [ERR_W-1:0]   err_plus1;
-  logic [ERR_W-1:0]   err_plus2;
-
-  logic [8:0]         order_at [PAIRS];
-  logic [2:0]         order_next [PAIRS][3][3];
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        logic signed [OCC_W+1:0] diff;
-        diff = $signed({2'b00, occ_q[i]}) - $signed({2'b00, occ_q[j]});
-        for (int t = 0; t < 9; t++) begin
-          order_at[pair_index(i, j)][t] = diff <= $signed((OCC_W+2)'(t - 4));
-        end
-
-        // offsets by the pops, which come early, for every count of writes
-        for (int wi = 0; wi < 3; wi++) begin
-          for (int wj = 0; wj < 3; wj++) begin
-            for (int c = 0; c < 3; c++) begin
-              case ({pop[i], pop[j]})
-                2'b10: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 4];
-                2'b01: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 2];
-                default: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 3];
-              endcase
-            end
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      occ_less1[l] = occ_q[l] - 1'b1;
-      occ_plus1[l] = occ_q[l] + 1'b1;
-      occ_plus2[l] = occ_q[l] + OCC_W'(2);
-      left_less1[l] = lane_left_q[l] - 1'b1;
-      left_less2[l] = lane_left_q[l] - LEFT_W'(2);
-    end
-    err_plus1 = err_step(err_q);
-    err_plus2 = err_step(err_plus1);
   end
 
   // next state

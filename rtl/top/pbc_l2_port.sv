@@ -18,6 +18,10 @@ module pbc_l2_port
 
   localparam int DEPTH = WR_CREDITS;
   localparam int PTR_W = $clog2(DEPTH);
+
+  function automatic logic [PTR_W-1:0] step(input logic [PTR_W-1:0] ptr);
+    return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
   localparam int WRITE_W = ADDR_W + WORD_W;
 
   logic [WRITE_W-1:0]     entry [DEPTH];
@@ -70,10 +74,10 @@ module pbc_l2_port
       count_q <= '0;
     end else begin
       if (push) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
+        write_ptr_q <= step(write_ptr_q);
       end
       if (send && !queue_empty) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
+        read_ptr_q <= step(read_ptr_q);
       end
       count_q <= count_q + (PTR_W+1)'(push) - (PTR_W+1)'(send && !queue_empty);
     end

@@ -21,6 +21,15 @@ module pbc_record_queue
   // the top record bit is zero in every kind and is not stored
   localparam int STORED_W = REC_W - 1;
 
+  function automatic logic [PTR_W-1:0] step(input logic [PTR_W-1:0] ptr);
+    return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // the two banks below need an even depth
+  if (DEPTH % 2 != 0) begin : g_odd_depth
+    $error("DIST_QUEUE_RECORDS must be even");
+  end
+
   logic [STORED_W-1:0] entry [DEPTH];
   logic [STORED_W-1:0] bank_data [2];
   logic [DEPTH-1:0]    entry_clk;
@@ -35,7 +44,7 @@ module pbc_record_queue
   // record b goes behind record a when both are written
   // even and odd entries form two banks, and the two records of a cycle always
   // land in different banks, so one select per bank serves all its entries
-  assign write_ptr_b = write_ptr_q + PTR_W'(write_a);
+  assign write_ptr_b = write_a ? step(write_ptr_q) : write_ptr_q;
   assign bank_data[0] = (write_a && !write_ptr_q[0]) ? record_a : record_b;
   assign bank_data[1] = (write_a && write_ptr_q[0]) ? record_a : record_b;
 
@@ -72,9 +81,13 @@ module pbc_record_queue
       second_q <= 1'b0;
       tri_valid <= 1'b0;
     end else begin
-      write_ptr_q <= write_ptr_q + PTR_W'(write_a) + PTR_W'(write_b);
+      if (write_b) begin
+        write_ptr_q <= step(write_ptr_b);
+      end else if (write_a) begin
+        write_ptr_q <= step(write_ptr_q);
+      end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
+        read_ptr_q <= step(read_ptr_q);
       end
       count_q <= count_q + (PTR_W+1)'(write_a) + (PTR_W+1)'(write_b) - (PTR_W+1)'(pop);
       credit_q <= credit_q - CREDIT_W'(launch) + CREDIT_W'(tri_credit);

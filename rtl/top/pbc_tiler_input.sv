@@ -20,6 +20,10 @@ module pbc_tiler_input
   localparam int DEPTH = 4;
   localparam int PTR_W = $clog2(DEPTH);
 
+  function automatic logic [PTR_W-1:0] step(input logic [PTR_W-1:0] ptr);
+    return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
   logic                in_valid_q;
   logic [2*KEEP_W-1:0] in_beat_q;
   logic                ready_q;
@@ -76,10 +80,10 @@ module pbc_tiler_input
       ready_q <= 1'b0;
     end else begin
       if (in_valid_q) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
+        write_ptr_q <= step(write_ptr_q);
       end
       if (take) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
+        read_ptr_q <= step(read_ptr_q);
       end
       count_q <= count_q + (PTR_W+1)'(in_valid_q) - (PTR_W+1)'(take);
       ready_q <= count_q + (PTR_W+1)'(in_valid_q) + (PTR_W+1)'(ready_q) < (PTR_W+1)'(DEPTH);
