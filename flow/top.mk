@@ -64,13 +64,17 @@ TOP_DIR := $(BUILD)/pbc
 TOP_SDC_SOURCES := $(wildcard constraints/pbc_*.tcl)
 top_views = LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' LIBS_SS='$(LIBS_SS) $(TOP_BLOCK_LIBS)'
 
+# under the Makefile, the partitions' own views are built first
+top_view_stamps = $(if $(PARTITIONS),$(foreach block,$(TOP_BLOCKS),\
+  $(if $(filter $(BUILD)/$(block)/views,$(VIEWS_$(block))),$(BUILD)/$(block)/views/views.done)))
+
 .PHONY: floorplan-pbc place-pbc route-pbc image-pbc check-floorplan
 floorplan-pbc: $(TOP_DIR)/floorplan/floorplan.odb
 place-pbc: $(TOP_DIR)/place/place.odb
 route-pbc: $(TOP_DIR)/route/global_route.odb
 image-pbc: $(TOP_DIR)/route/images.done
 
-$(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/pbc.v FORCE
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/pbc.v $(top_view_stamps) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/synth/pbc.v $(TOP_BLOCK_LEFS) $(TOP_FLOORPLAN_SCRIPTS) $(TOOL_SCRIPTS) flow/top.mk \
 	  -- $(call values,pbc,$(TOP_FLOORPLAN_SETTINGS))
 
