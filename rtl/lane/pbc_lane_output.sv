@@ -266,10 +266,18 @@ module pbc_lane_output
   end
 
   always_ff @(posedge clk) begin
-    if (send_code || send_list) begin
-      code_data <= data_next;
+    if (!rst_n) begin
+      code_len <= '0;
+      code_kind <= '0;
+    end else if (send_code || send_list) begin
       code_len <= length_next;
       code_kind <= {ctx_next, type_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_code || send_list) begin
+      code_data <= data_next;
     end
   end
 
