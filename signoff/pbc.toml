@@ -26,12 +26,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted without the clock and released through the two stages of pbc_sync"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the kit has no scan flop with an asynchronous clear, so the two stages of pbc_sync stay out of the chains and shift keeps the same synchronizer"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
