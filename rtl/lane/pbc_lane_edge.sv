@@ -113,10 +113,12 @@ module pbc_lane_edge (
 
   for (genvar b = 0; b < 2; b++) begin : g_write
     logic [1:0] chosen;
+    place_t     place;
     assign chosen = s5_tri ? second_edge[b] : first_edge[b];
+    assign place = (chosen == 2'd0) ? last_place[0] : (chosen == 2'd1) ? last_place[1] : last_place[2];
     assign write_en[b] = (s4_tri && has_first[b]) || (s5_tri && has_second[b]);
-    assign write_addr[b] = last_place[chosen].set;
-    assign write_data[b] = {chosen, last_number, last_place[chosen].tag};
+    assign write_addr[b] = place.set;
+    assign write_data[b] = {chosen, last_number, place.tag};
   end
 
   // two copies of two banks

@@ -135,6 +135,8 @@ module pbc_lane_intake
   logic [$clog2(DEPTH)-1:0] write_ptr;
   logic [$clog2(DEPTH)-1:0] read_ptr;
   logic [$clog2(DEPTH):0]   count;
+  logic [$clog2(DEPTH)-1:0] next_read_ptr;
+  logic [$clog2(DEPTH):0]   next_count;
 
   logic [142:0]    entry_record [DEPTH];
   logic [2:0][6:0] entry_vertex_set [DEPTH];
@@ -186,8 +188,6 @@ module pbc_lane_intake
   end
 
   // the kind and end of the next record are kept in flops, because issue decides on them
-  logic [$clog2(DEPTH)-1:0] next_read_ptr;
-  logic [$clog2(DEPTH):0]   next_count;
   logic [142:0]             next_head;
   logic                     ready_valid;
   logic [2:0]               ready_flags;
