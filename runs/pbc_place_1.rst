@@ -130,6 +130,14 @@ Checks
 with a tiler pin moved to the south edge, a flop moved into a gap and one scan input cut, and a
 packer DEF with a macro turned to S, failed seven checks, as expected.
 
+The early sign-off run on the placed DEF gives SIGNOFF PARTIAL with lock, placement (taps),
+exceptions, constrained and sdc passed::
+
+    PASS  placement    2 of 2 items passed, 4 s
+            note: only taps were judged, by the rows and by the 34319 of 34319 cells that lie on one
+    PASS  constrained  19 of 19 items passed, 105 s
+    PASS  sdc          22 of 22 items passed, 105 s
+
 Open
 ----
 
