@@ -138,8 +138,11 @@ module pbc_lane_list (
 
   assign read = can_read && start_sent[drain_ctx] && !writing && buffered + read_pending < 2'd2;
 
-  logic [1:0] words;
-  assign words = first_valid + second_valid;
+  logic [7:0] alloc_next;
+  logic       close_first;
+
+  assign alloc_next = second_valid ? alloc_ptr + 8'd2 : first_valid ? alloc_ptr + 8'd1 : alloc_ptr;
+  assign close_first = closed_count == 2'd0 || (closed_count == 2'd1 && read && drain_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +153,7 @@ module pbc_lane_list (
       closed_count <= '0;
       open_ctx <= 1'b0;
     end else begin
-      alloc_ptr <= alloc_ptr + words;
+      alloc_ptr <= alloc_next;
       written_ptr <= written_ptr + first_valid + second_pending;
       read_ptr <= read_ptr + read;
       reserved <= reserved + reserve - (s4_valid ? (s4_tri ? 4'd2 : 4'd1) : 4'd0);
@@ -166,10 +169,10 @@ module pbc_lane_list (
       closed[0] <= closed[1];
     end
     if (s4_valid && s4_ending) begin
-      if (closed_count - (read && drain_last) == 2'd0) begin
-        closed[0] <= '{end_ptr: alloc_ptr + words, half: total[0], ctx: s4_ctx};
+      if (close_first) begin
+        closed[0] <= '{end_ptr: alloc_next, half: total[0], ctx: s4_ctx};
       end else begin
-        closed[1] <= '{end_ptr: alloc_ptr + words, half: total[0], ctx: s4_ctx};
+        closed[1] <= '{end_ptr: alloc_next, half: total[0], ctx: s4_ctx};
       end
     end
   end

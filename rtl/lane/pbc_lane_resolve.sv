@@ -27,7 +27,6 @@ module pbc_lane_resolve (
   // pairs in s3_same_index and s3_same_set: bit 0 is (0, 1), bit 1 is (0, 2), bit 2 is (1, 2)
   logic [8:0] count;
   logic [8:0] used;
-  logic       full;
 
   assign count = s3_start ? 9'd0 : block_triangles;
   assign used = s3_start ? 9'd0 : block_slots;
@@ -45,72 +44,124 @@ module pbc_lane_resolve (
   assign room[1] = used < 9'd255;
   assign room[2] = used < 9'd254;
 
+  // position 0 sees the table as it was
+  logic       hit0;
+  logic       fresh0;
+  logic [7:0] table_slot0;
+
+  assign hit0 = s3_holds[0][0] || s3_holds[0][1];
+  assign fresh0 = !hit0 && room[0];
+  assign table_slot0 = s3_holds[0][0] ? s3_slot[0][0] : s3_slot[0][1];
+
+  // Positions 1 and 2 are worked out for every outcome of the positions before them and
+  // chosen once those are known, which keeps the chain of one triangle short.
+  logic [1:0]      hit1_if;
+  logic [1:0]      fresh1_if;
+  logic [1:0]      way1_if;
+  logic [1:0]      copy1_if;
+  logic [1:0]      way_of1_if;
+
+  always_comb begin
+    for (int f0 = 0; f0 < 2; f0++) begin
+      logic [1:0] over;
+      logic [1:0] holds;
+      for (int w = 0; w < 2; w++) begin
+        over[w] = f0 == 1 && s3_same_set[0] && s3_ptr[0] == w;
+        holds[w] = over[w] ? s3_same_index[0] : s3_holds[1][w];
+      end
+      hit1_if[f0] = holds[0] || holds[1];
+      fresh1_if[f0] = !hit1_if[f0] && room[f0];
+      way1_if[f0] = s3_ptr[1] ^ (f0 == 1 && s3_same_set[0]);
+      way_of1_if[f0] = !holds[0];
+      copy1_if[f0] = holds[0] ? over[0] : over[1];
+    end
+  end
+
+  logic [1:0][1:0] hit2_if;
+  logic [1:0][1:0] fresh2_if;
+  logic [1:0][1:0] from_first_if;
+  logic [1:0][1:0] from_second_if;
+  logic [1:0][1:0] way_of2_if;
+
+  always_comb begin
+    for (int f0 = 0; f0 < 2; f0++) begin
+      for (int f1 = 0; f1 < 2; f1++) begin
+        logic [1:0] holds;
+        logic [1:0] by_first;
+        logic [1:0] by_second;
+        logic       chosen;
+        for (int w = 0; w < 2; w++) begin
+          by_first[w] = f0 == 1 && s3_same_set[1] && s3_ptr[0] == w;
+          by_second[w] = f1 == 1 && s3_same_set[2] && way1_if[f0] == w;
+          if (by_second[w]) begin
+            holds[w] = s3_same_index[2];
+          end else if (by_first[w]) begin
+            holds[w] = s3_same_index[1];
+          end else begin
+            holds[w] = s3_holds[2][w];
+          end
+        end
+        chosen = !holds[0];
+        hit2_if[f0][f1] = holds[0] || holds[1];
+        fresh2_if[f0][f1] = !hit2_if[f0][f1] && room[f0 + f1];
+        from_second_if[f0][f1] = by_second[chosen];
+        from_first_if[f0][f1] = by_first[chosen] && !by_second[chosen];
+        way_of2_if[f0][f1] = chosen;
+      end
+    end
+  end
+
+  // choose by the real outcomes
   logic [2:0]      hit;
   logic [2:0]      fresh;
   logic [2:0]      way;
   logic [2:0][7:0] slot;
   logic [2:0]      defined;
 
-  logic [1:0] holds_second;
-  logic [1:0] over;
-  logic [1:0] holds;
-  logic [1:0] by_first;
-  logic [1:0] by_second;
-  logic       chosen;
-  logic [1:0] earlier;
+  logic [1:0] earlier_fresh;
+  logic [1:0] all_fresh;
 
-  // position 0 sees the table as it was
   always_comb begin
-    hit[0] = s3_holds[0][0] || s3_holds[0][1];
-    fresh[0] = !hit[0] && room[0];
+    logic f1;
+    logic second_way;
+    logic third_way;
+    hit[0] = hit0;
+    fresh[0] = fresh0;
     way[0] = s3_ptr[0];
-    slot[0] = hit[0] ? (s3_holds[0][0] ? s3_slot[0][0] : s3_slot[0][1]) : used[7:0];
-    defined[0] = hit[0] || fresh[0];
+    slot[0] = hit0 ? table_slot0 : used[7:0];
 
-    // position 1 sees the insert of position 0
-    for (int w = 0; w < 2; w++) begin
-      over[w] = fresh[0] && s3_same_set[0] && way[0] == w;
-      holds_second[w] = over[w] ? s3_same_index[0] : s3_holds[1][w];
-    end
-    hit[1] = holds_second[0] || holds_second[1];
-    fresh[1] = !hit[1] && (fresh[0] ? room[1] : room[0]);
-    way[1] = s3_ptr[1] ^ (fresh[0] && s3_same_set[0]);
+    hit[1] = hit1_if[fresh0];
+    f1 = fresh1_if[fresh0];
+    fresh[1] = f1;
+    way[1] = way1_if[fresh0];
+    second_way = way_of1_if[fresh0];
     if (!hit[1]) begin
-      slot[1] = fresh[0] ? next_used[1][7:0] : used[7:0];
-    end else if (holds_second[0] ? over[0] : over[1]) begin
+      slot[1] = fresh0 ? next_used[1][7:0] : used[7:0];
+    end else if (copy1_if[fresh0]) begin
       slot[1] = slot[0];
     end else begin
-      slot[1] = holds_second[0] ? s3_slot[1][0] : s3_slot[1][1];
+      slot[1] = s3_slot[1][second_way];
     end
-    defined[1] = hit[1] || fresh[1];
 
-    // position 2 sees the inserts of positions 0 and 1
-    for (int w = 0; w < 2; w++) begin
-      by_first[w] = fresh[0] && s3_same_set[1] && way[0] == w;
-      by_second[w] = fresh[1] && s3_same_set[2] && way[1] == w;
-      if (by_second[w]) begin
-        holds[w] = s3_same_index[2];
-      end else if (by_first[w]) begin
-        holds[w] = s3_same_index[1];
-      end else begin
-        holds[w] = s3_holds[2][w];
-      end
-    end
-    hit[2] = holds[0] || holds[1];
-    earlier = fresh[0] + fresh[1];
-    fresh[2] = !hit[2] && room[earlier];
-    way[2] = s3_ptr[2] ^ (fresh[0] && s3_same_set[1]) ^ (fresh[1] && s3_same_set[2]);
-    chosen = !holds[0];
+    earlier_fresh = {1'b0, fresh0} + {1'b0, f1};
+    hit[2] = hit2_if[fresh0][f1];
+    fresh[2] = fresh2_if[fresh0][f1];
+    way[2] = s3_ptr[2] ^ (fresh0 && s3_same_set[1]) ^ (f1 && s3_same_set[2]);
+    third_way = way_of2_if[fresh0][f1];
     if (!hit[2]) begin
-      slot[2] = next_used[earlier][7:0];
-    end else if (by_second[chosen]) begin
+      slot[2] = next_used[earlier_fresh][7:0];
+    end else if (from_second_if[fresh0][f1]) begin
       slot[2] = slot[1];
-    end else if (by_first[chosen]) begin
+    end else if (from_first_if[fresh0][f1]) begin
       slot[2] = slot[0];
     end else begin
-      slot[2] = s3_slot[2][chosen];
+      slot[2] = s3_slot[2][third_way];
     end
-    defined[2] = hit[2] || fresh[2];
+
+    for (int p = 0; p < 3; p++) begin
+      defined[p] = hit[p] || fresh[p];
+    end
+    all_fresh = earlier_fresh + {1'b0, fresh[2]};
   end
 
   // block state
@@ -121,7 +172,7 @@ module pbc_lane_resolve (
       block_full <= 1'b0;
     end else if (s3_tri) begin
       block_triangles <= count + 1'b1;
-      block_slots <= fresh[2] ? next_used[earlier + 2'd1] : next_used[earlier];
+      block_slots <= next_used[all_fresh];
       block_full <= (block_full && !s3_start) || !(defined[0] && defined[1] && defined[2]);
     end
   end

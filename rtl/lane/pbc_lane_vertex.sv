@@ -269,24 +269,33 @@ module pbc_lane_vertex (
   logic [2:0][1:0][7:0] slot;
   logic [2:0]           pointer;
 
+  // the first source that writes the way wins, as an and-or of one-hot terms
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       logic toggle;
       for (int w = 0; w < 2; w++) begin
-        logic       found;
-        logic       found_equal;
-        logic [7:0] found_slot;
-        logic [24:0] macro_tag;
-        logic [6:0]  macro_slot;
+        logic [SOURCES-1:0] writes;
+        logic [SOURCES-1:0] earlier;
+        logic [SOURCES-1:0] first;
+        logic               found;
+        logic               found_equal;
+        logic [7:0]         found_slot;
+        logic [24:0]        macro_tag;
+        logic [6:0]         macro_slot;
+        for (int i = 0; i < SOURCES; i++) begin
+          writes[i] = source[i].valid && source[i].set == s2_set[p] && source[i].way == w;
+        end
         found = 1'b0;
+        for (int i = 0; i < SOURCES; i++) begin
+          earlier[i] = found;
+          found = found || writes[i];
+        end
+        first = writes & ~earlier;
         found_equal = 1'b0;
         found_slot = '0;
-        for (int i = SOURCES - 1; i >= 0; i--) begin
-          if (source[i].valid && source[i].set == s2_set[p] && source[i].way == w) begin
-            found = 1'b1;
-            found_equal = source[i].tag == s2_tag[p];
-            found_slot = source[i].slot;
-          end
+        for (int i = 0; i < SOURCES; i++) begin
+          found_equal = found_equal || (first[i] && source[i].tag == s2_tag[p]);
+          found_slot = found_slot | ({8{first[i]}} & source[i].slot);
         end
         macro_tag = way_data[p][32 * w +: 25];
         macro_slot = way_data[p][32 * w + 25 +: 7];
