@@ -31,7 +31,9 @@ module pbc_packer
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // the reset fans out from a local register to keep the port hop short
+  // the reset fans out from a local register to keep the port hop short, and
+  // only the valid and credit outputs take rst_n directly, so that they are low
+  // in every cycle of a reset
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -88,6 +90,7 @@ module pbc_packer
     ) u_lane (
       .clk(clk),
       .rst_n(reset_n),
+      .port_rst_n(rst_n),
       .scan_en(scan_en),
       .beat_valid(beat_valid[l]),
       .beat_data(beat_data[l]),
@@ -130,6 +133,7 @@ module pbc_packer
   pbc_packer_output u_output (
     .clk(clk),
     .rst_n(reset_n),
+    .port_rst_n(rst_n),
     .scan_en(scan_en),
     .word_valid(word_valid),
     .word_header(word_header),

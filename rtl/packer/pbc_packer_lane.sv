@@ -12,6 +12,7 @@ module pbc_packer_lane
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic                   scan_en,
 
   // code beats, registered at the port
@@ -317,9 +318,15 @@ module pbc_packer_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= '0;
-      code_credit <= 1'b0;
     end else begin
       owed <= owed + DW'(op_valid) - DW'(give);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      code_credit <= 1'b0;
+    end else begin
       code_credit <= give;
     end
   end

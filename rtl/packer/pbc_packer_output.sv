@@ -3,6 +3,7 @@ module pbc_packer_output
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
 
   // words offered by the lanes
@@ -61,12 +62,18 @@ module pbc_packer_output
     if (!rst_n) begin
       credits <= CW'(WR_CREDITS);
       turn <= '0;
-      wr_valid <= 1'b0;
     end else begin
       credits <= credits - CW'(send) + CW'(credit_return);
       if (send) begin
         turn <= (int'(lane) == LANES - 1) ? '0 : lane + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      wr_valid <= 1'b0;
+    end else begin
       wr_valid <= send;
     end
   end
