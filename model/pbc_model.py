@@ -409,7 +409,6 @@ def beat_slots(data):
 class Strip:
     def __init__(self):
         self.epochs = [Distributor(0)]
-        self.drains = []
 
     @property
     def distributor(self):
@@ -422,18 +421,12 @@ class Strip:
     def reset(self):
         self.epochs.append(Distributor(len(self.epochs)))
 
-    def drain(self):
-        self.drains.append((len(self.epochs) - 1, len(self.distributor.blocks),
-                            sorted(b.number for b in self.distributor.open.values())))
-
     def run(self, records):
         for record in records:
             if record[0] == "B":
                 self.beat(record[2])
             elif record[0] == "R":
                 self.reset()
-            elif record[0] == "D":
-                self.drain()
         return self
 
     @property
