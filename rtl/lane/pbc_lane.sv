@@ -21,7 +21,7 @@ module pbc_lane
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // The partition reset arrives late in the cycle, so only the port registers take it
+  // the partition reset arrives late in the cycle, so only the port registers take it
   // directly and the rest of the lane leaves reset one edge later, with the first beat.
   logic reset_n;
 

@@ -49,7 +49,7 @@ module pbc_lane_issue
     end
   end
 
-  // The backlog counts code-bus cycles still owed beyond the pipeline, with two code beats
+  // the backlog counts code-bus cycles still owed beyond the pipeline, with two code beats
   // assumed per triangle until resolve tells. Taking back a beat that was assumed is only sound
   // while no later record has found the bus idle, so such a record marks the older ones.
   logic [3:0] backlog_cycles;

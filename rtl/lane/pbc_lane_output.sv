@@ -207,7 +207,7 @@ module pbc_lane_output
   logic [1:0]            type_next;
   logic                  ctx_next;
 
-  // The ring decides reuse late in the cycle, so a first code beat that goes out as it
+  // the ring decides reuse late in the cycle, so a first code beat that goes out as it
   // arrives takes reuse as its last select.
   logic        direct_code;
   logic [99:0] head_data;

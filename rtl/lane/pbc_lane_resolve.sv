@@ -53,7 +53,7 @@ module pbc_lane_resolve (
   assign fresh0 = !hit0 && room[0];
   assign table_slot0 = s3_holds[0][0] ? s3_slot[0][0] : s3_slot[0][1];
 
-  // Positions 1 and 2 are worked out for every outcome of the positions before them and
+  // positions 1 and 2 are worked out for every outcome of the positions before them and
   // chosen once those are known, which keeps the chain of one triangle short.
   logic [1:0]      hit1_if;
   logic [1:0]      fresh1_if;
