@@ -77,4 +77,6 @@ module pbc_packer_header_queue #(
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != CW'(DEPTH));
+
 endmodule

@@ -148,4 +148,7 @@ module pbc_packer_slots #(
     end
   end
 
+  // the credit reserve keeps a free slot for every beat that may open one
+  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free[free_slot]);
+
 endmodule

@@ -127,4 +127,6 @@ module pbc_packer_trackers
 
   assign base = region_base[base_tracker];
 
+  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free[free_tracker]);
+
 endmodule
