@@ -305,7 +305,7 @@ def test_protocol_error(name):
 @pytest.mark.parametrize("slot, field, value", [
     (cfg_slot(5, 256), "limit", 256), (cfg_slot(5, 0x201), "limit", 1), (cfg_slot(2, 34), "size", 34),
     (cfg_slot(2, 0x10022), "size", 34), (cfg_slot(3, 1 << 25), "vseed", 0), (cfg_slot(0, 1 << 34), "base", 0),
-])
+], ids=["limit 256", "limit low bits", "size 34", "size low bits", "vseed low bits", "base low bits"])
 def test_accepted_writes(slot, field, value):
     strip = run_slots([slot, tri_slot(0, (1, 2, 3), True, True)])
     assert strip.distributor.config[field] == value
