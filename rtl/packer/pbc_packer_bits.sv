@@ -19,7 +19,7 @@ module pbc_packer_bits
   input  logic [CODE_W+55:0] op_data,
   input  logic [2:0]        op_offset,
   input  logic              op_row_done,
-  input  logic              op_keep,
+  input  logic              op_in_region,
   input  logic [1:0]        op_row,
   input  logic [7:0]        op_index,
   input  logic              op_mark_code,
@@ -61,14 +61,14 @@ module pbc_packer_bits
   assign merged = partial[op_ctx] | shifted[63:0];
 
   // row and slot of this op
-  logic write_code;
-  logic write_list;
-  logic write_any;
-  logic stream_open;
+  logic          write_code;
+  logic          write_list;
+  logic          write_any;
+  logic          stream_open;
   logic [SW-1:0] stream_slot;
   logic [SW-1:0] write_slot;
 
-  assign write_code = op_valid && (op_flush || (op_code && op_row_done && op_keep));
+  assign write_code = op_valid && (op_flush || (op_code && op_row_done && op_in_region));
   assign write_list = op_valid && op_list;
   assign write_any = write_code || write_list;
   assign stream_open = op_list ? list_open[op_ctx] : code_open[op_ctx];
@@ -81,8 +81,9 @@ module pbc_packer_bits
 
   // partial rows and open slots
   for (genvar c = 0; c < 2; c++) begin : g_ctx
-    logic here;
-    logic partial_clk;
+    logic        here;
+    logic        partial_clk;
+    logic [63:0] bits;
 
     assign here = op_valid && op_ctx == 1'(c);
 
@@ -94,8 +95,6 @@ module pbc_packer_bits
     );
 
     // a start clears the row, because a cut stream leaves bits behind
-    logic [63:0] bits;
-
     always_ff @(posedge partial_clk) begin
       if (op_start) begin
         bits <= '0;

@@ -34,7 +34,7 @@ module pbc_packer_context
   output logic [CODE_W+55:0]     op_data,
   output logic [2:0]             op_offset,
   output logic                   op_row_done,
-  output logic                   op_keep,
+  output logic                   op_in_region,
   output logic [1:0]             op_row,
   output logic [7:0]             op_index,
   output logic                   op_mark_code,
@@ -89,12 +89,22 @@ module pbc_packer_context
   logic [15:0]   ctx_written [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_ctx
-    logic        here;
-    logic        ended;
-    logic [6:0]  row_fill;
-    logic [15:0] start_cap;
-    logic        start_clk;
-    logic        end_clk;
+    logic          here;
+    logic          ended;
+    logic [6:0]    row_fill;
+    logic [15:0]   start_cap;
+    logic          start_clk;
+    logic          end_clk;
+    logic [TW-1:0] tracker;
+    logic [15:0]   size;
+    logic [6:0]    errors;
+    logic          continued;
+    logic          wrapped;
+    logic          cap_large;
+    logic [7:0]    cap;
+    logic [8:0]    triangles;
+    logic [8:0]    list_length;
+    logic [3:0]    end_flags;
 
     assign here = ctx == 1'(c);
 
@@ -143,14 +153,6 @@ module pbc_packer_context
       .gated_clk(start_clk)
     );
 
-    logic [TW-1:0] tracker;
-    logic [15:0]   size;
-    logic [6:0]    errors;
-    logic          continued;
-    logic          wrapped;
-    logic          cap_large;
-    logic [7:0]    cap;
-
     always_ff @(posedge start_clk) begin
       tracker <= free_tracker;
       size <= beat_data[49:34];
@@ -176,10 +178,6 @@ module pbc_packer_context
       .scan_en(scan_en),
       .gated_clk(end_clk)
     );
-
-    logic [8:0] triangles;
-    logic [8:0] list_length;
-    logic [3:0] end_flags;
 
     always_ff @(posedge end_clk) begin
       triangles <= beat_data[8:0];
@@ -224,7 +222,18 @@ module pbc_packer_context
   end
 
   assign header_tracker = ctx_tracker[done_ctx];
-  assign header_row = {ctx_size[done_ctx], ctx_errors[done_ctx], ctx_end_flags[done_ctx][3:1], ctx_cut[done_ctx], ctx_wrapped[done_ctx], ctx_end_flags[done_ctx][0], ctx_continued[done_ctx], ctx_written[done_ctx], ctx_list_length[done_ctx], ctx_triangles[done_ctx]};
+  assign header_row = {
+    ctx_size[done_ctx],
+    ctx_errors[done_ctx],
+    ctx_end_flags[done_ctx][3:1],
+    ctx_cut[done_ctx],
+    ctx_wrapped[done_ctx],
+    ctx_end_flags[done_ctx][0],
+    ctx_continued[done_ctx],
+    ctx_written[done_ctx],
+    ctx_list_length[done_ctx],
+    ctx_triangles[done_ctx]
+  };
 
   // byte part of the alignment, the bit part follows in the bit packer
   logic [CODE_W+55:0] byte_shifted;
@@ -258,7 +267,7 @@ module pbc_packer_context
     op_flush <= is_end && ctx_in_region[ctx] && bits[5:0] != 6'd0;
     op_offset <= bits[2:0];
     op_row_done <= ctx_row_done[ctx];
-    op_keep <= ctx_in_region[ctx];
+    op_in_region <= ctx_in_region[ctx];
     op_mark_code <= ctx_in_region[ctx] && ((is_code && ctx_row_done[ctx] && bits[7:6] == 2'd3) || (is_end && bits[7:0] != 8'd0));
     op_code_last <= (is_end && bits[5:0] == 6'd0) ? bits[7:6] - 2'd1 : bits[7:6];
     op_mark_list <= (is_list && list_next[2:0] == 3'd0) || done_by_list || (done_by_end && list_count[2:0] != 3'd0);

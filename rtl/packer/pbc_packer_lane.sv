@@ -57,7 +57,7 @@ module pbc_packer_lane
   logic [CODE_W+55:0] op_data;
   logic [2:0]        op_offset;
   logic              op_row_done;
-  logic              op_keep;
+  logic              op_in_region;
   logic [1:0]        op_row;
   logic [7:0]        op_index;
   logic              op_mark_code;
@@ -91,7 +91,7 @@ module pbc_packer_lane
     .op_data(op_data),
     .op_offset(op_offset),
     .op_row_done(op_row_done),
-    .op_keep(op_keep),
+    .op_in_region(op_in_region),
     .op_row(op_row),
     .op_index(op_index),
     .op_mark_code(op_mark_code),
@@ -132,7 +132,7 @@ module pbc_packer_lane
     .op_data(op_data),
     .op_offset(op_offset),
     .op_row_done(op_row_done),
-    .op_keep(op_keep),
+    .op_in_region(op_in_region),
     .op_row(op_row),
     .op_index(op_index),
     .op_mark_code(op_mark_code),

@@ -58,16 +58,17 @@ module pbc_packer_reader
     FULL
   } state_t;
 
-  state_t        state;
-  logic [1:0]    read_row;
-  logic [SW-1:0] slot;
-  logic [TW-1:0] tracker;
-  logic [8:0]    word;
-  logic [1:0]    last_row;
-  logic          header;
-  logic          top_row_valid;
-  logic [63:0]   row_data [3];
+  state_t            state;
+  logic [1:0]        read_row;
+  logic [SW-1:0]     slot;
+  logic [TW-1:0]     tracker;
+  logic [8:0]        word;
+  logic [1:0]        last_row;
+  logic              header;
+  logic              top_row_valid;
+  logic [63:0]       row_data [3];
   logic [ADDR_W-1:0] region_base;
+  logic [9:0]        low_sum;
 
   // next word, header first
   logic free_now;
@@ -144,8 +145,10 @@ module pbc_packer_reader
 
   // rows 0 to 2 are held here, row 3 stays on the staging output
   for (genvar r = 0; r < 3; r++) begin : g_row
-    logic row_clk;
-    logic row_load;
+    logic        row_clk;
+    logic        row_load;
+    logic [63:0] header_row;
+    logic [63:0] data;
 
     assign row_load = state == HEADER_LOAD || (state == READ && read_row == 2'(r + 1));
 
@@ -155,9 +158,6 @@ module pbc_packer_reader
       .scan_en(scan_en),
       .gated_clk(row_clk)
     );
-
-    logic [63:0] header_row;
-    logic [63:0] data;
 
     if (r == 0) begin : g_first
       assign header_row = {region_base[14:0], header_read_data[47:41], 1'b0, header_read_data[40:0]};
@@ -182,8 +182,9 @@ module pbc_packer_reader
   end
 
   // address of the word, from the region base of its tracker
-  logic              base_clk;
-  logic              addr_clk;
+  logic base_clk;
+  logic low_clk;
+  logic addr_clk;
 
   pbc_clock_gate u_base_gate (
     .clk(clk),
@@ -197,9 +198,6 @@ module pbc_packer_reader
   end
 
   // the sum is split over two cycles, low bits first
-  logic [9:0] low_sum;
-  logic       low_clk;
-
   pbc_clock_gate u_low_gate (
     .clk(clk),
     .enable(state == READ && read_row == 2'd2),
