@@ -91,7 +91,6 @@ module pbc_packer_context
   for (genvar c = 0; c < 2; c++) begin : g_ctx
     logic          here;
     logic          ended;
-    logic [6:0]    row_fill;
     logic [15:0]   start_cap;
     logic          start_clk;
     logic          end_clk;
@@ -132,8 +131,7 @@ module pbc_packer_context
       end
     end
 
-    assign row_fill = {1'b0, ctx_bits[c][5:0]} + beat_len;
-    assign ctx_row_done[c] = row_fill[6];
+    assign ctx_row_done[c] = {1'b0, ctx_bits[c][5:0]} + beat_len > 7'd63;
     assign ctx_in_region[c] = ctx_cap_large[c] || ctx_bits[c][15:8] < ctx_cap[c];
     assign ctx_list_next[c] = ctx_list[c] + (list_pair ? 9'd2 : 9'd1);
     assign ctx_done_by_list[c] = ended && ctx_list_next[c] == ctx_list_length[c];
@@ -193,13 +191,13 @@ module pbc_packer_context
   // the beat's context
   logic [15:0] bits;
   logic [8:0]  list_count;
-  logic [8:0]  list_next;
+  logic [2:0]  list_next;
   logic        done_by_list;
   logic        done_by_end;
 
   assign bits = ctx_bits[ctx];
   assign list_count = ctx_list[ctx];
-  assign list_next = ctx_list_next[ctx];
+  assign list_next = ctx_list_next[ctx][2:0];
   assign done_by_list = is_list && ctx_done_by_list[ctx];
   assign done_by_end = is_end && ctx_done_by_end[ctx];
 

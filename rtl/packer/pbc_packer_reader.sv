@@ -171,7 +171,7 @@ module pbc_packer_reader
     always_ff @(posedge row_clk) begin
       if (state == HEADER_LOAD) begin
         data <= header_row;
-      end else if (last_row >= 2'(r)) begin
+      end else if (r == 0 || last_row > 2'(r - 1)) begin
         data <= stage_read_data;
       end else begin
         data <= '0;
