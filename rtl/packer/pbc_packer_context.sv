@@ -87,6 +87,11 @@ module pbc_packer_context
   logic          ctx_done_by_end [2];
   logic          ctx_cut [2];
   logic [15:0]   ctx_written [2];
+  logic          ctx_flush [2];
+  logic          ctx_mark_code [2];
+  logic [1:0]    ctx_code_last [2];
+  logic          ctx_mark_list [2];
+  logic [1:0]    ctx_list_last [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_ctx
     logic          here;
@@ -136,6 +141,13 @@ module pbc_packer_context
     assign ctx_list_next[c] = ctx_list[c] + (list_pair ? 9'd2 : 9'd1);
     assign ctx_done_by_list[c] = ended && ctx_list_next[c] == ctx_list_length[c];
     assign ctx_done_by_end[c] = ctx_list[c] == beat_data[17:9];
+
+    // op fields for a beat of this context
+    assign ctx_flush[c] = is_end && ctx_in_region[c] && ctx_bits[c][5:0] != 6'd0;
+    assign ctx_mark_code[c] = ctx_in_region[c] && ((is_code && ctx_row_done[c] && ctx_bits[c][7:6] == 2'd3) || (is_end && ctx_bits[c][7:0] != 8'd0));
+    assign ctx_code_last[c] = (is_end && ctx_bits[c][5:0] == 6'd0) ? ctx_bits[c][7:6] - 2'd1 : ctx_bits[c][7:6];
+    assign ctx_mark_list[c] = (is_list && (ctx_list_next[c][2:0] == 3'd0 || ctx_done_by_list[c])) || (is_end && ctx_done_by_end[c] && ctx_list[c][2:0] != 3'd0);
+    assign ctx_list_last[c] = is_list ? 2'((ctx_list_next[c][2:0] - 3'd1) >> 1) : 2'((ctx_list[c][2:0] - 3'd1) >> 1);
 
     // bits written once the stream has ended
     assign ctx_cut[c] = !ctx_cap_large[c] && (ctx_bits[c][15:8] > ctx_cap[c] || (ctx_bits[c][15:8] == ctx_cap[c] && ctx_bits[c][7:0] != 8'd0));
@@ -190,14 +202,12 @@ module pbc_packer_context
 
   // the beat's context
   logic [15:0] bits;
-  logic [8:0]  list_count;
-  logic [2:0]  list_next;
+  logic [8:1]  list_count;
   logic        done_by_list;
   logic        done_by_end;
 
   assign bits = ctx_bits[ctx];
-  assign list_count = ctx_list[ctx];
-  assign list_next = ctx_list_next[ctx][2:0];
+  assign list_count = ctx_list[ctx][8:1];
   assign done_by_list = is_list && ctx_done_by_list[ctx];
   assign done_by_end = is_end && ctx_done_by_end[ctx];
 
@@ -262,14 +272,14 @@ module pbc_packer_context
     op_start <= is_start;
     op_code <= is_code;
     op_list <= is_list;
-    op_flush <= is_end && ctx_in_region[ctx] && bits[5:0] != 6'd0;
+    op_flush <= ctx_flush[ctx];
     op_offset <= bits[2:0];
     op_row_done <= ctx_row_done[ctx];
     op_in_region <= ctx_in_region[ctx];
-    op_mark_code <= ctx_in_region[ctx] && ((is_code && ctx_row_done[ctx] && bits[7:6] == 2'd3) || (is_end && bits[7:0] != 8'd0));
-    op_code_last <= (is_end && bits[5:0] == 6'd0) ? bits[7:6] - 2'd1 : bits[7:6];
-    op_mark_list <= (is_list && list_next[2:0] == 3'd0) || done_by_list || (done_by_end && list_count[2:0] != 3'd0);
-    op_list_last <= is_list ? 2'((list_next[2:0] - 3'd1) >> 1) : 2'((list_count[2:0] - 3'd1) >> 1);
+    op_mark_code <= ctx_mark_code[ctx];
+    op_code_last <= ctx_code_last[ctx];
+    op_mark_list <= ctx_mark_list[ctx];
+    op_list_last <= ctx_list_last[ctx];
     if (is_list) begin
       op_data <= {56'd0, list_pair ? beat_data : {32'd0, beat_data[31:0]}};
       op_row <= list_count[2:1];
