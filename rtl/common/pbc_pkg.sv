@@ -1,7 +1,7 @@
 package pbc_pkg;
 
   // strip size
-  localparam int LANES = 4;
+  localparam int LANES = 5;
 
   // tiler stream
   localparam int TILER_W = 256;
@@ -53,7 +53,7 @@ package pbc_pkg;
   localparam logic [1:0] BEAT_END = 2'd3;
 
   // credits and queue depths
-  localparam int DIST_QUEUE_RECORDS = 16;
+  localparam int DIST_QUEUE_RECORDS = 32;
   localparam int TRI_CREDITS = 8;
   localparam int CODE_CREDITS = 16;
   localparam int WR_CREDITS = 8;
