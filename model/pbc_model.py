@@ -18,6 +18,8 @@ LANES = read_package_int("LANES")
 
 ADDR_MASK = (1 << 34) - 1
 SLOT_MASK = (1 << 128) - 1
+VERTEX_HASH_MASK = (1 << 25) - 1
+EDGE_HASH_MASK = (1 << 32) - 1
 
 # slot kinds
 SLOT_EMPTY = 0
@@ -54,11 +56,15 @@ def field_bits(value, width):
     return format(value & ((1 << width) - 1), f"0{width}b")[::-1]
 
 
+def vertex_fold(upper, vseed):
+    h = upper ^ vseed
+    g = (h ^ ((h << 3) & (h >> 4))) & VERTEX_HASH_MASK
+    return (g & 0x7F) ^ ((g >> 7) & 0x7F) ^ ((g >> 14) & 0x7F) ^ ((g >> 21) & 0xF)
+
+
 def vertex_hash(index, vseed):
     upper = index >> 7
-    h = upper ^ vseed
-    f = (h & 0x7F) ^ ((h >> 7) & 0x7F) ^ ((h >> 14) & 0x7F) ^ ((h >> 21) & 0xF)
-    return (index & 0x7F) ^ f, upper
+    return (index & 0x7F) ^ vertex_fold(upper, vseed), upper
 
 
 def edge_hash(a, b, eseed):
@@ -66,8 +72,9 @@ def edge_hash(a, b, eseed):
     hi = max(a, b)
     rotated = ((hi & 0x7FFFF) << 13) | (hi >> 19)
     m = lo ^ rotated ^ eseed
-    bank = (m >> 6) & 1
-    index = (m & 0x3F) ^ ((m >> 7) & 0x3F)
+    q = (m ^ ((m << 3) & (m >> 4))) & EDGE_HASH_MASK
+    bank = (q >> 6) & 1
+    index = (q & 0x3F) ^ ((q >> 7) & 0x3F)
     tag = ((hi & 0x3FFFFF) << 32) | lo
     return bank, index, tag
 

@@ -62,6 +62,15 @@ def headers(strip):
     return [block.region().header for block in strip.blocks]
 
 
+def grid_triangles(origin, width, rows, pitch):
+    triangles = []
+    for r in range(rows):
+        for c in range(width):
+            a, b = origin + r * pitch + c, origin + (r + 1) * pitch + c
+            triangles += [(a, b, a + 1), (a + 1, b, b + 1)]
+    return triangles
+
+
 def codes(triangles, vseed=0, eseed=0):
     compressor = model.BlockCompressor(vseed, eseed)
     for triangle in triangles:
@@ -145,14 +154,49 @@ def test_slots_full():
     assert flags["full"]
 
 
-def test_seeds_change_no_word():
-    # both hashes are linear in their seeds, which permute sets but never change which
-    # indices share one, so no seed can change a code
-    rng = random.Random(3)
-    triangles = [tuple(rng.getrandbits(10) for _ in range(3)) for _ in range(250)]
-    reference = model.compress_block(triangles)
-    for _ in range(4):
-        assert model.compress_block(triangles, rng.getrandbits(25), rng.getrandbits(32)) == reference
+def shared_sets(keys, place):
+    groups = defaultdict(list)
+    for key in keys:
+        groups[place(key)].append(key)
+    return {frozenset(group) for group in groups.values() if len(group) > 1}
+
+
+# a seed that only renamed the sets would leave every group of colliding keys as it was
+
+@pytest.mark.parametrize("vseed", [0x0B3_D2A1, 0x1A5_C3E7, 1 << 24])
+def test_vertex_seed_changes_collisions(vseed):
+    rng = random.Random(4)
+    indices = [rng.getrandbits(32) for _ in range(300)]
+    groups = [shared_sets(indices, lambda x: model.vertex_hash(x, seed)[0]) for seed in (0, vseed)]
+    assert groups[0] != groups[1]
+
+
+@pytest.mark.parametrize("eseed", [0x9ABC_DEF1, 0x1234_5678, 1 << 16])
+def test_edge_seed_changes_collisions(eseed):
+    rng = random.Random(4)
+    edges = [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(300)]
+    groups = [shared_sets(edges, lambda pair: model.edge_hash(*pair, seed)[:2]) for seed in (0, eseed)]
+    assert groups[0] != groups[1]
+
+
+SEEDS = [(0x0B3_D2A1, 0), (0, 0x9ABC_DEF1), (0x1A5_C3E7, 0x1234_5678)]
+
+
+@pytest.mark.parametrize("vseed, eseed", SEEDS)
+def test_seeds_change_written_words(vseed, eseed):
+    # a grid for edge reuse, then random picks from a pool large enough to evict vertices
+    rng = random.Random(5)
+    pool = [rng.getrandbits(32) for _ in range(180)]
+    triangles = grid_triangles(0x0123_4000, 12, 6, 0x500)
+    triangles += [tuple(rng.choice(pool) for _ in range(3)) for _ in range(30)]
+    block = [tri_slot(0, t, i == 0, i == len(triangles) - 1) for i, t in enumerate(triangles)]
+
+    def words(seeds):
+        return {line[4]: line[5] for line in run_slots(seeds + block).expected()}
+
+    seeded = words([cfg_slot(3, vseed), cfg_slot(4, eseed)])
+    assert seeded != words([])
+    assert decode.decode_block(seeded, 0).triangles == triangles
 
 
 # regions and headers
