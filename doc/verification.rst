@@ -26,9 +26,10 @@ cases from another folder. ``+period_ns`` sets the clock period (0.833 ns by def
 ==========================  ================================================================
 run                         covers
 ==========================  ================================================================
-``+test=workload``          ``LANES`` blocks open, runs of at most 16 triangles of one block,
-                            two triangles a beat and no idle beats, mesh blocks of about 250
-                            triangles (R6, R8), and the throughput figures
+``+test=workload``          four blocks open, as many as two triangles a beat keep busy at
+                            one triangle every two cycles each, runs of at most 16 triangles
+                            of one block, no idle beats, mesh blocks of about 250 triangles
+                            (R6, R8), and the throughput figures
 ``+test=sequential``        blocks sent one after another, one open at a time (R6)
 ``+test=limits``            triangle limit and continuation, code streams cut at the region
                             end, wraps and refused regions, region sums at the top of the
@@ -195,17 +196,23 @@ Throughput
 The workload run measures triangles taken at the tiler port over a steady window. The window
 opens at the first beat taken 400 cycles or more after the first beat of the run, and closes at
 the beat that leaves 64 beats of the stimulus still to send, so the tiler always has input
-inside it. Every triangle slot of a beat taken in the window counts, and a figure is rounded
+inside it. Every triangle slot of a beat taken in the window counts, and a rate is rounded
 down to one decimal.
+
+Only a lane that holds a block has input, and every open block holds one lane. The lane figure is
+therefore the strip figure divided by the mean number of open blocks over the cycles of the
+window, where the count after each beat taken comes from the bench's follower of the stimulus.
 
 ======================================  ======================================================
 figure                                  meaning
 ======================================  ======================================================
 ``triangles_per_kcycle``                triangles per 1000 cycles in the window (workload)
-``lane_triangles_per_kcycle``           the same divided by ``LANES`` (workload), 500 at four
-                                        lanes by the plan's budget
+``open_blocks``                         mean number of open blocks in the window, rounded
+                                        down to two decimals (workload)
+``lane_triangles_per_kcycle``           ``triangles_per_kcycle`` divided by the exact mean
+                                        of open blocks (workload), 500 by the specification
 ``window_start_ns``, ``window_end_ns``  the window, for the power activity (workload)
-``sequential_triangles_per_kcycle``     the same measure in the sequential run
+``sequential_triangles_per_kcycle``     the strip figure in the sequential run
 ``cycles``                              rising edges in the run, printed by every run
 ======================================  ======================================================
 

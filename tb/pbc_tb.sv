@@ -286,6 +286,7 @@ module pbc_tb;
   bit block_closed[int];
   int epoch_blocks[int];
   int drain_blocks[int][$];
+  int beat_open[int];
 
   function automatic void follow_reset();
     foreach (tag_state[t]) begin
@@ -394,6 +395,10 @@ module pbc_tb;
         "B": begin
           follow_slot(record_data[i][127:0]);
           follow_slot(record_data[i][255:128]);
+          beat_open[i] = 0;
+          foreach (tag_state[t]) begin
+            beat_open[i] += tag_state[t] == TAG_OPEN;
+          end
         end
         "R": begin
           follow_epoch++;
@@ -577,12 +582,16 @@ module pbc_tb;
   realtime window_start_ns = 0.0;
   realtime window_end_ns = 0.0;
   longint window_triangles = 0;
+  int presented_open = 0;
+  int open_blocks = 0;
+  longint window_open_cycles = 0;
 
   always @(posedge clk) begin
     cycle++;
 
     // reset and port levels
     if (rst_n === 1'b0) begin
+      open_blocks = 0;
       low_edges++;
       high_edges = 0;
       tiler_rose = 1'b0;
@@ -618,6 +627,7 @@ module pbc_tb;
     // beats taken and the throughput window
     if (checking && tiler_valid && tiler_ready === 1'b1) begin
       beats_taken++;
+      open_blocks = presented_open;
       if (!first_taken) begin
         first_taken = 1'b1;
         first_take_cycle = cycle;
@@ -636,6 +646,9 @@ module pbc_tb;
           window_triangles += (tiler_data[127:126] == SLOT_TRI) + (tiler_data[255:254] == SLOT_TRI);
         end
       end
+    end
+    if (window_open && !window_closed) begin
+      window_open_cycles += open_blocks;
     end
 
     // writes
@@ -660,13 +673,19 @@ module pbc_tb;
   // figures
   function automatic void print_figures();
     real rate;
+    real lane_rate;
+    real mean_open;
     if (test_name == "workload" || test_name == "sequential") begin
       if (window_closed && window_end > window_start) begin
         rate = $floor(window_triangles * 10000.0 / (window_end - window_start)) / 10.0;
         $display("window: %0d triangles in cycles %0d to %0d", window_triangles, window_start, window_end);
         if (test_name == "workload") begin
+          // lane figure over the lanes that hold a block
+          mean_open = real'(window_open_cycles) / (window_end - window_start);
+          lane_rate = window_open_cycles > 0 ? window_triangles * 1000.0 / window_open_cycles : 0.0;
           $display("FIGURE triangles_per_kcycle %0.1f", rate);
-          $display("FIGURE lane_triangles_per_kcycle %0.1f", $floor(rate * 10.0 / LANES) / 10.0);
+          $display("FIGURE open_blocks %0.2f", $floor(mean_open * 100.0) / 100.0);
+          $display("FIGURE lane_triangles_per_kcycle %0.1f", $floor(lane_rate * 10.0) / 10.0);
           $display("FIGURE window_start_ns %0.3f", window_start_ns);
           $display("FIGURE window_end_ns %0.3f", window_end_ns);
         end else begin
@@ -694,9 +713,10 @@ module pbc_tb;
     return other;
   endfunction
 
-  task automatic present(int idle, logic [255:0] data);
+  task automatic present(int idle, logic [255:0] data, int open_after);
     longint since = cycle;
     bit holding = fresh_reset;
+    presented_open = open_after;
     tiler_valid = 1'b0;
     tiler_data = decoy(data);
     if (fresh_reset) begin
@@ -813,7 +833,7 @@ module pbc_tb;
 
     foreach (record_kind[i]) begin
       case (record_kind[i])
-        "B": present(record_value[i], record_data[i]);
+        "B": present(record_value[i], record_data[i], beat_open[i]);
         "R": apply_reset(record_value[i]);
         "D": drain(i, 1'b0);
         "C": credit_mode = credit_mode_t'(record_value[i]);
