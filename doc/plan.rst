@@ -1,9 +1,9 @@
 Balalaika-PBC implementation plan
 =================================
 
-Balalaika-PBC is built as one ASAP7 strip of about 300,000 placed cells and 37 SRAM macros,
+Balalaika-PBC is built as one ASAP7 strip of 46 SRAM macros and about 225,000 placed cells,
 clocked by ``clk`` at 1.2 GHz (833 ps). The top level ``pbc`` holds the distributor, the reset
-logic, the L2 port and a corridor of top cells along the south edge. ``LANES`` (4) copies of the
+logic, the L2 port and a corridor of top cells along the south edge. ``LANES`` (5) copies of the
 lane partition ``pbc_lane`` and one packer partition ``pbc_packer`` are hardened and placed above
 the corridor. What the strip does is defined in the Balalaika-PBC specification, and what is seen
 at its ports in the Balalaika-PBC interface. This document specifies how it is built.
@@ -15,19 +15,51 @@ macros' typical-only timing view are marked as estimates.
 Levels and partitions
 ---------------------
 
-============  ==============  ======================  =============  ======  ============
-level         module          instance in ``pbc``     planned cells  macros  cell ceiling
-============  ==============  ======================  =============  ======  ============
-top           ``pbc``                                 30,000         0       60,000
-distributor   (top logic)     ``u_distributor``       part of top
-lane          ``pbc_lane``    ``g_lane[l].u_lane``    55,000 each    8 each  110,000
-packer        ``pbc_packer``  ``u_packer``            50,000         5       100,000
-============  ==============  ======================  =============  ======  ============
+============  ==============  ======================  ========  ============
+level         module          instance in ``pbc``     macros    cell ceiling
+============  ==============  ======================  ========  ============
+top           ``pbc``                                 0         60,000
+distributor   (top logic)     ``u_distributor``
+lane          ``pbc_lane``    ``g_lane[l].u_lane``    8 each    110,000
+packer        ``pbc_packer``  ``u_packer``            6         100,000
+============  ==============  ======================  ========  ============
 
-The cell ceilings are twice the planned counts and are part of the locked limits. ``LANES`` is
-the package constant ``pbc_pkg::LANES``, so that the packer's ports follow it without a parameter
-override. It is 4. After trial synthesis it may be set from 2 to 5 to bring the strip nearest
-300,000 cells, and it is then fixed. The lanes are identical and take no lane number.
+``LANES`` is the package constant ``pbc_pkg::LANES``, so that the packer's ports follow it
+without a parameter override. The lanes are identical and take no lane number. The cell
+ceilings are part of the locked limits and are twice the first estimates of 30,000 cells at the
+top, 55,000 in a lane and 50,000 in the packer.
+
+Cell counts
+~~~~~~~~~~~
+
+The first estimates gave about 300,000 placed cells at four lanes. Trial synthesis at four lanes
+gave far less, and the estimates were corrected from it. ``LANES`` was planned at 4, with any
+value from 2 to 5 accepted after trial synthesis to bring the strip nearest 300,000 cells. At
+four lanes the strip holds about 161,000 placed cells. Five lanes bring it nearest, to about
+199,000 in the lane count trial, so ``LANES`` is 5 and is now fixed.
+
+The trial was run with 16-record distributor queues. Their increase to 32 records (Sizes and
+margins) adds 11,440 flip-flops to the top, and synthesis of the top at 57d25ec gives 50,643
+cells where the trial gave 33,750 at five lanes.
+
+==========  ===============  ==================  ==================  ==================
+level       first estimate   trial, four lanes   synthesis, five     placed, five lanes
+                                                 lanes (57d25ec)     (estimate)
+==========  ===============  ==================  ==================  ==================
+lane        55,000           22,577              22,815              24,500 each
+packer      50,000           31,121              38,815              41,800
+top         30,000           28,402              50,643              61,200
+strip       300,000          149,831             203,533             225,700
+==========  ===============  ==================  ==================  ==================
+
+The first estimates count placed cells, and the two synthesis columns synthesized cells. The
+placed estimate adds the growth that the first placement of each level gave, 7.5% in the lane,
+7.8% in the packer and 21% at the top (28,407 to 34,319 cells). The top's estimate is just above
+its ceiling of 60,000, so its growth must be checked against that ceiling at its first five-lane
+placement.
+
+Partitions and their ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every functional partition port is driven by a flip-flop or feeds one, with at most a buffer
 between, so that every boundary is a register-to-register hop. Flow control across boundaries
@@ -37,14 +69,17 @@ corridor carries ``CORRIDOR_STAGES`` (1) register stage on every partition bus i
 Distributor
     Input registers at the tiler pins and a skid queue behind the registered ``tiler_ready``,
     slot decode, the configuration registers, the tag states, the region pointer, block
-    numbering, lane choice, one queue of ``DIST_QUEUE_RECORDS`` (16) records of 144 bits for each
-    lane, a credit counter for each lane and the serializer that sends a record in two beats.
+    numbering, lane choice, one queue of ``DIST_QUEUE_RECORDS`` (32) records for each lane, a
+    credit counter for each lane and the serializer that sends a record in two beats. A queue
+    entry stores 143 bits, since the top bit of a 144-bit record is zero in every kind.
 
 Lane
     Input queue, hash, probe, confirm, assign, encode, insert and output, in pipeline order. The
     probe cycle holds the macro read, the tag compare and the way select. The insertions of
     triangle ``n`` reach triangle ``n+1`` through bypass registers compared beside the macro read
-    data, and up to three vertex inserts wait in an insert queue that the bypass also covers.
+    data. Vertex inserts wait in an insert queue of five entries, the depth that the issue rule
+    needs, since a triangle is issued only while at most three inserts are queued or arriving.
+    The bypass covers the previous triangle's inserts, the queue and the last two table writes.
     Valid bits, the top slot bit of every vertex way and the replacement pointers are flip-flops
     cleared in one cycle at a block start.
 
@@ -52,10 +87,14 @@ Packer
     ``LANES`` code inputs, one staging buffer for each lane, the bit packer, the header buffer, a
     round-robin word arbiter in which headers take priority, and the write port to the top.
 
-Each queued insert and bypass entry of a lane carries the serial number of its block, wide
-enough that it cannot repeat while an entry lives. A single parity bit is not enough, because a
-one-triangle block can sit between two blocks on one lane, and the third block would then match
-the first one's entries. At a block start the pending table writes of older blocks are dropped.
+A block start in a lane invalidates every queued vertex insert and every bypass entry, of both
+tables, in the cycle after the start triangle is resolved and together with the table valid
+bits. The pending table writes of older blocks are dropped, and no entry of an older block can
+match a lookup of the new one. The lookups of the start triangle itself miss in every way. The
+entries therefore carry no block identity. The plan first gave each entry a block parity bit and
+then a serial number, because one parity bit lets a third block match the first block's entries
+when a one-triangle block sits between them on one lane. Dropping every older entry covers that
+case as well and needs no compare.
 
 
 Memories
@@ -69,13 +108,14 @@ edge table       lane    ``fakeregfile_64x64``   1R1W 64x64   8.36 x 28.00     4
 history ring     lane    ``fakeram7_256x32``     SP 256x32    8.36 x 42.00     1 a lane  2
 vertex list      lane    ``fakeram7_128x64``     SP 128x64    16.72 x 21.60    1 a lane  2
 header buffer    packer  ``fakeram7_128x64``     SP 128x64    16.72 x 21.60    1         2
-output staging   packer  ``fakeregfile_128x64``  1R1W 128x64  8.36 x 33.60     4         3
+output staging   packer  ``fakeregfile_128x64``  1R1W 128x64  8.36 x 33.60     5         3
 ===============  ======  ======================  ===========  ===============  ========  ========
 
-That is 32 macros in the lanes and 5 in the packer. They cover 2,210 um\ :sup:`2` in a lane,
-1,485 um\ :sup:`2` in the packer and 10,326 um\ :sup:`2` in the strip. Every macro is instantiated
-through ``pbc_ram_1r1w`` or ``pbc_ram_sp`` and simulated with the project's own model, because the
-kit ships stubs or models with other ports. A read of the 1R1W address being written returns the
+That is 8 macros in each lane and ``LANES`` + 1 in the packer, a staging buffer for each lane
+and the header buffer, so 46 in all. They cover 2,210 um\ :sup:`2` in a lane, 1,766 um\ :sup:`2`
+in the packer and 12,818 um\ :sup:`2` in the strip. Every macro is instantiated through
+``pbc_ram_1r1w`` or ``pbc_ram_sp`` and simulated with the project's own model, because the kit
+ships stubs or models with other ports. A read of the 1R1W address being written returns the
 old word, and the single-port macros hold their last read data through a write.
 
 The macros have a typical timing view only. It is used at every corner with a 10% derate, and
@@ -132,38 +172,50 @@ Floorplan
 ---------
 
 The strip is a 5:1 rectangle between the tiler to the north and the L2 slice to the south. From
-west to east it holds the distributor region, the four lane sites and the packer site. The lanes
+west to east it holds the distributor region, the five lane sites and the packer site. The lanes
 and the packer stand full height above the corridor, and the distributor region takes the full
 height of the strip.
 
 Outline
 ~~~~~~~
 
-A partition is 104 um high, the strip height of 120 um less the 16 um corridor. Its width is
-its row area at the starting utilization of 63% plus its macro area, divided by that height. The
-plan uses an average placed cell of 0.105 um\ :sup:`2`, the figure at which the planned counts
-fill the outline. Trial synthesis gives the real average and fixes the outline.
+A partition takes the strip height less the 16 um corridor. Its width holds its row area at the
+starting utilization of 63%, plus its macros and their 2 um halos, over its core height, which
+is the partition height less a margin of 1.08 um on each side. The row area counts every
+flip-flop as the ``SDFHx1`` scan flip-flop (0.3645 um\ :sup:`2`) that replaces it. The
+distributor region is sized by the same rule from the top's cells that do not stand in the
+corridor, over the strip's core height. The strip height is then chosen so that the sum of the
+widths is five times the height.
 
-==================  ================================================  ===========
-site                width                                             x (um)
-==================  ================================================  ===========
-distributor         60 um (record queues, decode, tag map)            0 to 60
-lane 0 to 3         (55,000 x 0.105 / 0.63 + 2,210) / 104 = 109 um    62 to 504
-packer              (50,000 x 0.105 / 0.63 + 1,485) / 104 = 94 um     506 to 600
-gaps                5 x 2 um                                          
-==================  ================================================  ===========
+At four lanes with 16-record queues the partitions were 104 um high, and the strip was placed at
+597.456 by 120 um. At five lanes with 32-record queues the same height would make the strip
+about 808 um long, 6.7 to 1, so the outline is derived again at 5:1 from the synthesis at
+57d25ec. The figures below are targets until the five-lane layout produces them.
 
-The sum is 60 + 4 x 109 + 94 + 10 = 600 um, so the strip is about 600 by 120 um. Its area
-of 72,000 um\ :sup:`2` holds 10,326 um\ :sup:`2` of macros and 31,500 um\ :sup:`2` of cells.
+=============  ======================  ======================  ==========  ================
+site           cells after scan swap   macros and halos        width (um)  x (um)
+               (um\ :sup:`2`)          (um\ :sup:`2`)
+=============  ======================  ======================  ==========  ================
+distributor    11,840                  none                    138         1 to 139
+lane 0 to 4    3,908 each              3,483 each              83 each     141 to 564
+packer         7,603                   2,758                   126         566 to 692
+gaps           6 x 2.16 um
+=============  ======================  ======================  ==========  ================
 
-The distributor region is the tightest site. Its record queues hold 4 x 16 x 144 = 9,216 bits.
-As ``SDFHx1`` flip-flops of 0.365 um\ :sup:`2` they take 3,360 um\ :sup:`2`, which at 63% fills
-5,330 um\ :sup:`2` of the region's 7,200 um\ :sup:`2`. The rest of the top logic goes into the
-remaining region and the corridor. The region width is the first figure to check at trial
-synthesis.
+With partitions 122.24 um high (core 120.08 um) and a strip 138.24 um high (core 136.08 um), the
+widths add up to about 693 um, so the strip is about 693 by 138 um, 5.0 to 1. Its area of
+95,800 um\ :sup:`2` holds 12,818 um\ :sup:`2` of macros and about 40,300 um\ :sup:`2` of cells
+after the scan swap.
 
-Partitions are separated by plain gaps of 2 um, and no gap may exceed 12 um. No top cells are
-placed in the gaps.
+The distributor region grew more than any other site. It was planned at 60 um wide and placed
+at 76.84 um at four lanes with 16-record queues, because the top has about 15,000 flip-flops
+where the plan counted the queues alone. At five lanes its record queues hold 5 x 32 x 143 =
+22,880 bits in flip-flops. These take 8,340 um\ :sup:`2`, 70% of the region's cells, and need
+13,240 um\ :sup:`2` of rows at 63%. The whole region needs about 18,800 um\ :sup:`2` of rows,
+which is 138 um of strip length at the five-lane height and would be 160 um at 120 um.
+
+Partitions are separated by plain gaps of 2 um, which snap to 2.16 um on the row and track grid,
+and no gap may exceed 12 um. No top cells are placed in the gaps.
 
 Corridor
 ~~~~~~~~
@@ -172,16 +224,19 @@ M7 is vertical on ASAP7, so the top can cross a partition only from north to sou
 east-west top net therefore runs in the corridor on M4 and M6, with its repeaters and pipeline
 registers there. M2 serves the corridor's own cells.
 
-The widest cut carries about 330 nets. A record bus has 74 wires (``tri_valid``, 72 data bits
-and ``tri_credit``) and a code bus 76 (``code_valid``, 64 data bits, 7 length bits, 3 kind bits
-and ``code_credit``). West of lane 0 the cut holds the four record buses, 296 wires, and between
-lanes 1 and 2 it holds two record and two code buses, 300 wires. Scan (16), resets and the clock
-bring each cut to about 320 nets, and 330 leaves room for spares.
+A record bus has 74 wires (``tri_valid``, 72 data bits and ``tri_credit``) and a code bus 76
+(``code_valid``, 64 data bits, 7 length bits, 3 kind bits and ``code_credit``). A cut between two
+sites carries a record bus for every lane east of it and a code bus for every lane west of it,
+so at five lanes every cut carries five buses, 370 to 380 wires. Scan (16), resets and the clock
+bring each cut to about 400 nets.
 
 In 16 um, M4 (48 nm pitch) has 333 tracks and M6 (64 nm pitch) has 250. About three quarters,
 440 tracks, are usable after the clock trunk's double-width rule and the pin access of the
-corridor's cells. The cut then fills 75% of the usable tracks. A 12 um corridor would give about
-330 usable tracks and no margin.
+corridor's cells. The cut then fills about 91% of the usable tracks, against 75% at four lanes.
+The first top route at four lanes met the planned 330 nets between lanes but carried 490 at the
+packer, where the L2 port's registers spread west under the last lane, and it overflowed there
+over the router's 25% derate. The 16 um corridor is therefore a target at five lanes, to be
+confirmed by the top's first five-lane global route.
 
 Pins
 ~~~~
@@ -190,9 +245,10 @@ Pins
 ports               edge
 ==================  ==================================================================
 clock, reset, scan  west, with ``clk`` at corridor height
-``tiler_*``         north, over the distributor region (x 0 to 60), inside the western
+``tiler_*``         north, over the distributor region (x 1 to 139, target), inside the
+                    western quarter
+``l2_*``            south, below the packer (x 566 to 692, target), inside the eastern
                     quarter
-``l2_*``            south, below the packer (x 506 to 600), inside the eastern quarter
 ==================  ==================================================================
 
 The L2 port registers stand in the corridor beside the L2 pins. Every pin of a partition is on
@@ -204,8 +260,9 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Macros stand in columns beside the logic that uses them, with their pin edge facing it. Only R0
-(pins to the west) and MY (pins to the east) are used. A strip of rows at reduced density is kept
-along each pin edge for the hold buffers that the macro pins need.
+(pins to the west) and MY (pins to the east) are used. Each macro has a 2 um halo, and a soft
+blockage 2 um deep along each pin edge keeps room for the hold buffers that the macro pins need.
+Global placement leaves that strip empty, and hold repair may later fill it.
 
 =========  =============================================  ===========  ==========================
 level      column                                         orientation  macros (stacked height)
@@ -218,12 +275,18 @@ lane       east edge                                      R0           history r
                                                                        (63.6 um)
 packer     west edge                                      MY           staging 0 and 1, header
                                                                        buffer (88.8 um)
-packer     east edge                                      R0           staging 2 and 3 (67.2 um)
+packer     east edge                                      R0           staging 2, 3 and 4
+                                                                       (100.8 um)
 =========  =============================================  ===========  ==========================
 
 The probe and insert logic reads and writes all six table macros in one cycle, so it stands
 between the first two columns. The history ring and the vertex list serve the later stages in the
 eastern part of the lane.
+
+The packer's two columns hold its five staging buffers and the header buffer only at the
+five-lane height. Three staging buffers stand 100.8 um tall before the spacing between them,
+which the 101.84 um core of a 104 um partition cannot take, so at that height the packer would
+need a third column. The packer columns are a target until the five-lane floorplan is built.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,11 +299,11 @@ The top joins the partitions through M7 and carries the strip's power straps on 
 Clock distribution
 ------------------
 
-The clock enters at the west edge, and the packer's macros stand up to about 590 um away at the
-east end. Insertion delay must not exceed 650 ps from ``clk`` to any flip-flop or macro clock pin,
-and skew must not exceed 120 ps. Skew is the spread of propagated arrival over every flip-flop and
-macro clock pin of the strip, from extracted parasitics, at SS and at FF, without derates. Both are
-measured flat across the two levels.
+The clock enters at the west edge, and the packer's macros stand up to about 690 um away at the
+east end of the five-lane outline. Insertion delay must not exceed 650 ps from ``clk`` to any
+flip-flop or macro clock pin, and skew must not exceed 120 ps. Skew is the spread of propagated
+arrival over every flip-flop and macro clock pin of the strip, from extracted parasitics, at SS
+and at FF, without derates. Both are measured flat across the two levels.
 
 The trunk runs along the corridor on M6 with a double-width rule and large LVT buffers. Each
 branch to a partition clock pin has the same wire length and buffer count where the floorplan
@@ -266,9 +329,10 @@ With ``A`` the target mean arrival at the sinks (the trunk branch plus the parti
 latest sink arrives at ``A + 15 + 20 + 10 = A + 45`` ps, counting the tolerance, half the spread
 and half the trunk mismatch. For 20 ps of margin under 650 ps, ``A`` must be at most 585 ps. The
 plan's nominal 300 + 300 ps is 15 ps above that, so each branch is set to at most 585 ps less its
-partition's figure. The partition estimate of about 300 ps comes from kit experience with a
-55,000-cell partition and is an estimate, because the macro clock pins are timed from the typical
-view.
+partition's figure. The partition figure of about 300 ps comes from kit experience with a
+partition of the 55,000 cells first planned. The lane and the packer are smaller (about 24,500
+and 41,800 placed cells), and the trial tree may give less. The figure is an estimate in any
+case, because the macro clock pins are timed from the typical view.
 
 ==========================  ======================  ============================================
 published figure            planned                 status
@@ -303,9 +367,11 @@ the partitions keep their signed-off views.
 The macro input pins need hold padding at every corner, about 50 ps from the typical view, which
 is an estimate. A lane has 971 macro input pins (144 on each vertex table copy, 142 on each edge
 macro, 42 on the ring and 73 on the list). Five hold cells on every pin would take 283 um\ :sup:`2`
-as ``HB1xp67`` (0.058 um\ :sup:`2`) or 354 um\ :sup:`2` as ``BUFx2`` (0.073 um\ :sup:`2`), which
-is 4.9% or 6.1% of the lane's planned 5,780 um\ :sup:`2` of cells. Hold buffers must stay under 7%
-of cell area, so the delay cells must be allowed in hold repair.
+as ``HB1xp67`` (0.058 um\ :sup:`2`) or 354 um\ :sup:`2` as ``BUFx2`` (0.073 um\ :sup:`2`). The
+first placed lane has 4,086 um\ :sup:`2` of cells, not the 5,780 um\ :sup:`2` first planned, so
+this is 6.9% or 8.7% of its cell area against the limit of 7%. Hold repair must therefore use
+the delay cells and pad each pin only by what it needs at each corner. The packer's 793 macro
+input pins would take about 3% of its cells.
 
 
 Power and IR drop
@@ -313,12 +379,13 @@ Power and IR drop
 
 The static IR drop limit of 3% of the supply on each rail is shared between the levels, since
 their drops add. Each partition is allowed 0.75% and the top 2.25%. For IR analysis each 1R1W
-macro draws 3 mW and each single-port macro 2 mW, which gives 22 mW a lane, 14 mW in the packer
-and 102 mW for the strip. Over 0.072 mm\ :sup:`2` the macros alone draw 1.4 W/mm\ :sup:`2`.
+macro draws 3 mW and each single-port macro 2 mW, which gives 22 mW a lane, 17 mW in the packer
+and 127 mW for the strip. Over the 0.096 mm\ :sup:`2` of the target outline the macros alone draw
+1.3 W/mm\ :sup:`2`.
 
-The bump map is not given. The plan assumes a 16 um pad for each rail on a 50 um pitch, with the
-two rails staggered, about 12 by 2 pads a rail over the strip. Each pad feeds the M9 straps under
-it, and the pad positions are part of the top's sign-off configuration.
+The bump map is not given. The plan assumes a 16 um pad for each rail on a 50 um pitch over the
+whole strip, with the two rails staggered. Each pad feeds the M9 straps under it, and the pad
+positions are part of the top's sign-off configuration.
 
 
 Cell mix
@@ -332,16 +399,30 @@ Throughput
 ----------
 
 A lane takes one triangle every two cycles, 500 triangles per 1000 cycles while it has input.
-Four lanes give 2,000 per 1000 cycles, one tiler beat a cycle. The bench reports the strip figure
-as ``triangles_per_kcycle`` and the lane figure as ``lane_triangles_per_kcycle`` from the
-sustained workload.
+The tiler port takes one beat of two triangles a cycle, 2,000 triangles per 1000 cycles, which
+keeps four lanes busy. The strip figure is therefore 2,000 per 1000 cycles at five lanes as at
+four. The fifth lane was added for size (Cell counts) and does not raise it.
 
-The figure holds only while the tiler keeps ``LANES`` blocks open and sends at most 16
+The figure holds only while the tiler keeps at least four blocks open and sends at most 16
 consecutive triangles of one block while others are open. Blocks sent one after another are
 compressed at about 500 per 1000 cycles, because one lane works at a time. A block start costs no
 lane slot, because the start rides in the record of the block's first triangle and configuration
 records go to a lane only after a change. With a separate start record, a block of 250 triangles
 would take 502 cycles, which gives 498 per 1000 cycles.
+
+Both figures are measured in the sustained workload run, which keeps four blocks open.
+
+===============================  ===============================================  ==========
+figure                           measure                                          target
+===============================  ===============================================  ==========
+``triangles_per_kcycle``         triangles taken at the tiler port per 1000       2,000
+                                 cycles
+``lane_triangles_per_kcycle``    ``triangles_per_kcycle`` divided by the number   500
+                                 of open blocks (4)
+===============================  ===============================================  ==========
+
+The lane figure is divided by the open blocks and not by ``LANES``, because only a lane that
+holds an open block has input. Divided by five, lanes that run at their full rate would show 400.
 
 
 Sizes and margins
@@ -352,8 +433,10 @@ item                        derivation                                          
 ==========================  ==============================================================  ========
 record bus                  144-bit record in two 72-bit beats, one record every two        72 bits
                             cycles, so the bus is fully used at the lane rate
-distributor queue           a run of 16 triangles arrives in 8 cycles while the lane is     16
-                            busy with earlier ones
+distributor queue           a run of 16 triangles arrives in 8 cycles while the lane is     32
+                            busy with earlier ones, which 16 records absorb. With 16,
+                            the workload still lost 1.6% of the tiler rate at block
+                            boundaries, and 32 records absorb those too
 ``TRI_CREDITS``             the credit loop through the port registers, the corridor        8
                             stages and the lane's input queue is about 8 cycles, and at
                             one record every two cycles 4 records are in flight
@@ -371,7 +454,8 @@ probe cycle                 833 - 25 ps uncertainty - 240 ps macro clock-to-data
 partition side of a hop     833 - 650 ps outside - 25 ps uncertainty                        158 ps
 tiler input inside          833 - 330 - 25, from pin to register                            478 ps
 L2 output inside            833 - 375 - 25, from register to pin                            433 ps
-corridor                    330 nets against 440 usable M4 and M6 tracks                    16 um
+corridor                    about 400 nets at five lanes against 440 usable M4 and M6       16 um
+                            tracks (target)
 ==========================  ==============================================================  ========
 
 The write credits leave the smallest margin. If the workload exceeds about one new vertex a
