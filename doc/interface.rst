@@ -103,8 +103,8 @@ Tiler stream
 A beat is transferred in every cycle in which ``tiler_valid`` and ``tiler_ready`` are both high,
 and in no other cycle. ``tiler_ready`` is registered and may fall in any cycle. A beat that is not
 transferred has no effect, so the tiler may hold, change or withdraw it. No transferred beat is
-lost. With four lanes the strip takes a beat every cycle while the tiler meets the interleave
-condition below.
+lost. The strip takes a beat every cycle while the tiler meets the interleave condition
+below.
 
 The two slots of a beat are handled in order, slot 0 first. An empty slot (kind 0) does nothing.
 A triangle slot is dealt to a block as the Balalaika-PBC specification states under Blocks and
@@ -121,10 +121,10 @@ The tiler must keep to these rules:
 
 * Each block starts with a triangle that has ``start`` set and ends with a triangle that has
   ``end`` set. A block that reaches the triangle limit is continued by the tag's next triangle.
-* At most ``LANES`` blocks are open at once, each under its own tag. A further start closes the
-  least recently used block.
-* For the throughput figure, a run of at most 16 consecutive triangles of one block is sent while
-  other blocks are open, and ``LANES`` blocks are kept open.
+* At most ``LANES`` (5) blocks are open at once, each under its own tag. A further start closes
+  the least recently used block.
+* For the throughput figure, at least four blocks are kept open, and a run of at most 16
+  consecutive triangles of one block is sent while other blocks are open.
 * A region of the parameter buffer is reused only after the tiler knows that the block written
   there is complete. The strip writes a block's header last, so a block is complete once its
   header has been written.
@@ -227,6 +227,10 @@ Requests that meet
 +------------------------------------------+-------------------------------------------------------+
 | an edge written by triangle ``n`` and    | Not seen. Edge lookups see the table as it stood      |
 | looked up by ``n``                       | after the previous triangle.                          |
++------------------------------------------+-------------------------------------------------------+
+| a block start on a lane while inserts of | The older inserts are dropped and every bypass entry  |
+| its older blocks are still queued        | is cleared, so the new block sees empty tables and    |
+|                                          | no slot of an older block.                            |
 +------------------------------------------+-------------------------------------------------------+
 | a third block starting on a lane while   | The start waits until the first block has sent its    |
 | the first block's list still drains      | end beat and whole list.                              |
