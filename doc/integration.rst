@@ -12,15 +12,16 @@ Balalaika-PBC specification.
 Outline and pins
 ----------------
 
-The strip is a 5:1 rectangle of about 600 by 120 um. The outline is fixed from trial synthesis at
-63% starting utilization, so these figures are planned and not yet final.
+The strip is a 5:1 rectangle. At five lanes it is about 693 by 138 um, derived from synthesis
+at 63% starting utilization. The outline and the pin spans are targets until the five-lane
+layout is built.
 
 =================================  =======  ============================================
-ports                              edge     span
+ports                              edge     span (target)
 =================================  =======  ============================================
 clock, reset and scan (19 pins)    west     ``clk`` at corridor height, the lowest 16 um
-``tiler_*`` (258 pins)             north    x 0 to 60 um, inside the western quarter
-``l2_*`` (293 pins)                south    x 506 to 600 um, inside the eastern quarter
+``tiler_*`` (258 pins)             north    x 1 to 139 um, inside the western quarter
+``l2_*`` (293 pins)                south    x 566 to 692 um, inside the eastern quarter
 =================================  =======  ============================================
 
 Signals route on M1 to M7 inside the strip. Power straps are on M8 and M9. The bump map is not
@@ -87,18 +88,19 @@ written.
 Lanes and the tiler
 -------------------
 
-``LANES`` is 4 and may be set from 2 to 5 after trial synthesis, and is then fixed. The tiler's
-count of open blocks is set to the same value. The strip keeps at most ``LANES`` blocks open, one
-on each lane. The tiler uses a 3-bit tag for each open block, and a start that would open more
-than ``LANES`` blocks closes the least recently used one. That block's header is flagged, the
-tag's later triangles are dropped until it starts again, and the strip does not stall.
+``LANES`` is 5. It was planned at 4, with 2 to 5 accepted after trial synthesis, and five lanes
+bring the strip nearest its planned size. It is now fixed. The tiler's limit of open blocks is
+set to the same value, one block on each lane, each under a 3-bit tag. A start that would open more than
+``LANES`` blocks closes the least recently used one. That block's header is flagged, the tag's
+later triangles are dropped until it starts again, and the strip does not stall.
 
-The throughput of 2,000 triangles per 1000 cycles at four lanes (500 a lane) holds only while the
-tiler keeps ``LANES`` blocks open and sends at most 16 consecutive triangles of one block while
-others are open. Blocks sent one after another are compressed at about 500 per 1000 cycles. A
-lane's code bus also bounds literal-heavy blocks, and a block of separate quads runs at about
-0.47 triangles a cycle at best on its lane. These rates are targets until the sustained workload
-run reports them.
+The strip compresses 2,000 triangles per 1000 cycles, one tiler beat a cycle, while the tiler
+keeps at least four blocks open and sends at most 16 consecutive triangles of one block while
+others are open. Each lane that holds an open block then runs at 500 per 1000 cycles. Four lanes
+at that rate take the whole tiler rate, so a fifth open block adds none. Blocks sent one after
+another are compressed at about 500 per 1000 cycles. A lane's code bus also bounds
+literal-heavy blocks, and a block of separate quads runs at about 0.47 triangles a cycle at best
+on its lane. These rates are targets until the sustained workload run reports them.
 
 
 Hand-off views
@@ -129,7 +131,7 @@ Estimates
 
 The SRAM macros have a typical timing view only, and it is used at every corner with a 10% derate.
 Every figure that rests on it is an estimate: macro access paths, hold at the macro pins, the
-partitions' clock insertion and therefore the strip's published clock arrival. The outline rests
-on a planning figure for the average cell area, and the IR analysis on assumed macro powers (3 mW
-for each 1R1W macro and 2 mW for each single-port macro) and the assumed pads. Every other figure
-in these notes is a target until the run table reports it.
+partitions' clock insertion and therefore the strip's published clock arrival. The IR analysis
+rests on assumed macro powers (3 mW for each 1R1W macro and 2 mW for each single-port macro) and
+the assumed pads. Every other figure in these notes, the five-lane outline included, is a target
+until the run table reports it.
