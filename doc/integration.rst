@@ -90,9 +90,9 @@ Lanes and the tiler
 
 ``LANES`` is 5. It was planned at 4, with 2 to 5 accepted after trial synthesis, and five lanes
 bring the strip nearest its planned size. It is now fixed. The tiler's limit of open blocks is
-set to the same value, one block on each lane, each under a 3-bit tag. A start that would open more than
-``LANES`` blocks closes the least recently used one. That block's header is flagged, the tag's
-later triangles are dropped until it starts again, and the strip does not stall.
+set to the same value, one block on each lane, each under a 3-bit tag. A start that would open
+more than ``LANES`` blocks closes the least recently used one. That block's header is flagged,
+the tag's later triangles are dropped until it starts again, and the strip does not stall.
 
 The strip compresses 2,000 triangles per 1000 cycles, one tiler beat a cycle, while the tiler
 keeps at least four blocks open and sends at most 16 consecutive triangles of one block while

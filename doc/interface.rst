@@ -103,8 +103,7 @@ Tiler stream
 A beat is transferred in every cycle in which ``tiler_valid`` and ``tiler_ready`` are both high,
 and in no other cycle. ``tiler_ready`` is registered and may fall in any cycle. A beat that is not
 transferred has no effect, so the tiler may hold, change or withdraw it. No transferred beat is
-lost. The strip takes a beat every cycle while the tiler meets the interleave condition
-below.
+lost. The strip takes a beat every cycle while the tiler meets the interleave condition below.
 
 The two slots of a beat are handled in order, slot 0 first. An empty slot (kind 0) does nothing.
 A triangle slot is dealt to a block as the Balalaika-PBC specification states under Blocks and
