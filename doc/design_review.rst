@@ -4,8 +4,14 @@ Balalaika-PBC design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given
 only the requirements and the plan. They worked concrete cases through it and reported only
 faults that they could show with a failing case. Rows R1 to R11 are those faults. A second review
-of the fixed plan found the faults in rows S1 to S5. Every fix is now part of the Balalaika-PBC
-implementation plan or the Balalaika-PBC specification.
+of the fixed plan found the faults in rows S1 to S5. Rows T1 to T3 are faults that trial
+synthesis and the testbench showed later, and their fixes changed the architecture to five
+lanes, 32-record distributor queues and seed-dependent hashes. That change has not yet had a
+review of its own. Every fix is now part of the Balalaika-PBC implementation plan or the
+Balalaika-PBC specification.
+
+The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
+older entry at a block start instead, which covers both failing cases.
 
 The covering runs are the testbench's runs, named by their ``+test`` argument. Rows marked "to
 come" are covered by runs of the next stage, which have not been made yet.
@@ -22,12 +28,12 @@ come" are covered by runs of the next stage, which have not been made yet.
 |     | then its alias gives the      |          |                              |                  |
 |     | alias the first slot.         |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| R2  | Block A ends with a triangle  | high     | Every queued insert and      | ``lanes``        |
-|     | of three new vertices and     |          | bypass entry carries its     |                  |
-|     | block B follows on the same   |          | block's identity, and older  |                  |
-|     | lane. B's first triangle hits |          | blocks' pending writes are   |                  |
-|     | A's slots through the bypass, |          | dropped at a start.          |                  |
-|     | or through A's queued writes  |          |                              |                  |
+| R2  | Block A ends with a triangle  | high     | At a block start the lane    | ``lanes``        |
+|     | of three new vertices and     |          | drops every queued insert    |                  |
+|     | block B follows on the same   |          | and clears every bypass      |                  |
+|     | lane. B's first triangle hits |          | entry, with the table valid  |                  |
+|     | A's slots through the bypass, |          | bits. No block identity is   |                  |
+|     | or through A's queued writes  |          | carried.                     |                  |
 |     | landing after the clear.      |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | R3  | Credit pulses that arrive     | high     | Registered output            | ``reset_mid``    |
@@ -55,13 +61,13 @@ come" are covered by runs of the next stage, which have not been made yet.
 +-----+-------------------------------+----------+------------------------------+------------------+
 | R6  | A run of 100 triangles of one | high     | At most 16 consecutive       | ``workload`` and |
 |     | tag fills one lane's queue    |          | triangles of one block while | ``errors``       |
-|     | and holds the strip to 0.5    |          | others are open, 16-record   |                  |
-|     | triangles a cycle. With       |          | queues, a 3-bit tag,         |                  |
-|     | ``LANES`` below the tiler's   |          | ``LANES`` set with the       |                  |
-|     | open-block count, a further   |          | open-block count, and an     |                  |
-|     | start drops a tag's triangles |          | excess start closing the     |                  |
-|     | or deadlocks the stream.      |          | least recently used block,   |                  |
-|     |                               |          | flagged.                     |                  |
+|     | and holds the strip to 0.5    |          | others are open, 32-record   |                  |
+|     | triangles a cycle. With       |          | queues (16 first, see T2), a |                  |
+|     | ``LANES`` below the tiler's   |          | 3-bit tag, ``LANES`` set     |                  |
+|     | open-block count, a further   |          | with the open-block count,   |                  |
+|     | start drops a tag's triangles |          | and an excess start closing  |                  |
+|     | or deadlocks the stream.      |          | the least recently used      |                  |
+|     |                               |          | block, flagged.              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | R7  | Draining a block's vertex     | high     | List beats go in free        | ``lanes``        |
 |     | list holds the next block's   |          | code-bus beats behind code   |                  |
@@ -98,11 +104,11 @@ come" are covered by runs of the next stage, which have not been made yet.
 |     | least 2.25 W/mm2.             |          | feeding the M9 straps under  |                  |
 |     |                               |          | them.                        |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| S1  | With one block parity bit, a  | high     | Block identity wider than    | ``lanes``        |
-|     | lane that takes block A, then |          | one parity bit, so that it   |                  |
-|     | a one-triangle block B, then  |          | cannot repeat while an entry |                  |
-|     | block C lets C match A's      |          | lives.                       |                  |
-|     | queued inserts and bypass     |          |                              |                  |
+| S1  | With one block parity bit, a  | high     | Every older insert and       | ``lanes``        |
+|     | lane that takes block A, then |          | bypass entry is dropped at a |                  |
+|     | a one-triangle block B, then  |          | block start, so none         |                  |
+|     | block C lets C match A's      |          | outlives its block and none  |                  |
+|     | queued inserts and bypass     |          | needs an identity.           |                  |
 |     | entries, because A and C have |          |                              |                  |
 |     | equal parity.                 |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
@@ -135,4 +141,24 @@ come" are covered by runs of the next stage, which have not been made yet.
 |     | of the full grant.            |          | L2 slice bound to return     |                  |
 |     |                               |          | every credit within that     |                  |
 |     |                               |          | time.                        |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| T1  | Trial synthesis at four lanes | medium   | ``LANES`` of 5, the value    | synthesis at     |
+|     | gives about 22,600 cells a    |          | from 2 to 5 nearest 300,000, | 57d25ec, and the |
+|     | lane, 31,100 in the packer    |          | with 46 macros. Cell counts, | five-lane        |
+|     | and 28,400 at the top, about  |          | outline, corridor and packer | layout, to come  |
+|     | 161,000 placed cells against  |          | macro columns derived again. |                  |
+|     | the planned 300,000.          |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| T2  | With 16-record distributor    | medium   | 32-record queues.            | ``workload``     |
+|     | queues the workload run loses |          |                              |                  |
+|     | 1.6% of the tiler rate at     |          |                              |                  |
+|     | block boundaries.             |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| T3  | Both hashes XOR the seed into | medium   | An AND term of shifted hash  | ``config`` (the  |
+|     | the index bits, so a seed     |          | bits makes both hashes       | same triangles   |
+|     | only renames the sets.        |          | non-linear in the seed.      | under three seed |
+|     | Indices or edges that share a |          |                              | pairs), to come  |
+|     | set share one under every     |          |                              | with the new     |
+|     | seed, and no seed can break   |          |                              | hashes           |
+|     | up a run of collisions.       |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
