@@ -16,7 +16,7 @@ packer partition    pbc_packer  1           code stream packing, headers, L2 wri
 ==================  ==========  ==========  ==========================================
 
 Port lists, timing budgets and reset values are given in the Balalaika-PBC interface.
-``LANES`` is ``pbc_pkg::LANES`` (4). Every constant named in capitals below is in ``pbc_pkg``.
+``LANES`` is ``pbc_pkg::LANES`` (5). Every constant named in capitals below is in ``pbc_pkg``.
 Bit fields are written ``[msb:lsb]``. Multi-bit fields of the code stream are sent least
 significant bit first.
 
@@ -160,22 +160,22 @@ At a block start every table entry is invalid, every replacement pointer is 0, t
 Vertex table
     128 sets of two ways. A way holds a valid bit, a 25-bit tag and an 8-bit slot. For index
     ``x``: ``h = x[31:7] ^ vseed`` (25 bits), ``g = h ^ ((h << 3) & (h >> 4))`` on 25 bits,
-    ``f = g[6:0] ^ g[13:7] ^ g[20:14] ^ {3'b0, g[24:21]}``, set ``= x[6:0] ^ f`` and tag ``=
-    x[31:7]``. A tag match is exact.
+    ``f = g[6:0] ^ g[13:7] ^ g[20:14] ^ {3'b0, g[24:21]}``, set ``= x[6:0] ^ f`` and
+    tag ``= x[31:7]``. A tag match is exact.
 
 Edge table
     Two banks of 64 direct-mapped entries. An entry holds a valid bit, a 54-bit tag, a triangle
     number ``t`` (8 bits) and an edge number ``e`` (2 bits). For the unordered pair ``a``, ``b``:
-    ``lo = min(a, b)``, ``hi = max(a, b)`` (unsigned), ``m = lo ^ {hi[18:0], hi[31:19]} ^
-    eseed``, ``q = m ^ ((m << 3) & (m >> 4))`` on 32 bits, bank ``= q[6]``, set ``= q[5:0] ^
-    q[12:7]``, tag ``= {hi[21:0], lo[31:0]}``.
-
-The AND term makes both hashes non-linear in the seed. With a plain XOR the seed would only
-rename the sets, and no two indices or edges would share a set under one seed and not under
-another.
+    ``lo = min(a, b)``, ``hi = max(a, b)`` (unsigned),
+    ``m = lo ^ {hi[18:0], hi[31:19]} ^ eseed``, ``q = m ^ ((m << 3) & (m >> 4))`` on 32 bits,
+    bank ``= q[6]``, set ``= q[5:0] ^ q[12:7]`` and tag ``= {hi[21:0], lo[31:0]}``.
 
 History ring
     256 entries, one for each triangle of the block, holding the slot of each position or *none*.
+
+The AND term in each hash makes it non-linear in the seed. With a plain XOR a seed would only
+rename the sets, so two indices or two edges that share a set under one seed would share one
+under every seed.
 
 For triangle ``n`` with indices ``v0``, ``v1``, ``v2``:
 
