@@ -801,9 +801,18 @@ module pbc_distributor
 
     // lane order for the next cycle, picked by the number of records written
     // to each lane of the pair
+    // constant indices only, because writes is two bits wide and order_next
+    // has no entry for 3
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j < LANES; j++) begin
-        order_d[pair_index(i, j)] = order_next[pair_index(i, j)][writes[i]][writes[j]];
+        order_d[pair_index(i, j)] = order_next[pair_index(i, j)][0][0];
+        for (int wi = 0; wi < 3; wi++) begin
+          for (int wj = 0; wj < 3; wj++) begin
+            if (writes[i] == 2'(wi) && writes[j] == 2'(wj)) begin
+              order_d[pair_index(i, j)] = order_next[pair_index(i, j)][wi][wj];
+            end
+          end
+        end
       end
     end
 
