@@ -890,7 +890,7 @@ module pbc_distributor
       tag_open_q <= '0;
       tag_wait_q <= '0;
       lane_busy_q <= '0;
-      lane_stale_q <= '1;
+      lane_stale_q <= '0;
       newer_q <= '0;
       for (int p = 0; p < PAIRS; p++) begin
         order_q[p] <= 3'b110;
