@@ -19,15 +19,19 @@ module pbc_lane_intake
 
   function automatic logic [6:0] vertex_set(input logic [31:0] index, input logic [24:0] seed);
     logic [24:0] h;
+    logic [24:0] g;
     h = index[31:7] ^ seed;
-    return index[6:0] ^ h[6:0] ^ h[13:7] ^ h[20:14] ^ {3'b000, h[24:21]};
+    g = h ^ ((h << 3) & (h >> 4));
+    return index[6:0] ^ g[6:0] ^ g[13:7] ^ g[20:14] ^ {3'b000, g[24:21]};
   endfunction
 
   function automatic logic [6:0] edge_place(input logic [31:0] lo, input logic [31:0] hi,
                                             input logic [31:0] seed);
     logic [31:0] m;
+    logic [31:0] q;
     m = lo ^ {hi[18:0], hi[31:19]} ^ seed;
-    return {m[6], m[5:0] ^ m[12:7]};
+    q = m ^ ((m << 3) & (m >> 4));
+    return {q[6], q[5:0] ^ q[12:7]};
   endfunction
 
   // beat assembly
