@@ -49,6 +49,7 @@ sources.VDD = [
   ["M9", 488.08, 44.0], ["M9", 488.08, 50.0], ["M9", 488.08, 56.0],
   ["M9", 538.08, 44.0], ["M9", 538.08, 50.0], ["M9", 538.08, 56.0],
   ["M9", 588.08, 44.0], ["M9", 588.08, 50.0], ["M9", 588.08, 56.0],
+  ["M9", 638.08, 44.0], ["M9", 638.08, 50.0], ["M9", 638.08, 56.0],
   ["M9", 38.08, 94.0], ["M9", 38.08, 100.0], ["M9", 38.08, 106.0],
   ["M9", 88.08, 94.0], ["M9", 88.08, 100.0], ["M9", 88.08, 106.0],
   ["M9", 138.08, 94.0], ["M9", 138.08, 100.0], ["M9", 138.08, 106.0],
@@ -61,6 +62,7 @@ sources.VDD = [
   ["M9", 488.08, 94.0], ["M9", 488.08, 100.0], ["M9", 488.08, 106.0],
   ["M9", 538.08, 94.0], ["M9", 538.08, 100.0], ["M9", 538.08, 106.0],
   ["M9", 588.08, 94.0], ["M9", 588.08, 100.0], ["M9", 588.08, 106.0],
+  ["M9", 638.08, 94.0], ["M9", 638.08, 100.0], ["M9", 638.08, 106.0],
 ]
 sources.VSS = [
   ["M9", 13.08, 19.0], ["M9", 13.08, 25.0], ["M9", 13.08, 31.0],
@@ -75,6 +77,8 @@ sources.VSS = [
   ["M9", 463.08, 19.0], ["M9", 463.08, 25.0], ["M9", 463.08, 31.0],
   ["M9", 513.08, 19.0], ["M9", 513.08, 25.0], ["M9", 513.08, 31.0],
   ["M9", 563.08, 19.0], ["M9", 563.08, 25.0], ["M9", 563.08, 31.0],
+  ["M9", 613.08, 19.0], ["M9", 613.08, 25.0], ["M9", 613.08, 31.0],
+  ["M9", 663.08, 19.0], ["M9", 663.08, 25.0], ["M9", 663.08, 31.0],
   ["M9", 13.08, 69.0], ["M9", 13.08, 75.0], ["M9", 13.08, 81.0],
   ["M9", 63.08, 69.0], ["M9", 63.08, 75.0], ["M9", 63.08, 81.0],
   ["M9", 113.08, 69.0], ["M9", 113.08, 75.0], ["M9", 113.08, 81.0],
@@ -87,6 +91,22 @@ sources.VSS = [
   ["M9", 463.08, 69.0], ["M9", 463.08, 75.0], ["M9", 463.08, 81.0],
   ["M9", 513.08, 69.0], ["M9", 513.08, 75.0], ["M9", 513.08, 81.0],
   ["M9", 563.08, 69.0], ["M9", 563.08, 75.0], ["M9", 563.08, 81.0],
+  ["M9", 613.08, 69.0], ["M9", 613.08, 75.0], ["M9", 613.08, 81.0],
+  ["M9", 663.08, 69.0], ["M9", 663.08, 75.0], ["M9", 663.08, 81.0],
+  ["M9", 13.08, 119.0], ["M9", 13.08, 125.0], ["M9", 13.08, 131.0],
+  ["M9", 63.08, 119.0], ["M9", 63.08, 125.0], ["M9", 63.08, 131.0],
+  ["M9", 113.08, 119.0], ["M9", 113.08, 125.0], ["M9", 113.08, 131.0],
+  ["M9", 163.08, 119.0], ["M9", 163.08, 125.0], ["M9", 163.08, 131.0],
+  ["M9", 213.08, 119.0], ["M9", 213.08, 125.0], ["M9", 213.08, 131.0],
+  ["M9", 263.08, 119.0], ["M9", 263.08, 125.0], ["M9", 263.08, 131.0],
+  ["M9", 313.08, 119.0], ["M9", 313.08, 125.0], ["M9", 313.08, 131.0],
+  ["M9", 363.08, 119.0], ["M9", 363.08, 125.0], ["M9", 363.08, 131.0],
+  ["M9", 413.08, 119.0], ["M9", 413.08, 125.0], ["M9", 413.08, 131.0],
+  ["M9", 463.08, 119.0], ["M9", 463.08, 125.0], ["M9", 463.08, 131.0],
+  ["M9", 513.08, 119.0], ["M9", 513.08, 125.0], ["M9", 513.08, 131.0],
+  ["M9", 563.08, 119.0], ["M9", 563.08, 125.0], ["M9", 563.08, 131.0],
+  ["M9", 613.08, 119.0], ["M9", 613.08, 125.0], ["M9", 613.08, 131.0],
+  ["M9", 663.08, 119.0], ["M9", 663.08, 125.0], ["M9", 663.08, 131.0],
 ]
 
 [[macro]]
