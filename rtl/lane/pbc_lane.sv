@@ -595,6 +595,24 @@ module pbc_lane
   );
 
 `ifndef SYNTHESIS
+  // judge nothing before reset_n has been low for two edges in a row. A random start state can
+  // hold it low for one edge while the levels that feed this one are still unset, and the top
+  // never resets a partition for less than the stretch.
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low <= !reset_n;
+    if (!reset_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // first code beat of a triangle on the port within eight cycles of its issue,
   // not counting cycles in which a beat waited for a code credit
   int unsigned cycle;
@@ -619,9 +637,11 @@ module pbc_lane
         issue_slot <= issue_slot + 1'b1;
       end
       if (first_code) begin
-        assert (cycle + 1 - issued_at[check_slot] <= 8 + (waited - waited_at[check_slot]))
-          else $error("code beat left %0d cycles after its issue",
-                      cycle + 1 - issued_at[check_slot]);
+        if (reset_seen) begin
+          assert (cycle + 1 - issued_at[check_slot] <= 8 + (waited - waited_at[check_slot]))
+            else $error("code beat left %0d cycles after its issue",
+                        cycle + 1 - issued_at[check_slot]);
+        end
         check_slot <= check_slot + 1'b1;
       end
     end

@@ -245,6 +245,24 @@ module pbc_lane_edge (
   end
 
 `ifndef SYNTHESIS
+  // judge nothing before rst_n has been low for two edges in a row. A random start state can
+  // hold it low for one edge while the levels that feed this one are still unset, and the top
+  // never resets a partition for less than the stretch.
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // reference table, updated one cycle after each resolve
   logic        ref_valid [2][64];
   logic [53:0] ref_tag [2][64];
@@ -288,7 +306,7 @@ module pbc_lane_edge (
 
   // every edge lookup sees the table as the previous triangle left it
   always_ff @(posedge clk) begin
-    if (rst_n && s3_tri) begin
+    if (rst_n && reset_seen && s3_tri) begin
       for (int k = 0; k < 3; k++) begin
         logic        expect_match;
         logic [53:0] tag;

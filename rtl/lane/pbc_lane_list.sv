@@ -250,8 +250,26 @@ module pbc_lane_list (
   assign beat_last = buffer[0].last;
 
 `ifndef SYNTHESIS
+  // judge nothing before rst_n has been low for two edges in a row. A random start state can
+  // hold it low for one edge while the levels that feed this one are still unset, and the top
+  // never resets a partition for less than the stretch.
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (used <= 8'd128)
         else $error("vertex list buffer overflow");
       assert (!(s4_valid && s4_ending && closed_count - (read && drain_last) == 2'd2))

@@ -282,8 +282,26 @@ module pbc_lane_output
   end
 
 `ifndef SYNTHESIS
+  // judge nothing before rst_n has been low for two edges in a row. A random start state can
+  // hold it low for one edge while the levels that feed this one are still unset, and the top
+  // never resets a partition for less than the stretch.
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (count + push - pop <= DEPTH)
         else $error("lane beat queue overflow");
       assert (credits + credit <= CODE_CREDITS)

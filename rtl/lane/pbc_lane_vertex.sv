@@ -329,6 +329,24 @@ module pbc_lane_vertex (
   end
 
 `ifndef SYNTHESIS
+  // judge nothing before rst_n has been low for two edges in a row. A random start state can
+  // hold it low for one edge while the levels that feed this one are still unset, and the top
+  // never resets a partition for less than the stretch.
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // reference table, updated one cycle after each resolve
   logic        ref_valid [128][2];
   logic [24:0] ref_tag [128][2];
@@ -374,7 +392,7 @@ module pbc_lane_vertex (
 
   // every lookup sees the table as the writes of all earlier triangles left it
   always_ff @(posedge clk) begin
-    if (rst_n && s3_tri) begin
+    if (rst_n && reset_seen && s3_tri) begin
       for (int p = 0; p < 3; p++) begin
         for (int w = 0; w < 2; w++) begin
           logic expect_holds;
@@ -391,7 +409,7 @@ module pbc_lane_vertex (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (queue_count - write + (s4_tri ? last_new[0] + last_new[1] + last_new[2] : 0) <= QUEUE
               || flush)
         else $error("vertex insert queue overflow");
