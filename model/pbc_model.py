@@ -91,6 +91,17 @@ class BlockCompressor:
         self.full = False
         self.codes = []
 
+    def copy(self):
+        other = BlockCompressor(self.vseed, self.eseed)
+        other.ways = [list(ways) for ways in self.ways]
+        other.pointers = list(self.pointers)
+        other.edges = [list(bank) for bank in self.edges]
+        other.ring = list(self.ring)
+        other.vertex_list = list(self.vertex_list)
+        other.full = self.full
+        other.codes = list(self.codes)
+        return other
+
     def lookup_vertex(self, index):
         vset, tag = vertex_hash(index, self.vseed)
         for way in (0, 1):
