@@ -127,6 +127,25 @@ module pbc_packer_trackers
 
   assign base = region_base[base_tracker];
 
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free[free_tracker]);
+`ifndef SYNTHESIS
+  // judge nothing before rst_n has been low for two edges in a row, because a random start
+  // state can hold the local reset high before the strip reset reaches it
+  bit reset_low;
+  bit reset_seen;
+
+  initial begin
+    reset_low = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) alloc |-> free[free_tracker]);
+`endif
 
 endmodule
