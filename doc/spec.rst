@@ -176,7 +176,7 @@ History ring
 The AND term in each hash makes it non-linear in the seed. With a plain XOR a seed would only
 rename the sets, so two indices or two edges that share a set under one seed would share one
 under every seed. The edge bank and set use ``q[12:0]``, which depends on ``m[16:0]`` only, so
-bits ``[31:17]`` of the edge seed have no effect. They are kept for a wider table.
+bits ``[31:17]`` of the edge seed have no effect.
 
 For triangle ``n`` with indices ``v0``, ``v1``, ``v2``:
 
