@@ -59,6 +59,9 @@ foreach inst $macros {
   }
   set pin_x [expr {$orient eq "R0" ? [um [$box xMin]] : [um [$box xMax]]}]
 
+  # cells below the macro face neither edge, so only those beside it count
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
   set sum 0.0
   set count 0
   foreach iterm [$inst getITerms] {
@@ -68,8 +71,9 @@ foreach inst $macros {
     }
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell ne $inst && ![[$cell getMaster] isBlock]} {
-        set sum [expr {$sum + [um [[$cell getBBox] xCenter]]}]
+      set cell_x [um [[$cell getBBox] xCenter]]
+      if {$cell ne $inst && ![[$cell getMaster] isBlock] && ($cell_x < $x0 || $cell_x > $x1)} {
+        set sum [expr {$sum + $cell_x}]
         incr count
       }
     }
