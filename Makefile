@@ -134,5 +134,9 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
 
 
+# early sign-off of a placed level: constraints in every mode and the tap rule
+early-%: $(BUILD)/%/place/place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place/place.def
+
 # the top level builds on the partitions' views
 -include flow/top.mk

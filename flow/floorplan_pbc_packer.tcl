@@ -1,12 +1,14 @@
 # Each lane packs into its own staging buffer, and the arbiter reads them
 # all toward the L2 port, so the staging macros stand in two facing
-# columns around the packing logic. The header buffer joins the west column.
+# columns around the packing logic. The east column takes the larger half
+# and the header buffer joins the west column, which keeps both columns
+# within the core height at five lanes.
 set staging [macros_of fakeregfile_128x64]
 set headers [macros_of fakeram7_128x64]
-set half [expr {([llength $staging] + 1) / 2}]
+set west_count [expr {[llength $staging] / 2}]
 
-place_column [concat [lrange $staging 0 [expr {$half - 1}]] $headers] $core_x0 east
-place_column [lrange $staging $half end] $core_x1 west
+place_column [concat [lrange $staging 0 [expr {$west_count - 1}]] $headers] $core_x0 east
+place_column [lrange $staging $west_count end] $core_x1 west
 
 keep_pin_room [concat $staging $headers] $::env(PIN_ROOM_DEPTH)
 
@@ -31,6 +33,10 @@ set write_pins [concat wr_credit wr_valid [bus wr_addr 34] [bus wr_data 256]]
 
 set pitch $::env(PIN_PITCH)
 set span [expr {$core_x1 - $core_x0}]
-place_south_pins $code_pins [expr {$core_x0 + 0.3 * $span}] $pitch
+
+# The L2 port fills the corridor below the packer, so the code pins start at
+# the west edge, where the code buses can leave the corridor before they
+# reach the port's cells.
+place_south_pins $code_pins [expr {$core_x0 + 0.5 * $pitch * [llength $code_pins]}] $pitch
 place_south_pins $control_pins [expr {$core_x0 + 0.55 * $span}] $pitch
 place_south_pins $write_pins [expr {$core_x0 + 0.78 * $span}] $pitch

@@ -12,7 +12,8 @@ values = $(foreach name,$(2),$(name)='$(call setting,$(name),$(1))')
 endif
 
 # top floorplan
-CORRIDOR_HEIGHT := 16
+STRIP_ASPECT := 5
+CORRIDOR_HEIGHT := 18
 PARTITION_GAP := 2
 PARTITION_GAP_LIMIT := 12
 BLOCK_HALO := 2
@@ -68,11 +69,19 @@ top_views = LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' LIBS_SS='$(LIBS_SS) $(TOP_BLOCK_LIB
 top_view_stamps = $(if $(PARTITIONS),$(foreach block,$(TOP_BLOCKS),\
   $(if $(filter $(BUILD)/$(block)/views,$(VIEWS_$(block))),$(BUILD)/$(block)/views/views.done)))
 
-.PHONY: floorplan-pbc place-pbc route-pbc image-pbc check-floorplan
+.PHONY: floorplan-pbc place-pbc route-pbc image-pbc check-floorplan route
 floorplan-pbc: $(TOP_DIR)/floorplan/floorplan.odb
 place-pbc: $(TOP_DIR)/place/place.odb
 route-pbc: $(TOP_DIR)/route/global_route.odb
 image-pbc: $(TOP_DIR)/route/images.done
+
+# under the Makefile, the stages of all levels
+ifdef PARTITIONS
+all floorplan: floorplan-pbc
+all place: place-pbc
+all route: route-pbc
+all images: image-pbc
+endif
 
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_DIR)/synth/pbc.v $(top_view_stamps) FORCE
 	@$(STAMP) $@ $(TOP_DIR)/synth/pbc.v $(TOP_BLOCK_LEFS) $(TOP_FLOORPLAN_SCRIPTS) $(TOOL_SCRIPTS) flow/top.mk \
@@ -101,12 +110,15 @@ $(TOP_DIR)/route/global_route.odb: $(TOP_DIR)/route/inputs.sha
 	  $(call values,pbc,$(TOP_ROUTE_SETTINGS)) \
 	  $(call lay_out,flow/top/global_route.tcl,$(TOP_DIR)/route)
 
-$(TOP_DIR)/route/images.done: $(TOP_DIR)/route/global_route.odb flow/top/images.tcl
+# The picture tool cannot read the router's database, so the congestion map
+# is drawn from the router's own report of the gcells over capacity.
+$(TOP_DIR)/route/images.done: $(TOP_DIR)/route/global_route.odb flow/top/images.tcl flow/top/overflow_map.py
 	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' DEF=$(TOP_DIR)/place/place.def \
-	  PLACE_IMAGE=$(TOP_DIR)/place/place.png CONGESTION_IMAGE=$(TOP_DIR)/route/congestion.png \
-	  $(call values,pbc,SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT) \
+	  PLACE_IMAGE=$(TOP_DIR)/place/place.png \
 	  openroad -no_init -no_splash -exit flow/top/images.tcl > $(TOP_DIR)/route/image_log.txt 2>&1
+	python3 flow/top/overflow_map.py $(TOP_DIR)/place/place.def $(TOP_DIR)/route/congestion.rpt \
+	  $(TOP_DIR)/route/congestion.png $(TOP_BLOCK_LEFS) >> $(TOP_DIR)/route/image_log.txt
 	touch $@
 
-check-floorplan:
+check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.done) $(TOP_DIR)/place/place.odb
 	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/check_floorplan.py --build $(BUILD)

@@ -18,6 +18,7 @@ import sys
 LEVELS = ("pbc_lane", "pbc_packer", "pbc")
 SETTINGS = ("flow/settings.mk", "flow/top.mk")
 UTILIZATION_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.02
 SYNCHRONIZER_FIRST = re.compile(r"sync[^ ]*\.first")
 TOP_WEST_PINS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -192,6 +193,11 @@ class Level:
 
     def check_strip(self):
         die = self.placed["die"]
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        target = float(self.get("STRIP_ASPECT"))
+        self.expect("strip aspect", abs(aspect - target) <= ASPECT_TOLERANCE * target,
+                    f"{die[2] - die[0]:.3f} by {die[3] - die[1]:.3f} um, {aspect:.2f} to 1, "
+                    f"target {target:g} within {100 * ASPECT_TOLERANCE:.0f}%")
         corridor = float(self.get("CORRIDOR_HEIGHT"))
         limit = float(self.get("PARTITION_GAP_LIMIT"))
         blocks = self.blocks(self.placed, "BLOCK")
