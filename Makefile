@@ -43,7 +43,7 @@ PLACE_SCRIPTS := flow/libs.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing.t
 VIEW_SCRIPTS := flow/libs.tcl flow/views.tcl flow/timing.tcl flow/view_sdc.py
 
 .PHONY: all synth floorplan place views images FORCE
-all: views synth-pbc
+all: views images synth-pbc
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(PARTITIONS),floorplan-$(level))
 place: $(foreach level,$(PARTITIONS),place-$(level))
