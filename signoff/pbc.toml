@@ -50,6 +50,7 @@ sources.VDD = [
   ["M9", 538.08, 44.0], ["M9", 538.08, 50.0], ["M9", 538.08, 56.0],
   ["M9", 588.08, 44.0], ["M9", 588.08, 50.0], ["M9", 588.08, 56.0],
   ["M9", 638.08, 44.0], ["M9", 638.08, 50.0], ["M9", 638.08, 56.0],
+  ["M9", 688.08, 44.0], ["M9", 688.08, 50.0], ["M9", 688.08, 56.0],
   ["M9", 38.08, 94.0], ["M9", 38.08, 100.0], ["M9", 38.08, 106.0],
   ["M9", 88.08, 94.0], ["M9", 88.08, 100.0], ["M9", 88.08, 106.0],
   ["M9", 138.08, 94.0], ["M9", 138.08, 100.0], ["M9", 138.08, 106.0],
@@ -63,6 +64,7 @@ sources.VDD = [
   ["M9", 538.08, 94.0], ["M9", 538.08, 100.0], ["M9", 538.08, 106.0],
   ["M9", 588.08, 94.0], ["M9", 588.08, 100.0], ["M9", 588.08, 106.0],
   ["M9", 638.08, 94.0], ["M9", 638.08, 100.0], ["M9", 638.08, 106.0],
+  ["M9", 688.08, 94.0], ["M9", 688.08, 100.0], ["M9", 688.08, 106.0],
 ]
 sources.VSS = [
   ["M9", 13.08, 19.0], ["M9", 13.08, 25.0], ["M9", 13.08, 31.0],
