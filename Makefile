@@ -140,3 +140,8 @@ early-%: $(BUILD)/%/place/place.odb
 
 # the top level builds on the partitions' views
 -include flow/top.mk
+
+# continuous integration: every step, then a count of passes and failures
+.PHONY: ci
+ci:
+	python3 scripts/ci.py
