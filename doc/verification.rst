@@ -159,12 +159,16 @@ credit              A write needs a credit held by the strip.
 first credit        The pulse in the first cycle with ``l2_ready`` high is counted, shown by
                     the grant rule of the L2 slice model.
 L2 ready            ``l2_valid`` is never high while ``l2_ready`` is low.
+write port held     While ``l2_ready`` stays high, ``l2_addr`` and ``l2_data`` change only
+                    at an edge that samples ``l2_valid`` high.
 unknown             ``tiler_ready``, ``l2_ready`` and ``l2_valid`` are never X or Z once the
                     first reset has acted, nor ``l2_addr`` and ``l2_data`` during a write.
 reset levels        ``tiler_ready`` and ``l2_ready`` are low from the second rising edge with
                     ``rst_n`` low and at each of the first 34 rising edges after it rises (2 for
                     the synchronizer and 32 for the stretch). Both have risen by the 40th.
 watchdog            A beat that waits 4,096 cycles with no write in that time fails the run.
+lane rate           In the workload and sequential runs, the triangles taken in the window
+                    per 1000 cycles and open block are at least 500.
 ==================  ===========================================================================
 
 Writes of a block that was closed but not drained before a reset are optional, because the
@@ -216,7 +220,11 @@ figure                                  meaning
 ``cycles``                              rising edges in the run, printed by every run
 ======================================  ======================================================
 
-A figure below the budget is printed as measured. The sign-off goal judges it, not the bench.
+Every block of both runs is a mesh block, which averages well under two code and list beats a
+triangle, so each lane that holds a block must keep one triangle every two cycles. A lane rate
+below 500 fails the run. In the workload run the tiler port allows no more than 2000 triangles per
+1000 cycles, and with four blocks open the margin is only what the gaps between a block and its
+successor leave (about 0.1%), so a lost cycle in a few hundred at the port fails it.
 
 
 Checks seen to fail
@@ -244,6 +252,8 @@ unknown             ``l2_valid`` driven X for one cycle (four-state simulator)  
 reset levels        readies raised two cycles early, ten cycles late, and         ``reset_mid``
                     ``tiler_ready`` held high through a reset
 watchdog            ``tiler_ready`` stuck low after five beats                    ``reset_mid``
+write port held     the L2 port's output registers loaded in every cycle          ``reset_mid``
+lane rate           a tiler input queue of three beats instead of four            ``workload``
 beat taken          a strip that shows ``tiler_ready`` low one cycle in eight     ``sequential``
                     but takes the beat (the strip's RTL with its ready masked)
 ==================  ===========================================================  ===============
@@ -259,9 +269,11 @@ exact comparison with the model, since a triangle that reuses its predecessor's 
 that vertex as a slot, and a missed insert turns the slot into a literal.
 
 Verilator simulates in two states, so the ``unknown`` check acts only in the four-state
-simulator. Words written into a cut region are not compared. ``l2_addr`` and ``l2_data`` are not
-defined while ``l2_valid`` is low and are not looked at then. ``scan_out`` is not checked,
-because the stitched netlist carries chain data on it, and scan is not exercised by this bench.
+simulator. Words written into a cut region are not compared. The specification leaves
+``l2_addr`` and ``l2_data`` undefined while ``l2_valid`` is low. The bench checks only that
+they hold between writes, which the strip does to keep the wide port still, and compares no
+value there. ``scan_out`` is not checked, because the stitched netlist carries chain data on
+it, and scan is not exercised by this bench.
 
 
 Running

@@ -18,6 +18,7 @@ module pbc_tb;
   localparam int MISSING_SHOWN = 4;
   localparam int WINDOW_SKIP = 400;
   localparam int WINDOW_TAIL = 64;
+  localparam int LANE_TARGET = 500;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -585,6 +586,9 @@ module pbc_tb;
   int presented_open = 0;
   int open_blocks = 0;
   longint window_open_cycles = 0;
+  bit ready_before = 1'b0;
+  logic [33:0] addr_before;
+  logic [255:0] data_before;
 
   always @(posedge clk) begin
     cycle++;
@@ -651,6 +655,15 @@ module pbc_tb;
       window_open_cycles += open_blocks;
     end
 
+    // write port held between writes
+    if (checking && l2_ready === 1'b1 && ready_before && l2_valid === 1'b0
+        && (l2_addr !== addr_before || l2_data !== data_before)) begin
+      fault($sformatf("l2_addr or l2_data changed to %h without a write", l2_addr));
+    end
+    ready_before = l2_ready === 1'b1;
+    addr_before = l2_addr;
+    data_before = l2_data;
+
     // writes
     if (checking && l2_ready === 1'b0) begin
       write_epoch = stimulus_epoch;
@@ -678,11 +691,10 @@ module pbc_tb;
     if (test_name == "workload" || test_name == "sequential") begin
       if (window_closed && window_end > window_start) begin
         rate = $floor(window_triangles * 10000.0 / (window_end - window_start)) / 10.0;
+        mean_open = real'(window_open_cycles) / (window_end - window_start);
+        lane_rate = window_open_cycles > 0 ? window_triangles * 1000.0 / window_open_cycles : 0.0;
         $display("window: %0d triangles in cycles %0d to %0d", window_triangles, window_start, window_end);
         if (test_name == "workload") begin
-          // lane figure over the lanes that hold a block
-          mean_open = real'(window_open_cycles) / (window_end - window_start);
-          lane_rate = window_open_cycles > 0 ? window_triangles * 1000.0 / window_open_cycles : 0.0;
           $display("FIGURE triangles_per_kcycle %0.1f", rate);
           $display("FIGURE open_blocks %0.2f", $floor(mean_open * 100.0) / 100.0);
           $display("FIGURE lane_triangles_per_kcycle %0.1f", $floor(lane_rate * 10.0) / 10.0);
@@ -690,6 +702,12 @@ module pbc_tb;
           $display("FIGURE window_end_ns %0.3f", window_end_ns);
         end else begin
           $display("FIGURE sequential_triangles_per_kcycle %0.1f", rate);
+        end
+
+        // mesh blocks average far fewer than two beats a triangle, so every lane with a block keeps the full rate
+        if (lane_rate < LANE_TARGET) begin
+          fault($sformatf("%0.1f triangles per 1000 cycles for each of %0.2f open blocks, below %0d", lane_rate,
+                          mean_open, LANE_TARGET));
         end
       end else begin
         fault($sformatf("no throughput window: %0d beats taken of %0d", beats_taken, total_beats));
