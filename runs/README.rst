@@ -7,12 +7,31 @@ cells (taps left out) and the SLVT share. The commit is the tree that the run wa
 and a pair names the RTL commit and the flow commit. Hold slack before the clock tree is with
 ideal clocks and is not repaired. Each run that decided something has a record beside it,
 named after its level and stage, with a picture of the layout.
+For the top the timing is that after global route, and the area counts the partitions as
+macros.
 
 Synthesis cell counts
 ---------------------
 
-The first full synthesis of each level, at SS with LVT, RVT and SLVT cells, before the scan
-swap.
+Each level at five lanes, synthesized at SS with LVT, RVT and SLVT cells before the scan swap,
+from a clean checkout of d29ea1b (RTL as of a127423).
+
+==============  =========  ===========  ===========  ============  ========  ============
+level           cells      flip-flops   clock gates  area (um2)    SLVT      placed cells
+==============  =========  ===========  ===========  ============  ========  ============
+``pbc_lane``    23,116     5,673        307          3,535         0.4%      24,973
+``pbc_packer``  38,815     13,486       711          6,620         0.8%      41,851
+``pbc``         50,417     29,021       227          11,067        1.5%      56,839
+==============  =========  ===========  ===========  ============  ========  ============
+
+The top is synthesized with the partitions as black boxes, so its count is its own logic.
+Cells are standard cells, macros, partitions and taps left out. The strip holds
+5 x 23,116 + 38,815 + 50,417 = 204,812 cells after synthesis and
+5 x 24,973 + 41,851 + 56,839 = 223,555 after placement. At 57d25ec, before the lane's
+seed-dependent hashes and the distributor's reset fixes, the lane had 22,815 cells and the top
+50,643, and the strip 203,533.
+
+At four lanes the first full synthesis gave these counts:
 
 ==============  ==========  =========  ===========  ===========  ============  ========
 level           RTL commit  cells      flip-flops   clock gates  area (um2)    SLVT
@@ -22,11 +41,6 @@ level           RTL commit  cells      flip-flops   clock gates  area (um2)    S
 ``pbc``         6da14f9     36,334     15,032       117          6,793         0.6%
 ==============  ==========  =========  ===========  ===========  ============  ========
 
-The top is synthesized with the partitions as black boxes, so its count is its own logic.
-Cells are standard cells, macros and partitions left out. With the packer at d34bf78 and
-the rest at 6da14f9, the strip holds 4 x 22,623 + 28,782 + 36,334 = 155,608 cells after
-synthesis.
-
 Records
 -------
 
@@ -34,3 +48,9 @@ Records
 - ``lanes.rst``: cell counts of the strip at two to five lanes.
 - ``pbc_lane_place_1.rst``: first placements of the lane, the halo rule of the outline and
   the reset port.
+- ``pbc_place_1.rst``: first top placement and global route, at four lanes.
+- ``pbc_packer_place_2.rst``: the packer at five lanes and the 5:1 partition height that keeps
+  its macros in two columns.
+- ``pbc_lane_place_3.rst``: the lane at five lanes and the layout check's rule for cells below
+  a macro.
+- ``pbc_place_2.rst``: the top at five lanes and the cause of its corridor overflow.

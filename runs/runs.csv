@@ -5,3 +5,6 @@ packer-3,pbc_packer,place,02c2554,31.1,0.0,-22.5,0,n/a,7852,65,33311,3.4
 lane-1,pbc_lane,place,6da14f9/a1cd8d8,-80.0,-47401.6,-16.9,2,n/a,6300,65,24429,5.5
 lane-2,pbc_lane,place,c0013f6,31.1,0.0,-23.4,1,n/a,6296,65,24275,4.0
 packer-4,pbc_packer,place,c0013f6,12.1,0.0,-20.6,0,n/a,7833,65,33549,3.6
+lane-3,pbc_lane,place,d29ea1b,26.1,0.0,-20.1,4,n/a,6364,65,24973,2.1
+packer-5,pbc_packer,place,d29ea1b,12.2,0.0,-21.0,0,n/a,9677,65,41851,3.5
+top-2,pbc,route,d29ea1b,16.5,0.0,-43.6,4,n/a,80441,84,56839,2.9
