@@ -17,11 +17,12 @@ lay_out_to = $(LAYOUT) -no_init -no_splash -exit $(1) > $(2) 2>&1 $(call show_fa
 
 TOOL_SCRIPTS := tools/synth.tcl tools/tools.mk
 
-# equivalence of a netlist with its RTL; $(1): level, $(2): real folder of the job, $(3): netlist.
+# equivalence of a netlist with its RTL; $(1): level, $(2): real folder of the job, $(3): further
+# options of the reference or lines of the job.
 # The checker refuses inputs reached through a link or lying in its own folder, so the
 # job runs in the real folder with copies of its inputs one folder below.
 equiv_reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(LIBS_SS),--lib $(lib)) \
-  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --findings $(2)/in/findings.txt \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(3) --findings $(2)/in/findings.txt \
   -o $(2)/in/reference.v $(RTL_$(1)) > $(2)/reference_log.txt 2>&1 $(call show_failure,$(2)/reference_log.txt)
 
 equiv_job = printf '%s\n' \
@@ -38,6 +39,6 @@ equiv_job = printf '%s\n' \
   "hints: ['in/stages']" \
   "budget_wall_s: 3600" \
   "threads: 4" \
-  "report_json: report.json" > $(2)/job.yaml
+  "report_json: report.json" $(3) > $(2)/job.yaml
 
 equivalence = cd -P $(2) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 $(call show_failure,log.txt)
