@@ -13,7 +13,6 @@ module pbc_distributor
   input  logic [LANES-1:0]            tri_credit
 );
 
-  localparam int LANE_W = $clog2(LANES);
   localparam int TAGS = 2 ** TAG_W;
   localparam int KEEP_W = 103;
   localparam int BODY_W = 96;
@@ -70,6 +69,7 @@ module pbc_distributor
   // the fields that steer the decision shift with the beat, the wide body
   // stays in place
   logic [7:0]         slot_ctrl_q [2];
+  logic [TAGS-1:0]    slot_tag_q [2];
   logic               head_q;
   logic [BODY_W-1:0]  slot_body0_q;
   logic [BODY_W-1:0]  slot_body1_q;
@@ -77,15 +77,25 @@ module pbc_distributor
 
   logic [TAGS-1:0]    tag_open_q;
   logic [TAGS-1:0]    tag_wait_q;
-  logic [LANE_W-1:0]  tag_lane_q [TAGS];
+  logic [LANES-1:0]   tag_lane_q [TAGS];
+  logic [LEFT_W-1:0]  tag_left_q [TAGS];
+  logic [TAGS-1:0]    tag_left1_q;
+  logic [TAGS-1:0]    tag_left2_q;
 
   logic [LANES-1:0]   lane_busy_q;
   logic [LANES-1:0]   lane_stale_q;
   logic [TAG_W-1:0]   lane_tag_q [LANES];
-  logic [LEFT_W-1:0]  lane_left_q [LANES];
-  logic [OCC_W-1:0]   occ_q [LANES];
   logic [PAIRS-1:0]   newer_q;
-  logic [2:0]         order_q [PAIRS];
+
+  // queue occupancy without last cycle's writes, which queued_q holds one-hot
+  // (none, one, two) and delta_q as a difference for each pair (-2 to 2), so
+  // that the late write enables go straight into flops
+  logic [OCC_W-1:0]   occ_q [LANES];
+  logic [3:0]         room_at_q [LANES];
+  logic [2:0]         queued_q [LANES];
+  logic [6:0]         order_at_q [PAIRS];
+  logic [4:0]         delta_q [PAIRS];
+  logic signed [OCC_W:0] diff_q [PAIRS];
 
   logic [ADDR_W-1:0]  base_q;
   logic [ADDR_W-1:0]  end_q;
@@ -98,6 +108,7 @@ module pbc_distributor
   logic [ADDR_W-1:0]  base_sum_q;
   logic               ptr_fit_q;
   logic               base_fit_q;
+  logic signed [ADDR_W:0] end_less_size_q;
   logic               region_valid_q;
   logic [ERR_W-1:0]   err_q;
 
@@ -142,7 +153,8 @@ module pbc_distributor
   logic               drop [2];
   logic               restart [2];
   logic               opener [2];
-  logic [LANE_W-1:0]  own_lane [2];
+  logic               own_open [2];
+  logic               own_wait [2];
   logic [LANES-1:0]   own_onehot [2];
   logic               own_room1 [2];
   logic               own_room2 [2];
@@ -152,17 +164,24 @@ module pbc_distributor
   logic [LANES-1:0]   free;
   logic [LANES-1:0]   room1;
   logic [LANES-1:0]   room2;
-  logic [LANES-1:0]   left_is1;
-  logic [LANES-1:0]   left_is2;
   logic [LANES-1:0]   lru;
+  logic [TAGS-1:0]    tag_room1;
+  logic [TAGS-1:0]    tag_room2;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       free[l] = !lane_busy_q[l];
-      room1[l] = occ_q[l] < OCC_W'(DIST_QUEUE_RECORDS);
-      room2[l] = occ_q[l] < OCC_W'(DIST_QUEUE_RECORDS - 1);
-      left_is1[l] = lane_left_q[l] == LEFT_W'(1);
-      left_is2[l] = lane_left_q[l] == LEFT_W'(2);
+      room1[l] = |(queued_q[l] & room_at_q[l][2:0]);
+      room2[l] = |(queued_q[l] & room_at_q[l][3:1]);
+    end
+  end
+
+  // lane flags seen through each tag, so that a slot reads them with its
+  // one-hot tag in a single and-or
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      tag_room1[t] = |(tag_lane_q[t] & room1);
+      tag_room2[t] = |(tag_lane_q[t] & room2);
     end
   end
 
@@ -173,17 +192,23 @@ module pbc_distributor
       is_cfg[s] = kind[s] == SLOT_CFG;
       is_bad[s] = kind[s] == SLOT_BAD;
 
-      own_lane[s] = tag_lane_q[tag[s]];
-      own_onehot[s] = LANES'(1) << own_lane[s];
-      own_room1[s] = room1[own_lane[s]];
-      own_room2[s] = room2[own_lane[s]];
-      own_left1[s] = left_is1[own_lane[s]];
-      own_left2[s] = left_is2[own_lane[s]];
+      own_onehot[s] = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        if (slot_tag_q[s][t]) begin
+          own_onehot[s] = own_onehot[s] | tag_lane_q[t];
+        end
+      end
+      own_room1[s] = |(slot_tag_q[s] & tag_room1);
+      own_room2[s] = |(slot_tag_q[s] & tag_room2);
+      own_left1[s] = |(slot_tag_q[s] & tag_left1_q);
+      own_left2[s] = |(slot_tag_q[s] & tag_left2_q);
+      own_open[s] = |(slot_tag_q[s] & tag_open_q);
+      own_wait[s] = |(slot_tag_q[s] & tag_wait_q);
 
-      plain[s] = is_tri[s] && !start[s] && tag_open_q[tag[s]];
-      drop[s] = is_tri[s] && !start[s] && !tag_open_q[tag[s]] && !tag_wait_q[tag[s]];
-      restart[s] = is_tri[s] && start[s] && tag_open_q[tag[s]];
-      opener[s] = is_tri[s] && (start[s] ? !tag_open_q[tag[s]] : tag_wait_q[tag[s]]);
+      plain[s] = is_tri[s] && !start[s] && own_open[s];
+      drop[s] = is_tri[s] && !start[s] && !own_open[s] && !own_wait[s];
+      restart[s] = is_tri[s] && start[s] && own_open[s];
+      opener[s] = is_tri[s] && (start[s] ? !own_open[s] : own_wait[s]);
     end
   end
 
@@ -202,14 +227,22 @@ module pbc_distributor
   end
 
   // lane order by queued records, lowest lane on a tie
-  // order_q holds, for each pair of lanes i < j, whether occ_i - occ_j is at
-  // most -1, 0 and 1, so that the order and the order with either lane one
-  // record ahead need no compare in the decision cycle
+  // order_at_q holds, for each pair of lanes i < j, whether occ_i - occ_j is at
+  // most k - 3 for k = 0 to 6, and delta_q the difference of last cycle's
+  // writes, which shifts the threshold. The order and the order with either
+  // lane one record ahead then need no compare in the decision cycle.
   logic [LANES-1:0] prefer [LANES];
   logic [LANES-1:0] prefer_bump_i [LANES];
   logic [LANES-1:0] prefer_bump_j [LANES];
+  logic [2:0]       order [PAIRS];
 
   always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        order[p][c] = |(delta_q[p] & {order_at_q[p][c], order_at_q[p][c+1], order_at_q[p][c+2], order_at_q[p][c+3], order_at_q[p][c+4]});
+      end
+    end
+
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         if (i == j) begin
@@ -217,13 +250,13 @@ module pbc_distributor
           prefer_bump_i[i][j] = 1'b1;
           prefer_bump_j[i][j] = 1'b1;
         end else if (i < j) begin
-          prefer[i][j] = order_q[pair_index(i, j)][1];
-          prefer_bump_i[i][j] = order_q[pair_index(i, j)][0];
-          prefer_bump_j[i][j] = order_q[pair_index(i, j)][2];
+          prefer[i][j] = order[pair_index(i, j)][1];
+          prefer_bump_i[i][j] = order[pair_index(i, j)][0];
+          prefer_bump_j[i][j] = order[pair_index(i, j)][2];
         end else begin
-          prefer[i][j] = !order_q[pair_index(j, i)][1];
-          prefer_bump_i[i][j] = !order_q[pair_index(j, i)][2];
-          prefer_bump_j[i][j] = !order_q[pair_index(j, i)][0];
+          prefer[i][j] = !order[pair_index(j, i)][1];
+          prefer_bump_i[i][j] = !order[pair_index(j, i)][2];
+          prefer_bump_j[i][j] = !order[pair_index(j, i)][0];
         end
       end
     end
@@ -236,6 +269,8 @@ module pbc_distributor
   logic [ADDR_W-1:0]  region_next;
   logic               limit_is1;
   logic               limit_is2;
+  logic               limit_is3;
+  logic               limit_is4;
   logic [LEFT_W-1:0]  limit_less1;
   logic [LEFT_W-1:0]  limit_less2;
 
@@ -245,14 +280,17 @@ module pbc_distributor
   assign region_next = wrap ? base_sum_q : ptr_sum_q;
   assign limit_is1 = limit_q == LIMIT_W'(1);
   assign limit_is2 = limit_q == LIMIT_W'(2);
+  assign limit_is3 = limit_q == LIMIT_W'(3);
+  assign limit_is4 = limit_q == LIMIT_W'(4);
   assign limit_less1 = LEFT_W'(limit_q - 1'b1);
   assign limit_less2 = LEFT_W'(limit_q - 2'd2);
 
   // slot 0
   logic               any_free;
   logic [LANES-1:0]   choice0;
-  logic [LANE_W-1:0]  choice0_lane;
   logic               stale0;
+  logic               open_room0;
+  logic [LANES-1:0]   open_room;
   logic               go_restart0;
   logic               go_evict0;
   logic               refuse0;
@@ -260,6 +298,8 @@ module pbc_distributor
   logic               go_plain0;
   logic               closes0;
   logic               closes_now0;
+  logic               passed0;
+  logic               early_error0;
   logic               error0;
   logic               done0;
 
@@ -270,14 +310,10 @@ module pbc_distributor
       choice0[i] = free[i] && &(~free | prefer[i]);
     end
 
-    choice0_lane = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (choice0[l]) begin
-        choice0_lane = LANE_W'(l);
-      end
-    end
-
+    // a stale lane takes a configuration record ahead of the start
+    open_room = (lane_stale_q & room2) | (~lane_stale_q & room1);
     stale0 = |(choice0 & lane_stale_q);
+    open_room0 = |(choice0 & open_room);
     closes0 = last[0] || own_left1[0];
     closes_now0 = last[0] || limit_is1;
 
@@ -285,168 +321,209 @@ module pbc_distributor
     go_plain0 = plain[0] && own_room1[0];
     refuse0 = opener[0] && region_valid_q && region_refused;
     go_evict0 = opener[0] && region_valid_q && !region_refused && !any_free && |(lru & room1);
-    go_open0 = opener[0] && region_valid_q && !region_refused && any_free && |(choice0 & (stale0 ? room2 : room1));
+    go_open0 = opener[0] && region_valid_q && !region_refused && any_free && open_room0;
 
-    error0 = is_bad[0] || drop[0] || (is_cfg[0] && !cfg_ok[0]) || refuse0 || go_restart0;
-    done0 = is_empty[0] || is_bad[0] || is_cfg[0] || drop[0] || refuse0 || go_plain0 || go_open0;
+    // done without a record: empty, reserved, configuration or dropped
+    passed0 = is_empty[0] || is_bad[0] || is_cfg[0] || drop[0];
+    early_error0 = is_bad[0] || drop[0] || (is_cfg[0] && !cfg_ok[0]);
+    error0 = early_error0 || refuse0 || go_restart0;
+    done0 = passed0 || refuse0 || go_plain0 || go_open0;
   end
 
-  // lane choices for slot 1 behind a plain triangle of slot 0, one for each
-  // lane that the triangle can go to and for whether it ends that lane's block,
-  // so that only the final pick waits on slot 0
-  logic [LANES-1:0]   pick [LANES][2];
-  logic               pick_any [LANES][2];
-  logic               pick_stale [LANES][2];
-  logic               pick_room [LANES][2];
+  // lane choice for slot 1 behind a triangle of slot 0 that ends the block on
+  // lane b, which then joins the free lanes one record fuller, one for each b
+  logic [LANES-1:0]   pick [LANES];
+  logic               pick_stale [LANES];
+  logic               pick_room [LANES];
+  logic [LANES-1:0]   close_choice;
+  logic               close_stale;
+  logic               close_room;
 
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      for (int c = 0; c < 2; c++) begin
-        logic [LANES-1:0] pool;
-        logic             shared;
+      logic [LANES-1:0] pool;
 
-        pool = free;
-        if (c == 1) begin
-          pool[b] = 1'b1;
-        end
+      pool = free;
+      pool[b] = 1'b1;
 
-        for (int i = 0; i < LANES; i++) begin
-          pick[b][c][i] = pool[i];
-          for (int j = 0; j < LANES; j++) begin
-            if (i == b) begin
-              pick[b][c][i] = pick[b][c][i] && (!pool[j] || prefer_bump_i[i][j]);
-            end else if (j == b) begin
-              pick[b][c][i] = pick[b][c][i] && (!pool[j] || prefer_bump_j[i][j]);
-            end else begin
-              pick[b][c][i] = pick[b][c][i] && (!pool[j] || prefer[i][j]);
-            end
+      for (int i = 0; i < LANES; i++) begin
+        pick[b][i] = pool[i];
+        for (int j = 0; j < LANES; j++) begin
+          if (i == b) begin
+            pick[b][i] = pick[b][i] && (!pool[j] || prefer_bump_i[i][j]);
+          end else if (j == b) begin
+            pick[b][i] = pick[b][i] && (!pool[j] || prefer_bump_j[i][j]);
+          end else begin
+            pick[b][i] = pick[b][i] && (!pool[j] || prefer[i][j]);
           end
         end
+      end
 
-        pick_any[b][c] = |pool;
-        pick_stale[b][c] = |(pick[b][c] & lane_stale_q);
-        shared = pick[b][c][b];
-        pick_room[b][c] = |(pick[b][c] & ((pick_stale[b][c] || shared) ? room2 : room1));
+      pick_stale[b] = |(pick[b] & lane_stale_q);
+      pick_room[b] = |(pick[b] & ((pick_stale[b] || pick[b][b]) ? room2 : room1));
+    end
+
+    close_choice = '0;
+    close_stale = 1'b0;
+    close_room = 1'b0;
+    for (int b = 0; b < LANES; b++) begin
+      if (own_onehot[0][b]) begin
+        close_choice = close_choice | pick[b];
+        close_stale = close_stale | pick_stale[b];
+        close_room = close_room | pick_room[b];
       end
     end
   end
 
   // slot 1, taken in the same cycle only where it does not wait on slot 0
+  // each outcome is formed for every way that slot 0 can finish, so that the
+  // late slot 0 decision only selects among them
   logic               same_tag;
-  logic [LANES-1:0]   choice1;
-  logic [LANE_W-1:0]  choice1_lane;
-  logic               any_free1;
-  logic               stale1;
-  logic               room_ok1;
-  logic               after_close1;
-  logic               opener1;
-  logic               opener1_ok;
+  logic               follow1;
+  logic               plain1_same;
+  logic               plain1_other;
+  logic               drop1_closed;
+  logic               drop1_rest;
+  logic               opener1_closed;
+  logic               opener1_kept;
+  logic               opener1_passed;
+  logic               start1;
+  logic               region_ok;
+  logic               closed0;
+  logic               kept0;
   logic               go_follow1;
   logic               go_plain1_same;
   logic               go_plain1_other;
   logic               go_plain1;
   logic               go_drop1;
   logic               go_cfg1;
-  logic               refuse1;
+  logic               open1_closed;
+  logic               open1_kept;
+  logic               open1_passed;
   logic               go_open1;
+  logic               refuse1;
   logic               error1;
   logic               done1;
+  logic [LANES-1:0]   choice1;
 
   always_comb begin
     same_tag = is_tri[0] && is_tri[1] && tag[0] == tag[1];
+    region_ok = region_valid_q && !region_refused;
 
-    if (go_plain0) begin
-      choice1 = pick[own_lane[0]][closes0];
-      any_free1 = pick_any[own_lane[0]][closes0];
-      stale1 = pick_stale[own_lane[0]][closes0];
-      room_ok1 = pick_room[own_lane[0]][closes0];
-    end else begin
-      choice1 = choice0;
-      any_free1 = any_free;
-      stale1 = stale0;
-      room_ok1 = |(choice0 & (stale0 ? room2 : room1));
-    end
+    follow1 = same_tag && !start[1] && !closes_now0 && !stale0 && |(choice0 & room2);
+    plain1_same = same_tag && !closes0 && plain[1] && own_room2[0];
+    plain1_other = !same_tag && plain[1] && own_room1[1];
+    drop1_closed = same_tag && !start[1] && last[0];
+    drop1_rest = drop[1] && !(same_tag && opener[0]);
 
-    choice1_lane = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (choice1[l]) begin
-        choice1_lane = LANE_W'(l);
-      end
-    end
+    // slot 1 opens a block behind slot 0 ending its own block on the same
+    // tag, behind a plain triangle, or behind a slot without a record
+    opener1_closed = same_tag ? (start[1] || !last[0]) : opener[1];
+    opener1_kept = opener[1] && !same_tag;
+    opener1_passed = opener[1] && !(is_cfg[0] && cfg_ok[0]);
+    start1 = (same_tag && plain[0] && closes0) ? (start[1] || !last[0]) : (opener[1] && !(same_tag && plain[0]));
 
-    go_follow1 = done0 && same_tag && go_open0 && !start[1] && !closes_now0 && !stale0 && |(choice0 & room2);
-    go_plain1_same = done0 && same_tag && go_plain0 && !closes0 && plain[1] && own_room2[0];
-    go_plain1_other = done0 && !same_tag && plain[1] && own_room1[1] && !(go_open0 && stale0);
+    open1_closed = opener1_closed && region_ok && !close_stale && close_room;
+    open1_kept = opener1_kept && region_ok && any_free && !stale0 && open_room0;
+    open1_passed = opener1_passed && region_ok && any_free && open_room0;
+
+    closed0 = go_plain0 && closes0;
+    kept0 = go_plain0 && !closes0;
+
+    go_follow1 = go_open0 && follow1;
+    go_plain1_same = kept0 && plain1_same;
+    go_plain1_other = done0 && plain1_other && !(go_open0 && stale0);
     go_plain1 = go_plain1_same || go_plain1_other;
     go_cfg1 = done0 && is_cfg[1] && !is_cfg[0];
-
-    // slot 1 on the tag that slot 0 has just closed: a start or a continuation
-    // opens a new block, and a plain triangle after an end is dropped
-    after_close1 = same_tag && go_plain0 && closes0;
-    if (after_close1) begin
-      go_drop1 = done0 && !start[1] && last[0];
-      opener1 = start[1] || !last[0];
-    end else begin
-      go_drop1 = done0 && drop[1] && !(same_tag && opener[0]);
-      opener1 = opener[1] && !(same_tag && plain[0]);
-    end
-
-    opener1_ok = done0 && opener1 && !opener[0] && !(is_cfg[0] && cfg_ok[0]) && region_valid_q;
-    refuse1 = opener1_ok && region_refused;
-    go_open1 = opener1_ok && !region_refused && any_free1 && !(stale1 && go_plain0) && room_ok1;
+    go_drop1 = (closed0 && drop1_closed) || (done0 && drop1_rest);
+    go_open1 = (closed0 && open1_closed) || (kept0 && open1_kept) || (passed0 && open1_passed);
+    refuse1 = region_valid_q && region_refused
+              && ((closed0 && opener1_closed) || (kept0 && opener1_kept) || (passed0 && opener1_passed));
 
     error1 = (done0 && is_bad[1]) || go_drop1 || (go_cfg1 && !cfg_ok[1]) || refuse1;
-    done1 = done0 && (is_empty[1] || is_bad[1] || go_cfg1 || go_drop1 || go_plain1 || go_follow1 || go_open1 || refuse1);
+    done1 = (done0 && (is_empty[1] || is_bad[1])) || go_cfg1 || go_drop1 || go_plain1 || go_follow1 || go_open1 || refuse1;
+
+    choice1 = closed0 ? close_choice : choice0;
   end
 
   // every sum that the next state needs, formed from the flops so that the
   // late decisions only select among them
-  logic [OCC_W-1:0]   occ_less1 [LANES];
-  logic [OCC_W-1:0]   occ_plus1 [LANES];
-  logic [OCC_W-1:0]   occ_plus2 [LANES];
-  logic [LEFT_W-1:0]  left_less1 [LANES];
-  logic [LEFT_W-1:0]  left_less2 [LANES];
+  logic [LEFT_W-1:0]  left_less1 [TAGS];
+  logic [LEFT_W-1:0]  left_less2 [TAGS];
   logic [ERR_W-1:0]   err_plus1;
   logic [ERR_W-1:0]   err_plus2;
 
-  logic [8:0]         order_at [PAIRS];
-  logic [2:0]         order_next [PAIRS][3][3];
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      left_less1[t] = tag_left_q[t] - 1'b1;
+      left_less2[t] = tag_left_q[t] - LEFT_W'(2);
+    end
+    err_plus1 = err_step(err_q);
+    err_plus2 = err_step(err_plus1);
+  end
+
+  // queue occupancy, one cycle behind the write enables, and the flags that
+  // the next cycle reads
+  // every flag is a compare of a flop with a constant, picked by the change
+  // that last cycle's writes and this cycle's pop make, which comes from flops
+  logic [3:0]            change [LANES];
+  logic [OCC_W-1:0]      occ_d [LANES];
+  logic [3:0]            room_at_d [LANES];
+  logic [6:0]            shift [PAIRS];
+  logic [12:0]           diff_at [PAIRS];
+  logic [6:0]            order_at_d [PAIRS];
+  logic signed [OCC_W:0] diff_d [PAIRS];
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        logic signed [OCC_W+1:0] diff;
-        diff = $signed({2'b00, occ_q[i]}) - $signed({2'b00, occ_q[j]});
-        for (int t = 0; t < 9; t++) begin
-          order_at[pair_index(i, j)][t] = diff <= $signed((OCC_W+2)'(t - 4));
-        end
+    for (int l = 0; l < LANES; l++) begin
+      // one-hot: the count falls by one, stays, rises by one or by two
+      change[l][0] = queued_q[l][0] && pop[l];
+      change[l][1] = (queued_q[l][0] && !pop[l]) || (queued_q[l][1] && pop[l]);
+      change[l][2] = (queued_q[l][1] && !pop[l]) || (queued_q[l][2] && pop[l]);
+      change[l][3] = queued_q[l][2] && !pop[l];
 
-        // offsets by the pops, which come early, for every count of writes
-        for (int wi = 0; wi < 3; wi++) begin
-          for (int wj = 0; wj < 3; wj++) begin
-            for (int c = 0; c < 3; c++) begin
-              case ({pop[i], pop[j]})
-                2'b10: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 4];
-                2'b01: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 2];
-                default: order_next[pair_index(i, j)][wi][wj][c] = order_at[pair_index(i, j)][c - wi + wj + 3];
-              endcase
-            end
+      occ_d[l] = occ_q[l] + OCC_W'(write_a_q[l]) + OCC_W'(write_b_q[l]) - OCC_W'(pop[l]);
+
+      room_at_d[l] = '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int v = 0; v < 4; v++) begin
+          if (change[l][v] && occ_q[l] <= OCC_W'(DIST_QUEUE_RECORDS - k - v)) begin
+            room_at_d[l][k] = 1'b1;
           end
         end
       end
     end
-  end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      occ_less1[l] = occ_q[l] - 1'b1;
-      occ_plus1[l] = occ_q[l] + 1'b1;
-      occ_plus2[l] = occ_q[l] + OCC_W'(2);
-      left_less1[l] = lane_left_q[l] - 1'b1;
-      left_less2[l] = lane_left_q[l] - LEFT_W'(2);
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        // one-hot of the change of occ_i - occ_j, from -3 to 3
+        shift[pair_index(i, j)] = '0;
+        for (int vi = 0; vi < 4; vi++) begin
+          for (int vj = 0; vj < 4; vj++) begin
+            if (change[i][vi] && change[j][vj]) begin
+              shift[pair_index(i, j)][vi - vj + 3] = 1'b1;
+            end
+          end
+        end
+
+        for (int m = 0; m < 13; m++) begin
+          diff_at[pair_index(i, j)][m] = diff_q[pair_index(i, j)] <= $signed((OCC_W+1)'(m - 6));
+        end
+
+        for (int k = 0; k < 7; k++) begin
+          order_at_d[pair_index(i, j)][k] = 1'b0;
+          for (int c = 0; c < 7; c++) begin
+            if (shift[pair_index(i, j)][c] && diff_at[pair_index(i, j)][k - c + 6]) begin
+              order_at_d[pair_index(i, j)][k] = 1'b1;
+            end
+          end
+        end
+
+        diff_d[pair_index(i, j)] = diff_q[pair_index(i, j)] + (OCC_W+1)'(write_a_q[i]) + (OCC_W+1)'(write_b_q[i])
+                                   - (OCC_W+1)'(pop[i]) - (OCC_W+1)'(write_a_q[j]) - (OCC_W+1)'(write_b_q[j])
+                                   + (OCC_W+1)'(pop[j]);
+      end
     end
-    err_plus1 = err_step(err_q);
-    err_plus2 = err_step(err_plus1);
   end
 
   // records, without the top bit, which is zero in every kind
@@ -460,6 +537,7 @@ module pbc_distributor
   logic [REC_W-2:0]   tri_record1;
   logic [REC_W-2:0]   close_record;
   logic               limit_hit1;
+  logic               closes1;
   logic [LANES-1:0]   lane_tri1;
   logic [LANES-1:0]   write_a;
   logic [LANES-1:0]   write_b;
@@ -467,7 +545,8 @@ module pbc_distributor
   logic [REC_W-2:0]   record_b;
 
   always_comb begin
-    err_after0 = error0 ? err_plus1 : err_q;
+    // a start record of slot 1 follows a slot 0 that neither restarted nor was refused
+    err_after0 = early_error0 ? err_plus1 : err_q;
 
     if (same_tag && opener[0]) begin
       limit_hit1 = limit_is2;
@@ -479,6 +558,7 @@ module pbc_distributor
       limit_hit1 = own_left1[1];
       lane_tri1 = own_onehot[1];
     end
+    closes1 = last[1] || limit_hit1;
 
     config_record = '0;
     config_record[1:0] = REC_CFG;
@@ -500,7 +580,7 @@ module pbc_distributor
     tri_record1 = '0;
     tri_record1[1:0] = REC_TRI;
     tri_record1[97:2] = verts[1];
-    tri_record1[98] = last[1] || limit_hit1;
+    tri_record1[98] = closes1;
     tri_record1[99] = limit_hit1 && !last[1];
 
     start_record0 = '0;
@@ -534,51 +614,58 @@ module pbc_distributor
       record_a = config_record;
     end
 
-    write_a = '0;
-    if (go_restart0) begin
-      write_a = own_onehot[0];
-    end else if (go_evict0) begin
-      write_a = lru;
-    end else if (go_open0) begin
-      write_a = choice0;
-    end else if (go_plain0) begin
-      write_a = own_onehot[0];
-    end else if (go_open1 && stale1) begin
-      write_a = choice1;
-    end
-
     if (opener[0] && stale0 && !region_refused && any_free) begin
       record_b = start_record0;
     end else if (opener[0]) begin
       record_b = tri_record1;
-    end else if (opener1) begin
+    end else if (start1) begin
       record_b = start_record1;
     end else begin
       record_b = tri_record1;
     end
 
+    // slot 1 opens on a stale lane only behind a slot 0 without a record, and
+    // then on choice0
+    write_a = '0;
+    if (go_restart0 || go_plain0) begin
+      write_a = write_a | own_onehot[0];
+    end
+    if (go_evict0) begin
+      write_a = write_a | lru;
+    end
+    if (go_open0 || (passed0 && open1_passed && stale0)) begin
+      write_a = write_a | choice0;
+    end
+
     write_b = '0;
-    if (go_open0 && stale0) begin
-      write_b = choice0;
-    end else if (go_plain1 || go_follow1) begin
-      write_b = lane_tri1;
-    end else if (go_open1) begin
-      write_b = choice1;
+    if ((go_open0 && stale0) || go_follow1 || (go_open1 && !closed0)) begin
+      write_b = write_b | choice0;
+    end
+    if (closed0 && open1_closed) begin
+      write_b = write_b | close_choice;
+    end
+    if (go_plain1_same) begin
+      write_b = write_b | own_onehot[0];
+    end
+    if (go_plain1_other) begin
+      write_b = write_b | own_onehot[1];
     end
   end
 
   // next state
   logic [TAGS-1:0]    tag_open_d;
   logic [TAGS-1:0]    tag_wait_d;
-  logic [LANE_W-1:0]  tag_lane_d [TAGS];
+  logic [LANES-1:0]   tag_lane_d [TAGS];
+  logic [TAGS-1:0]    evicted_tag;
   logic [LANES-1:0]   lane_busy_d;
   logic [LANES-1:0]   lane_stale_d;
   logic [TAG_W-1:0]   lane_tag_d [LANES];
-  logic [LEFT_W-1:0]  lane_left_d [LANES];
-  logic [OCC_W-1:0]   occ_d [LANES];
+  logic [LEFT_W-1:0]  tag_left_d [TAGS];
+  logic [TAGS-1:0]    tag_left1_d;
+  logic [TAGS-1:0]    tag_left2_d;
   logic [PAIRS-1:0]   newer_d;
-  logic [2:0]         order_d [PAIRS];
-  logic [1:0]         writes [LANES];
+  logic [2:0]         queued_d [LANES];
+  logic [4:0]         delta_d [PAIRS];
   logic [LANES-1:0]   use0;
   logic [LANES-1:0]   use1;
   logic [LANES-1:0]   ended0;
@@ -586,7 +673,6 @@ module pbc_distributor
   logic [LANES-1:0]   opened0;
   logic [LANES-1:0]   opened1;
   logic [LANES-1:0]   reused;
-  logic               closes1;
 
   logic [ADDR_W-1:0]  base_d;
   logic [ADDR_W-1:0]  end_d;
@@ -600,28 +686,26 @@ module pbc_distributor
   logic               cfg_write;
   logic [3:0]         cfg_field;
   logic [ADDR_W-1:0]  cfg_value;
+  logic signed [ADDR_W:0] end_less_size_d;
 
   always_comb begin
-    closes1 = last[1] || limit_hit1;
-
     // lane events of this cycle
     ended0 = '0;
-    if (go_restart0) begin
+    if (go_restart0 || closed0) begin
       ended0 = own_onehot[0];
-    end else if (go_evict0) begin
+    end
+    if (go_evict0) begin
       ended0 = lru;
-    end else if (go_plain0 && closes0) begin
-      ended0 = own_onehot[0];
     end
     opened0 = go_open0 ? choice0 : '0;
     ended1 = (go_plain1 || go_follow1) && closes1 ? lane_tri1 : '0;
     opened1 = go_open1 ? choice1 : '0;
-    use0 = go_open0 ? choice0 : go_plain0 ? own_onehot[0] : '0;
-    use1 = go_open1 ? choice1 : (go_plain1 || go_follow1) ? lane_tri1 : '0;
+    use0 = opened0 | (go_plain0 ? own_onehot[0] : '0);
+    use1 = opened1 | ((go_plain1 || go_follow1) ? lane_tri1 : '0);
 
     // lane fields are dead while the lane is free, so a free lane, or the one
     // that slot 0 ends, takes the values of a new block whether or not it opens
-    reused = free | (go_plain0 && closes0 ? own_onehot[0] : '0);
+    reused = free | (closed0 ? own_onehot[0] : '0);
 
     for (int l = 0; l < LANES; l++) begin
       lane_busy_d[l] = lane_busy_q[l];
@@ -640,72 +724,100 @@ module pbc_distributor
 
       lane_stale_d[l] = lane_stale_q[l] && !opened0[l] && !opened1[l];
 
+      lane_tag_d[l] = lane_tag_q[l];
       if (reused[l]) begin
-        lane_left_d[l] = (go_follow1 && choice0[l]) ? limit_less2 : limit_less1;
         lane_tag_d[l] = (opener[0] && choice0[l]) ? tag[0] : tag[1];
-      end else if (use0[l] && use1[l]) begin
-        lane_left_d[l] = left_less2[l];
-        lane_tag_d[l] = lane_tag_q[l];
-      end else if (use0[l] || use1[l]) begin
-        lane_left_d[l] = left_less1[l];
-        lane_tag_d[l] = lane_tag_q[l];
+      end
+    end
+
+    // triangles left before the limit, for each open tag, with the flags for
+    // one and two left formed from the candidates
+    for (int t = 0; t < TAGS; t++) begin
+      logic used0;
+      logic used1;
+
+      used0 = go_plain0 && slot_tag_q[0][t];
+      used1 = go_plain1 && slot_tag_q[1][t];
+      if (go_open1 && slot_tag_q[1][t]) begin
+        tag_left_d[t] = limit_less1;
+        tag_left1_d[t] = limit_is2;
+        tag_left2_d[t] = limit_is3;
+      end else if (go_open0 && slot_tag_q[0][t] && go_follow1) begin
+        tag_left_d[t] = limit_less2;
+        tag_left1_d[t] = limit_is3;
+        tag_left2_d[t] = limit_is4;
+      end else if (go_open0 && slot_tag_q[0][t]) begin
+        tag_left_d[t] = limit_less1;
+        tag_left1_d[t] = limit_is2;
+        tag_left2_d[t] = limit_is3;
+      end else if (used0 && used1) begin
+        tag_left_d[t] = left_less2[t];
+        tag_left1_d[t] = tag_left_q[t] == LEFT_W'(3);
+        tag_left2_d[t] = tag_left_q[t] == LEFT_W'(4);
+      end else if (used0 || used1) begin
+        tag_left_d[t] = left_less1[t];
+        tag_left1_d[t] = tag_left2_q[t];
+        tag_left2_d[t] = tag_left_q[t] == LEFT_W'(3);
       end else begin
-        lane_left_d[l] = lane_left_q[l];
-        lane_tag_d[l] = lane_tag_q[l];
+        tag_left_d[t] = tag_left_q[t];
+        tag_left1_d[t] = tag_left1_q[t];
+        tag_left2_d[t] = tag_left2_q[t];
       end
     end
 
     // tags, slot 0 first
-    tag_open_d = tag_open_q;
-    tag_wait_d = tag_wait_q;
-
-    if (go_restart0) begin
-      tag_open_d[tag[0]] = 1'b0;
-    end
-
-    if (go_evict0) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (lru[l]) begin
-          tag_open_d[lane_tag_q[l]] = 1'b0;
-        end
+    evicted_tag = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lru[l]) begin
+        evicted_tag = evicted_tag | (TAGS'(1) << lane_tag_q[l]);
       end
     end
 
-    if (refuse0) begin
-      tag_open_d[tag[0]] = 1'b0;
-      tag_wait_d[tag[0]] = 1'b0;
-    end
-
-    if (go_open0) begin
-      tag_open_d[tag[0]] = !closes_now0;
-      tag_wait_d[tag[0]] = closes_now0 && !last[0];
-    end
-
-    if (go_plain0 && closes0) begin
-      tag_open_d[tag[0]] = 1'b0;
-      tag_wait_d[tag[0]] = !last[0];
-    end
-
-    if ((go_plain1 || go_follow1) && closes1) begin
-      tag_open_d[tag[1]] = 1'b0;
-      tag_wait_d[tag[1]] = !last[1];
-    end
-
-    if (refuse1) begin
-      tag_open_d[tag[1]] = 1'b0;
-      tag_wait_d[tag[1]] = 1'b0;
-    end
-
-    if (go_open1) begin
-      tag_open_d[tag[1]] = !(last[1] || limit_is1);
-      tag_wait_d[tag[1]] = limit_is1 && !last[1];
-    end
-
-    // a tag's lane is dead while the tag is not open
     for (int t = 0; t < TAGS; t++) begin
+      tag_open_d[t] = tag_open_q[t];
+      tag_wait_d[t] = tag_wait_q[t];
+
+      if (go_evict0 && evicted_tag[t]) begin
+        tag_open_d[t] = 1'b0;
+      end
+
+      if (slot_tag_q[0][t]) begin
+        if (go_restart0) begin
+          tag_open_d[t] = 1'b0;
+        end
+        if (refuse0) begin
+          tag_open_d[t] = 1'b0;
+          tag_wait_d[t] = 1'b0;
+        end
+        if (go_open0) begin
+          tag_open_d[t] = !closes_now0;
+          tag_wait_d[t] = closes_now0 && !last[0];
+        end
+        if (closed0) begin
+          tag_open_d[t] = 1'b0;
+          tag_wait_d[t] = !last[0];
+        end
+      end
+
+      if (slot_tag_q[1][t]) begin
+        if ((go_plain1 || go_follow1) && closes1) begin
+          tag_open_d[t] = 1'b0;
+          tag_wait_d[t] = !last[1];
+        end
+        if (refuse1) begin
+          tag_open_d[t] = 1'b0;
+          tag_wait_d[t] = 1'b0;
+        end
+        if (go_open1) begin
+          tag_open_d[t] = !(last[1] || limit_is1);
+          tag_wait_d[t] = limit_is1 && !last[1];
+        end
+      end
+
+      // a tag's lane is dead while the tag is not open
       tag_lane_d[t] = tag_lane_q[t];
-      if (!tag_open_q[t] || (go_plain0 && closes0 && tag[0] == TAG_W'(t))) begin
-        tag_lane_d[t] = (opener[0] && tag[0] == TAG_W'(t)) ? choice0_lane : choice1_lane;
+      if (!tag_open_q[t] || (closed0 && slot_tag_q[0][t])) begin
+        tag_lane_d[t] = (opener[0] && slot_tag_q[0][t]) ? choice0 : choice1;
       end
     end
 
@@ -734,6 +846,15 @@ module pbc_distributor
     vseed_d = vseed_q;
     eseed_d = eseed_q;
     limit_d = limit_q;
+
+    // the buffer end less the region size, for the fit of the next open
+    end_less_size_d = end_less_size_q;
+    if (cfg_write && cfg_field == CFG_END) begin
+      end_less_size_d = $signed({1'b0, cfg_value}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, size_q});
+    end
+    if (cfg_write && cfg_field == CFG_SIZE) begin
+      end_less_size_d = $signed({1'b0, end_q}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, cfg_value[SIZE_W-1:0]});
+    end
 
     if (cfg_write) begin
       case (cfg_field)
@@ -776,44 +897,10 @@ module pbc_distributor
     // protocol errors, cleared by each start record
     if (go_open1) begin
       err_d = '0;
-    end else if (go_open0) begin
-      err_d = error1 ? ERR_W'(1) : '0;
-    end else if (error0 && error1) begin
-      err_d = err_plus2;
-    end else if (error0 || error1) begin
-      err_d = err_plus1;
+    end else if (error1) begin
+      err_d = go_open0 ? ERR_W'(1) : error0 ? err_plus2 : err_plus1;
     end else begin
-      err_d = err_q;
-    end
-
-    // queue occupancy as the distributor sees it, records in flight included
-    for (int l = 0; l < LANES; l++) begin
-      writes[l] = {write_a[l] && write_b[l], write_a[l] ^ write_b[l]};
-      case ({write_a[l], write_b[l], pop[l]})
-        3'b001: occ_d[l] = occ_less1[l];
-        3'b100: occ_d[l] = occ_plus1[l];
-        3'b010: occ_d[l] = occ_plus1[l];
-        3'b111: occ_d[l] = occ_plus1[l];
-        3'b110: occ_d[l] = occ_plus2[l];
-        default: occ_d[l] = occ_q[l];
-      endcase
-    end
-
-    // lane order for the next cycle, picked by the number of records written
-    // to each lane of the pair
-    // constant indices only, because writes is two bits wide and order_next
-    // has no entry for 3
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        order_d[pair_index(i, j)] = order_next[pair_index(i, j)][0][0];
-        for (int wi = 0; wi < 3; wi++) begin
-          for (int wj = 0; wj < 3; wj++) begin
-            if (writes[i] == 2'(wi) && writes[j] == 2'(wj)) begin
-              order_d[pair_index(i, j)] = order_next[pair_index(i, j)][wi][wj];
-            end
-          end
-        end
-      end
+      err_d = go_open0 ? '0 : error0 ? err_plus1 : err_q;
     end
 
     // last use, slot 1 after slot 0
@@ -832,27 +919,44 @@ module pbc_distributor
         end
       end
     end
+
+    // records written this cycle, for the occupancy flags of the next
+    for (int l = 0; l < LANES; l++) begin
+      queued_d[l] = {write_a[l] && write_b[l], write_a[l] ^ write_b[l], !write_a[l] && !write_b[l]};
+    end
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        delta_d[pair_index(i, j)] = '0;
+        for (int wi = 0; wi < 3; wi++) begin
+          for (int wj = 0; wj < 3; wj++) begin
+            if (queued_d[i][wi] && queued_d[j][wj]) begin
+              delta_d[pair_index(i, j)][wi - wj + 2] = 1'b1;
+            end
+          end
+        end
+      end
+    end
   end
 
   // beat register
   // a beat whose slot 0 is done but whose slot 1 must wait leaves its bodies in
   // place and points slot 0 at the slot 1 body, so that no wide select hangs on
   // the late decision
-  logic beat_done;
-  logic beat_shift;
   logic body_clk;
 
-  assign beat_done = done0 && done1;
-  assign beat_shift = done0 && !done1;
-  assign fifo_take = beat_done && fifo_valid;
+  // done1 holds only where done0 does, so the beat is done with slot 1, and
+  // slot 0 alone shifts the beat
+  assign fifo_take = done1 && fifo_valid;
 
-  logic [7:0] fifo_ctrl [2];
+  logic [7:0]      fifo_ctrl [2];
+  logic [TAGS-1:0] fifo_tag [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       fifo_ctrl[s][1:0] = fifo_valid ? fifo_beat[s*KEEP_W+KEEP_W-1 -: 2] : SLOT_EMPTY;
       fifo_ctrl[s][6:2] = fifo_beat[s*KEEP_W+TAG_LSB +: 5];
       fifo_ctrl[s][7] = config_accepted(fifo_beat[s*KEEP_W+TAG_LSB +: 4], fifo_beat[s*KEEP_W +: SIZE_W]);
+      fifo_tag[s] = TAGS'(1) << fifo_beat[s*KEEP_W+TAG_LSB +: TAG_W];
     end
   end
 
@@ -861,14 +965,24 @@ module pbc_distributor
       slot_ctrl_q[0] <= '0;
       slot_ctrl_q[1] <= '0;
       head_q <= 1'b0;
-    end else if (beat_done) begin
+    end else if (done1) begin
       slot_ctrl_q[0] <= fifo_ctrl[0];
       slot_ctrl_q[1] <= fifo_ctrl[1];
       head_q <= 1'b0;
-    end else if (beat_shift) begin
+    end else if (done0) begin
       slot_ctrl_q[0] <= slot_ctrl_q[1];
       slot_ctrl_q[1] <= '0;
       head_q <= 1'b1;
+    end
+  end
+
+  // one-hot copies of the tags, read only while the slot holds a triangle
+  always_ff @(posedge clk) begin
+    if (done1) begin
+      slot_tag_q[0] <= fifo_tag[0];
+      slot_tag_q[1] <= fifo_tag[1];
+    end else if (done0) begin
+      slot_tag_q[0] <= slot_tag_q[1];
     end
   end
 
@@ -893,7 +1007,9 @@ module pbc_distributor
       lane_stale_q <= '0;
       newer_q <= '0;
       for (int p = 0; p < PAIRS; p++) begin
-        order_q[p] <= 3'b110;
+        order_at_q[p] <= 7'b1111000;
+        delta_q[p] <= 5'b00100;
+        diff_q[p] <= '0;
       end
       base_q <= RESET_BASE;
       end_q <= RESET_END;
@@ -902,12 +1018,15 @@ module pbc_distributor
       eseed_q <= '0;
       limit_q <= RESET_LIMIT;
       ptr_q <= RESET_BASE;
+      end_less_size_q <= $signed({1'b0, RESET_END}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, RESET_SIZE});
       region_valid_q <= 1'b0;
       err_q <= '0;
       write_a_q <= '0;
       write_b_q <= '0;
       for (int l = 0; l < LANES; l++) begin
         occ_q[l] <= '0;
+        room_at_q[l] <= '1;
+        queued_q[l] <= 3'b001;
       end
     end else begin
       tag_open_q <= tag_open_d;
@@ -915,7 +1034,9 @@ module pbc_distributor
       lane_busy_q <= lane_busy_d;
       lane_stale_q <= lane_stale_d;
       newer_q <= newer_d;
-      order_q <= order_d;
+      order_at_q <= order_at_d;
+      delta_q <= delta_d;
+      diff_q <= diff_d;
       base_q <= base_d;
       end_q <= end_d;
       size_q <= size_d;
@@ -923,11 +1044,14 @@ module pbc_distributor
       eseed_q <= eseed_d;
       limit_q <= limit_d;
       ptr_q <= ptr_d;
+      end_less_size_q <= end_less_size_d;
       region_valid_q <= !region_change;
       err_q <= err_d;
       write_a_q <= write_a;
       write_b_q <= write_b;
       occ_q <= occ_d;
+      room_at_q <= room_at_d;
+      queued_q <= queued_d;
     end
   end
 
@@ -935,24 +1059,21 @@ module pbc_distributor
   always_ff @(posedge clk) begin
     tag_lane_q <= tag_lane_d;
     lane_tag_q <= lane_tag_d;
-    lane_left_q <= lane_left_d;
+    tag_left_q <= tag_left_d;
+    tag_left1_q <= tag_left1_d;
+    tag_left2_q <= tag_left2_d;
     record_a_q <= record_a;
     record_b_q <= record_b;
   end
 
   // region sums for the next open, valid one cycle after any change
-  // the fit is the sign of one three-input sum, to keep a single carry chain
-  logic [ADDR_W+1:0] ptr_room;
-  logic [ADDR_W+1:0] base_room;
-
-  assign ptr_room = {2'b00, end_q} - {2'b00, ptr_q} - {{(ADDR_W+2-SIZE_W){1'b0}}, size_q};
-  assign base_room = {2'b00, end_q} - {2'b00, base_q} - {{(ADDR_W+2-SIZE_W){1'b0}}, size_q};
-
+  // a region fits where its base is at most the buffer end less the size,
+  // a compare on 35 bits rather than a three-input sum
   always_ff @(posedge clk) begin
     ptr_sum_q <= ptr_q + {{(ADDR_W-SIZE_W){1'b0}}, size_q};
     base_sum_q <= base_q + {{(ADDR_W-SIZE_W){1'b0}}, size_q};
-    ptr_fit_q <= !ptr_room[ADDR_W+1];
-    base_fit_q <= !base_room[ADDR_W+1];
+    ptr_fit_q <= $signed({1'b0, ptr_q}) <= end_less_size_q;
+    base_fit_q <= $signed({1'b0, base_q}) <= end_less_size_q;
   end
 
   // lane queues
