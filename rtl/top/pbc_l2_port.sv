@@ -39,8 +39,8 @@ module pbc_l2_port
   logic [WRITE_W-1:0]     head;
   logic                   out_clk;
 
-  assign l2_valid = l2_valid_q & port_open;
-  assign l2_ready = l2_ready_q & port_open;
+  assign l2_valid = l2_valid_q;
+  assign l2_ready = l2_ready_q;
 
   // a write that finds the queue empty goes straight to the pins, so that the
   // packer's credit loop is one cycle shorter
@@ -85,6 +85,8 @@ module pbc_l2_port
 
   // credits
   // pulses that arrive while l2_ready is low at the pin are dropped
+  // l2_ready and l2_valid fall at the first edge after the synchronizer
+  // asserts, one edge before rst_n reaches this logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_ready_q <= 1'b0;
@@ -93,10 +95,10 @@ module pbc_l2_port
       l2_valid_q <= 1'b0;
       wr_credit <= 1'b0;
     end else begin
-      l2_ready_q <= 1'b1;
+      l2_ready_q <= port_open;
       l2_credit_q <= l2_credit & l2_ready;
       l2_credits_q <= l2_credits_q + L2_CREDIT_W'(l2_credit_q) - L2_CREDIT_W'(send);
-      l2_valid_q <= send;
+      l2_valid_q <= send && port_open;
       wr_credit <= send;
     end
   end

@@ -23,7 +23,8 @@ module pbc_reset
     .q(sync_n)
   );
 
-  // the synchronizer output closes the ports at once, before any flop sees the reset
+  // the port flops take the synchronizer output as it is, so that the readies
+  // fall one edge ahead of the leaves below
   assign port_open = sync_n;
 
   // stretch

@@ -33,7 +33,7 @@ module pbc_tiler_input
   logic [PTR_W:0]      count_q;
   logic [DEPTH-1:0]    entry_clk;
 
-  assign tiler_ready = ready_q & port_open;
+  assign tiler_ready = ready_q;
 
   // pin registers, keeping only the bits that a slot uses
   always_ff @(posedge clk) begin
@@ -72,6 +72,8 @@ module pbc_tiler_input
   assign beat = entry[read_ptr_q];
 
   // ready ignores this cycle's take, which comes late from the distributor
+  // it falls at the first edge after the synchronizer asserts, one edge before
+  // rst_n reaches this logic, so no beat is taken by logic in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
@@ -86,7 +88,7 @@ module pbc_tiler_input
         read_ptr_q <= step(read_ptr_q);
       end
       count_q <= count_q + (PTR_W+1)'(in_valid_q) - (PTR_W+1)'(take);
-      ready_q <= count_q + (PTR_W+1)'(in_valid_q) + (PTR_W+1)'(ready_q) < (PTR_W+1)'(DEPTH);
+      ready_q <= port_open && count_q + (PTR_W+1)'(in_valid_q) + (PTR_W+1)'(ready_q) < (PTR_W+1)'(DEPTH);
     end
   end
 
