@@ -82,11 +82,12 @@ $(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/synth/$(1).v
 endef
 
 define layout_rules
-.PHONY: floorplan-$(1) place-$(1) views-$(1) image-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) views-$(1) image-$(1) check-$(1) equiv-place-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place/place.odb
 views-$(1): $(BUILD)/$(1)/views/views.done
 image-$(1): $(BUILD)/$(1)/place/place.png
+equiv-place-$(1): $(BUILD)/$(1)/equiv_place/report.json
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS) flow/floorplan_$(1).tcl $(TOOL_SCRIPTS) flow/platform.mk \
@@ -117,6 +118,16 @@ $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
 	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) LATENCY_SPREAD=0 \
 	  $(call lay_out_to,flow/views.tcl,$(BUILD)/$(1)/views/log_$(corner).txt) &&) true
 	touch $$@
+
+# the placed netlist against its RTL, in the functional mode
+$(BUILD)/$(1)/equiv_place/report.json: $(BUILD)/$(1)/place/place.odb
+	rm -rf $(BUILD)/$(1)/equiv_place
+	mkdir -p $(BUILD)/$(1)/equiv_place/in
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv_place/in/stages
+	python3 flow/drop_port.py $(BUILD)/$(1)/place/place.v $(1) scan_out $(BUILD)/$(1)/equiv_place/in/netlist.v
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv_place,--remove-port scan_out)
+	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv_place,"constants: {scan_en: 0}")
+	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv_place)
 
 # the placed partition against its floorplan and scan targets
 check-$(1): $(BUILD)/$(1)/place/place.odb
