@@ -88,8 +88,9 @@ module pbc_distributor
   logic [PAIRS-1:0]   newer_q;
 
   // queue occupancy without last cycle's writes, which queued_q holds one-hot
-  // (none, one, two) and delta_q as a difference for each pair (-2 to 2), so
-  // that the late write enables go straight into flops
+  // (none, one, two) and delta_q as a one-hot difference for each pair of
+  // lanes (-2 to 2), so that the late write enables go almost straight into
+  // flops
   logic [OCC_W-1:0]   occ_q [LANES];
   logic [3:0]         room_at_q [LANES];
   logic [2:0]         queued_q [LANES];
@@ -125,7 +126,6 @@ module pbc_distributor
   logic               start [2];
   logic               last [2];
   logic [3:0]         field [2];
-  logic [63:0]        value [2];
   logic               cfg_ok [2];
 
   assign slot_body[0] = head_q ? slot_body1_q : slot_body0_q;
@@ -140,7 +140,6 @@ module pbc_distributor
       cfg_ok[s] = slot_ctrl_q[s][7];
       field[s] = {start[s], tag[s]};
       verts[s] = slot_body[s][95:0];
-      value[s] = slot_body[s][63:0];
     end
   end
 
@@ -228,9 +227,9 @@ module pbc_distributor
 
   // lane order by queued records, lowest lane on a tie
   // order_at_q holds, for each pair of lanes i < j, whether occ_i - occ_j is at
-  // most k - 3 for k = 0 to 6, and delta_q the difference of last cycle's
-  // writes, which shifts the threshold. The order and the order with either
-  // lane one record ahead then need no compare in the decision cycle.
+  // most k - 3 for k = 0 to 6, and last cycle's writes shift the threshold.
+  // The order and the order with either lane one record ahead then need no
+  // compare in the decision cycle.
   logic [LANES-1:0] prefer [LANES];
   logic [LANES-1:0] prefer_bump_i [LANES];
   logic [LANES-1:0] prefer_bump_j [LANES];
@@ -652,6 +651,32 @@ module pbc_distributor
     end
   end
 
+  // configuration sums and compares for either slot body, ahead of the
+  // select by the slot that writes
+  logic signed [ADDR_W:0] body0_end_less_size;
+  logic signed [ADDR_W:0] body1_end_less_size;
+  logic signed [ADDR_W:0] end_less_body0;
+  logic signed [ADDR_W:0] end_less_body1;
+  logic                   body0_new_size;
+  logic                   body1_new_size;
+  logic                   body0_new_vseed;
+  logic                   body1_new_vseed;
+  logic                   body0_new_eseed;
+  logic                   body1_new_eseed;
+
+  always_comb begin
+    body0_end_less_size = $signed({1'b0, slot_body0_q[ADDR_W-1:0]}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, size_q});
+    body1_end_less_size = $signed({1'b0, slot_body1_q[ADDR_W-1:0]}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, size_q});
+    end_less_body0 = $signed({1'b0, end_q}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, slot_body0_q[SIZE_W-1:0]});
+    end_less_body1 = $signed({1'b0, end_q}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, slot_body1_q[SIZE_W-1:0]});
+    body0_new_size = slot_body0_q[SIZE_W-1:0] != size_q;
+    body1_new_size = slot_body1_q[SIZE_W-1:0] != size_q;
+    body0_new_vseed = slot_body0_q[24:0] != vseed_q;
+    body1_new_vseed = slot_body1_q[24:0] != vseed_q;
+    body0_new_eseed = slot_body0_q[31:0] != eseed_q;
+    body1_new_eseed = slot_body1_q[31:0] != eseed_q;
+  end
+
   // next state
   logic [TAGS-1:0]    tag_open_d;
   logic [TAGS-1:0]    tag_wait_d;
@@ -670,6 +695,7 @@ module pbc_distributor
   logic [LANES-1:0]   use1;
   logic [LANES-1:0]   ended0;
   logic [LANES-1:0]   ended1;
+  logic               ended1_any;
   logic [LANES-1:0]   opened0;
   logic [LANES-1:0]   opened1;
   logic [LANES-1:0]   reused;
@@ -686,6 +712,8 @@ module pbc_distributor
   logic               cfg_write;
   logic [3:0]         cfg_field;
   logic [ADDR_W-1:0]  cfg_value;
+  logic               cfg_body1;
+  logic               cfg_changed [3];
   logic signed [ADDR_W:0] end_less_size_d;
 
   always_comb begin
@@ -698,7 +726,8 @@ module pbc_distributor
       ended0 = lru;
     end
     opened0 = go_open0 ? choice0 : '0;
-    ended1 = (go_plain1 || go_follow1) && closes1 ? lane_tri1 : '0;
+    ended1_any = (go_plain1 || go_follow1) && closes1;
+    ended1 = ended1_any ? lane_tri1 : '0;
     opened1 = go_open1 ? choice1 : '0;
     use0 = opened0 | (go_plain0 ? own_onehot[0] : '0);
     use1 = opened1 | ((go_plain1 || go_follow1) ? lane_tri1 : '0);
@@ -732,40 +761,34 @@ module pbc_distributor
 
     // triangles left before the limit, for each open tag, with the flags for
     // one and two left formed from the candidates
+    // slot 1 opening the tag that slot 0 has just ended overrides the count
+    // of slot 0, and every other pair of cases excludes the other
     for (int t = 0; t < TAGS; t++) begin
-      logic used0;
-      logic used1;
+      logic load1;
+      logic load2;
+      logic less2;
+      logic less1;
 
-      used0 = go_plain0 && slot_tag_q[0][t];
-      used1 = go_plain1 && slot_tag_q[1][t];
-      if (go_open1 && slot_tag_q[1][t]) begin
-        tag_left_d[t] = limit_less1;
-        tag_left1_d[t] = limit_is2;
-        tag_left2_d[t] = limit_is3;
-      end else if (go_open0 && slot_tag_q[0][t] && go_follow1) begin
-        tag_left_d[t] = limit_less2;
-        tag_left1_d[t] = limit_is3;
-        tag_left2_d[t] = limit_is4;
-      end else if (go_open0 && slot_tag_q[0][t]) begin
-        tag_left_d[t] = limit_less1;
-        tag_left1_d[t] = limit_is2;
-        tag_left2_d[t] = limit_is3;
-      end else if (used0 && used1) begin
-        tag_left_d[t] = left_less2[t];
-        tag_left1_d[t] = tag_left_q[t] == LEFT_W'(3);
-        tag_left2_d[t] = tag_left_q[t] == LEFT_W'(4);
-      end else if (used0 || used1) begin
-        tag_left_d[t] = left_less1[t];
-        tag_left1_d[t] = tag_left2_q[t];
-        tag_left2_d[t] = tag_left_q[t] == LEFT_W'(3);
-      end else begin
-        tag_left_d[t] = tag_left_q[t];
-        tag_left1_d[t] = tag_left1_q[t];
-        tag_left2_d[t] = tag_left2_q[t];
+      load1 = (go_open1 && slot_tag_q[1][t]) || (go_open0 && !follow1 && slot_tag_q[0][t]);
+      load2 = go_follow1 && slot_tag_q[0][t];
+      less2 = go_plain1_same && slot_tag_q[0][t];
+      less1 = (go_plain0 && !go_plain1_same && !(go_open1 && slot_tag_q[1][t]) && slot_tag_q[0][t])
+              || (go_plain1_other && slot_tag_q[1][t]);
+
+      tag_left_d[t] = tag_left_q[t];
+      tag_left1_d[t] = tag_left1_q[t];
+      tag_left2_d[t] = tag_left2_q[t];
+      if (load1 || load2 || less2 || less1) begin
+        tag_left_d[t] = ({LEFT_W{load1}} & limit_less1) | ({LEFT_W{load2}} & limit_less2)
+                        | ({LEFT_W{less2}} & left_less2[t]) | ({LEFT_W{less1}} & left_less1[t]);
+        tag_left1_d[t] = (load1 && limit_is2) || (load2 && limit_is3)
+                         || (less2 && tag_left_q[t] == LEFT_W'(3)) || (less1 && tag_left2_q[t]);
+        tag_left2_d[t] = (load1 && limit_is3) || (load2 && limit_is4)
+                         || (less2 && tag_left_q[t] == LEFT_W'(4)) || (less1 && tag_left_q[t] == LEFT_W'(3));
       end
     end
 
-    // tags, slot 0 first
+    // tags
     evicted_tag = '0;
     for (int l = 0; l < LANES; l++) begin
       if (lru[l]) begin
@@ -773,45 +796,24 @@ module pbc_distributor
       end
     end
 
+    // an open tag never waits, so the events that close a tag clear both
+    // bits, and slot 1 overrides slot 0 where both name the tag
     for (int t = 0; t < TAGS; t++) begin
-      tag_open_d[t] = tag_open_q[t];
-      tag_wait_d[t] = tag_wait_q[t];
+      logic event0;
+      logic event1;
 
-      if (go_evict0 && evicted_tag[t]) begin
-        tag_open_d[t] = 1'b0;
-      end
+      event0 = (slot_tag_q[0][t] && (go_restart0 || refuse0 || go_open0 || closed0)) || (go_evict0 && evicted_tag[t]);
+      event1 = slot_tag_q[1][t] && (ended1_any || refuse1 || go_open1);
 
-      if (slot_tag_q[0][t]) begin
-        if (go_restart0) begin
-          tag_open_d[t] = 1'b0;
-        end
-        if (refuse0) begin
-          tag_open_d[t] = 1'b0;
-          tag_wait_d[t] = 1'b0;
-        end
-        if (go_open0) begin
-          tag_open_d[t] = !closes_now0;
-          tag_wait_d[t] = closes_now0 && !last[0];
-        end
-        if (closed0) begin
-          tag_open_d[t] = 1'b0;
-          tag_wait_d[t] = !last[0];
-        end
-      end
-
-      if (slot_tag_q[1][t]) begin
-        if ((go_plain1 || go_follow1) && closes1) begin
-          tag_open_d[t] = 1'b0;
-          tag_wait_d[t] = !last[1];
-        end
-        if (refuse1) begin
-          tag_open_d[t] = 1'b0;
-          tag_wait_d[t] = 1'b0;
-        end
-        if (go_open1) begin
-          tag_open_d[t] = !(last[1] || limit_is1);
-          tag_wait_d[t] = limit_is1 && !last[1];
-        end
+      if (event1) begin
+        tag_open_d[t] = go_open1 && !(last[1] || limit_is1);
+        tag_wait_d[t] = ended1_any ? !last[1] : (go_open1 && limit_is1 && !last[1]);
+      end else if (event0) begin
+        tag_open_d[t] = go_open0 && !closes_now0;
+        tag_wait_d[t] = closed0 ? !last[0] : (go_open0 && closes_now0 && !last[0]);
+      end else begin
+        tag_open_d[t] = tag_open_q[t];
+        tag_wait_d[t] = tag_wait_q[t];
       end
 
       // a tag's lane is dead while the tag is not open
@@ -838,7 +840,11 @@ module pbc_distributor
     // configuration write, at most one a cycle and always after the opens
     cfg_write = is_cfg[0] ? cfg_ok[0] : go_cfg1 && cfg_ok[1];
     cfg_field = is_cfg[0] ? field[0] : field[1];
-    cfg_value = is_cfg[0] ? value[0][ADDR_W-1:0] : value[1][ADDR_W-1:0];
+    cfg_body1 = head_q || !is_cfg[0];
+    cfg_value = cfg_body1 ? slot_body1_q[ADDR_W-1:0] : slot_body0_q[ADDR_W-1:0];
+    cfg_changed[0] = cfg_body1 ? body1_new_size : body0_new_size;
+    cfg_changed[1] = cfg_body1 ? body1_new_vseed : body0_new_vseed;
+    cfg_changed[2] = cfg_body1 ? body1_new_eseed : body0_new_eseed;
 
     base_d = base_q;
     end_d = end_q;
@@ -850,10 +856,10 @@ module pbc_distributor
     // the buffer end less the region size, for the fit of the next open
     end_less_size_d = end_less_size_q;
     if (cfg_write && cfg_field == CFG_END) begin
-      end_less_size_d = $signed({1'b0, cfg_value}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, size_q});
+      end_less_size_d = cfg_body1 ? body1_end_less_size : body0_end_less_size;
     end
     if (cfg_write && cfg_field == CFG_SIZE) begin
-      end_less_size_d = $signed({1'b0, end_q}) - $signed({{(ADDR_W-SIZE_W+1){1'b0}}, cfg_value[SIZE_W-1:0]});
+      end_less_size_d = cfg_body1 ? end_less_body1 : end_less_body0;
     end
 
     if (cfg_write) begin
@@ -870,19 +876,19 @@ module pbc_distributor
         CFG_SIZE: begin
           size_d = cfg_value[SIZE_W-1:0];
           region_change = 1'b1;
-          if (cfg_value[SIZE_W-1:0] != size_q) begin
+          if (cfg_changed[0]) begin
             lane_stale_d = '1;
           end
         end
         CFG_VSEED: begin
           vseed_d = cfg_value[24:0];
-          if (cfg_value[24:0] != vseed_q) begin
+          if (cfg_changed[1]) begin
             lane_stale_d = '1;
           end
         end
         CFG_ESEED: begin
           eseed_d = cfg_value[31:0];
-          if (cfg_value[31:0] != eseed_q) begin
+          if (cfg_changed[2]) begin
             lane_stale_d = '1;
           end
         end
