@@ -164,23 +164,12 @@ module pbc_distributor
   logic [LANES-1:0]   room1;
   logic [LANES-1:0]   room2;
   logic [LANES-1:0]   lru;
-  logic [TAGS-1:0]    tag_room1;
-  logic [TAGS-1:0]    tag_room2;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       free[l] = !lane_busy_q[l];
       room1[l] = |(queued_q[l] & room_at_q[l][2:0]);
       room2[l] = |(queued_q[l] & room_at_q[l][3:1]);
-    end
-  end
-
-  // lane flags seen through each tag, so that a slot reads them with its
-  // one-hot tag in a single and-or
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      tag_room1[t] = |(tag_lane_q[t] & room1);
-      tag_room2[t] = |(tag_lane_q[t] & room2);
     end
   end
 
@@ -197,8 +186,9 @@ module pbc_distributor
           own_onehot[s] = own_onehot[s] | tag_lane_q[t];
         end
       end
-      own_room1[s] = |(slot_tag_q[s] & tag_room1);
-      own_room2[s] = |(slot_tag_q[s] & tag_room2);
+      // the lane lookup and the room flags form side by side
+      own_room1[s] = |(own_onehot[s] & room1);
+      own_room2[s] = |(own_onehot[s] & room2);
       own_left1[s] = |(slot_tag_q[s] & tag_left1_q);
       own_left2[s] = |(slot_tag_q[s] & tag_left2_q);
       own_open[s] = |(slot_tag_q[s] & tag_open_q);
@@ -930,12 +920,20 @@ module pbc_distributor
     for (int l = 0; l < LANES; l++) begin
       queued_d[l] = {write_a[l] && write_b[l], write_a[l] ^ write_b[l], !write_a[l] && !write_b[l]};
     end
+    // each pair forms its difference from the four write enables itself,
+    // rather than from the shared one-hot counts, to keep the fan-out off
+    // the late enables
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j < LANES; j++) begin
+        logic [1:0] count_i;
+        logic [1:0] count_j;
+
+        count_i = {write_a[i] && write_b[i], write_a[i] ^ write_b[i]};
+        count_j = {write_a[j] && write_b[j], write_a[j] ^ write_b[j]};
         delta_d[pair_index(i, j)] = '0;
         for (int wi = 0; wi < 3; wi++) begin
           for (int wj = 0; wj < 3; wj++) begin
-            if (queued_d[i][wi] && queued_d[j][wj]) begin
+            if (count_i == 2'(wi) && count_j == 2'(wj)) begin
               delta_d[pair_index(i, j)][wi - wj + 2] = 1'b1;
             end
           end
