@@ -87,10 +87,10 @@ module pbc_distributor
   logic [TAG_W-1:0]   lane_tag_q [LANES];
   logic [PAIRS-1:0]   newer_q;
 
-  // queue occupancy without last cycle's writes, which queued_q holds one-hot
-  // (none, one, two) and delta_q as a one-hot difference for each pair of
-  // lanes (-2 to 2), so that the late write enables go almost straight into
-  // flops
+  // queue occupancy
+  // occ_q and its flags leave out last cycle's writes, which queued_q holds
+  // one-hot (none, one, two) and delta_q as a one-hot difference for each pair
+  // (-2 to 2), so that the late write enables need little logic before a flop
   logic [OCC_W-1:0]   occ_q [LANES];
   logic [3:0]         room_at_q [LANES];
   logic [2:0]         queued_q [LANES];
@@ -186,7 +186,6 @@ module pbc_distributor
           own_onehot[s] = own_onehot[s] | tag_lane_q[t];
         end
       end
-      // the lane lookup and the room flags form side by side
       own_room1[s] = |(own_onehot[s] & room1);
       own_room2[s] = |(own_onehot[s] & room2);
       own_left1[s] = |(slot_tag_q[s] & tag_left1_q);
@@ -216,10 +215,9 @@ module pbc_distributor
   end
 
   // lane order by queued records, lowest lane on a tie
-  // order_at_q holds, for each pair of lanes i < j, whether occ_i - occ_j is at
-  // most k - 3 for k = 0 to 6, and last cycle's writes shift the threshold.
-  // The order and the order with either lane one record ahead then need no
-  // compare in the decision cycle.
+  // order_at_q holds, for each pair i < j, whether occ_i - occ_j is at most
+  // k - 3 for k = 0 to 6, and last cycle's writes pick the threshold, so the
+  // order and the order with either lane one record ahead need no compare here
   logic [LANES-1:0] prefer [LANES];
   logic [LANES-1:0] prefer_bump_i [LANES];
   logic [LANES-1:0] prefer_bump_j [LANES];
@@ -319,8 +317,8 @@ module pbc_distributor
     done0 = passed0 || refuse0 || go_plain0 || go_open0;
   end
 
-  // lane choice for slot 1 behind a triangle of slot 0 that ends the block on
-  // lane b, which then joins the free lanes one record fuller, one for each b
+  // lane choice for slot 1 where slot 0 ends the block on lane b, which then
+  // joins the free lanes one record fuller
   logic [LANES-1:0]   pick [LANES];
   logic               pick_stale [LANES];
   logic               pick_room [LANES];
@@ -365,8 +363,8 @@ module pbc_distributor
   end
 
   // slot 1, taken in the same cycle only where it does not wait on slot 0
-  // each outcome is formed for every way that slot 0 can finish, so that the
-  // late slot 0 decision only selects among them
+  // its outcomes are formed for each way that slot 0 can finish, and the late
+  // slot 0 decision only selects among them
   logic               same_tag;
   logic               follow1;
   logic               plain1_same;
@@ -405,8 +403,8 @@ module pbc_distributor
     drop1_closed = same_tag && !start[1] && last[0];
     drop1_rest = drop[1] && !(same_tag && opener[0]);
 
-    // slot 1 opens a block behind slot 0 ending its own block on the same
-    // tag, behind a plain triangle, or behind a slot without a record
+    // openers behind a slot 0 that ends its block, sends a triangle or
+    // finishes without a record
     opener1_closed = same_tag ? (start[1] || !last[0]) : opener[1];
     opener1_kept = opener[1] && !same_tag;
     opener1_passed = opener[1] && !(is_cfg[0] && cfg_ok[0]);
@@ -451,10 +449,9 @@ module pbc_distributor
     err_plus2 = err_step(err_plus1);
   end
 
-  // queue occupancy, one cycle behind the write enables, and the flags that
-  // the next cycle reads
-  // every flag is a compare of a flop with a constant, picked by the change
-  // that last cycle's writes and this cycle's pop make, which comes from flops
+  // next occupancy and its flags
+  // each flag compares a flop with a constant and is picked by the change that
+  // last cycle's writes and this cycle's pop make, all of them flops
   logic [3:0]            change [LANES];
   logic [OCC_W-1:0]      occ_d [LANES];
   logic [3:0]            room_at_d [LANES];
@@ -534,7 +531,7 @@ module pbc_distributor
   logic [REC_W-2:0]   record_b;
 
   always_comb begin
-    // a start record of slot 1 follows a slot 0 that neither restarted nor was refused
+    // slot 1 opens only behind a slot 0 that neither restarted nor was refused
     err_after0 = early_error0 ? err_plus1 : err_q;
 
     if (same_tag && opener[0]) begin
@@ -613,8 +610,8 @@ module pbc_distributor
       record_b = tri_record1;
     end
 
-    // slot 1 opens on a stale lane only behind a slot 0 without a record, and
-    // then on choice0
+    // slot 1 opens on a stale lane only behind a slot 0 without a record,
+    // where choice1 is choice0
     write_a = '0;
     if (go_restart0 || go_plain0) begin
       write_a = write_a | own_onehot[0];
@@ -641,8 +638,7 @@ module pbc_distributor
     end
   end
 
-  // configuration sums and compares for either slot body, ahead of the
-  // select by the slot that writes
+  // configuration sums and compares for both slot bodies, picked afterwards
   logic signed [ADDR_W:0] body0_end_less_size;
   logic signed [ADDR_W:0] body1_end_less_size;
   logic signed [ADDR_W:0] end_less_body0;
@@ -749,10 +745,9 @@ module pbc_distributor
       end
     end
 
-    // triangles left before the limit, for each open tag, with the flags for
-    // one and two left formed from the candidates
-    // slot 1 opening the tag that slot 0 has just ended overrides the count
-    // of slot 0, and every other pair of cases excludes the other
+    // triangles left before the limit, with flags for one and two left
+    // slot 1 reopening the tag that slot 0 has just ended overrides slot 0,
+    // and the other cases exclude each other
     for (int t = 0; t < TAGS; t++) begin
       logic load1;
       logic load2;
@@ -786,8 +781,7 @@ module pbc_distributor
       end
     end
 
-    // an open tag never waits, so the events that close a tag clear both
-    // bits, and slot 1 overrides slot 0 where both name the tag
+    // an open tag never waits, so closing a tag may clear both bits
     for (int t = 0; t < TAGS; t++) begin
       logic event0;
       logic event1;
@@ -920,9 +914,8 @@ module pbc_distributor
     for (int l = 0; l < LANES; l++) begin
       queued_d[l] = {write_a[l] && write_b[l], write_a[l] ^ write_b[l], !write_a[l] && !write_b[l]};
     end
-    // each pair forms its difference from the four write enables itself,
-    // rather than from the shared one-hot counts, to keep the fan-out off
-    // the late enables
+    // each pair decodes the four write enables itself, which keeps the
+    // fan-out of shared counts off the late enables
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j < LANES; j++) begin
         logic [1:0] count_i;
@@ -948,8 +941,7 @@ module pbc_distributor
   // the late decision
   logic body_clk;
 
-  // done1 holds only where done0 does, so the beat is done with slot 1, and
-  // slot 0 alone shifts the beat
+  // done1 implies done0, so done1 alone takes the next beat
   assign fifo_take = done1 && fifo_valid;
 
   logic [7:0]      fifo_ctrl [2];
@@ -1071,8 +1063,7 @@ module pbc_distributor
   end
 
   // region sums for the next open, valid one cycle after any change
-  // a region fits where its base is at most the buffer end less the size,
-  // a compare on 35 bits rather than a three-input sum
+  // the fit compares the base with the buffer end less the size
   always_ff @(posedge clk) begin
     ptr_sum_q <= ptr_q + {{(ADDR_W-SIZE_W){1'b0}}, size_q};
     base_sum_q <= base_q + {{(ADDR_W-SIZE_W){1'b0}}, size_q};
