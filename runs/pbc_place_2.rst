@@ -113,9 +113,24 @@ SLVT share             2.9%
 The worst setup path after global route runs from ``rst_n`` to the reset synchronizer's second
 stage. The top's placed count is under its ceiling of 60,000 cells.
 
+Later top RTL
+-------------
+
+The top RTL changed after d29ea1b (094a72b and ccf8d8c). Rebuilt at 5d05c54 (row top-3), the
+top has 51,386 cells after synthesis and 58,344 placed, 97% of its ceiling of 60,000. The
+strip grows to 701.568 um (5.04 to 1). Setup after global route has +18.8 ps, and the overflow
+is 25 tracks (M2 9, M4 14, M6 2) in two local spots, neither on the corridor's east-west
+nets. At the corner of the distributor region and lane 0 (x 130 to 150, y 10 to 20) the nets
+are the distributor's own and the record buses leaving the region, and the first cut carries
+469 nets. Beside the L2 pins (x 650 to 660, y 0 to 10) they are the L2 port's own nets and
+its output pins. A trial with the corridor's placement density at 20% instead of 30% took the
+first cut to 380 nets but gave 26 tracks, 11 of them on M7 in the distributor region, and
+missed setup by 10.7 ps, so the setting was kept.
+
 Open
 ----
 
+- The overflow at 5d05c54 above is not yet cleared.
 - Detailed routing, the clock tree and hold repair were not run. Whether the router reaches the
   partitions' south-edge pins through their M5 obstruction is untested.
 - The trials ran with settings that were not committed, and their timing is one run each, so
