@@ -40,7 +40,6 @@ module pbc_record_queue
   logic [CREDIT_W-1:0] credit_q;
   logic                second_q;
   logic                launch;
-  logic [STORED_W-REC_BEAT_W-1:0] high_q;
 
   // record b goes behind record a when both are written
   // even and odd entries form two banks, and the two records of a cycle always
@@ -97,12 +96,9 @@ module pbc_record_queue
     end
   end
 
-  // the high half is copied in the cycle that sends the low half, so that the
-  // entry select never waits on second_q
   always_ff @(posedge clk) begin
-    high_q <= entry[read_ptr_q][STORED_W-1:REC_BEAT_W];
     if (second_q) begin
-      tri_data <= {1'b0, high_q};
+      tri_data <= {1'b0, entry[read_ptr_q][STORED_W-1:REC_BEAT_W]};
     end else begin
       tri_data <= entry[read_ptr_q][REC_BEAT_W-1:0];
     end
