@@ -127,10 +127,17 @@ its output pins. A trial with the corridor's placement density at 20% instead of
 first cut to 380 nets but gave 26 tracks, 11 of them on M7 in the distributor region, and
 missed setup by 10.7 ps, so the setting was kept.
 
+With the top RTL of 43e4bc1 the committed flow gave 15 tracks (10 at the corner, 3 beside the
+L2 pins). A trial with the packer's write pins, and so the L2 pins, three tracks apart instead
+of two gave 6, none beside the L2 pins. In that trial the worst setup path, ``rst_n`` to the
+synchronizer, went from +25.6 to -9.1 ps after global route, which the write pins do not
+touch. One run each does not separate that from placement noise, so the wider pitch is not
+taken yet.
+
 Open
 ----
 
-- The overflow at 5d05c54 above is not yet cleared.
+- The overflow with the later top RTL above is not yet cleared.
 - Detailed routing, the clock tree and hold repair were not run. Whether the router reaches the
   partitions' south-edge pins through their M5 obstruction is untested.
 - The trials ran with settings that were not committed, and their timing is one run each, so
