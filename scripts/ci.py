@@ -88,6 +88,8 @@ def main():
         run.step("flow-pbc-global-route", "make route-pbc")
         for level in LEVELS:
             run.step(f"equivalence-{level}", f"make equiv-{level}")
+        for level in LEVELS[:2]:
+            run.step(f"equivalence-placed-{level}", f"make equiv-place-{level}")
         for level in LEVELS:
             placed = f"build/{level}/place/place.def"
             run.step(f"early-{level}", f"make early-{level}", needs=[placed])
