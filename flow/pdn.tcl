@@ -29,3 +29,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
