@@ -329,6 +329,7 @@ module pbc_distributor
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
       logic [LANES-1:0] pool;
+      logic [LANES-1:0] close_room_need;
 
       pool = free;
       pool[b] = 1'b1;
@@ -346,8 +347,11 @@ module pbc_distributor
         end
       end
 
+      // lane b itself takes slot 0's triangle as well, so it needs room for two
+      close_room_need = open_room;
+      close_room_need[b] = room2[b];
       pick_stale[b] = |(pick[b] & lane_stale_q);
-      pick_room[b] = |(pick[b] & ((pick_stale[b] || pick[b][b]) ? room2 : room1));
+      pick_room[b] = |(pick[b] & close_room_need);
     end
 
     close_choice = '0;
