@@ -1,0 +1,41 @@
+include flow/cts_settings.mk
+
+# options of the tree builder that are the tool's own
+CTS_TOOL_ARGS ?=
+
+CTS_SETTINGS = CTS_THREADS CTS_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_TOOL_ARGS PLACE_DONT_USE CLOCK_LATENCY_PS LATENCY_SPREAD
+CTS_SCRIPTS := flow/libs.tcl flow/cts.tcl flow/cts_report.tcl flow/timing.tcl
+
+.PHONY: cts
+cts: $(foreach level,$(PARTITIONS),cts-$(level))
+
+define cts_rules
+.PHONY: cts-$(1) image-cts-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/reports.done
+image-cts-$(1): $(BUILD)/$(1)/cts/cts.png
+
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(CTS_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	  -- $(call values,$(1),$(CTS_SETTINGS))
+
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha
+	LEVEL=$(1) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/cts PLACED=$(BUILD)/$(1)/place/place.odb \
+	  $(call values,$(1),$(CTS_SETTINGS)) \
+	  $(call lay_out,flow/cts.tcl,$(BUILD)/$(1)/cts)
+
+# one session a corner, so that no corner's views leak into another's
+$(BUILD)/$(1)/cts/reports.done: $(BUILD)/$(1)/cts/cts.odb
+	$(foreach corner,$(CTS_CORNERS),\
+	  LEVEL=$(1) CORNER=$(corner) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/cts BUILT=$$< \
+	  $(call values,$(1),CTS_CLOCK_LAYER) \
+	  $(call lay_out_to,flow/cts_report.tcl,$(BUILD)/$(1)/cts/log_$(corner).txt) &&) true
+	cat $(foreach corner,$(CTS_CORNERS),$(BUILD)/$(1)/cts/report_$(corner).txt)
+	touch $$@
+
+$(BUILD)/$(1)/cts/cts.png: $(BUILD)/$(1)/cts/cts.odb flow/cts_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/cts/cts.def IMAGE=$$@ \
+	  openroad -no_init -no_splash -exit flow/cts_image.tcl > $(BUILD)/$(1)/cts/image_log.txt 2>&1
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call cts_rules,$(level))))
