@@ -152,6 +152,9 @@ early-%: $(BUILD)/%/place/place.odb
 # the top level builds on the partitions' views
 -include flow/top.mk
 
+# trial clock trees of the partitions
+-include flow/cts.mk
+
 # continuous integration: every step, then a count of passes and failures
 .PHONY: ci
 ci:
