@@ -42,3 +42,7 @@ equiv_job = printf '%s\n' \
   "report_json: report.json" $(3) > $(2)/job.yaml
 
 equivalence = cd -P $(2) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 $(call show_failure,log.txt)
+
+# four-state simulation of a prepared bench; $(1): folder holding files.f, which receives
+# log.txt and whatever the bench writes; $(2): top module of the bench
+simulate = cd $(1) && $(SIMULATOR) sim --threads 4 -f files.f --top $(2) > log.txt 2>&1 $(call show_failure,log.txt)
