@@ -56,7 +56,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(SYNTH_SETTINGS)) BLACKBOXES='$(BLACKBOXES_$(1))'
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
@@ -99,7 +99,7 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	  $(call lay_out,flow/floorplan.tcl,$(BUILD)/$(1)/floorplan)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/floorplan.def $(SDC_$(1)) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/floorplan.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
@@ -108,7 +108,7 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 	  $(call lay_out,flow/place.tcl,$(BUILD)/$(1)/place)
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(VIEW_SETTINGS))
 
 $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha

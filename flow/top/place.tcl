@@ -46,6 +46,23 @@ report_tns >> $reports/summary.txt
 report_worst_slack -min >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
 
+# supplies of the swapped flops and of every cell that repair added
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "place: $unconnected supply pins on no net"
+}
+
 write_db $reports/place.odb
 write_def $reports/place.def
 write_verilog $reports/place.v
