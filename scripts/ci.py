@@ -5,7 +5,9 @@ import json
 import os
 import subprocess
 import sys
+import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -25,14 +27,16 @@ class Run:
     def __init__(self, log_dir):
         self.log_dir = log_dir
         self.results = []
+        self.lock = threading.Lock()
 
     def step(self, name, command, needs=()):
         missing = [path for path in needs if not Path(path).exists()]
         log = self.log_dir / f"{name}.log"
         if missing:
             log.write_text("missing input: " + " ".join(missing) + "\n")
-            self.results.append((name, False, 0.0, "missing " + " ".join(missing)))
-            print(f"FAIL {name}: missing {' '.join(missing)}", flush=True)
+            with self.lock:
+                self.results.append((name, False, 0.0, "missing " + " ".join(missing)))
+                print(f"FAIL {name}: missing {' '.join(missing)}", flush=True)
             return False
         start = time.time()
         with log.open("w") as handle:
@@ -41,11 +45,12 @@ class Run:
         seconds = time.time() - start
         passed = result.returncode == 0
         tail = log.read_text(errors="replace").strip().splitlines()[-1:] or [""]
-        self.results.append((name, passed, seconds, tail[0]))
         state = "PASS" if passed else "FAIL"
-        print(f"{state} {name} ({seconds:.0f} s): {tail[0][:160]}", flush=True)
-        if not passed:
-            print("\n".join(log.read_text(errors="replace").splitlines()[-30:]), flush=True)
+        with self.lock:
+            self.results.append((name, passed, seconds, tail[0]))
+            print(f"{state} {name} ({seconds:.0f} s): {tail[0][:160]}", flush=True)
+            if not passed:
+                print("\n".join(log.read_text(errors="replace").splitlines()[-30:]), flush=True)
         return passed
 
 
@@ -76,16 +81,23 @@ def main():
              f"cp rtl/common/pbc_pkg.sv {fresh}/rtl/common/ && "
              f"python3 {fresh}/tests/gen_cases.py && diff -r {fresh}/tests/cases tests/cases")
 
-    # function checks at every level
+    # function checks at every level beside the layout flow, which runs partitions first
     checks = "lock,design,bench" if args.skip_mutants else "lock,design,bench,mutants"
-    for level in LEVELS:
-        signoff_step(run, level, checks, OUT / f"{level}-function")
 
-    if not args.skip_flow:
-        # layout flow as far as it goes, partitions first
+    def flow():
         for level in LEVELS:
             run.step(f"flow-{level}", f"make place-{level}")
         run.step("flow-pbc-global-route", "make route-pbc")
+
+    with ThreadPoolExecutor(max_workers=len(LEVELS) + 1) as pool:
+        jobs = [pool.submit(signoff_step, run, level, checks, OUT / f"{level}-function")
+                for level in LEVELS]
+        if not args.skip_flow:
+            jobs.append(pool.submit(flow))
+        for job in jobs:
+            job.result()
+
+    if not args.skip_flow:
         for level in LEVELS:
             run.step(f"equivalence-{level}", f"make equiv-{level}")
         for level in LEVELS[:2]:
