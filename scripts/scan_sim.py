@@ -620,16 +620,16 @@ def check_enables(design):
 
 
 def stitch_log(path):
-    lengths = {}
+    chains = {}
     if path and Path(path).exists():
-        for line in Path(path).read_text().splitlines():
-            found = re.match(r"scan: chain (\d+) has (\d+) flops", line)
+        for line in Path(path).read_text().replace("\\", "").splitlines():
+            found = re.match(r"scan: chain (\d+) has (\d+) flops, from (\S+) to (\S+)", line)
             if found:
-                lengths[int(found.group(1))] = int(found.group(2))
+                chains[int(found.group(1))] = (int(found.group(2)), found.group(3), found.group(4))
             found = re.match(r"scan: chain (\d+) returns from (\S+) through (\d+) corridor and\s+(\d+) region", line)
             if found:
-                lengths[int(found.group(1))] = int(found.group(3)) + int(found.group(4))
-    return lengths
+                chains[int(found.group(1))] = (int(found.group(3)) + int(found.group(4)), None, None)
+    return chains
 
 
 def partition_of(name):
@@ -907,8 +907,15 @@ def prepare(args):
         count = len(entry["links"])
         if args.level == "pbc":
             count = sum(1 for link in entry["links"] if "/" not in design.cells[link["flop"]]["name"])
-        if chain in logged and logged[chain] != count:
-            problems.append(f"chain {chain} has {count} flops where the stitch placed {logged[chain]}")
+        if chain not in logged:
+            continue
+        length, first, last = logged[chain]
+        if length != count:
+            problems.append(f"chain {chain} has {count} flops where the stitch placed {length}")
+        names = [design.cells[link["flop"]]["name"] for link in entry["links"]]
+        if first and names and (names[0], names[-1]) != (first, last):
+            problems.append(f"chain {chain} runs from {names[0]} to {names[-1]}, "
+                            f"where the stitch put {first} and {last}")
     if args.level == "pbc":
         problems += top_order(chains, design, lanes_of_package(), 4)
 
