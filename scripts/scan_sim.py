@@ -1012,20 +1012,22 @@ def check(args):
     mismatches = [[0, 0, 0] for _ in range(chains)]
     first = [None] * chains
     for cycle, (want, got) in enumerate(zip(expected, response)):
-        phase = 0 if cycle <= load else 1
         for position in range(chains):
             chain = chains - 1 - position
             if want[position] == "-":
                 continue
-            length = summary["chains"][chain]["length"]
-            if phase == 1 and cycle - load - 1 >= length:
+            # pattern bits before the capture, captured bits, then pattern bits again
+            if cycle <= load:
+                phase = 0
+            elif cycle - load - 1 < summary["chains"][chain]["length"]:
+                phase = 1
+            else:
                 phase = 2
             compared[chain][phase] += 1
             if got[position] != want[position]:
                 mismatches[chain][phase] += 1
                 if first[chain] is None:
                     first[chain] = (cycle, want[position], got[position])
-            phase = 0 if cycle <= load else 1
     failed = bool(summary["problems"])
     for problem in summary["problems"]:
         print(f"FAIL {problem}")
