@@ -108,7 +108,9 @@ Failure checks
 Two copies of the lane's placed netlist were made under ``build/scan/mutants/``. In the first,
 the SI pin of the 60th flop before ``scan_out[0]`` is tied to 0. In the second, the output
 buffers of ``scan_out[0]`` and ``scan_out[1]`` are exchanged. Each was run with the expectation
-taken from the copy itself and from the placed netlist (``SCAN_REFERENCE_pbc_lane``).
+taken from the copy itself and from the placed netlist (``SCAN_REFERENCE_pbc_lane``). A copy of
+the top's placed netlist, with the ports ``scan_out[0]`` and ``scan_out[4]`` exchanged, was run
+against the expectation of the placed netlists.
 
 =========  ===============  =========================================================
 copy       expectation      result
@@ -121,6 +123,7 @@ cut        placed netlist   fails: 734 mismatches on chain 0 from cycle 1426, 21
 swap       copy             fails: chain 0 runs from ``scan_in[1]`` and chain 1 from
                             ``scan_in[0]``, end flops differ from the stitch's
 swap       placed netlist   fails: 726 and 693 mismatches on chains 0 and 1
+top swap   placed netlist   fails: 6,842 and 4,976 mismatches on chains 0 and 4
 =========  ===============  =========================================================
 
 Reset from an unknown state
