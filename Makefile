@@ -152,6 +152,9 @@ early-%: $(BUILD)/%/place/place.odb
 # the top level builds on the partitions' views
 -include flow/top.mk
 
+# scan shift and four-state reset simulations
+-include flow/checks.mk
+
 # trial clock trees of the partitions
 -include flow/cts.mk
 

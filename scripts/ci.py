@@ -72,7 +72,7 @@ def main():
     run = Run(log_dir)
 
     # model and generated cases
-    run.step("model-tests", "python3 -m pytest -q tests/test_model.py")
+    run.step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan")
     # committed cases equal what the generator writes now
     fresh = OUT / "cases"
     run.step("cases-current",
@@ -106,6 +106,8 @@ def main():
             placed = f"build/{level}/place/place.def"
             run.step(f"early-{level}", f"make early-{level}", needs=[placed])
         run.step("floorplan-check", "make check-floorplan")
+        run.step("scan-simulation", "make scan-sim")
+    run.step("reset-four-state", "make reset-x-sim")
 
     passed = sum(1 for result in run.results if result[1])
     failed = len(run.results) - passed
