@@ -54,3 +54,5 @@ Records
 - ``pbc_lane_place_3.rst``: the lane at five lanes and the layout check's rule for cells below
   a macro.
 - ``pbc_place_2.rst``: the top at five lanes and the cause of its corridor overflow.
+- ``pbc_lane_cts_1.rst``: trial clock trees of the lane and the packer, the macro clock pins
+  on buffers of their own, and the insertion figures published as the partitions' budgets.
