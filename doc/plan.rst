@@ -334,15 +334,25 @@ partition of the 55,000 cells first planned. The lane and the packer are smaller
 and 41,800 placed cells), and the trial tree may give less. The figure is an estimate in any
 case, because the macro clock pins are timed from the typical view.
 
+The trial trees (run record ``pbc_lane_cts_1``, placement estimates without derates, macro
+clock pins timed from the typical view) set the partition figures below. Both partitions are
+published at 245 ps at SS, so one trunk branch length serves all six. The lane's spread of
+37.8 ps leaves 2.2 ps under its 40 ps share, which routing can take.
+
 ==========================  ======================  ============================================
-published figure            planned                 status
+published figure            planned                 published
 ==========================  ======================  ============================================
-``pbc_lane`` insertion      about 300 ps at SS      to be published after the trial tree on the
-                                                    first placed lane
-``pbc_packer`` insertion    about 300 ps at SS      to be published after its trial tree
-each trunk branch           585 ps less the         to be published with the top tree
-                            partition figure
-mean register arrival       at most 585 ps at SS    to be published with the top tree
+``pbc_lane`` insertion      about 300 ps at SS      245 ps at SS within 15 ps, spread at most
+                                                    40 ps (trial: mean 244.0, spread 37.8); 138
+                                                    ps at FF (trial: spread 25.1)
+``pbc_packer`` insertion    about 300 ps at SS      245 ps at SS within 15 ps, spread at most
+                                                    40 ps (trial: mean 245.9, spread 26.9); 143
+                                                    ps at FF (trial: spread 25.0)
+each trunk branch           585 ps less the         at most 300 ps, the trunk's own limit, which
+                            partition figure        binds before the 340 ps that 585 less 245
+                                                    would allow; to be set with the top tree
+mean register arrival       at most 585 ps at SS    at most 545 ps at SS; to be published with
+                                                    the top tree
 ==========================  ======================  ============================================
 
 Port budgets at every level count from the mean clock arrival at that level's registers, not
