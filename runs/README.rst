@@ -56,3 +56,5 @@ Records
 - ``pbc_place_2.rst``: the top at five lanes and the cause of its corridor overflow.
 - ``pbc_lane_cts_1.rst``: trial clock trees of the lane and the packer, the macro clock pins
   on buffers of their own, and the insertion figures published as the partitions' budgets.
+- ``ci_aa47ab7.rst``: the whole continuous integration from a clean clone, with the rows
+  lane-4, packer-6 and top-4 that are the current figures.

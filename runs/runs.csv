@@ -11,3 +11,6 @@ top-2,pbc,route,d29ea1b,16.5,0.0,-43.6,4,n/a,80441,84,56839,2.9
 top-3,pbc,route,5d05c54,18.8,0.0,-43.6,25,n/a,80586,84,58344,2.9
 lane-cts-1,pbc_lane,cts,2aa7306,-4.0,n/a,-30.5,n/a,n/a,n/a,n/a,n/a,n/a
 packer-cts-1,pbc_packer,cts,2aa7306,3.7,n/a,-31.5,n/a,n/a,n/a,n/a,n/a,n/a
+lane-4,pbc_lane,place,aa47ab7,26.1,0.0,-20.1,4,n/a,6364,65,24973,2.1
+packer-6,pbc_packer,place,aa47ab7,12.2,0.0,-21.0,0,n/a,9677,65,41851,3.5
+top-4,pbc,route,aa47ab7,18.4,0.0,-54.1,6,n/a,80560,84,58415,6.0
