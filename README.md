@@ -1,0 +1,97 @@
+# Balalaika-PBC
+
+Balalaika-PBC is the primitive block compressor of a tile-based GPU's geometry front end. It
+takes culled triangles from the tiler as global index triples, two a cycle, deals whole
+primitive blocks to five compression lanes, encodes each triangle as an edge-reuse code plus
+local vertex slots or new-vertex literals, and writes every block to its own region of the
+parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps): a top level
+(`pbc`, with the distributor, reset, L2 port and corridor), five copies of the lane partition
+(`pbc_lane`) and one packer partition (`pbc_packer`), with 46 SRAM macros.
+
+![The placed top level at five lanes (run top-2)](runs/pbc_place_2.png)
+
+The strip is 699 by 139 um. From the west it holds the distributor region, five lanes and the
+packer, above an 18 um corridor that carries every east-west bus.
+
+The design is **not signed off**. Every level is synthesized and placed and the top is globally
+routed; clock trees, hold repair, detailed routing, GDS and a whole `signoff run` are still to
+come.
+
+## Targets and results
+
+Layout figures come from the clean-clone CI run of commit `aa47ab7` (`runs/ci_aa47ab7.rst`,
+rows lane-4, packer-6 and top-4 of `runs/runs.csv`); later commits change no RTL or layout
+script. Timing before the clock tree is at SS with scan flip-flops, ideal clocks at the planned
+insertion with 5% spread, 5% derates and 25 ps of uncertainty. Bench figures are from the
+`workload` run on the same RTL.
+
+| target | specification | result | run |
+|---|---|---|---|
+| setup at SS after placement, lane | 833 ps; WNS no worse than -42 ps before the tree | +26.1 ps | lane-4 |
+| same, packer | same | +12.2 ps | packer-6 |
+| same, top after global route | same | +18.4 ps | top-4 |
+| top global route | no overflow | 6 tracks over the router's derated capacity (M2 1, M4 3, M6 2), all with free tracks | top-4 |
+| starting utilization | 63% | 62.8 to 62.9% of the rows in every site; 65% after placement | floorplan check |
+| channels between partitions | at most 12 um | 2.16 um (2.0 um west of lane 0) | top-2 |
+| SLVT share | at most 32% of cells | 2.1% lane, 3.5% packer, 6.0% top | lane-4, packer-6, top-4 |
+| strip throughput | 2,000 triangles per 1000 cycles | 2,000.0 | bench `workload` |
+| lane throughput with input | 500 triangles per 1000 cycles | 500.5 | bench `workload` |
+| partition insertion | about 300 ps published, spread at most 40 ps | 245 ps published; spread 37.8 ps lane, 26.9 ps packer (trial trees, estimates) | `runs/pbc_lane_cts_1.rst` |
+| size | about 300,000 placed cells | 225,131 placed (5 x 24,973 + 41,851 + 58,415) | lane-4, packer-6, top-4 |
+| insertion, `clk` to any sink, flat | at most 650 ps | top tree not built | open |
+| skew, flat | at most 120 ps | top tree not built | open |
+| hold at SS and FF, flat | no violation | not repaired (-20 to -54 ps with ideal clocks) | open |
+| hold buffers | under 7% of cell area | none inserted yet | open |
+| static IR drop | 3% (0.75% a partition, 2.25% top) | not run | open |
+| scan shift at 100 MHz | every chain | 8 top chains, 4 a partition, shifted and captured in zero-delay simulation | `make scan-sim` |
+| mutants | 26 of 30, 14 of 20 in control | lane passes; packer and top below the bar | `signoff/pending` |
+
+Trial synthesis gave far fewer cells than the plan's estimates (22,600 a lane against 55,000),
+so `LANES` was set to 5, the value from 2 to 5 that brings the strip nearest 300,000 cells
+(`runs/lanes.rst`). The strip still holds about 225,000 placed cells, and the planned sizes in
+`doc/plan.rst` were corrected from synthesis. The workload keeps four blocks open, because the
+tiler's two triangles a beat keep four lanes busy at one triangle every two cycles, and the lane
+figure is the strip figure over the open blocks (`doc/verification.rst`).
+
+## Status
+
+Closed: the specification, interface, plan, integration notes and design review table in `doc/`;
+the Python reference model, decoder and generated cases; the RTL of every level at full size;
+the self-checking testbench with eleven runs, passing at every level in Verilator and in the
+four-state simulator; constraints by mode and level; synthesis, floorplan, power grid, scan swap
+and stitching, and placement of every level; the top's first global route; the partitions'
+abstract and timing views; trial clock trees of both partitions and their published insertion
+figures; the floorplan and scan check; the scan shift and capture simulation; the four-state
+reset simulation; equivalence of the synthesized netlists and of the placed partition netlists
+with the RTL.
+
+Open: the mutant scores of the packer and the top; the top clock tree and the flat insertion and
+skew report; hold repair; detailed routing, GDS and a whole sign-off run at every level; flat
+timing across the hierarchy; IR drop; coverage and RTL freeze; a review of the five-lane change.
+`signoff/pending` lists the misses that `signoff` reports.
+
+## Using the repository
+
+| command | does |
+|---|---|
+| `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow through placement at every level and the top's global route, equivalence, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation (about 23 minutes) |
+| `make synth`, `make place`, `make views`, `make route-pbc` | the flow's stages (`flow/README.rst`) |
+| `make cts` | the partitions' trial clock trees |
+| `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
+
+The project needs the installed `signoff` command, which is its sign-off, and the tools that
+`tools/README.rst` lists with their versions and the steps they run. `build/` holds every
+result and is not committed.
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of every level (`common/`, `lane/`, `packer/`, `top/`) |
+| `tb/` | testbench, SRAM models, clock gate model |
+| `model/` | reference model and decoder |
+| `tests/` | case generator and cases, model tests, scan and reset simulation benches |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `tools/` | layout scripts; tool commands and the synthesis script |
+| `scripts/` | CI steps, floorplan check, scan simulation |
+| `signoff/` | sign-off configurations, locked limits, pending misses |
+| `doc/` | specification, interface, plan, design review, integration notes, verification, scan |
+| `runs/` | run table, records and pictures |
