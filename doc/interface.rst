@@ -122,8 +122,11 @@ The tiler must keep to these rules:
   ``end`` set. A block that reaches the triangle limit is continued by the tag's next triangle.
 * At most ``LANES`` (5) blocks are open at once, each under its own tag. A further start closes
   the least recently used block.
-* For the throughput figure, at least four blocks are kept open, and a run of at most 16
-  consecutive triangles of one block is sent while other blocks are open.
+* For the throughput figure, at least four blocks are kept open, a run of at most 16
+  consecutive triangles of one block is sent while other blocks are open, and no open block
+  takes more than 32 of any 64 consecutive triangles. The run limit alone is not enough: a
+  stream of 16 triangles of one block and 2 of another, repeated, keeps every run short but
+  gives one lane 16 of every 18 triangles, and the strip then runs at that lane's rate.
 * A region of the parameter buffer is reused only after the tiler knows that the block written
   there is complete. The strip writes a block's header last, so a block is complete once its
   header has been written.
@@ -315,10 +318,10 @@ rises, two cycles for the synchronizer and 32 for the stretch.
 ===========  ======================================  ==========================================
 interface    while in reset                          after release
 ===========  ======================================  ==========================================
-tiler        ``tiler_ready`` low from the assertion  configuration table at reset values,
-             of ``rst_n`` until the cycle after the  pointer at buffer base 0, every tag
-             release, no beat taken                  closed, error count 0, blocks numbered
-                                                     from 0
+tiler        ``tiler_ready`` low from the first      configuration table at reset values,
+             clock edge after ``rst_n`` falls until  pointer at buffer base 0, every tag
+             the cycle after the release, no beat    closed, error count 0, blocks numbered
+             taken                                   from 0
 L2           ``l2_ready`` and ``l2_valid`` low,      the slice grants its full count, and no
              credit count 0, ``l2_credit`` ignored   word of a block opened before the reset
                                                      is written

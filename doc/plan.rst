@@ -468,5 +468,7 @@ corridor                    about 400 nets at five lanes against 440 usable M4 a
                             tracks (target)
 ==========================  ==============================================================  ========
 
-The write credits leave the smallest margin. If the workload exceeds about one new vertex a
-triangle, the packer's writes and not the lanes set the strip rate.
+One L2 word a cycle at two triangles a cycle allows 128 bits of code and list a triangle, about
+1.8 new vertices a triangle, and the eight write credits over the six-cycle loop allow 1.33 words
+a cycle, so neither the packer's writes nor its credits limit the strip below the code bus's own
+bound.

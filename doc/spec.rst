@@ -313,7 +313,8 @@ Reset
 one clock cycle or more resets the strip. The top holds every level in reset for ``RESET_STRETCH``
 (32) cycles after the synchronizer releases, then releases the partitions and the top logic
 together. While a level is in reset, its valid and credit outputs are low. ``tiler_ready`` and
-``l2_ready`` are low from the assertion of ``rst_n`` until the cycle after that release, so no port
+``l2_ready`` are low from the first clock edge after ``rst_n`` falls, one edge before the logic
+behind them enters reset, until the cycle after that release, so no port
 accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip,
 closes every tag, restores every register of the configuration table to its reset value, sets the
 region pointer to the reset buffer base (0), clears the protocol error count, and loses every
