@@ -123,8 +123,9 @@ The tiler must keep to these rules:
 * At most ``LANES`` (5) blocks are open at once, each under its own tag. A further start closes
   the least recently used block.
 * For the throughput figure, at least four blocks are kept open, a run of at most 16
-  consecutive triangles of one block is sent while other blocks are open, and no open block
-  takes more than 32 of any 64 consecutive triangles. The run limit alone is not enough: a
+  consecutive triangles of one block is sent while other blocks are open, and in any stretch of
+  consecutive triangles no open block takes more than a quarter of them plus 16. The run limit
+  alone is not enough: a
   stream of 16 triangles of one block and 2 of another, repeated, keeps every run short but
   gives one lane 16 of every 18 triangles, and the strip then runs at that lane's rate.
 * A region of the parameter buffer is reused only after the tiler knows that the block written
