@@ -125,9 +125,9 @@ The tiler must keep to these rules:
 * For the throughput figure, at least four blocks are kept open, a run of at most 16
   consecutive triangles of one block is sent while other blocks are open, and in any stretch of
   consecutive triangles no open block takes more than a quarter of them plus 16. The run limit
-  alone is not enough: a
-  stream of 16 triangles of one block and 2 of another, repeated, keeps every run short but
-  gives one lane 16 of every 18 triangles, and the strip then runs at that lane's rate.
+  alone is not enough: a stream of 16 triangles of one block and 2 of another, repeated, keeps
+  every run short but gives one lane 16 of every 18 triangles, and the strip then runs at that
+  lane's rate.
 * A region of the parameter buffer is reused only after the tiler knows that the block written
   there is complete. The strip writes a block's header last, so a block is complete once its
   header has been written.
