@@ -6,8 +6,9 @@ only the requirements and the plan. They worked concrete cases through it and re
 faults that they could show with a failing case. Rows R1 to R11 are those faults. A second review
 of the fixed plan found the faults in rows S1 to S5. Rows T1 to T3 are faults that trial
 synthesis and the testbench showed later, and their fixes changed the architecture to five
-lanes, 32-record distributor queues and seed-dependent hashes. That change has not yet had a
-review of its own. Every fix is now part of the Balalaika-PBC implementation plan or the
+lanes, 32-record distributor queues and seed-dependent hashes. A review of that change, given
+only the requirements and the plan and reporting only faults with a failing case, found the
+faults in rows V1 to V8. Every fix is now part of the Balalaika-PBC implementation plan or the
 Balalaika-PBC specification.
 
 The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
@@ -83,19 +84,19 @@ come" are covered by runs of the next stage, which have not been made yet.
 |     | cycles against the locked     |          | a lane only after a change.  |                  |
 |     | 500.                          |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| R9  | A 55,000-cell partition needs | high     | Trunk of at most 300 ps with | trial clock tree |
-|     | about 300 ps of insertion     |          | branches offset to published | on the first     |
-|     | against a 220 ps budget, the  |          | figures, partitions          | placed lane and  |
-|     | trunk about 280 ps rather     |          | publishing about 300 ps held | the flat clock   |
-|     | than 400, and ceilings alone  |          | within 15 ps with 40 ps of   | report at SS and |
-|     | let a lane sit at 220 ps and  |          | spread, and a stated skew    | FF, to come      |
+| R9  | A 55,000-cell partition needs | high     | Trunk of at most 300 ps with | trial trees of   |
+|     | about 300 ps of insertion     |          | branches offset to published | the lane and the |
+|     | against a 220 ps budget, the  |          | figures, partitions          | packer (245 ps   |
+|     | trunk about 280 ps rather     |          | publishing about 300 ps held | published); the  |
+|     | than 400, and ceilings alone  |          | within 15 ps with 40 ps of   | flat clock       |
+|     | let a lane sit at 220 ps and  |          | spread, and a stated skew    | report, to come  |
 |     | the packer at 120 ps.         |          | measure and split.           |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| R10 | A 12 um corridor cannot carry | high     | Record buses of 72 data bits | the top's first  |
-|     | about 500 east-west nets      |          | carrying a record in two     | global route     |
-|     | (four 114-bit record buses,   |          | beats, scan links chained to | with its         |
-|     | 40 scan links, resets and     |          | 16 nets a cut, and a         | congestion map,  |
-|     | clock) on M4 and M6.          |          | corridor of about 16 um.     | to come          |
+| R10 | A 12 um corridor cannot carry | high     | Record buses of 72 data bits | the top's global |
+|     | about 500 east-west nets      |          | carrying a record in two     | route with its   |
+|     | (four 114-bit record buses,   |          | beats, scan links chained to | congestion map   |
+|     | 40 scan links, resets and     |          | 16 nets a cut, and a         | (runs top-1,     |
+|     | clock) on M4 and M6.          |          | corridor of about 16 um.     | top-2, top-4)    |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | R11 | A 2% IR share at the top      | medium   | Shares of 2.25% at the top   | IR drop at every |
 |     | fails with 60 um bumps,       |          | and 0.75% in each partition, | level with the   |
@@ -145,9 +146,9 @@ come" are covered by runs of the next stage, which have not been made yet.
 | T1  | Trial synthesis at four lanes | medium   | ``LANES`` of 5, the value    | synthesis at     |
 |     | gives about 22,600 cells a    |          | from 2 to 5 nearest 300,000, | 57d25ec, and the |
 |     | lane, 31,100 in the packer    |          | with 46 macros. Cell counts, | five-lane        |
-|     | and 28,400 at the top, about  |          | outline, corridor and packer | layout, to come  |
+|     | and 28,400 at the top, about  |          | outline, corridor and packer | layout (runs     |
 |     | 161,000 placed cells against  |          | macro columns derived again. |                  |
-|     | the planned 300,000.          |          |                              |                  |
+|     | the planned 300,000.          |          |                              | lane-4 to top-4) |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | T2  | With 16-record distributor    | medium   | 32-record queues.            | ``workload``     |
 |     | queues the workload run loses |          |                              |                  |
@@ -157,8 +158,61 @@ come" are covered by runs of the next stage, which have not been made yet.
 | T3  | Both hashes XOR the seed into | medium   | An AND term of shifted hash  | ``config`` (the  |
 |     | the index bits, so a seed     |          | bits makes both hashes       | same triangles   |
 |     | only renames the sets.        |          | non-linear in the seed.      | under three seed |
-|     | Indices or edges that share a |          |                              | pairs), to come  |
-|     | set share one under every     |          |                              | with the new     |
-|     | seed, and no seed can break   |          |                              | hashes           |
+|     | Indices or edges that share a |          |                              | pairs)           |
+|     | set share one under every     |          |                              |                  |
+|     | seed, and no seed can break   |          |                              |                  |
 |     | up a run of collisions.       |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V1  | At five lanes the L2 port's   | high     | Code pins at the packer's    | run top-4        |
+|     | 2,900 flip-flops spill west   |          | west edge and an 18 um       | (global route, 6 |
+|     | under lane 4 as they did at   |          | corridor, which keeps the L2 | tracks over,     |
+|     | four lanes, and the cut at    |          | port under the packer. The   | every cut 401 to |
+|     | the packer would carry about  |          | cut at the packer carries    | 416 nets)        |
+|     | 560 nets against about 440    |          | 403 nets.                    |                  |
+|     | usable tracks.                |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V2  | Runs of at most 16 triangles  | medium   | The interface adds a share   | ``workload``     |
+|     | do not bound a block's share: |          | rule: in any stretch no open | keeps the rule;  |
+|     | 16 of one block and 2 of      |          | block takes more than a      | a stream that    |
+|     | another, repeated, give one   |          | quarter of the triangles     | breaks it runs   |
+|     | lane 16 of every 18 triangles |          | plus 16.                     | slower by design |
+|     | and hold the strip near 560   |          |                              |                  |
+|     | triangles per 1000 cycles.    |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V3  | The constraints' comment      | medium   | Port budgets count from the  | top clock tree   |
+|     | assumes registers clocked at  |          | measured mean arrival at     | and sign-off     |
+|     | 600 ps at SS, where the       |          | every corner; the figure     | timing, to come  |
+|     | published partition figure    |          | given to the neighbours is   |                  |
+|     | gives at most 545 ps, so the  |          | published with the top tree. |                  |
+|     | outside budgets quoted to the |          |                              |                  |
+|     | neighbours are 55 ps off.     |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V4  | With the port registers       | medium   | The readies and l2_valid are | ``reset_mid``    |
+|     | cleared by the reset tree,    |          | flops fed by the             |                  |
+|     | tiler_ready stays high one    |          | synchronizer output and fall |                  |
+|     | cycle after the distributor   |          | one edge before the logic    |                  |
+|     | enters reset, so a beat is    |          | behind them; the wording now |                  |
+|     | taken by logic in reset.      |          | says so.                     |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V5  | A partition's rst_n feeds     | medium   | Each partition registers     | runs lane-4 and  |
+|     | about a thousand control      |          | rst_n at its port and resets | packer-6 (setup  |
+|     | flops and cannot meet the 158 |          | its logic from that copy,    | met at SS),      |
+|     | ps left inside the partition. |          | one edge later.              | ``reset_mid``    |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V6  | The top's placed cells,       | low      | None needed: 58,415 cells    | run top-4        |
+|     | 50,643 grown by 21%, would    |          | placed, and the size check   |                  |
+|     | pass the locked 60,000.       |          | bounds the synthesized       |                  |
+|     |                               |          | 51,356 cells at 90,000.      |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V7  | The plan's width rule leaves  | low      | The floorplan counts the     | run top-2,       |
+|     | out the macro halos' corners  |          | halos as blocked: the lane   | floorplan check  |
+|     | and the soft blockages at     |          | is 84.24 um and the packer   |                  |
+|     | macro pins, so the lane needs |          | 127.0 um wide.               |                  |
+|     | 84 um rather than 83.         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| V8  | The plan says the packer's    | low      | Plan corrected.              | none needed      |
+|     | writes limit the strip above  |          |                              |                  |
+|     | one new vertex a triangle,    |          |                              |                  |
+|     | where one word a cycle        |          |                              |                  |
+|     | carries about 1.8.            |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
