@@ -45,6 +45,7 @@ insertion with 5% spread, 5% derates and 25 ps of uncertainty. Bench figures are
 | static IR drop | 3% (0.75% a partition, 2.25% top) | not run | open |
 | scan shift at 100 MHz | every chain | 8 top chains, 4 a partition, shifted and captured in zero-delay simulation | `make scan-sim` |
 | mutants | 26 of 30, 14 of 20 in control | lane passes; packer and top below the bar | `signoff/pending` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches over the eleven runs | `signoff run --only coverage` at `2ede0ef` |
 
 Trial synthesis gave far fewer cells than the plan's estimates (22,600 a lane against 55,000),
 so `LANES` was set to 5, the value from 2 to 5 that brings the strip nearest 300,000 cells
@@ -67,7 +68,7 @@ with the RTL.
 
 Open: the mutant scores of the packer and the top; the top clock tree and the flat insertion and
 skew report; hold repair; detailed routing, GDS and a whole sign-off run at every level; flat
-timing across the hierarchy; IR drop; coverage and RTL freeze; a review of the five-lane change.
+timing across the hierarchy; IR drop; RTL freeze.
 `signoff/pending` lists the misses that `signoff` reports.
 
 ## Using the repository
