@@ -1,0 +1,46 @@
+import re
+import sys
+
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(layout_def, options)
+top = layout.top_cell()
+
+# the kit's cell layouts replace the outlines read from the LEFs
+filled = set()
+for path in gds.split():
+    library = db.Layout()
+    library.read(path)
+    for source in library.each_cell():
+        target = layout.cell(source.name)
+        if target is None or target.cell_index() == top.cell_index() or source.name in filled:
+            continue
+        target.clear()
+        target.copy_tree(source)
+        filled.add(source.name)
+
+# Macros without a layout keep the pins and obstructions of their LEF. Any
+# other cell left so would reach the GDS empty.
+allowed = re.compile("|".join(f"(?:{pattern})" for pattern in empty.split()))
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.name in filled or cell.name.upper().startswith("VIA"):
+        continue
+    if empty and allowed.fullmatch(cell.name):
+        print(f"no GDS for {cell.name}, LEF view kept")
+        continue
+    missing.append(cell.name)
+
+if missing:
+    print("cells without GDS: " + " ".join(sorted(missing)))
+    sys.exit(1)
+
+layout.write(out)
+print(f"wrote {out}: {len(filled)} cells from the kit, top {top.name}")

@@ -1,0 +1,28 @@
+# macros whose west-facing pins are moved off the M5 tracks
+PIN_SHIFT_MACROS := fakeregfile_128x64
+PIN_SHIFT := 0.032
+
+# repair after the tree
+REPAIR_THREADS := 4
+REPAIR_CORNERS := SS FF
+REPAIR_SETUP_MARGIN := 10
+REPAIR_HOLD_MARGIN := 5
+# The HB delay cells are barred with every other *xp* cell in placement. Hold
+# repair takes them in place of buffers, which took 9% more area in the lane.
+REPAIR_FREE_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+HOLD_REPAIR_DONT_USE := BUFx*
+# hold cells may take 7% of the cell area; the count cap only stops a runaway repair
+HOLD_AREA_PERCENT := 7
+HOLD_BUFFER_PERCENT := 20
+
+# routing
+ROUTE_THREADS := 4
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+ROUTE_LAYER_ADJUSTMENT := 0.25
+# each threshold's rows need fillers of their own threshold
+FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+  DECAPx2_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# GDS
+GDS_EMPTY_CELLS := fakeram.* fakeregfile.*
