@@ -71,7 +71,7 @@ set barred $::env(HOLD_REPAIR_DONT_USE)
 if {$barred ne ""} {
   set_dont_use $barred
 }
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
+repair_timing -hold -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 if {$barred ne ""} {
   unset_dont_use $barred

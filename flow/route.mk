@@ -3,12 +3,16 @@ include flow/cts_settings.mk
 
 REPAIR_SETTINGS = REPAIR_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
   HOLD_AREA_PERCENT HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE CTS_CLOCK_LAYER \
-  PIN_SHIFT_MACROS PIN_SHIFT
+  PIN_SHIFT_MACROS PIN_SHIFT REPAIR_HOLD_SETUP_MARGIN
 ROUTE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
-  HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS
+  HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS \
+  ROUTE_HOLD_SETUP_MARGIN
+ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
+  ECO_HOLD_MARGIN
 FINAL_SETTINGS = ROUTE_THREADS REPAIR_CORNERS
 REPAIR_SCRIPTS := flow/repair.tcl flow/slack.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/slack.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/slack.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/slack.tcl flow/gds_merge.py
 
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -23,7 +27,7 @@ gds: $(foreach level,$(PARTITIONS),gds-$(level))
 define route_rules
 .PHONY: repair-$(1) route-$(1) gds-$(1) image-route-$(1)
 repair-$(1): $(BUILD)/$(1)/repair/repair.odb
-route-$(1): $(BUILD)/$(1)/route/route.odb
+route-$(1): $(BUILD)/$(1)/route/eco.odb
 gds-$(1): $(BUILD)/$(1)/final/$(1).gds
 image-route-$(1): $(BUILD)/$(1)/final/final.png
 
@@ -47,12 +51,22 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	  $(call lay_out,flow/route.tcl,$(BUILD)/$(1)/route)
 	cat $(BUILD)/$(1)/route/summary.txt
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
+$(BUILD)/$(1)/route/eco_inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/route.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(ECO_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	  -- $(call values,$(1),$(ECO_SETTINGS))
+
+$(BUILD)/$(1)/route/eco.odb: $(BUILD)/$(1)/route/eco_inputs.sha
+	LEVEL=$(1) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/route \
+	  $(call values,$(1),$(ECO_SETTINGS)) \
+	  $(call lay_out_to,flow/eco.tcl,$(BUILD)/$(1)/route/eco_log.txt)
+	cat $(BUILD)/$(1)/route/eco_summary.txt
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/eco.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route/route.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(FINAL_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
-	LEVEL=$(1) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/final ROUTED=$(BUILD)/$(1)/route/route.odb \
+	LEVEL=$(1) SDC=$(SDC_$(1)) STAGE_DIR=$(BUILD)/$(1)/final ROUTED=$(BUILD)/$(1)/route/eco.odb \
 	  $(call values,$(1),$(FINAL_SETTINGS)) \
 	  $(call lay_out,flow/final.tcl,$(BUILD)/$(1)/final)
 	cat $(BUILD)/$(1)/final/summary.txt

@@ -40,7 +40,8 @@ set barred $::env(HOLD_REPAIR_DONT_USE)
 if {$barred ne ""} {
   set_dont_use $barred
 }
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 if {$barred ne ""} {
   unset_dont_use $barred
 }
@@ -73,8 +74,14 @@ if {[file exists $reports/drc.rpt]} {
   close $file
 }
 puts $summary "router violations $violations"
-close $summary
 
+# Extraction drops the router's patches, so the layout is written first.
 write_db $reports/route.odb
 write_def $reports/route.def
 write_verilog $reports/route.v
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/route.spef
+read_spef $reports/route.spef
+puts $summary [slack_line "extracted"]
+close $summary

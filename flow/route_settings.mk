@@ -11,6 +11,14 @@ REPAIR_HOLD_MARGIN := 5
 # repair takes them in place of buffers, which took 9% more area in the lane.
 REPAIR_FREE_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_REPAIR_DONT_USE := BUFx*
+# The packer's port paths have no room for the LVT delay cells between setup at SS
+# and hold at FF. The SLVT cells lose less speed at SS, and the hold repair keeps
+# setup slack for the wires to come.
+REPAIR_FREE_CELLS_pbc_packer := HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+REPAIR_HOLD_SETUP_MARGIN := 0
+REPAIR_HOLD_SETUP_MARGIN_pbc_packer := 15
+ROUTE_HOLD_SETUP_MARGIN := 0
+ROUTE_HOLD_SETUP_MARGIN_pbc_packer := 10
 # hold cells may take 7% of the cell area; the count cap only stops a runaway repair
 HOLD_AREA_PERCENT := 7
 HOLD_BUFFER_PERCENT := 20
@@ -23,6 +31,9 @@ ROUTE_LAYER_ADJUSTMENT := 0.25
 # each threshold's rows need fillers of their own threshold
 FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
   DECAPx2_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# repair on extracted wires, where the route missed
+ECO_HOLD_MARGIN := 1
 
 # GDS
 GDS_EMPTY_CELLS := fakeram.* fakeregfile.*

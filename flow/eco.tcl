@@ -1,0 +1,62 @@
+source flow/slack.tcl
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+
+set corners $::env(REPAIR_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set_thread_count $::env(ROUTE_THREADS)
+
+set routed $::env(STAGE_DIR)
+read_db $routed/route.odb
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use $::env(REPAIR_FREE_CELLS)
+read_spef $routed/route.spef
+
+set summary [open $routed/eco_summary.txt w]
+puts $summary [slack_line "routed"]
+
+set missed 0
+foreach scene [sta::scenes] {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene $scene $side] < 0} {
+      set missed 1
+    }
+  }
+}
+
+# one round of repair on the extracted wires, then the router again
+if {$missed} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  set barred $::env(HOLD_REPAIR_DONT_USE)
+  if {$barred ne ""} {
+    set_dont_use $barred
+  }
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$barred ne ""} {
+    unset_dont_use $barred
+  }
+  puts $summary [slack_line "repaired"]
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  check_supplies eco
+  check_placement -verbose
+  detailed_route -output_drc $routed/eco_drc.rpt -verbose 1
+} else {
+  puts $summary "no miss, layout unchanged"
+}
+close $summary
+
+write_db $routed/eco.odb
