@@ -227,6 +227,38 @@ below 500 fails the run. In the workload run the tiler port allows no more than 
 successor leave (about 0.1%), so a lost cycle in a few hundred at the port fails it.
 
 
+Mutants
+-------
+
+Sign-off draws mutants from the RTL of each level and runs the eleven runs against each. Two
+checks serve mainly to catch them: the lane rate, which fails logic that stalls a lane or the
+tiler port, and the held write port, which fails output registers loaded while idle. A survivor
+that changes nothing the ports can show, or only what the specification leaves free, is kept:
+
+==============================================  =================================================
+mutant                                          reason it stays
+==============================================  =================================================
+packer staging write enable stuck at 1          the register file rewrites its last row with the
+                                                same data, which no port can show
+packer slot round robin (``after_pick``)        changes only the order of a lane's words, which
+                                                is free apart from the header
+packer output priority (``turn``, and the       changes only which lane's word or header goes
+header preference of one lane)                  first, which is free
+lane edge valid clock gate enable inverted      the valid bits take their update one cycle late
+                                                from the held last-triangle fields, and a lane
+                                                takes at most one triangle every two cycles, so
+                                                the next lookup sees the same bits
+lane issue sum bit 3 stuck at 0                 issue stops once the backlog and the records in
+                                                flight reach 4, and their sum peaks at 4 in
+                                                every run, so bit 3 is never set
+==============================================  =================================================
+
+The other survivors need traffic that the cases do not yet hold: short blocks under one L2
+credit that take every packer tracker and staging slot, region sizes above 1023 words, code
+streams that end on a row boundary inside a word, continuations behind another tag's block,
+and blocks that give slots 128 to 255 in both ways of every vertex set.
+
+
 Checks seen to fail
 -------------------
 
@@ -292,6 +324,6 @@ where ``build/bench/files.f`` lists the RTL files of ``design.json``, ``tb/macro
 ``tb/cells/*.sv`` and the bench files, packages first. The same list runs in the four-state
 simulator that ``tools/README.rst`` names.
 
-On the first RTL that passed every run, the eleven runs took 2.4 s together in Verilator and
-5.2 s in the four-state simulator, against the 40 s that sign-off allows. The workload run is
-about 5,300 cycles long and the scarce credit run about 11,300.
+At five lanes the eleven runs take 3.7 s together in Verilator and 7.4 s in the four-state
+simulator, against the 40 s that sign-off allows. The workload run is about 5,200 cycles long
+and the scarce credit run about 13,300.
