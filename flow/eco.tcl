@@ -25,12 +25,13 @@ read_spef $routed/route.spef
 set summary [open $routed/eco_summary.txt w]
 puts $summary [slack_line "routed"]
 
+# Sign-off read the packer's hold at FF 1.9 ps below this session, so hold
+# under the margin counts as a miss too.
+set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
 set missed 0
 foreach scene [sta::scenes] {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene $scene $side] < 0} {
-      set missed 1
-    }
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $margin} {
+    set missed 1
   }
 }
 
@@ -60,3 +61,4 @@ if {$missed} {
 close $summary
 
 write_db $routed/eco.odb
+write_def $routed/eco.def

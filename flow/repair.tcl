@@ -15,10 +15,10 @@ set_thread_count $::env(REPAIR_THREADS)
 
 read_db $::env(BUILT)
 
-# The west-facing pins of these macros sit on M5 tracks, where the router's
-# vias come too near the supply bars inside the macro and hundreds of spacing
-# faults stay. Moved east by the shift, the pins stand on the tracks as in the
-# mirrored copies, which route clean.
+# An M5 track runs over the west-facing pins of these macros, and the router's
+# vias there come too near the supply bars inside the macro, which left
+# hundreds of spacing faults. Moved east by the shift, no track crosses the
+# pins, and they route clean as the mirrored copies do.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set shift [expr {round($::env(PIN_SHIFT) * $units)}]
 foreach inst [[ord::get_db_block] getInsts] {

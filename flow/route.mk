@@ -62,7 +62,7 @@ $(BUILD)/$(1)/route/eco.odb: $(BUILD)/$(1)/route/eco_inputs.sha
 	cat $(BUILD)/$(1)/route/eco_summary.txt
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/eco.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/route.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/eco.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(FINAL_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha

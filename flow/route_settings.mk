@@ -33,7 +33,7 @@ FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$
   DECAPx2_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # repair on extracted wires, where the route missed
-ECO_HOLD_MARGIN := 1
+ECO_HOLD_MARGIN := 3
 
 # GDS
 GDS_EMPTY_CELLS := fakeram.* fakeregfile.*
