@@ -398,6 +398,31 @@ def case_limits():
     s.note("case: vertex leaves its set and returns with a new slot")
     ways = same_set(0x0ABC_0123, 0, 3, rng)
     s.block(7, [(ways[0], ways[1], 0x1000), (ways[2], 0x1001, 0x1000), (ways[0], 0x1001, ways[1])])
+
+    s.note("case: region sizes with high bits set, LANES blocks at once, twice so that every lane uses both contexts")
+    for size in (0xFFFF, 0xAAAA, 0x5555):
+        s.cfg(model.CFG_SIZE, size)
+        for _ in range(2):
+            interleave(s, [[mesh(rng, 24)] for _ in range(LANES)], rng, longest=4, shortest=4)
+    s.cfg(model.CFG_SIZE, 133)
+
+    s.note("case: code streams that end on a row boundary inside a word, on every lane")
+    for bits in (128, 192, 320, 384, 448, 576):
+        interleave(s, [[fill_exactly(bits, rng)] for _ in range(LANES)], rng, longest=4, shortest=4)
+
+    s.note("case: every tag continued at the limit after another tag's block")
+    s.cfg(model.CFG_LIMIT, 3)
+    for tag in range(8):
+        s.block(tag, mesh(rng, 3), end=False)
+        s.block((tag + 1) % 8, mesh(rng, 2))
+        s.block(tag, mesh(rng, 2), continue_only=True)
+    s.note("case: a triangle for every closed tag just after another tag reaches the limit")
+    for tag in range(8):
+        other = (tag + 3) % 8
+        s.block(other, mesh(rng, 3), end=False)
+        s.tri(tag, (0x77, 0x78, 0x79))
+        s.block(other, mesh(rng, 1), continue_only=True)
+    s.cfg(model.CFG_LIMIT, 256)
     return s
 
 
@@ -536,6 +561,36 @@ def case_config():
     return s
 
 
+def in_set(vset, rng):
+    upper = rng.getrandbits(25)
+    return (upper << 7) | (vset ^ model.vertex_fold(upper, 0))
+
+
+def high_slots(rng, half, turn):
+    # 64 sets take three inserts and 64 take one, so that slots 128 to 255 land in both ways
+    sets = list(range(128))
+    rng.shuffle(sets)
+    triple, single = sets[:64], sets[64:]
+    if half:
+        first = [in_set(v, rng) for v in single] + [in_set(v, rng) for v in triple]
+        later = [in_set(v, rng) for v in triple] + [in_set(v, rng) for v in triple]
+        low = first[0:64]
+    else:
+        first = [in_set(v, rng) for v in triple] + [in_set(v, rng) for v in triple]
+        later = [in_set(v, rng) for v in triple] + [in_set(v, rng) for v in single]
+        low = first[64:128]
+    order = first + later
+    triangles = [tuple(order[i + turn:i + 3] + order[i:i + turn]) for i in range(0, 255, 3)]
+    triangles.append((order[255], order[0], order[1]))
+    again = later[:]
+    rng.shuffle(again)
+    triangles += [tuple(again[i:i + 3]) for i in range(0, 126, 3)]
+    again = later + low
+    rng.shuffle(again)
+    triangles += [tuple(again[i:i + 3]) for i in range(0, 192, 3)]
+    return triangles
+
+
 def park(s):
     # every lane but one holds a parked block, so that the blocks below go to the free lane
     tags = list(range(8 - (LANES - 1), 8))
@@ -592,6 +647,11 @@ def case_lanes():
     s.note("case R7: literal-heavy block of separate quads")
     s.block(1, separate_quads(rng, 120))
     unpark(s, parked)
+
+    s.note("case: slots 128 to 255 in both ways of every set, hit again after later inserts, on every lane")
+    for half in (0, 1):
+        for turn in range(3):
+            interleave(s, [[high_slots(rng, half, turn)] for _ in range(LANES)], rng, longest=8, shortest=8)
     return s
 
 
@@ -626,6 +686,18 @@ def case_credits(mode, seed):
         s.credits(mode)
     interleave(s, traffic(rng, 800), rng, longest=16, shortest=4,
                gaps=lambda r: r.choice([0, 0, 0, 3, 20]))
+    if mode == "scarce":
+        s.note("case: all-literal blocks one after another fill each lane's record queue two records a cycle")
+        for number in range(LANES):
+            s.block(number % 8, [tuple(rng.getrandbits(32) for _ in range(3)) for _ in range(100)])
+        s.note("case: blocks of one triangle on a single index, four code beats each, fill the packer trackers")
+        for number in range(200):
+            index = rng.getrandbits(32)
+            s.tri(number % 8, (index, index, index), start=True, end=True)
+        s.note("case: blocks of one to three triangles on LANES streams fill the staging slots")
+        streams = [[[tuple(rng.getrandbits(32) for _ in range(3)) for _ in range(rng.randint(1, 3))]
+                    for _ in range(300 // LANES)] for _ in range(LANES)]
+        interleave(s, streams, rng, longest=3, shortest=1)
     return s
 
 
