@@ -158,6 +158,9 @@ early-%: $(BUILD)/%/place/place.odb
 # trial clock trees of the partitions
 -include flow/cts.mk
 
+# repair, routing and GDS of the partitions
+-include flow/route.mk
+
 # continuous integration: every step, then a count of passes and failures
 .PHONY: ci
 ci:

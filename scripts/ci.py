@@ -88,6 +88,8 @@ def main():
         for level in LEVELS:
             run.step(f"flow-{level}", f"make place-{level}")
         run.step("flow-pbc-global-route", "make route-pbc")
+        for level in LEVELS[:2]:
+            run.step(f"flow-{level}-to-gds", f"make gds-{level}")
 
     with ThreadPoolExecutor(max_workers=len(LEVELS) + 1) as pool:
         jobs = [pool.submit(signoff_step, run, level, checks, OUT / f"{level}-function")
@@ -105,6 +107,9 @@ def main():
         for level in LEVELS:
             placed = f"build/{level}/place/place.def"
             run.step(f"early-{level}", f"make early-{level}", needs=[placed])
+        # routed partitions: slack at every corner and mode, and the router's rules
+        for level in LEVELS[:2]:
+            signoff_step(run, level, "slack,routing", OUT / f"{level}-routed")
         run.step("floorplan-check", "make check-floorplan")
         run.step("scan-simulation", "make scan-sim")
     run.step("reset-four-state", "make reset-x-sim")
