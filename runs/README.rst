@@ -58,3 +58,7 @@ Records
   on buffers of their own, and the insertion figures published as the partitions' budgets.
 - ``ci_aa47ab7.rst``: the whole continuous integration from a clean clone, with the rows
   lane-4, packer-6 and top-4 that are the current figures.
+- ``pbc_lane_route_1.rst``: the lane from its tree through repair, routing and GDS, hold on
+  delay cells, and the register file pins that held 337 router faults.
+- ``pbc_packer_route_1.rst``: the packer from its tree to GDS, and the code input paths closed
+  at SS setup and FF hold.

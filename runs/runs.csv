@@ -14,3 +14,5 @@ packer-cts-1,pbc_packer,cts,2aa7306,3.7,n/a,-31.5,n/a,n/a,n/a,n/a,n/a,n/a
 lane-4,pbc_lane,place,aa47ab7,26.1,0.0,-20.1,4,n/a,6364,65,24973,2.1
 packer-6,pbc_packer,place,aa47ab7,12.2,0.0,-21.0,0,n/a,9677,65,41851,3.5
 top-4,pbc,route,aa47ab7,18.4,0.0,-54.1,6,n/a,80560,84,58415,6.0
+lane-route-1,pbc_lane,route,90a47e0,9.4,0.0,4.3,0,0,6566,68,28259,n/a
+packer-route-1,pbc_packer,route,90a47e0,4.0,0.0,0.3,0,0,10212,69,48645,n/a
