@@ -62,3 +62,5 @@ Records
   delay cells, and the register file pins that held 337 router faults.
 - ``pbc_packer_route_1.rst``: the packer from its tree to GDS, and the code input paths closed
   at SS setup and FF hold.
+- ``signoff_partitions_1.rst``: the whole sign-off of both routed partitions, OPEN on the
+  lane's IR drop and the packer's power and drop.
