@@ -13,23 +13,28 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 The strip is 699 by 139 um. From the west it holds the distributor region, five lanes and the
 packer, above an 18 um corridor that carries every east-west bus.
 
-The design is **not signed off**. Every level is synthesized and placed and the top is globally
-routed; clock trees, hold repair, detailed routing, GDS and a whole `signoff run` are still to
-come.
+The design is **not signed off**. Both partitions are routed to GDS, and their whole `signoff
+run` ends OPEN: the lane on its IR drop, the packer on its power and IR drop, which the locked
+macro powers stop (`signoff/pending`). The top is placed and globally routed; its clock tree,
+hold repair, detailed routing, GDS and sign-off are still to come.
 
 ## Targets and results
 
-Layout figures come from the clean-clone CI run of commit `aa47ab7` (`runs/ci_aa47ab7.rst`,
-rows lane-4, packer-6 and top-4 of `runs/runs.csv`); later commits change no RTL or layout
-script. Timing before the clock tree is at SS with scan flip-flops, ideal clocks at the planned
-insertion with 5% spread, 5% derates and 25 ps of uncertainty. Bench figures are from the
-`workload` run on the same RTL.
+Placement figures come from the clean-clone CI run of commit `aa47ab7` (`runs/ci_aa47ab7.rst`,
+rows lane-4, packer-6 and top-4 of `runs/runs.csv`), whose RTL and placement scripts are
+unchanged since. Timing before the clock tree is at SS with scan flip-flops, ideal clocks at the
+planned insertion with 5% spread, 5% derates and 25 ps of uncertainty. Routed figures are the
+whole sign-off runs of the partitions at `af124ba` (`runs/signoff_partitions_1.rst`). Bench
+figures are from the `workload` run.
 
 | target | specification | result | run |
 |---|---|---|---|
 | setup at SS after placement, lane | 833 ps; WNS no worse than -42 ps before the tree | +26.1 ps | lane-4 |
 | same, packer | same | +12.2 ps | packer-6 |
 | same, top after global route | same | +18.4 ps | top-4 |
+| setup and hold, routed lane, sign-off | no negative slack, SS and FF, both modes | +9.4 ps setup, +4.3 ps hold | `runs/signoff_partitions_1.rst` |
+| same, routed packer | same | +4.0 ps setup, +0.3 ps hold | same |
+| router DRC, DRC, LVS, partitions | clean | 0 router violations; DRC and LVS pass | same |
 | top global route | no overflow | 6 tracks over the router's derated capacity (M2 1, M4 3, M6 2), all with free tracks | top-4 |
 | starting utilization | 63% | 62.8 to 62.9% of the rows in every site; 65% after placement | floorplan check |
 | channels between partitions | at most 12 um | 2.16 um (2.0 um west of lane 0) | top-2 |
@@ -40,11 +45,11 @@ insertion with 5% spread, 5% derates and 25 ps of uncertainty. Bench figures are
 | size | about 300,000 placed cells | 225,131 placed (5 x 24,973 + 41,851 + 58,415) | lane-4, packer-6, top-4 |
 | insertion, `clk` to any sink, flat | at most 650 ps | top tree not built | open |
 | skew, flat | at most 120 ps | top tree not built | open |
-| hold at SS and FF, flat | no violation | not repaired (-20 to -54 ps with ideal clocks) | open |
-| hold buffers | under 7% of cell area | none inserted yet | open |
-| static IR drop | 3% (0.75% a partition, 2.25% top) | not run | open |
+| hold at SS and FF, flat | no violation | partitions met alone; top not repaired | open |
+| hold buffers | under 7% of cell area | 4.40% lane, 4.92% packer; top not repaired | lane-route-1, packer-route-1 |
+| static IR drop | 3% (0.75% a partition, 2.25% top) | lane 1.51% (miss); packer and top not run | `signoff/pending` |
 | scan shift at 100 MHz | every chain | 8 top chains, 4 a partition, shifted and captured in zero-delay simulation | `make scan-sim` |
-| mutants | 26 of 30, 14 of 20 in control | lane passes; packer and top below the bar | `signoff/pending` |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 18, lane 28 and 19, packer 28 and 19 | `signoff run --only mutants` at `5afdb8e` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches over the eleven runs | `signoff run --only coverage` at `2ede0ef` |
 
 Trial synthesis gave far fewer cells than the plan's estimates (22,600 a lane against 55,000),
@@ -66,18 +71,22 @@ figures; the floorplan and scan check; the scan shift and capture simulation; th
 reset simulation; equivalence of the synthesized netlists and of the placed partition netlists
 with the RTL.
 
-Open: the mutant scores of the packer and the top; the top clock tree and the flat insertion and
-skew report; hold repair; detailed routing, GDS and a whole sign-off run at every level; flat
-timing across the hierarchy; IR drop; RTL freeze.
+Both partitions are taken from their trees through repair, routing and GDS, and their whole
+sign-off runs pass every check but those in `signoff/pending`.
+
+Open: the lane's IR drop (a denser grid over its macro columns); the packer's power and drop,
+which wait on the locked macro powers; the top's clock tree and the flat insertion and skew
+report; the top's hold repair, detailed routing, GDS and sign-off; flat timing across the
+hierarchy; the top's IR drop; RTL freeze.
 `signoff/pending` lists the misses that `signoff` reports.
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow through placement at every level and the top's global route, equivalence, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation (about 23 minutes) |
+| `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow to GDS for the partitions and through global route for the top, `signoff run --only slack,routing` on the routed partitions, equivalence, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation |
 | `make synth`, `make place`, `make views`, `make route-pbc` | the flow's stages (`flow/README.rst`) |
-| `make cts` | the partitions' trial clock trees |
+| `make cts`, `make gds` | the partitions' clock trees, and their repair, routing and GDS |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
