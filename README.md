@@ -24,7 +24,8 @@ Placement figures come from the clean-clone CI run of commit `aa47ab7` (`runs/ci
 rows lane-4, packer-6 and top-4 of `runs/runs.csv`), whose RTL and placement scripts are
 unchanged since. Timing before the clock tree is at SS with scan flip-flops, ideal clocks at the
 planned insertion with 5% spread, 5% derates and 25 ps of uncertainty. Routed figures are the
-whole sign-off runs of the partitions at `af124ba` (`runs/signoff_partitions_1.rst`). Bench
+whole sign-off runs of the partitions (`runs/signoff_partitions_1.rst`: flow at `90a47e0`, RTL
+and cases at `5afdb8e`). Bench
 figures are from the `workload` run.
 
 | target | specification | result | run |
