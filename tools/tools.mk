@@ -46,3 +46,7 @@ equivalence = cd -P $(2) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 $(ca
 # four-state simulation of a prepared bench; $(1): folder holding files.f, which receives
 # log.txt and whatever the bench writes; $(2): top module of the bench
 simulate = cd $(1) && $(SIMULATOR) sim --threads 4 -f files.f --top $(2) > log.txt 2>&1 $(call show_failure,log.txt)
+
+# equivalence of a netlist with scan: scan_en held off and scan_out taken off both sides
+EQUIV_REFERENCE_NO_SCAN_OUT := --remove-port scan_out
+EQUIV_JOB_SCAN_OFF := "constants: {scan_en: 0}"
