@@ -125,8 +125,8 @@ $(BUILD)/$(1)/equiv_place/report.json: $(BUILD)/$(1)/place/place.odb
 	mkdir -p $(BUILD)/$(1)/equiv_place/in
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv_place/in/stages
 	python3 flow/drop_port.py $(BUILD)/$(1)/place/place.v $(1) scan_out $(BUILD)/$(1)/equiv_place/in/netlist.v
-	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv_place,--remove-port scan_out)
-	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv_place,"constants: {scan_en: 0}")
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv_place,$(EQUIV_REFERENCE_NO_SCAN_OUT))
+	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv_place,$(EQUIV_JOB_SCAN_OFF))
 	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv_place)
 
 # the placed partition against its floorplan and scan targets

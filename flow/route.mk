@@ -84,3 +84,20 @@ $(BUILD)/$(1)/final/final.png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call route_rules,$(level))))
+
+# equivalence of the routed netlist with the RTL, scan held off as for the placed one
+define equiv_final_rules
+.PHONY: equiv-final-$(1)
+equiv-final-$(1): $(BUILD)/$(1)/equiv_final/report.json
+
+$(BUILD)/$(1)/equiv_final/report.json: $(BUILD)/$(1)/final/$(1).gds
+	rm -rf $(BUILD)/$(1)/equiv_final
+	mkdir -p $(BUILD)/$(1)/equiv_final/in
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv_final/in/stages
+	python3 flow/drop_port.py $(BUILD)/$(1)/final/$(1).v $(1) scan_out $(BUILD)/$(1)/equiv_final/in/netlist.v
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv_final,$(EQUIV_REFERENCE_NO_SCAN_OUT))
+	$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv_final,$(EQUIV_JOB_SCAN_OFF))
+	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv_final)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call equiv_final_rules,$(level))))

@@ -104,6 +104,7 @@ def main():
             run.step(f"equivalence-{level}", f"make equiv-{level}")
         for level in LEVELS[:2]:
             run.step(f"equivalence-placed-{level}", f"make equiv-place-{level}")
+            run.step(f"equivalence-routed-{level}", f"make equiv-final-{level}")
         for level in LEVELS:
             placed = f"build/{level}/place/place.def"
             run.step(f"early-{level}", f"make early-{level}", needs=[placed])
