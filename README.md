@@ -85,7 +85,7 @@ hierarchy; the top's IR drop; RTL freeze.
 
 | command | does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow to GDS for the partitions and through global route for the top, `signoff run --only slack,routing` on the routed partitions, equivalence, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation |
+| `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow to GDS for the partitions and through global route for the top, `signoff run --only slack,routing` on the routed partitions, equivalence of the synthesized, placed and routed netlists, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation (about 22 minutes from a clean clone) |
 | `make synth`, `make place`, `make views`, `make route-pbc` | the flow's stages (`flow/README.rst`) |
 | `make cts`, `make gds` | the partitions' clock trees, and their repair, routing and GDS |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
