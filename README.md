@@ -69,8 +69,8 @@ four-state simulator; constraints by mode and level; synthesis, floorplan, power
 and stitching, and placement of every level; the top's first global route; the partitions'
 abstract and timing views; trial clock trees of both partitions and their published insertion
 figures; the floorplan and scan check; the scan shift and capture simulation; the four-state
-reset simulation; equivalence of the synthesized netlists and of the placed partition netlists
-with the RTL.
+reset simulation; equivalence of the synthesized netlists and of the placed and routed partition
+netlists with the RTL.
 
 Both partitions are taken from their trees through repair, routing and GDS, and their whole
 sign-off runs pass every check but those in `signoff/pending`.
