@@ -64,3 +64,5 @@ Records
   at SS setup and FF hold.
 - ``signoff_partitions_1.rst``: the whole sign-off of both routed partitions, OPEN on the
   lane's IR drop and the packer's power and drop.
+- ``ci_93a0c42.rst``: the whole continuous integration from a clean clone, with the
+  partitions routed to GDS.
