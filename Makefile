@@ -31,7 +31,8 @@ SYNTH_SETTINGS = SYNTH_EFFORT LEAK_PRICE CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYN
   CLOCK_LATENCY_PS LATENCY_SPREAD
 FLOORPLAN_SETTINGS = PARTITION_HEIGHT CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_DISTANCE \
   MACRO_HALO_X MACRO_HALO_Y PIN_ROOM_DEPTH PIN_PITCH LANE_PROBE_SHARE \
-  PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PARTITION_WIDTH
+  PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PARTITION_WIDTH \
+  PIN_SHIFT_MACROS PIN_SHIFT PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
 PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS LATENCY_SPREAD PLACE_DONT_USE
 VIEW_SETTINGS = VIEW_CORNERS CLOCK_LATENCY_PS
 
@@ -107,15 +108,16 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 	  $(call values,$(1),$(PLACE_SETTINGS)) \
 	  $(call lay_out,flow/place.tcl,$(BUILD)/$(1)/place)
 
-$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(VIEW_SETTINGS))
 
+# the views of the routed partition, each corner in a session of its own
 $(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/views/inputs.sha
 	python3 flow/view_sdc.py $(SDC_$(1)) > $(BUILD)/$(1)/views/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
 	  LEVEL=$(1) CORNER=$(corner) SDC=$(BUILD)/$(1)/views/view.sdc STAGE_DIR=$(BUILD)/$(1)/views \
-	  PLACED=$(BUILD)/$(1)/place/place.odb $(call values,$(1),CLOCK_LATENCY_PS) LATENCY_SPREAD=0 \
+	  ROUTED=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef \
 	  $(call lay_out_to,flow/views.tcl,$(BUILD)/$(1)/views/log_$(corner).txt) &&) true
 	touch $$@
 

@@ -98,6 +98,14 @@ proc place_column {names x_edge pin_side} {
     } else {
       set x [expr {floor(($x_edge - $w) / $grid) * $grid}]
       set orient R0
+      # An M5 track on the grid runs over the west-facing pins of these
+      # macros, and the router's vias there come too near the supply bars
+      # inside the macro (337 spacing faults in the lane). Moved east by the
+      # shift, no track crosses the pins, as in the mirrored copies.
+      if {[[[ord::get_db_block] findInst $name] getMaster] ne "NULL"
+          && [[[[ord::get_db_block] findInst $name] getMaster] getName] in $::env(PIN_SHIFT_MACROS)} {
+        set x [expr {$x + $::env(PIN_SHIFT)}]
+      }
     }
     if {$y < $core_y0} {
       error "macro column at x $x_edge is too tall for the core at $name"

@@ -26,7 +26,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [lsort -unique $macro_masters] -halo {1.0 1.0 1.0 1.0}
+# The core grid's straps alone left 1.5% of drop at a register file, whose
+# 4 mA then passed through the few vias where one or two straps cross its
+# bars. Straps of the macro grid every 1.08 um, clear of both pin edges,
+# multiply those vias.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -15,22 +15,7 @@ set_thread_count $::env(REPAIR_THREADS)
 
 read_db $::env(BUILT)
 
-# An M5 track runs over the west-facing pins of these macros, and the router's
-# vias there come too near the supply bars inside the macro, which left
-# hundreds of spacing faults. Moved east by the shift, no track crosses the
-# pins, and they route clean as the mirrored copies do.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set shift [expr {round($::env(PIN_SHIFT) * $units)}]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(PIN_SHIFT_MACROS) || [$inst getOrient] ne "R0"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus FIRM
-  puts "macro [$inst getName] moved $::env(PIN_SHIFT) um east"
-}
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 

@@ -1,7 +1,3 @@
-# macros whose west-facing pins are moved off the M5 tracks
-PIN_SHIFT_MACROS := fakeregfile_128x64
-PIN_SHIFT := 0.032
-
 # repair after the tree
 REPAIR_THREADS := 4
 REPAIR_CORNERS := SS FF

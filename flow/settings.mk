@@ -29,6 +29,13 @@ PDN_M5_PITCH := 5.4
 PDN_M5_OFFSET := 1.0
 PDN_M6_PITCH := 5.4
 PDN_M6_OFFSET := 1.0
+# M5 straps over each macro, so that its M4 supply bars get more vias than
+# the core grid's 5.4 um pitch gives an 8.36 um wide register file
+PDN_MACRO_M5_PITCH := 1.08
+PDN_MACRO_M5_OFFSET := 1.5
+# macros whose west-facing pins are moved off the M5 tracks
+PIN_SHIFT_MACROS := fakeregfile_128x64
+PIN_SHIFT := 0.032
 
 # placement
 PLACE_THREADS := 8

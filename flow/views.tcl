@@ -1,9 +1,13 @@
 source flow/libs.tcl
 
-read_db $::env(PLACED)
+# the routed partition with its extracted wires, one corner in each session,
+# because with several corners loaded the fast view took the slow delays
+read_db $::env(ROUTED)
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/timing.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
