@@ -39,6 +39,8 @@ foreach scene [sta::scenes] {
 if {$missed} {
   remove_fillers
   global_route -start_incremental
+  source flow/eco_hold_cells.tcl
+  puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN)]"
   repair_timing -setup -setup_margin 0
   set barred $::env(HOLD_REPAIR_DONT_USE)
   if {$barred ne ""} {
@@ -48,6 +50,8 @@ if {$missed} {
   if {$barred ne ""} {
     unset_dont_use $barred
   }
+  puts $summary "cells made slower on hold paths: [slow_hold_paths SS FF $::env(ECO_HOLD_MARGIN)]"
+  puts $summary "hold ends padded: [pad_hold_ends SS FF $::env(ECO_HOLD_MARGIN) [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
   puts $summary [slack_line "repaired"]
   detailed_placement
   global_route -end_incremental
