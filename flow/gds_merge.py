@@ -26,6 +26,30 @@ for path in gds.split():
         target.copy_tree(source)
         filled.add(source.name)
 
+# A hardened partition's own GDS replaces its abstract: the abstract cell is
+# renamed, the partition's cells are read beside the kit's ones already here
+# (those of the same name are kept), and the instances move to the new cell.
+for path in globals().get("blocks", "").split():
+    library = db.Layout()
+    library.read(path)
+    name = library.top_cell().name
+    abstract = layout.cell(name)
+    if abstract is None:
+        print(f"partition {name} is not in the layout")
+        sys.exit(1)
+    abstract.name = name + "__abstract"
+    read = db.LoadLayoutOptions()
+    read.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(path, read)
+    real = layout.cell(name)
+    for instance in list(abstract.each_parent_inst()):
+        instance.inst().cell_index = real.cell_index()
+    layout.delete_cell(abstract.cell_index())
+    filled.add(name)
+    for cell in real.each_child_cell():
+        filled.add(layout.cell(cell).name)
+    print(f"partition {name} from {path}")
+
 # Macros without a layout keep the pins and obstructions of their LEF. Any
 # other cell left so would reach the GDS empty.
 allowed = re.compile("|".join(f"(?:{pattern})" for pattern in empty.split()))

@@ -46,7 +46,7 @@ TOP_BLOCKS := pbc_lane pbc_packer
 VIEWS_pbc_lane ?= $(BUILD)/pbc_lane/views
 VIEWS_pbc_packer ?= $(BUILD)/pbc_packer/views
 TOP_BLOCK_LEFS = $(foreach block,$(TOP_BLOCKS),$(VIEWS_$(block))/$(block).lef)
-TOP_BLOCK_LIBS = $(foreach block,$(TOP_BLOCKS),$(VIEWS_$(block))/$(block)_SS.lib)
+TOP_BLOCK_LIBS = $(foreach block,$(TOP_BLOCKS),$(foreach corner,SS TT FF,$(VIEWS_$(block))/$(block)_$(corner).lib))
 
 TOP_FLOORPLAN_SETTINGS = CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_DISTANCE CORRIDOR_HEIGHT \
   PARTITION_GAP PARTITION_GAP_LIMIT BLOCK_HALO CORRIDOR_CELLS CORRIDOR_DENSITY PIN_PITCH \
@@ -63,7 +63,9 @@ TOP_ROUTE_SCRIPTS := flow/libs.tcl flow/top/global_route.tcl flow/timing.tcl
 
 TOP_DIR := $(BUILD)/pbc
 TOP_SDC_SOURCES := $(wildcard constraints/pbc_*.tcl)
-top_views = LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' LIBS_SS='$(LIBS_SS) $(TOP_BLOCK_LIBS)'
+top_block_libs = $(foreach block,$(TOP_BLOCKS),$(VIEWS_$(block))/$(block)_$(1).lib)
+top_views = LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' LIBS_SS='$(LIBS_SS) $(call top_block_libs,SS)' \
+  LIBS_TT='$(LIBS_TT) $(call top_block_libs,TT)' LIBS_FF='$(LIBS_FF) $(call top_block_libs,FF)'
 
 # under the Makefile, the partitions' own views are built first
 top_view_stamps = $(if $(PARTITIONS),$(foreach block,$(TOP_BLOCKS),\
@@ -122,3 +124,83 @@ $(TOP_DIR)/route/images.done: $(TOP_DIR)/route/global_route.odb flow/top/images.
 
 check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.done) $(TOP_DIR)/place/place.odb
 	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/check_floorplan.py --build $(BUILD)
+
+# clock tree, repair, routing and GDS of the top, on the partitions' routed views
+include flow/route_settings.mk
+include flow/cts_settings.mk
+CTS_ROOT_BUFFER_pbc := BUFx24_ASAP7_75t_L
+CTS_BUFFERS_pbc := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_MAX_SKEW := 40
+TOP_CTS_SETTINGS = CTS_THREADS CTS_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_MAX_SKEW CTS_TOOL_ARGS PLACE_DONT_USE CLOCK_LATENCY_PS LATENCY_SPREAD SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
+TOP_CTS_SCRIPTS := flow/libs.tcl flow/top/cts.tcl flow/top/scan_order.tcl flow/timing.tcl
+TOP_REPAIR_SETTINGS = REPAIR_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
+  HOLD_AREA_PERCENT HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE CTS_CLOCK_LAYER REPAIR_HOLD_SETUP_MARGIN
+TOP_ROUTE_STAGE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
+  HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS \
+  ROUTE_HOLD_SETUP_MARGIN
+TOP_ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
+  ECO_HOLD_MARGIN
+TOP_PARTITION_GDS = $(foreach block,$(TOP_BLOCKS),$(BUILD)/$(block)/final/$(block).gds)
+top_settings = $(call values,pbc,$(1)) LEVEL=pbc SDC=$(SDC_pbc) $(top_views)
+
+.PHONY: cts-pbc repair-pbc route-detail-pbc gds-pbc image-route-pbc
+cts-pbc: $(TOP_DIR)/cts/cts.odb
+repair-pbc: $(TOP_DIR)/repair/repair.odb
+route-detail-pbc: $(TOP_DIR)/detail/eco.odb
+gds-pbc: $(TOP_DIR)/final/pbc.gds
+image-route-pbc: $(TOP_DIR)/final/final.png
+
+$(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/place.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/place/inputs.sha $(SDC_pbc) $(TOP_SDC_SOURCES) $(TOP_CTS_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,pbc,$(TOP_CTS_SETTINGS))
+
+$(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/inputs.sha
+	STAGE_DIR=$(TOP_DIR)/cts PLACED=$(TOP_DIR)/place/place.odb $(call top_settings,$(TOP_CTS_SETTINGS)) \
+	  $(call lay_out,flow/top/cts.tcl,$(TOP_DIR)/cts)
+	cat $(TOP_DIR)/cts/branches.txt
+
+$(TOP_DIR)/repair/inputs.sha: $(TOP_DIR)/cts/cts.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/cts/inputs.sha $(REPAIR_SCRIPTS) $(TOOL_SCRIPTS) -- $(call values,pbc,$(TOP_REPAIR_SETTINGS))
+
+$(TOP_DIR)/repair/repair.odb: $(TOP_DIR)/repair/inputs.sha
+	STAGE_DIR=$(TOP_DIR)/repair BUILT=$(TOP_DIR)/cts/cts.odb $(call top_settings,$(TOP_REPAIR_SETTINGS)) \
+	  $(call lay_out,flow/repair.tcl,$(TOP_DIR)/repair)
+	cat $(TOP_DIR)/repair/summary.txt
+
+$(TOP_DIR)/detail/inputs.sha: $(TOP_DIR)/repair/repair.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/repair/inputs.sha $(ROUTE_SCRIPTS) $(TOOL_SCRIPTS) -- $(call values,pbc,$(TOP_ROUTE_STAGE_SETTINGS))
+
+$(TOP_DIR)/detail/route.odb: $(TOP_DIR)/detail/inputs.sha
+	STAGE_DIR=$(TOP_DIR)/detail REPAIRED=$(TOP_DIR)/repair/repair.odb $(call top_settings,$(TOP_ROUTE_STAGE_SETTINGS)) \
+	  $(call lay_out,flow/route.tcl,$(TOP_DIR)/detail)
+	cat $(TOP_DIR)/detail/summary.txt
+
+$(TOP_DIR)/detail/eco_inputs.sha: $(TOP_DIR)/detail/route.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/detail/inputs.sha $(TOP_DIR)/detail/route.def $(ECO_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,pbc,$(TOP_ECO_SETTINGS))
+
+$(TOP_DIR)/detail/eco.odb: $(TOP_DIR)/detail/eco_inputs.sha
+	STAGE_DIR=$(TOP_DIR)/detail $(call top_settings,$(TOP_ECO_SETTINGS)) \
+	  $(call lay_out_to,flow/eco.tcl,$(TOP_DIR)/detail/eco_log.txt)
+	cat $(TOP_DIR)/detail/eco_summary.txt
+
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/detail/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/detail/eco_inputs.sha $(TOP_DIR)/detail/eco.def $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) \
+	  -- $(call values,pbc,$(FINAL_SETTINGS))
+
+$(TOP_DIR)/final/pbc.def: $(TOP_DIR)/final/inputs.sha
+	STAGE_DIR=$(TOP_DIR)/final ROUTED=$(TOP_DIR)/detail/eco.odb $(call top_settings,$(FINAL_SETTINGS)) \
+	  $(call lay_out,flow/final.tcl,$(TOP_DIR)/final)
+	cat $(TOP_DIR)/final/summary.txt
+
+# the partitions' own layouts replace their abstracts
+$(TOP_DIR)/final/pbc.gds: $(TOP_DIR)/final/pbc.def $(TOP_PARTITION_GDS) flow/gds_merge.py
+	klayout -zz -rd layout_def=$< -rd out=$@ -rd tech=$(LAYER_TECH) -rd lefs='$(LEFS) $(TOP_BLOCK_LEFS)' \
+	  -rd gds='$(CELL_GDS)' -rd blocks='$(TOP_PARTITION_GDS)' -rd empty='$(GDS_EMPTY_CELLS)' \
+	  -r flow/gds_merge.py > $(TOP_DIR)/final/gds_log.txt 2>&1 $(call show_failure,$(TOP_DIR)/final/gds_log.txt)
+	tail -n 3 $(TOP_DIR)/final/gds_log.txt
+
+$(TOP_DIR)/final/final.png: $(TOP_DIR)/final/pbc.def flow/top/images.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' DEF=$< PLACE_IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/top/images.tcl > $(TOP_DIR)/final/image_log.txt 2>&1

@@ -143,7 +143,10 @@ proc place_edge_pins {ports layer edge positions} {
       south {set location [list $position 0]}
       west {set location [list 0 $position]}
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.4} -force_to_die_boundary
+    # each pin runs along its layer's direction: M5 upright on the north and
+    # south edges, M4 across on the west edge
+    set size [expr {$edge eq "west" ? {0.4 0.024} : {0.024 0.4}}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
 }
 
