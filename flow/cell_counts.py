@@ -46,8 +46,10 @@ def main(argv):
     macros = {c: n for c, n in counts.items() if c.startswith("fake")}
     blocks = {c: n for c, n in counts.items() if c.startswith("pbc_")}
     taps = sum(n for c, n in counts.items() if c.startswith("TAPCELL"))
+    # fill and decap cells of a routed netlist have no logic, and are counted apart
+    fill = sum(n for c, n in counts.items() if c.startswith(("FILLER", "DECAP")))
     cells = {c: n for c, n in counts.items()
-             if c not in macros and c not in blocks and not c.startswith("TAPCELL")}
+             if c not in macros and c not in blocks and not c.startswith(("TAPCELL", "FILLER", "DECAP"))}
     flops = sum(n for c, n in cells.items() if re.match(r"(DFF|SDF)", c))
     gates = sum(n for c, n in cells.items() if c.startswith("ICG"))
     ties = sum(n for c, n in cells.items() if c.startswith("TIE"))
@@ -66,6 +68,7 @@ def main(argv):
     for block, number in sorted(blocks.items()):
         print(f"block {block} {number}")
     print(f"tap_cells {taps}")
+    print(f"fill_cells {fill}")
     print(f"flops {flops}")
     print(f"clock_gates {gates}")
     print(f"tie_cells {ties}")

@@ -36,3 +36,37 @@ reset-x-sim:
 	printf '%s\n' $(abspath $(XPROP_SOURCES)) +stim=$(abspath $(XPROP_CASE)) > $(XPROP_DIR)/files.f
 	$(call simulate,$(XPROP_DIR),pbc_reset_x_tb)
 	@grep "^reset-x" $(XPROP_DIR)/log.txt
+
+# flat timing of the routed strip in both modes at SS and FF, one session each
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_THREADS := 8
+FLAT_LEVELS := pbc pbc_lane pbc_packer
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+.PHONY: flat-timing check-targets
+flat-timing: $(FLAT_DIR)/done
+
+$(FLAT_DIR)/done: $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
+  flow/flat_timing.tcl flow/flat_names.py constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	python3 flow/flat_names.py $(BUILD)/pbc/final/pbc.v $(BUILD)/pbc/final/pbc.spef $(FLAT_DIR)/pbc.v $(FLAT_DIR)/pbc.spef
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  MODE=$(mode) CORNER=$(corner) SDC=constraints/pbc_$(mode).sdc FLAT_THREADS=$(FLAT_THREADS) PARTITION_COUNT=6 \
+	  NETLISTS='$(FLAT_DIR)/pbc.v $(BUILD)/pbc_lane/final/pbc_lane.v $(BUILD)/pbc_packer/final/pbc_packer.v' \
+	  TOP_SPEF=$(FLAT_DIR)/pbc.spef SPEF_pbc_lane=$(BUILD)/pbc_lane/final/pbc_lane.spef \
+	  SPEF_pbc_packer=$(BUILD)/pbc_packer/final/pbc_packer.spef REPORT=$(FLAT_DIR)/$(mode)_$(corner).txt \
+	  $(call lay_out_to,flow/flat_timing.tcl,$(FLAT_DIR)/log_$(mode)_$(corner).txt) &&)) true
+	cat $(FLAT_REPORTS)
+	touch $@
+
+# the targets that sign-off does not measure, on the routed levels and the flat run
+check-targets: $(FLAT_DIR)/done
+	status=0; \
+	python3 scripts/check_targets.py clock $(FLAT_DIR)/func_SS.txt $(FLAT_DIR)/func_FF.txt || status=1; \
+	python3 scripts/check_targets.py flat $(FLAT_REPORTS) || status=1; \
+	python3 scripts/check_targets.py hold-share $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/summary.txt) || status=1; \
+	python3 scripts/check_targets.py slvt $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).v) || status=1; \
+	exit $$status

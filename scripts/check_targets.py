@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Hold the routed strip to the plan's targets that sign-off does not measure.
+
+Usage:
+  check_targets.py clock REPORT...        flat insertion and skew (flow/flat_timing.tcl reports)
+  check_targets.py flat REPORT...         flat setup and hold, and every boundary hop's hold
+  check_targets.py hold-share SUMMARY...  hold cells as a share of cell area (final summaries)
+  check_targets.py slvt NETLIST...        SLVT cells as a share of standard cells
+
+Each item prints PASS or FAIL with its figure. A file that is missing, or
+that lacks a line the check needs, fails; the exit status is 1 on any FAIL.
+"""
+import os
+import re
+import subprocess
+import sys
+
+# targets of the plan and the requirements
+INSERTION_LIMIT_PS = 650.0
+SKEW_LIMIT_PS = 120.0
+HOLD_SHARE_LIMIT_PCT = 7.0
+SLVT_LIMIT_PCT = 32.0
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'} {text}")
+        if not ok:
+            self.failures += 1
+
+
+def read(checker, path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        checker.item(False, f"{path}: cannot be read ({error.strerror})")
+        return None
+
+
+def header(checker, path, text):
+    match = re.search(r"^mode (\S+) corner (\S+)$", text, re.M)
+    if not match:
+        checker.item(False, f"{path}: no mode and corner line")
+        return None
+    return f"{match.group(1)} {match.group(2)}"
+
+
+def check_clock(checker, paths):
+    pattern = re.compile(rf"^insertion (\S+)\s+pins\s+(\d+)\s+min\s+{NUMBER}\s+mean\s+{NUMBER}\s+max\s+{NUMBER}\s+spread\s+{NUMBER} ps$", re.M)
+    for path in paths:
+        text = read(checker, path)
+        if text is None:
+            continue
+        label = header(checker, path, text)
+        if label is None:
+            continue
+        levels = {m.group(1): m for m in pattern.finditer(text)}
+        if "all" not in levels or "top" not in levels:
+            checker.item(False, f"{label}: insertion lines for the whole strip or the top are missing")
+            continue
+        whole = levels["all"]
+        checker.item(float(whole.group(5)) <= INSERTION_LIMIT_PS,
+                     f"{label} insertion: latest sink {whole.group(5)} ps (at most {INSERTION_LIMIT_PS:.0f})")
+        checker.item(float(whole.group(6)) <= SKEW_LIMIT_PS,
+                     f"{label} skew: spread {whole.group(6)} ps over {whole.group(2)} sinks (at most {SKEW_LIMIT_PS:.0f})")
+        for level, match in sorted(levels.items()):
+            print(f"  {label} {level}: mean {match.group(4)} ps, spread {match.group(6)} ps")
+
+
+def check_flat(checker, paths):
+    for path in paths:
+        text = read(checker, path)
+        if text is None:
+            continue
+        label = header(checker, path, text)
+        if label is None:
+            continue
+        for kind in ("setup", "hold"):
+            match = re.search(rf"^{kind} worst {NUMBER} ps total {NUMBER} ps$", text, re.M)
+            if not match:
+                checker.item(False, f"{label}: no {kind} line")
+                continue
+            checker.item(float(match.group(1)) >= 0.0,
+                         f"{label} {kind}: worst {match.group(1)} ps, total {match.group(2)} ps")
+        hops = re.findall(rf"^hold (into|out of|\S+ to) (\S+): (?:{NUMBER} ps (\S+) -> (\S+)|none)$", text, re.M)
+        lines = [line for line in text.splitlines() if line.startswith("hold ") and not line.startswith("hold worst")]
+        if not hops or len(hops) != len(lines):
+            checker.item(False, f"{label}: boundary hold lines missing or unread ({len(hops)} of {len(lines)})")
+            continue
+        worst = min((float(hop[2]) for hop in hops if hop[2]), default=None)
+        checker.item(worst is not None and worst >= 0.0,
+                     f"{label} boundary hold: worst {worst} ps over {len(hops)} hops")
+
+
+def check_hold_share(checker, paths):
+    pattern = re.compile(rf"^hold cells (\d+), {NUMBER} um2, {NUMBER}% of the cell area", re.M)
+    for path in paths:
+        text = read(checker, path)
+        if text is None:
+            continue
+        match = pattern.search(text)
+        if not match:
+            checker.item(False, f"{path}: no hold cell line")
+            continue
+        checker.item(float(match.group(3)) < HOLD_SHARE_LIMIT_PCT,
+                     f"{path}: {match.group(1)} hold cells, {match.group(3)}% of the cell area "
+                     f"(under {HOLD_SHARE_LIMIT_PCT:.0f}%)")
+
+
+def check_slvt(checker, paths):
+    counter = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "cell_counts.py")
+    for path in paths:
+        if not os.path.exists(path):
+            checker.item(False, f"{path}: missing")
+            continue
+        result = subprocess.run([sys.executable, counter, path], capture_output=True, text=True)
+        match = re.search(rf"slvt_cells (\d+) {NUMBER}%", result.stdout)
+        cells = re.search(r"standard_cells (\d+)", result.stdout)
+        if result.returncode != 0 or not match or not cells or int(cells.group(1)) == 0:
+            checker.item(False, f"{path}: cells not counted")
+            continue
+        checker.item(float(match.group(2)) <= SLVT_LIMIT_PCT,
+                     f"{path}: {match.group(1)} SLVT of {cells.group(1)} cells, {match.group(2)}% "
+                     f"(at most {SLVT_LIMIT_PCT:.0f}%)")
+
+
+CHECKS = {"clock": check_clock, "flat": check_flat, "hold-share": check_hold_share, "slvt": check_slvt}
+
+
+def main(argv):
+    if len(argv) < 3 or argv[1] not in CHECKS:
+        print(__doc__)
+        return 2
+    checker = Checker()
+    CHECKS[argv[1]](checker, argv[2:])
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,95 @@
+"""The target checks pass good figures and fail bad, missing or unread ones."""
+import importlib.util
+import os
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+spec = importlib.util.spec_from_file_location("check_targets", ROOT / "scripts/check_targets.py")
+check_targets = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(check_targets)
+
+FLAT = """mode func corner SS
+setup worst 3.2 ps total 0.0 ps
+hold worst 1.5 ps total 0.0 ps
+hold into u_a: 4.0 ps x/Q -> u_a/y/D
+hold out of u_a: 2.0 ps u_a/q/Q -> z/D
+hold u_a to u_b: none
+insertion top                  pins    100 min  500.0 mean  520.0 max  540.0 spread   40.0 ps
+insertion u_a                  pins    200 min  510.0 mean  530.0 max  560.0 spread   50.0 ps
+insertion all                  pins    300 min  500.0 mean  525.0 max  560.0 spread   60.0 ps
+"""
+
+
+def run(tmp_path, check, files):
+    paths = []
+    for index, text in enumerate(files):
+        path = tmp_path / f"file{index}.txt"
+        path.write_text(text)
+        paths.append(str(path))
+    return check_targets.main(["check_targets.py", check] + paths)
+
+
+def test_good_flat_report_passes(tmp_path):
+    assert run(tmp_path, "clock", [FLAT]) == 0
+    assert run(tmp_path, "flat", [FLAT]) == 0
+
+
+@pytest.mark.parametrize("old,new", [
+    ("max  560.0 spread   60.0 ps\n", "max  660.0 spread   60.0 ps\n"),
+    ("max  560.0 spread   60.0 ps\n", "max  560.0 spread  121.0 ps\n"),
+    ("insertion all", "insertion whole"),
+    ("mode func corner SS", "mode func"),
+])
+def test_clock_fails(tmp_path, old, new):
+    assert run(tmp_path, "clock", [FLAT.replace(old, new)]) == 1
+
+
+@pytest.mark.parametrize("old,new", [
+    ("setup worst 3.2", "setup worst -0.1"),
+    ("hold worst 1.5", "hold worst -2.0"),
+    ("hold into u_a: 4.0", "hold into u_a: -4.0"),
+    ("hold out of u_a: 2.0 ps", "hold out of u_a: garbled"),
+    ("hold worst 1.5 ps total 0.0 ps\n", ""),
+])
+def test_flat_fails(tmp_path, old, new):
+    assert run(tmp_path, "flat", [FLAT.replace(old, new)]) == 1
+
+
+def test_missing_file_fails(tmp_path):
+    assert check_targets.main(["check_targets.py", "clock", str(tmp_path / "none.txt")]) == 1
+    assert check_targets.main(["check_targets.py", "hold-share", str(tmp_path / "none.txt")]) == 1
+    assert check_targets.main(["check_targets.py", "slvt", str(tmp_path / "none.v")]) == 1
+
+
+def test_hold_share(tmp_path):
+    good = "hold cells 10, 2.00 um2, 4.40% of the cell area\n"
+    assert run(tmp_path, "hold-share", [good]) == 0
+    assert run(tmp_path, "hold-share", [good.replace("4.40%", "7.10%")]) == 1
+    assert run(tmp_path, "hold-share", ["cell area 100 um2\n"]) == 1
+
+
+NETLIST = """module m (a, y);
+ input a;
+ output y;
+ wire n;
+ BUFx2_ASAP7_75t_L b0 (.A(a), .Y(n));
+ BUFx2_ASAP7_75t_SL b1 (.A(n), .Y(y));
+ FILLER_ASAP7_75t_SL f0 ();
+endmodule
+"""
+
+
+def test_slvt(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text("MACRO BUFx2_ASAP7_75t_L\n SIZE 1 BY 1 ;\nEND\nMACRO BUFx2_ASAP7_75t_SL\n SIZE 1 BY 1 ;\nEND\n"
+                   "MACRO BUFx2_ASAP7_75t_R\n SIZE 1 BY 1 ;\nEND\n")
+    os.environ["LEFS"] = str(lef)
+    netlist = tmp_path / "m.v"
+    # one SLVT cell of two, fill left out: 50% fails
+    netlist.write_text(NETLIST)
+    assert check_targets.main(["check_targets.py", "slvt", str(netlist)]) == 1
+    # one SLVT cell of four: 25% passes
+    netlist.write_text(NETLIST.replace(" FILLER", " BUFx2_ASAP7_75t_R b2 (.A(a), .Y());\n BUFx2_ASAP7_75t_R b3 (.A(a), .Y());\n FILLER"))
+    assert check_targets.main(["check_targets.py", "slvt", str(netlist)]) == 0
