@@ -167,3 +167,18 @@ early-%: $(BUILD)/%/place/place.odb
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# every level from its RTL to GDS, then the whole sign-off of each level (the
+# partitions first, since the top's levels check reads their runs) and the
+# project's own checks; a failed step does not stop the others
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	$(MAKE) gds-pbc
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --record || status=1; done; \
+	$(MAKE) flat-timing check-targets || status=1; \
+	$(MAKE) check-floorplan scan-sim reset-x-sim || status=1; \
+	for level in $(LEVELS); do $(MAKE) equiv-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) equiv-final-$$level || status=1; done; \
+	exit $$status

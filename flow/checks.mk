@@ -1,11 +1,12 @@
-# scan shift and capture on the placed netlists
+# scan shift and capture on the routed netlists; the chain lengths and ends
+# come from the stitch in placement, which the top's reorder by leaf keeps
 SCAN_DIR := $(BUILD)/scan
-SCAN_NETLISTS_pbc_lane = $(BUILD)/pbc_lane/place/place.v
-SCAN_NETLISTS_pbc_packer = $(BUILD)/pbc_packer/place/place.v
-SCAN_NETLISTS_pbc = $(BUILD)/pbc/place/place.v $(SCAN_NETLISTS_pbc_lane) $(SCAN_NETLISTS_pbc_packer)
-SCAN_PLACED_pbc_lane = $(BUILD)/pbc_lane/place/place.odb
-SCAN_PLACED_pbc_packer = $(BUILD)/pbc_packer/place/place.odb
-SCAN_PLACED_pbc = $(BUILD)/pbc/place/place.odb $(SCAN_PLACED_pbc_lane) $(SCAN_PLACED_pbc_packer)
+SCAN_NETLISTS_pbc_lane = $(BUILD)/pbc_lane/final/pbc_lane.v
+SCAN_NETLISTS_pbc_packer = $(BUILD)/pbc_packer/final/pbc_packer.v
+SCAN_NETLISTS_pbc = $(BUILD)/pbc/final/pbc.v $(SCAN_NETLISTS_pbc_lane) $(SCAN_NETLISTS_pbc_packer)
+SCAN_PLACED_pbc_lane = $(BUILD)/pbc_lane/final/pbc_lane.def
+SCAN_PLACED_pbc_packer = $(BUILD)/pbc_packer/final/pbc_packer.def
+SCAN_PLACED_pbc = $(BUILD)/pbc/final/pbc.def $(SCAN_PLACED_pbc_lane) $(SCAN_PLACED_pbc_packer)
 
 .PHONY: scan-sim reset-x-sim
 scan-sim: scan-sim-pbc_lane scan-sim-pbc_packer scan-sim-pbc

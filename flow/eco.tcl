@@ -25,12 +25,13 @@ read_spef $routed/route.spef
 set summary [open $routed/eco_summary.txt w]
 puts $summary [slack_line "routed"]
 
-# Sign-off read the packer's hold at FF 1.9 ps below this session, so hold
-# under the margin counts as a miss too.
+# Sign-off read the packer's hold at FF 1.9 ps and the lane's setup at SS
+# 3.3 ps below this session, so slack under these margins counts as a miss.
 set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
+set setup_margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]
 set missed 0
 foreach scene [sta::scenes] {
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $margin} {
+  if {[sta::worst_slack_scene $scene max] < $setup_margin || [sta::worst_slack_scene $scene min] < $margin} {
     set missed 1
   }
 }
@@ -40,8 +41,8 @@ if {$missed} {
   remove_fillers
   global_route -start_incremental
   source flow/eco_hold_cells.tcl
-  puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN)]"
-  repair_timing -setup -setup_margin 0
+  puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set barred $::env(HOLD_REPAIR_DONT_USE)
   if {$barred ne ""} {
     set_dont_use $barred

@@ -1,4 +1,4 @@
-# Setup misses on paths that hold repair padded: where the end has hold
+# Setup misses (under the setup margin) on paths that hold repair padded: where the end has hold
 # slack to spare at FF, the hold cells before it get one size smaller, or an
 # HB1 goes, one step at a time, kept only while the end still meets hold by
 # the margin. repair_timing leaves such padding in place.
@@ -29,13 +29,13 @@ proc smaller {master} {
   return ""
 }
 
-proc trim_hold_cells {setup_scene hold_scene margin} {
+proc trim_hold_cells {setup_scene hold_scene margin setup_margin} {
   set db [ord::get_db]
   set trimmed 0
-  foreach path [find_timing_paths -path_delay max -scenes $setup_scene -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -scenes $setup_scene -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
     set pin [$path endpoint]
     foreach inst [hold_chain $pin] {
-      if {[end_slack $pin max $setup_scene] >= 0} {
+      if {[end_slack $pin max $setup_scene] >= $setup_margin} {
         break
       }
       set master [[$inst getMaster] getName]

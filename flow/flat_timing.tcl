@@ -123,4 +123,19 @@ foreach level [concat top $partitions all] {
     [tcl::mathfunc::min {*}$times] [expr {$sum / [llength $times]}] [tcl::mathfunc::max {*}$times] \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
+# the trunk: the arrival at each partition's clock pin, and the partition's
+# own insertion behind it
+foreach inst $partitions {
+  set pin [get_pins -of_objects [get_cells $inst] -filter "lib_pin_name == clk"]
+  if {[llength $pin] != 1} {
+    set pin [lsearch -inline -glob [get_pins -of_objects [get_cells $inst]] */clk]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set times [dict get $groups $inst]
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  puts $out [format "trunk %-20s pin %6.1f ps partition mean %6.1f ps" $inst $arrival [expr {$sum / [llength $times] - $arrival}]]
+}
 close $out

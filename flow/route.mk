@@ -8,7 +8,7 @@ ROUTE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MA
   HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS \
   ROUTE_HOLD_SETUP_MARGIN
 ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
-  ECO_HOLD_MARGIN
+  ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 FINAL_SETTINGS = ROUTE_THREADS REPAIR_CORNERS
 REPAIR_SCRIPTS := flow/repair.tcl flow/slack.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/slack.tcl
@@ -100,4 +100,4 @@ $(BUILD)/$(1)/equiv_final/report.json: $(BUILD)/$(1)/final/$(1).gds
 	$$(call equivalence,$(1),$(BUILD)/$(1)/equiv_final)
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call equiv_final_rules,$(level))))
+$(foreach level,$(PARTITIONS) pbc,$(eval $(call equiv_final_rules,$(level))))

@@ -30,6 +30,7 @@ FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$
 
 # repair on extracted wires, where the route missed
 ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 5
 
 # GDS
 GDS_EMPTY_CELLS := fakeram.* fakeregfile.*

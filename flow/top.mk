@@ -131,6 +131,11 @@ include flow/cts_settings.mk
 CTS_ROOT_BUFFER_pbc := BUFx24_ASAP7_75t_L
 CTS_BUFFERS_pbc := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_MAX_SKEW := 40
+# Clusters of 50 sinks within 60 um took the top's tree from 638 to 555 ps of
+# estimated latency against 30 within 40 um, with fewer levels over its
+# 29,000 flops; every partition pin's branch came earlier by the same.
+CTS_CLUSTER_SIZE_pbc := 50
+CTS_CLUSTER_DIAMETER_pbc := 60
 TOP_CTS_SETTINGS = CTS_THREADS CTS_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_MAX_SKEW CTS_TOOL_ARGS PLACE_DONT_USE CLOCK_LATENCY_PS LATENCY_SPREAD SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
 TOP_CTS_SCRIPTS := flow/libs.tcl flow/top/cts.tcl flow/top/scan_order.tcl flow/timing.tcl
@@ -140,7 +145,7 @@ TOP_ROUTE_STAGE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPA
   HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS \
   ROUTE_HOLD_SETUP_MARGIN
 TOP_ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
-  ECO_HOLD_MARGIN
+  ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 TOP_PARTITION_GDS = $(foreach block,$(TOP_BLOCKS),$(BUILD)/$(block)/final/$(block).gds)
 top_settings = $(call values,pbc,$(1)) LEVEL=pbc SDC=$(SDC_pbc) $(top_views)
 
@@ -204,3 +209,9 @@ $(TOP_DIR)/final/pbc.gds: $(TOP_DIR)/final/pbc.def $(TOP_PARTITION_GDS) flow/gds
 $(TOP_DIR)/final/final.png: $(TOP_DIR)/final/pbc.def flow/top/images.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' DEF=$< PLACE_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/top/images.tcl > $(TOP_DIR)/final/image_log.txt 2>&1
+
+# the floorplan check, seen to fail on a lane with half its cells and on a
+# top whose packer stands 14 um from the last lane
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.done) $(TOP_DIR)/place/place.odb
+	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/floorplan_bad.py $(BUILD) $(BUILD)/floorplan_bad

@@ -20,6 +20,7 @@ INSERTION_LIMIT_PS = 650.0
 SKEW_LIMIT_PS = 120.0
 HOLD_SHARE_LIMIT_PCT = 7.0
 SLVT_LIMIT_PCT = 32.0
+TRUNK_LIMIT_PS = 300.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
@@ -69,6 +70,12 @@ def check_clock(checker, paths):
                      f"{label} insertion: latest sink {whole.group(5)} ps (at most {INSERTION_LIMIT_PS:.0f})")
         checker.item(float(whole.group(6)) <= SKEW_LIMIT_PS,
                      f"{label} skew: spread {whole.group(6)} ps over {whole.group(2)} sinks (at most {SKEW_LIMIT_PS:.0f})")
+        trunks = re.findall(rf"^trunk (\S+)\s+pin\s+{NUMBER} ps partition mean\s+{NUMBER} ps$", text, re.M)
+        if not trunks:
+            checker.item(False, f"{label}: no trunk lines")
+        for inst, pin, inside in trunks:
+            checker.item(float(pin) <= TRUNK_LIMIT_PS,
+                         f"{label} trunk to {inst}: {pin} ps (at most {TRUNK_LIMIT_PS:.0f}); partition behind it {inside} ps")
         for level, match in sorted(levels.items()):
             print(f"  {label} {level}: mean {match.group(4)} ps, spread {match.group(6)} ps")
 

@@ -72,7 +72,7 @@ def main():
     run = Run(log_dir)
 
     # model and generated cases
-    run.step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan")
+    run.step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py")
     # committed cases equal what the generator writes now
     fresh = OUT / "cases"
     run.step("cases-current",
@@ -84,12 +84,14 @@ def main():
     # function checks at every level beside the layout flow, which runs partitions first
     checks = "lock,design,bench" if args.skip_mutants else "lock,design,bench,mutants"
 
+    # the top reads the views of the routed partitions
     def flow():
-        for level in LEVELS:
-            run.step(f"flow-{level}", f"make place-{level}")
-        run.step("flow-pbc-global-route", "make route-pbc")
         for level in LEVELS[:2]:
+            run.step(f"flow-{level}", f"make place-{level}")
             run.step(f"flow-{level}-to-gds", f"make gds-{level}")
+        run.step("flow-pbc", "make place-pbc")
+        run.step("flow-pbc-global-route", "make route-pbc")
+        run.step("flow-pbc-to-gds", "make gds-pbc")
 
     with ThreadPoolExecutor(max_workers=len(LEVELS) + 1) as pool:
         jobs = [pool.submit(signoff_step, run, level, checks, OUT / f"{level}-function")
@@ -104,14 +106,18 @@ def main():
             run.step(f"equivalence-{level}", f"make equiv-{level}")
         for level in LEVELS[:2]:
             run.step(f"equivalence-placed-{level}", f"make equiv-place-{level}")
+        for level in LEVELS:
             run.step(f"equivalence-routed-{level}", f"make equiv-final-{level}")
         for level in LEVELS:
             placed = f"build/{level}/place/place.def"
             run.step(f"early-{level}", f"make early-{level}", needs=[placed])
-        # routed partitions: slack at every corner and mode, and the router's rules
-        for level in LEVELS[:2]:
+        # routed levels: slack at every corner and mode, and the router's rules
+        for level in LEVELS:
             signoff_step(run, level, "slack,routing", OUT / f"{level}-routed")
+        run.step("flat-timing", "make flat-timing")
+        run.step("target-checks", "make check-targets")
         run.step("floorplan-check", "make check-floorplan")
+        run.step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad")
         run.step("scan-simulation", "make scan-sim")
     run.step("reset-four-state", "make reset-x-sim")
 

@@ -19,6 +19,7 @@ hold u_a to u_b: none
 insertion top                  pins    100 min  500.0 mean  520.0 max  540.0 spread   40.0 ps
 insertion u_a                  pins    200 min  510.0 mean  530.0 max  560.0 spread   50.0 ps
 insertion all                  pins    300 min  500.0 mean  525.0 max  560.0 spread   60.0 ps
+trunk u_a                  pin  290.0 ps partition mean  240.0 ps
 """
 
 
@@ -40,6 +41,8 @@ def test_good_flat_report_passes(tmp_path):
     ("max  560.0 spread   60.0 ps\n", "max  660.0 spread   60.0 ps\n"),
     ("max  560.0 spread   60.0 ps\n", "max  560.0 spread  121.0 ps\n"),
     ("insertion all", "insertion whole"),
+    ("pin  290.0 ps", "pin  310.0 ps"),
+    ("trunk u_a", "branch u_a"),
     ("mode func corner SS", "mode func"),
 ])
 def test_clock_fails(tmp_path, old, new):
