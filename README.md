@@ -13,10 +13,13 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 The strip is 699 by 139 um. From the west it holds the distributor region, five lanes and the
 packer, above an 18 um corridor that carries every east-west bus.
 
-The design is **not signed off**. Both partitions are routed to GDS, and their whole `signoff
-run` ends OPEN: the lane on its IR drop, the packer on its power and IR drop, which the locked
-macro powers stop (`signoff/pending`). The top is placed and globally routed; its clock tree,
-hold repair, detailed routing, GDS and sign-off are still to come.
+The design is **not signed off**. All three levels are now routed to GDS by `make gds gds-pbc`
+(flow at `20d9962`, RTL at `87655eb`): the top's clock tree takes the partitions as sinks offset
+by their routed insertion, its scan chains are reordered by leaf clock net after the tree, and its
+GDS holds the partitions' own layouts. Flat timing across the hierarchy (`make flat-timing`,
+`runs/flat_1.rst`) met setup and hold at SS and FF in both modes, with a latest clock sink at
+613.6 ps (limit 650) and 68.6 ps of skew (limit 120). The whole `signoff run` of the top and of
+the rebuilt partitions has not been run at the figures' commit; see Status.
 
 ## Targets and results
 
@@ -62,23 +65,38 @@ figure is the strip figure over the open blocks (`doc/verification.rst`).
 
 ## Status
 
-Closed: the specification, interface, plan, integration notes and design review table in `doc/`;
-the Python reference model, decoder and generated cases; the RTL of every level at full size;
-the self-checking testbench with eleven runs, passing at every level in Verilator and in the
-four-state simulator; constraints by mode and level; synthesis, floorplan, power grid, scan swap
-and stitching, and placement of every level; the top's first global route; the partitions'
-abstract and timing views; trial clock trees of both partitions and their published insertion
-figures; the floorplan and scan check; the scan shift and capture simulation; the four-state
-reset simulation; equivalence of the synthesized netlists and of the placed and routed partition
-netlists with the RTL.
+Figures of this section come from the build of commit `20d9962` unless named otherwise.
 
-Both partitions are taken from their trees through repair, routing and GDS, and their whole
-sign-off runs pass every check but those in `signoff/pending`.
+Closed in this pass: partition views (LEF and a Liberty view a corner, each in its own session)
+from the routed partitions with their SPEF; the top's clock tree, repair, routing (0 router
+faults), ECO stage and GDS; flat timing in both modes at SS and FF (`runs/flat_1.rst`); the
+project's target checks (`make check-targets`: insertion, skew, flat slack and boundary hold,
+hold-cell share 2.68% top, 4.62% lane, 4.45% packer, SLVT share 6.7% top, 3.0% lane, 15.3%
+packer), each shown failing on bad input by `tests/test_targets.py`; the floorplan check shown
+failing on bad input (`make check-floorplan-bad`); the lane's IR drop, 0.53% against 0.75%
+after M5 straps over the macros (whole sign-off of the lane at `d46ce10`, which failed only
+setup at SS by 3.1 ps on its record inputs, since answered by the ECO's 5 ps setup margin).
 
-Open: the lane's IR drop (a denser grid over its macro columns); the packer's power and drop,
-which wait on the locked macro powers; the top's clock tree and the flat insertion and skew
-report; the top's hold repair, detailed routing, GDS and sign-off; flat timing across the
-hierarchy; the top's IR drop; RTL freeze.
+Open:
+- the whole `signoff run` of every level at one commit, and the top's IR drop with its pads;
+  runs were started at `3f28c3e` and did not finish in this session;
+- the packer's routed slack is +0.2 ps setup at SS and +0.1 ps hold at FF in the flow, short
+  of the 5 ps and 3 ps ECO margins; sign-off may read it negative;
+- the trunk: the tree builder put the partition clock pins at 369 to 413 ps (estimate at
+  `20d9962`), over the architecture's 300 ps. Clusters of 50 within 60 um estimated 327 to
+  349 ps and are set at `3f28c3e`, not yet measured flat. The strip's mean register arrival is
+  580 ps at SS and 370 ps at FF (flat), within the 600 and 360 ps (each within 30 ps) that the
+  constraints assume, and over the plan's 545 ps;
+- the packer's power and IR drop, which the locked macro powers stop (`signoff/pending`);
+- CI at this commit has not run from a clean clone; the last clean run is `runs/ci_93a0c42.rst`;
+- RTL freeze is not declared: coverage stands at 99.8% of lines and 99.3% of branches
+  (`2ede0ef`), and no RTL change was made in this pass (last RTL commit `87655eb`).
+
+Weaknesses found: in the flat run the top SPEF's eight internal nets named like the scan_out
+ports are not read, because the written netlist renames them; the timer's `read_spef -path`
+finds no instance named with brackets, so the flat run renames the lane copies
+(`flow/flat_names.py`); the top tree's latency moved by up to 80 ps between runs with small
+placement changes.
 `signoff/pending` lists the misses that `signoff` reports.
 
 ## Using the repository
@@ -88,6 +106,8 @@ hierarchy; the top's IR drop; RTL freeze.
 | `make ci` | the test command, which `.ci/run` calls: model and scan-script tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, the flow to GDS for the partitions and through global route for the top, `signoff run --only slack,routing` on the routed partitions, equivalence of the synthesized, placed and routed netlists, early sign-off of every placed level, the floorplan and scan check, the scan simulation and the four-state reset simulation (about 22 minutes from a clean clone) |
 | `make synth`, `make place`, `make views`, `make route-pbc` | the flow's stages (`flow/README.rst`) |
 | `make cts`, `make gds` | the partitions' clock trees, and their repair, routing and GDS |
+| `make gds-pbc`, `make flat-timing`, `make check-targets` | the top to GDS, flat timing of the strip, the project's target checks |
+| `make signoff` | every level to GDS, the whole `signoff run` of each level, and the project's checks |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
