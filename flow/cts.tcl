@@ -91,6 +91,30 @@ foreach iterm $macro_pins {
     [[$iterm getMTerm] getName] [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 
+# The partition's published insertion holds in the strip, where a strong
+# buffer of the top drives the clock pin. Routed, each tree came in under it
+# there (the lane by 50 ps), since the tree is built against the driving
+# cell of the constraints. Buffers in a row ahead of the root, beside it,
+# make up the difference: every sink of the partition gets the same delay.
+set root_delay $::env(CTS_ROOT_DELAY)
+if {[llength $root_delay] > 0} {
+  set loads [$clock_net getITerms]
+  if {[llength $loads] != 1} {
+    error "root delay: clk has [llength $loads] loads, one root buffer expected"
+  }
+  set count 0
+  foreach cell $root_delay {
+    set root [[lindex [$clock_net getITerms] 0] getInst]
+    lassign [[$root findITerm A] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$root getName]/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clkbuf_root_delay -net_name clknet_root_delay]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr count
+  }
+  puts "root delay: $count buffers ahead of the tree's root ([join $root_delay { }])"
+}
+
 detailed_placement
 check_placement -verbose
 
