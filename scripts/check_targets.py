@@ -21,6 +21,9 @@ SKEW_LIMIT_PS = 120.0
 HOLD_SHARE_LIMIT_PCT = 7.0
 SLVT_LIMIT_PCT = 32.0
 TRUNK_LIMIT_PS = 300.0
+# partition insertion published for SS, held within the tolerance in the strip
+PUBLISHED_INSERTION_PS = {"SS": 245.0}
+INSERTION_TOLERANCE_PS = 15.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
@@ -73,9 +76,14 @@ def check_clock(checker, paths):
         trunks = re.findall(rf"^trunk (\S+)\s+pin\s+{NUMBER} ps partition mean\s+{NUMBER} ps$", text, re.M)
         if not trunks:
             checker.item(False, f"{label}: no trunk lines")
+        published = PUBLISHED_INSERTION_PS.get(label.split()[-1])
         for inst, pin, inside in trunks:
             checker.item(float(pin) <= TRUNK_LIMIT_PS,
                          f"{label} trunk to {inst}: {pin} ps (at most {TRUNK_LIMIT_PS:.0f}); partition behind it {inside} ps")
+            if published is not None:
+                checker.item(abs(float(inside) - published) <= INSERTION_TOLERANCE_PS,
+                             f"{label} insertion of {inst}: mean {inside} ps from its clock pin "
+                             f"(published {published:.0f} within {INSERTION_TOLERANCE_PS:.0f})")
         for level, match in sorted(levels.items()):
             print(f"  {label} {level}: mean {match.group(4)} ps, spread {match.group(6)} ps")
 

@@ -43,6 +43,8 @@ def test_good_flat_report_passes(tmp_path):
     ("insertion all", "insertion whole"),
     ("pin  290.0 ps", "pin  310.0 ps"),
     ("trunk u_a", "branch u_a"),
+    ("partition mean  240.0 ps", "partition mean  195.0 ps"),
+    ("partition mean  240.0 ps", "partition mean  261.0 ps"),
     ("mode func corner SS", "mode func"),
 ])
 def test_clock_fails(tmp_path, old, new):
