@@ -25,15 +25,21 @@ proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+proc sink_count {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
 set before 0
 set after 0
 set passed {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  # the end at the port: the port itself, or the first of its buffers
+  # The end at the port: the port itself, or the first of the buffers before
+  # it that drive the chain alone. A buffer that also drives logic keeps its
+  # input, or the logic would read the new last flop.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tail_sink $scan_out
   set net [$scan_out getNet]
-  while {[set driver [driver_of $net]] ne "" && [is_buffer [$driver getInst]]} {
+  while {[set driver [driver_of $net]] ne "" && [is_buffer [$driver getInst]] && [sink_count $net] == 1} {
     set tail_sink [[$driver getInst] findITerm A]
     set net [$tail_sink getNet]
   }
@@ -44,7 +50,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       set members [linsert $members 0 $inst]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[is_buffer $inst] && [llength $members] > 0} {
+    } elseif {[is_buffer $inst]} {
       lappend passed $inst
       set net [[$inst findITerm A] getNet]
     } else {
