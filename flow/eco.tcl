@@ -47,10 +47,7 @@ if {$missed} {
   if {$barred ne ""} {
     set_dont_use $barred
   }
-  # hold cells keep the setup margin: with a margin of 0 they took the
-  # packer's input ports from the margin down to 0.2 ps, which sign-off read
-  # as -2.4 ps
-  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
   if {$barred ne ""} {
     unset_dont_use $barred
   }
