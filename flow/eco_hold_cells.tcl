@@ -77,14 +77,14 @@ proc pad_hold_ends {setup_scene hold_scene margin cell setup_room} {
 }
 
 # Hold misses with a little setup room: the cells on the fast path move to a
-# slower threshold (SLVT to RVT to LVT), one at a time, each kept only while
+# slower threshold (SLVT to LVT to RVT), one at a time, each kept only while
 # setup at SS holds over the whole design.
 proc slower {master} {
   if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
-    return ${base}_ASAP7_75t_R
-  }
-  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
     return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_R
   }
   return ""
 }
@@ -125,4 +125,151 @@ proc slow_hold_paths {setup_scene hold_scene margin} {
     }
   }
   return $swapped
+}
+
+# Ends left under either margin sit in a narrow window between setup at SS
+# and hold at FF, as at input ports whose register is clocked late at FF and
+# early at SS against the mean. Each such end gets the smallest steps on its
+# fast path (a hold cell one size up or down, a cell one threshold up or
+# down, a delay cell in or out before the end), and keeps the step that most
+# raises its worse margin, while the design's worst setup and hold stay at
+# least where they were or above their margins.
+proc end_score {pin setup_scene hold_scenes margin setup_margin} {
+  set score [expr {[end_slack $pin max $setup_scene] - $setup_margin}]
+  foreach scene $hold_scenes {
+    set score [expr {min($score, [end_slack $pin min $scene] - $margin)}]
+  }
+  return $score
+}
+
+proc worst_pair {setup_scene hold_scenes} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [scene_named $setup_scene] max]]
+  set hold 1e9
+  foreach scene $hold_scenes {
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [scene_named $scene] min]])}]
+  }
+  return [list $setup $hold]
+}
+
+proc scene_named {name} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq $name} {
+      return $scene
+    }
+  }
+  error "no scene $name"
+}
+
+proc master_steps {master} {
+  set steps {}
+  if {[regexp {^HB([1-4])xp67_ASAP7_75t_(SL|R|L)$} $master -> size vt]} {
+    if {$size < 4} {
+      lappend steps "HB[expr {$size + 1}]xp67_ASAP7_75t_$vt"
+    }
+    if {$size > 1} {
+      lappend steps "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt"
+    }
+  }
+  if {[regexp {^(.*)_ASAP7_75t_(SL|R|L)$} $master -> base vt] && ![string match SDF* $base] && ![string match ICG* $base]} {
+    set order {SL L R}
+    set index [lsearch $order $vt]
+    foreach other [list [lindex $order [expr {$index - 1}]] [lindex $order [expr {$index + 1}]]] {
+      if {$other ne ""} {
+        lappend steps ${base}_ASAP7_75t_$other
+      }
+    }
+  }
+  return $steps
+}
+
+proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {rounds 6}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes $setup_scene -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path endpoint]] [$path endpoint]
+  }
+  foreach scene $hold_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path endpoint]] [$path endpoint]
+    }
+  }
+  set changes 0
+  set count 0
+  dict for {name pin} $ends {
+    for {set round 0} {$round < $rounds} {incr round} {
+      set score [end_score $pin $setup_scene $hold_scenes $margin $setup_margin]
+      if {$score >= 0} {
+        break
+      }
+      lassign [worst_pair $setup_scene $hold_scenes] design_setup design_hold
+      set floor_setup [expr {min($design_setup, $setup_margin)}]
+      set floor_hold [expr {min($design_hold, $margin)}]
+
+      # cells on the end's fast path, the end's own flop left out
+      set cells {}
+      set paths [find_timing_paths -to $pin -path_delay min -scenes [lindex $hold_scenes 0] -group_path_count 1]
+      if {[llength $paths]} {
+        foreach point [[[lindex $paths 0] path] pins] {
+          set inst [$block findInst [get_full_name [get_property $point instance]]]
+          if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0 && ![[$inst getMaster] isBlock]} {
+            lappend cells $inst
+          }
+        }
+      }
+
+      set best_gain 0.1
+      set best {}
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        foreach next [master_steps $master] {
+          if {[$db findMaster $next] eq "NULL"} {
+            continue
+          }
+          $inst swapMaster [$db findMaster $next]
+          set gain [expr {[end_score $pin $setup_scene $hold_scenes $margin $setup_margin] - $score}]
+          lassign [worst_pair $setup_scene $hold_scenes] new_setup new_hold
+          if {$gain > $best_gain && $new_setup >= $floor_setup && $new_hold >= $floor_hold} {
+            set best_gain $gain
+            set best [list swap $inst $next]
+          }
+          $inst swapMaster [$db findMaster $master]
+        }
+      }
+      foreach cell $delay_cells {
+        incr count
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name window_pad$count -net_name window_net$count
+        set gain [expr {[end_score $pin $setup_scene $hold_scenes $margin $setup_margin] - $score}]
+        lassign [worst_pair $setup_scene $hold_scenes] new_setup new_hold
+        if {$gain > $best_gain && $new_setup >= $floor_setup && $new_hold >= $floor_hold} {
+          set best_gain $gain
+          set best [list insert $cell]
+        }
+        set load [$block findITerm $name]
+        set buffer [[[$load getNet] getFirstOutput] getInst]
+        set feed [[$buffer findITerm A] getNet]
+        set padded [[$buffer findITerm Y] getNet]
+        $load disconnect
+        $load connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $padded
+      }
+      if {$best eq {}} {
+        break
+      }
+      if {[lindex $best 0] eq "swap"} {
+        lassign $best kind inst next
+        puts "window: [$inst getName] [[$inst getMaster] getName] -> $next for $name"
+        $inst swapMaster [$db findMaster $next]
+      } else {
+        incr count
+        insert_buffer -buffer_cell [lindex $best 1] -load_pins [list $pin] -buffer_name window_pad$count -net_name window_net$count
+        puts "window: [lindex $best 1] inserted before $name"
+      }
+      incr changes
+    }
+    puts [format "window: %s setup %.1f ps, hold %s" $name [end_slack $pin max $setup_scene] \
+      [join [lmap scene $hold_scenes {format "%s %.1f ps" $scene [end_slack $pin min $scene]}] ", "]]
+  }
+  return $changes
 }

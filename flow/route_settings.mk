@@ -31,6 +31,8 @@ FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$
 # repair on extracted wires, where the route missed
 ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 5
+# delay cells that the ECO may put before an end whose window is narrow
+ECO_WINDOW_CELLS := HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
 
 # GDS
 GDS_EMPTY_CELLS := fakeram.* fakeregfile.*
