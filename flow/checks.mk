@@ -63,11 +63,13 @@ $(FLAT_DIR)/done: $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level
 	cat $(FLAT_REPORTS)
 	touch $@
 
-# the targets that sign-off does not measure, on the routed levels and the flat run
-check-targets: $(FLAT_DIR)/done
+# the targets that sign-off does not measure, on the routed levels and the flat run;
+# known misses stand in the pending file with their figures and causes
+TARGETS_PENDING := scripts/targets.pending
+check-targets: $(FLAT_DIR)/done $(TARGETS_PENDING)
 	status=0; \
-	python3 scripts/check_targets.py clock $(FLAT_DIR)/func_SS.txt $(FLAT_DIR)/func_FF.txt || status=1; \
-	python3 scripts/check_targets.py flat $(FLAT_REPORTS) || status=1; \
-	python3 scripts/check_targets.py hold-share $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/summary.txt) || status=1; \
-	python3 scripts/check_targets.py slvt $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).v) || status=1; \
+	python3 scripts/check_targets.py clock --pending $(TARGETS_PENDING) $(FLAT_DIR)/func_SS.txt $(FLAT_DIR)/func_FF.txt || status=1; \
+	python3 scripts/check_targets.py flat --pending $(TARGETS_PENDING) $(FLAT_REPORTS) || status=1; \
+	python3 scripts/check_targets.py hold-share --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/summary.txt) || status=1; \
+	python3 scripts/check_targets.py slvt --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).v) || status=1; \
 	exit $$status

@@ -2,6 +2,7 @@
 """Hold the routed strip to the plan's targets that sign-off does not measure.
 
 Usage:
+  check_targets.py CHECK [--pending FILE] INPUT...
   check_targets.py clock REPORT...        flat insertion and skew (flow/flat_timing.tcl reports)
   check_targets.py flat REPORT...         flat setup and hold, and every boundary hop's hold
   check_targets.py hold-share SUMMARY...  hold cells as a share of cell area (final summaries)
@@ -9,7 +10,12 @@ Usage:
 
 Each item prints PASS or FAIL with its figure. A file that is missing, or
 that lacks a line the check needs, fails; the exit status is 1 on any FAIL.
+A pending file lists known misses, a row each: CHECK:ITEM and the reason,
+where ITEM is a pattern for the text before the item's first colon. A
+listed miss prints as OPEN and does not fail; a row of this check that
+matches no miss fails, so that a row outlives no miss.
 """
+import fnmatch
 import os
 import re
 import subprocess
@@ -29,13 +35,42 @@ NUMBER = r"(-?\d+(?:\.\d+)?)"
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = 0
+        self.pending = pending or []
+        self.used = set()
 
     def item(self, ok, text):
+        if not ok:
+            name = text.split(":", 1)[0]
+            for index, (pattern, reason) in enumerate(self.pending):
+                if fnmatch.fnmatchcase(name, pattern):
+                    self.used.add(index)
+                    print(f"OPEN {text} [open: {reason}]")
+                    return
         print(f"{'PASS' if ok else 'FAIL'} {text}")
         if not ok:
             self.failures += 1
+
+    def finish(self, path):
+        for index, (pattern, reason) in enumerate(self.pending):
+            if index not in self.used:
+                self.item(False, f"{path}: pending row '{pattern}' matches no miss and must be removed")
+
+
+def read_pending(path, check):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.match(r"^([\w-]+):(.+?)\s{2,}(\S.*)$", line)
+            if not match:
+                raise ValueError(f"{path}:{number}: not a row (CHECK:ITEM, two spaces, reason)")
+            if match.group(1) == check:
+                rows.append((match.group(2), match.group(3)))
+    return rows
 
 
 def read(checker, path):
@@ -152,8 +187,21 @@ def main(argv):
     if len(argv) < 3 or argv[1] not in CHECKS:
         print(__doc__)
         return 2
-    checker = Checker()
-    CHECKS[argv[1]](checker, argv[2:])
+    inputs = argv[2:]
+    pending_path = None
+    if inputs[0] == "--pending":
+        if len(inputs) < 3:
+            print(__doc__)
+            return 2
+        pending_path, inputs = inputs[1], inputs[2:]
+    try:
+        pending = read_pending(pending_path, argv[1]) if pending_path else []
+    except (OSError, ValueError) as error:
+        print(f"FAIL pending file: {error}")
+        return 1
+    checker = Checker(pending)
+    CHECKS[argv[1]](checker, inputs)
+    checker.finish(pending_path)
     return 1 if checker.failures else 0
 
 

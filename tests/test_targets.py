@@ -98,3 +98,37 @@ def test_slvt(tmp_path):
     # one SLVT cell of four: 25% passes
     netlist.write_text(NETLIST.replace(" FILLER", " BUFx2_ASAP7_75t_R b2 (.A(a), .Y());\n BUFx2_ASAP7_75t_R b3 (.A(a), .Y());\n FILLER"))
     assert check_targets.main(["check_targets.py", "slvt", str(netlist)]) == 0
+
+
+def test_pending_row_opens_a_listed_miss(tmp_path, capsys):
+    pending = tmp_path / "pending"
+    pending.write_text("clock:* trunk to u_a  the top's own tree sets the arrival\n")
+    report = tmp_path / "report.txt"
+    report.write_text(FLAT.replace("pin  290.0 ps", "pin  310.0 ps"))
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 0
+    assert "OPEN func SS trunk to u_a" in capsys.readouterr().out
+
+
+def test_pending_row_without_a_miss_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("clock:* trunk to u_a  the top's own tree sets the arrival\n")
+    report = tmp_path / "report.txt"
+    report.write_text(FLAT)
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 1
+
+
+def test_pending_row_of_another_item_leaves_a_miss(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("clock:* skew  another item\nflat:* trunk to u_a  another check\n")
+    report = tmp_path / "report.txt"
+    report.write_text(FLAT.replace("pin  290.0 ps", "pin  310.0 ps"))
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 1
+
+
+def test_unreadable_pending_file_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("clock trunk without a reason\n")
+    report = tmp_path / "report.txt"
+    report.write_text(FLAT)
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 1
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(tmp_path / "none"), str(report)]) == 1
