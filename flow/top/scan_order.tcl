@@ -133,3 +133,16 @@ while {$changed} {
   set passed $kept
 }
 puts "scan order: leaf changes along the top chains $before before, $after after; $removed chain buffers removed"
+
+# Stitching moved each scan_out port to its chain's last flop, and the nets
+# that kept a port's name (a partition's scan output among them) would read
+# as the port's net wherever names are matched, with two drivers.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[string map {[ _ ] _} [$bterm getName]]chain"
+    incr renamed
+  }
+}
+puts "scan order: $renamed nets named after a port that they do not reach renamed"
