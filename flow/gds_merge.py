@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -6,7 +7,8 @@ import klayout.db as db
 technology = db.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# the reader takes a relative LEF path from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -42,13 +44,20 @@ for path in globals().get("blocks", "").split():
     read.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     layout.read(path, read)
     real = layout.cell(name)
-    for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = real.cell_index()
+    moved = 0
+    for parent_index in list(abstract.each_parent_cell()):
+        for instance in list(layout.cell(parent_index).each_inst()):
+            if instance.cell_index == abstract.cell_index():
+                instance.cell_index = real.cell_index()
+                moved += 1
+    if moved == 0 or not abstract.is_top():
+        print(f"partition {name}: {moved} instances moved, and the abstract is still placed")
+        sys.exit(1)
     layout.delete_cell(abstract.cell_index())
     filled.add(name)
     for cell in real.each_child_cell():
         filled.add(layout.cell(cell).name)
-    print(f"partition {name} from {path}")
+    print(f"partition {name} from {path}, {moved} instances")
 
 # Macros without a layout keep the pins and obstructions of their LEF. Any
 # other cell left so would reach the GDS empty.
@@ -64,6 +73,12 @@ for cell in layout.each_cell():
 
 if missing:
     print("cells without GDS: " + " ".join(sorted(missing)))
+    sys.exit(1)
+
+# every cell but the top is placed somewhere under it
+orphans = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+if orphans:
+    print("cells outside the top: " + " ".join(sorted(orphans)))
     sys.exit(1)
 
 layout.write(out)
