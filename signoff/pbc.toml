@@ -26,6 +26,22 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted without the clock and released through the two stages of pbc_sync"
 
+# bits 101 to 125 of each tiler slot are ignored by the specification
+[[allow]]
+what = "unread_input"
+names = [
+  "tiler_data[101]", "tiler_data[102]", "tiler_data[103]", "tiler_data[104]", "tiler_data[105]", "tiler_data[106]",
+  "tiler_data[107]", "tiler_data[108]", "tiler_data[109]", "tiler_data[110]", "tiler_data[111]", "tiler_data[112]",
+  "tiler_data[113]", "tiler_data[114]", "tiler_data[115]", "tiler_data[116]", "tiler_data[117]", "tiler_data[118]",
+  "tiler_data[119]", "tiler_data[120]", "tiler_data[121]", "tiler_data[122]", "tiler_data[123]", "tiler_data[124]",
+  "tiler_data[125]", "tiler_data[229]", "tiler_data[230]", "tiler_data[231]", "tiler_data[232]", "tiler_data[233]",
+  "tiler_data[234]", "tiler_data[235]", "tiler_data[236]", "tiler_data[237]", "tiler_data[238]", "tiler_data[239]",
+  "tiler_data[240]", "tiler_data[241]", "tiler_data[242]", "tiler_data[243]", "tiler_data[244]", "tiler_data[245]",
+  "tiler_data[246]", "tiler_data[247]", "tiler_data[248]", "tiler_data[249]", "tiler_data[250]", "tiler_data[251]",
+  "tiler_data[252]", "tiler_data[253]",
+]
+reason = "the specification leaves bits 125:101 of each 128-bit tiler slot unused, so the input registers keep only the bits that a slot uses"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
