@@ -197,6 +197,9 @@ proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {ro
   set changes 0
   set count 0
   dict for {name pin} $ends {
+    # an output port gets steps on its cells but no delay cell
+    set load [$block findITerm $name]
+    set cells_to_try [expr {$load eq "NULL" ? {} : $delay_cells}]
     for {set round 0} {$round < $rounds} {incr round} {
       set score [end_score $pin $setup_scene $hold_scenes $margin $setup_margin]
       if {$score >= 0} {
@@ -236,7 +239,7 @@ proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {ro
           $inst swapMaster [$db findMaster $master]
         }
       }
-      foreach cell $delay_cells {
+      foreach cell $cells_to_try {
         incr count
         insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name window_pad$count -net_name window_net$count
         set gain [expr {[end_score $pin $setup_scene $hold_scenes $margin $setup_margin] - $score}]
@@ -245,7 +248,6 @@ proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {ro
           set best_gain $gain
           set best [list insert $cell]
         }
-        set load [$block findITerm $name]
         set buffer [[[$load getNet] getFirstOutput] getInst]
         set feed [[$buffer findITerm A] getNet]
         set padded [[$buffer findITerm Y] getNet]
