@@ -1,5 +1,5 @@
 # The neighbours must clock their interface registers as late as the strip's own registers
-# (600 ps after clk at SS and 360 ps at FF, each within 30 ps), because every port budget
+# (599 ps after clk at SS and 390 ps at FF, each within 30 ps), because every port budget
 # below counts from the mean register arrival and not from the clock port.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

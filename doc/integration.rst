@@ -43,17 +43,19 @@ from the ``clk`` pin. The tiler's and the L2 slice's interface registers must th
 at the strip's published arrival. Any difference comes off the outside budget of that interface.
 
 =========================================  =====================  ==============================
-figure                                     planned                status
+figure                                     planned                published (flat run
+                                                                  ``flat_2``)
 =========================================  =====================  ==============================
-mean register arrival at SS                585 to 600 ps          to be published with the
-                                                                  clock tree
-mean register arrival at FF                about 360 ps           to be published with the
-                                                                  clock tree
-tolerance for a neighbour's registers      30 ps                  to be published with the
-                                                                  clock tree
-insertion to any sink                      at most 650 ps         target
-skew over every sink of the strip          at most 120 ps         target
+mean register arrival at SS                585 to 600 ps          599 ps
+mean register arrival at FF                about 360 ps           390 ps
+tolerance for a neighbour's registers      30 ps                  30 ps
+insertion to any sink                      at most 650 ps         632.4 ps at SS
+skew over every sink of the strip          at most 120 ps         61.8 ps at SS, 64.0 ps at FF
 =========================================  =====================  ==============================
+
+The arrival is the mean over every flip-flop and macro clock pin of the routed strip, without
+derates. It will be published again once the top's clock tree is rebuilt with a trunk of its
+own, which is meant to bring it nearer the plan.
 
 
 Reset

@@ -339,28 +339,43 @@ clock pins timed from the typical view) set the partition figures below. Both pa
 published at 245 ps at SS, so one trunk branch length serves all six. The lane's spread of
 37.8 ps leaves 2.2 ps under its 40 ps share, which routing can take.
 
+Routed and driven by the top's tree, the lane's insertion came to 195 ps and the packer's to
+237 ps, because the trial trees were timed behind the constraints' ``BUFx2`` driving cell on
+``clk``, which slows the first stage of the lane's tree by about 30 ps. Each partition therefore
+places a short chain of buffers ahead of its tree's root (two ``BUFx4`` in the lane, one
+``BUFx12`` in the packer), so that its insertion in the strip holds the published figure.
+
 ==========================  ======================  ============================================
-published figure            planned                 published
+published figure            planned                 published, and in the strip
 ==========================  ======================  ============================================
 ``pbc_lane`` insertion      about 300 ps at SS      245 ps at SS within 15 ps, spread at most
-                                                    40 ps (trial: mean 244.0, spread 37.8); 138
-                                                    ps at FF (trial: spread 25.1)
+                                                    40 ps; routed in the strip 245.5 to 246.7
+                                                    ps (spread 36.5 ps), 146 ps at FF
 ``pbc_packer`` insertion    about 300 ps at SS      245 ps at SS within 15 ps, spread at most
-                                                    40 ps (trial: mean 245.9, spread 26.9); 143
-                                                    ps at FF (trial: spread 25.0)
-each trunk branch           585 ps less the         at most 300 ps, the trunk's own limit, which
-                            partition figure        binds before the 340 ps that 585 less 245
-                                                    would allow; to be set with the top tree
-mean register arrival       at most 585 ps at SS    at most 545 ps at SS; to be published with
-                                                    the top tree
+                                                    40 ps; routed in the strip 252.4 ps (spread
+                                                    27.7 ps), 149.5 ps at FF
+each trunk branch           585 ps less the         at most 300 ps; 337.6 to 349.7 ps at SS and
+                            partition figure        226 to 238 ps at FF (a miss)
+mean register arrival       at most 585 ps at SS    599.3 ps at SS and 390.0 ps at FF over every
+                                                    sink of the strip; the top's own registers
+                                                    612.2 and 406.8 ps
+latest sink, skew           650 ps, 120 ps          632.4 ps; 61.8 ps at SS and 64.0 ps at FF
 ==========================  ======================  ============================================
+
+The figures in the strip come from the flat timing of the build of flow commit ``3c7e6e9``
+(run record ``flat_2``). The trunk misses its limit because the top's own 29,000 registers,
+spread over the whole strip, sit behind 13 levels of the tree builder's tree, and the builder
+holds each partition pin at their arrival less the partition's figure. Two earlier builds of the
+same day put the pins at 299 to 317 ps, with the top's registers at a mean of 575 ps against 612 ps here, so the
+top's tree moves by up to 40 ps between builds with small changes of placement. A trunk of the
+plan's own (buffers placed along the corridor, with the top's leaves hung on its taps) is the
+remedy, and the mean arrival published here is to be set again when it is built.
 
 Port budgets at every level count from the mean clock arrival at that level's registers, not
 from the clock port. A port delay counted from the clock port would ignore about 600 ps of
 insertion, and a register clocked at 600 ps could not meet the 433 ps that the L2 outputs leave
 inside the strip. The neighbours must then clock their interface registers at the strip's
-published arrival. The constraints assume 600 ps at SS and 360 ps at FF, each within 30 ps,
-until the tree is built.
+published arrival, 599 ps at SS and 390 ps at FF within 30 ps (flat run ``flat_2``).
 
 
 Hold closure
