@@ -66,3 +66,11 @@ Records
   lane's IR drop and the packer's power and drop.
 - ``ci_93a0c42.rst``: the whole continuous integration from a clean clone, with the
   partitions routed to GDS.
+- ``flat_1.rst``: the first flat timing of the routed strip, with the top's tree on the
+  partitions' routed views.
+- ``flat_2.rst``: flat timing after the partitions' root buffers, the scan reorder fixes and the
+  ECO's window steps, with the clock figures published in the plan.
+- ``signoff_2.rst``: the whole sign-off of all three levels on one build, with the pictures
+  ``pbc_route_1.png``, ``pbc_lane_route_2.png`` and ``pbc_packer_route_2.png``.
+- ``ci_7d835d7.rst``: the whole continuous integration from a clean clone with every level
+  routed to GDS, flat timing and the target checks, and the listed misses open.

@@ -16,3 +16,6 @@ packer-6,pbc_packer,place,aa47ab7,12.2,0.0,-21.0,0,n/a,9677,65,41851,3.5
 top-4,pbc,route,aa47ab7,18.4,0.0,-54.1,6,n/a,80560,84,58415,6.0
 lane-route-1,pbc_lane,route,90a47e0,9.4,0.0,4.3,0,0,6566,68,28259,n/a
 packer-route-1,pbc_packer,route,90a47e0,4.0,0.0,0.3,0,0,10212,69,48645,n/a
+lane-route-2,pbc_lane,route,3c7e6e9,-0.1,-0.1,2.5,0,0,6600,68,28904,3.5
+packer-route-2,pbc_packer,route,3c7e6e9,-3.5,-25.2,-0.2,0,0,10188,69,48378,15.5
+top-route-1,pbc,route,3c7e6e9,13.9,0.0,9.8,289,0,82101,86,76600,6.0
