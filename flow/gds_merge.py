@@ -81,5 +81,8 @@ if orphans:
     print("cells outside the top: " + " ".join(sorted(orphans)))
     sys.exit(1)
 
-layout.write(out)
+# no date in the header, so that a rebuilt GDS equals the one that sign-off judged
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"wrote {out}: {len(filled)} cells from the kit, top {top.name}")
