@@ -114,8 +114,9 @@ Open:
 - the packer's power and IR drop, which the locked limits stop (`signoff/pending`);
 - the top's levels check, which needs the partitions' own runs to pass on the same GDS
   (`signoff/pending`);
-- the GDS writer puts the date in each file's header, so a rebuilt GDS differs from the one
-  a partition's run judged.
+- the partitions' runs judged GDS files with a date in the header, which the top's build wrote
+  again; the merge writes no date since `bfebc6d`, so the next runs of the partitions and the top can
+  match.
 
 Weaknesses found: flat hold at FF (2.6 ps) leaves no room for the few ps by which a block reads
 worse in the strip than alone; the guard in the GDS merge against cells outside the top has not
