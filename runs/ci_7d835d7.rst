@@ -30,3 +30,6 @@ The earlier CI failure on this work (exit 2 after 3803 s) came from three steps:
 top's equivalence (the scan reorder fault now mended), the packer's slack (-2.4 ps, now listed
 with its figure) and the target checks (the trunk, now listed in ``scripts/targets.pending``).
 Not run in CI: the whole sign-off of each level, IR drop and DRC, which ``make signoff`` runs.
+
+A second clean-clone run at 89c00b6, after the GDS merge stopped writing the date, passed all 32
+steps in 63 minutes, with the same flat timing report and the same routed lane DEF.
