@@ -98,8 +98,8 @@ Closed, with figures from the build of `3c7e6e9`:
   reorder moving logic loads onto the new last flop of two chains, since mended;
 - the scan simulation on the routed netlists and the four-state reset simulation;
 - RTL freeze at `87655eb`, with the outline above;
-- CI from clean clones of `7d835d7` and `89c00b6`: 32 steps passed in 63 minutes, and the top summary and
-  flat report equal this build's (`runs/ci_7d835d7.rst`).
+- CI from clean clones of `7d835d7` and `89c00b6`: 32 steps passed in 63 minutes, and the top
+  summary and flat report equal this build's (`runs/ci_7d835d7.rst`).
 
 Open:
 - slack at sign-off in the partitions: the lane misses by 0.09 ps at one input port and the
