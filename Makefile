@@ -168,6 +168,9 @@ early-%: $(BUILD)/%/place/place.odb
 -include flow/route.mk
 -include flow/handoff.mk
 
+# release 1.1: the ECO on the routed top
+-include flow/eco.mk
+
 # continuous integration: every step, then a count of passes and failures
 .PHONY: ci
 ci:
