@@ -1,12 +1,15 @@
 # scan shift and capture on the routed netlists; the chain lengths and ends
 # come from the stitch in placement, which the top's reorder by leaf keeps
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_NETLISTS_pbc_lane = $(BUILD)/pbc_lane/final/pbc_lane.v
 SCAN_NETLISTS_pbc_packer = $(BUILD)/pbc_packer/final/pbc_packer.v
-SCAN_NETLISTS_pbc = $(BUILD)/pbc/final/pbc.v $(SCAN_NETLISTS_pbc_lane) $(SCAN_NETLISTS_pbc_packer)
+SCAN_NETLISTS_pbc = $(TOP_FINAL)/pbc.v $(SCAN_NETLISTS_pbc_lane) $(SCAN_NETLISTS_pbc_packer)
 SCAN_PLACED_pbc_lane = $(BUILD)/pbc_lane/final/pbc_lane.def
 SCAN_PLACED_pbc_packer = $(BUILD)/pbc_packer/final/pbc_packer.def
-SCAN_PLACED_pbc = $(BUILD)/pbc/final/pbc.def $(SCAN_PLACED_pbc_lane) $(SCAN_PLACED_pbc_packer)
+SCAN_PLACED_pbc = $(TOP_FINAL)/pbc.def $(SCAN_PLACED_pbc_lane) $(SCAN_PLACED_pbc_packer)
+
+# the top's chain lengths after the ECO come from the ECO's own log
+scan_stitch_log = $(if $(and $(filter 1,$(ECO)),$(filter pbc,$(1))),$(ECO_DIR)/final/stitch_log.txt,$(BUILD)/$(1)/place/log.txt)
 
 .PHONY: scan-sim reset-x-sim
 scan-sim: scan-sim-pbc_lane scan-sim-pbc_packer scan-sim-pbc
@@ -16,7 +19,7 @@ define scan_sim_rules
 scan-sim-$(1): $(SCAN_PLACED_$(1))
 	rm -rf $(SCAN_DIR)/$(1)
 	python3 scripts/scan_sim.py prepare --level $(1) --out $(SCAN_DIR)/$(1) \
-	  --netlists $(SCAN_NETLISTS_$(1)) --liberty $(LIBS_SS) --stitch-log $(BUILD)/$(1)/place/log.txt \
+	  --netlists $(SCAN_NETLISTS_$(1)) --liberty $(LIBS_SS) --stitch-log $(call scan_stitch_log,$(1)) \
 	  $(if $(SCAN_REFERENCE_$(1)),--reference $(SCAN_REFERENCE_$(1)))
 	$$(call simulate,$(SCAN_DIR)/$(1),scan_bench)
 	python3 scripts/scan_sim.py check --out $(SCAN_DIR)/$(1)
@@ -25,13 +28,15 @@ endef
 $(foreach level,pbc_lane pbc_packer pbc,$(eval $(call scan_sim_rules,$(level))))
 
 # the RTL from an unknown state through reset and traffic
-XPROP_DIR := $(BUILD)/scan/xprop
-XPROP_RTL ?= $(RTL_pbc)
+XPROP_DIR := $(CHECKS_DIR)/scan/xprop
+XPROP_ROOT = $(if $(filter 1,$(ECO)),$(ECO_SRC),.)
+XPROP_RTL ?= $(if $(filter 1,$(ECO)),$(RTL_pbc_eco),$(RTL_pbc))
 XPROP_CASE ?= tests/cases/sequential.stim
-XPROP_SOURCES = $(XPROP_RTL) tb/pbc_tb_pkg.sv tb/pbc_tb_l2.sv $(wildcard tb/macros/*.sv) \
-  $(wildcard tb/cells/*.sv) tests/xprop/pbc_reset_x_tb.sv
+XPROP_SOURCES = $(XPROP_RTL) $(XPROP_ROOT)/tb/pbc_tb_pkg.sv $(XPROP_ROOT)/tb/pbc_tb_l2.sv \
+  $(sort $(wildcard $(XPROP_ROOT)/tb/macros/*.sv)) $(sort $(wildcard $(XPROP_ROOT)/tb/cells/*.sv)) \
+  $(XPROP_ROOT)/tests/xprop/pbc_reset_x_tb.sv
 
-reset-x-sim:
+reset-x-sim: $(if $(filter 1,$(ECO)),$(ECO_SRC)/applied)
 	rm -rf $(XPROP_DIR)
 	mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(abspath $(XPROP_SOURCES)) +stim=$(abspath $(XPROP_CASE)) > $(XPROP_DIR)/files.f
@@ -39,7 +44,7 @@ reset-x-sim:
 	@grep "^reset-x" $(XPROP_DIR)/log.txt
 
 # flat timing of the routed strip in both modes at SS and FF, one session each
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_THREADS := 8
@@ -49,11 +54,11 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 .PHONY: flat-timing check-targets
 flat-timing: $(FLAT_DIR)/done
 
-$(FLAT_DIR)/done: $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
+$(FLAT_DIR)/done: $(foreach level,$(FLAT_LEVELS),$(call final_file,$(level),def)) \
   flow/flat_timing.tcl flow/flat_names.py constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
-	python3 flow/flat_names.py $(BUILD)/pbc/final/pbc.v $(BUILD)/pbc/final/pbc.spef $(FLAT_DIR)/pbc.v $(FLAT_DIR)/pbc.spef
+	python3 flow/flat_names.py $(TOP_FINAL)/pbc.v $(TOP_FINAL)/pbc.spef $(FLAT_DIR)/pbc.v $(FLAT_DIR)/pbc.spef
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  MODE=$(mode) CORNER=$(corner) SDC=constraints/pbc_$(mode).sdc FLAT_THREADS=$(FLAT_THREADS) PARTITION_COUNT=6 \
 	  NETLISTS='$(FLAT_DIR)/pbc.v $(BUILD)/pbc_lane/final/pbc_lane.v $(BUILD)/pbc_packer/final/pbc_packer.v' \
@@ -70,6 +75,6 @@ check-targets: $(FLAT_DIR)/done $(TARGETS_PENDING)
 	status=0; \
 	python3 scripts/check_targets.py clock --pending $(TARGETS_PENDING) $(FLAT_DIR)/func_SS.txt $(FLAT_DIR)/func_FF.txt || status=1; \
 	python3 scripts/check_targets.py flat --pending $(TARGETS_PENDING) $(FLAT_REPORTS) || status=1; \
-	python3 scripts/check_targets.py hold-share --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/summary.txt) || status=1; \
-	python3 scripts/check_targets.py slvt --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final/$(level).v) || status=1; \
+	python3 scripts/check_targets.py hold-share --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(dir $(call final_file,$(level),def))summary.txt) || status=1; \
+	python3 scripts/check_targets.py slvt --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(call final_file,$(level),v)) || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 ECO_DIR := $(BUILD)/pbc_eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tests/xprop/*.sv))
+ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tests/xprop/*.sv tests/cases/*.* tests/gen_cases.py))
 RTL_pbc_eco := $(patsubst %,$(ECO_SRC)/%,$(RTL_pbc))
 
 .PHONY: eco-src synth-pbc-eco equiv-pbc-eco eco-pbc gds-pbc-eco equiv-final-pbc-eco
@@ -23,6 +23,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
 	cp -r tests/xprop $(ECO_SRC)/tests/
+	cp -r tests/cases tests/gen_cases.py $(ECO_SRC)/tests/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 -d $(ECO_SRC) < $(patch) &&) true
 	touch $@
 
@@ -50,11 +51,12 @@ ECO_STAGE_SCRIPTS := flow/eco_reset.tcl flow/slack.tcl
 
 $(ECO_DIR)/final/inputs.sha: $(TOP_DIR)/final/pbc.def FORCE
 	@mkdir -p $(ECO_DIR)/final
-	@$(STAMP) $@ $(TOP_DIR)/final/inputs.sha $(TOP_DIR)/final/pbc.def $(ECO_STAGE_SCRIPTS) $(TOOL_SCRIPTS) \
+	@$(STAMP) $@ $(TOP_DIR)/final/inputs.sha $(TOP_DIR)/final/pbc.def $(TOP_DIR)/place/log.txt $(ECO_STAGE_SCRIPTS) $(TOOL_SCRIPTS) \
 	  -- $(call values,pbc,$(ECO_STAGE_SETTINGS))
 
 $(ECO_DIR)/final/pbc.def: $(ECO_DIR)/final/inputs.sha
-	STAGE_DIR=$(ECO_DIR)/final RELEASED=$(TOP_DIR)/final/pbc.odb $(call top_settings,$(ECO_STAGE_SETTINGS)) \
+	STAGE_DIR=$(ECO_DIR)/final RELEASED=$(TOP_DIR)/final/pbc.odb STITCH_LOG=$(TOP_DIR)/place/log.txt \
+	  $(call top_settings,$(ECO_STAGE_SETTINGS)) \
 	  $(call lay_out,flow/eco_reset.tcl,$(ECO_DIR)/final)
 	cat $(ECO_DIR)/final/summary.txt
 
@@ -65,7 +67,9 @@ $(ECO_DIR)/final/pbc.gds: $(ECO_DIR)/final/pbc.def $(TOP_PARTITION_GDS) flow/gds
 	tail -n 3 $(ECO_DIR)/final/gds_log.txt
 
 # equivalence with the patched RTL: its synthesis, and the ECO's routed netlist
-# with scan held off
+# with scan held off. The routed netlist descends from release 1.0's synthesis,
+# whose stage hints name its gates; with the patched synthesis's hints the
+# checker paired no registers and gave no answer in 884 s.
 $(ECO_DIR)/equiv/report.json $(ECO_DIR)/equiv_final/report.json: RTL_pbc = $(RTL_pbc_eco)
 
 $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/synth/pbc.v
@@ -77,25 +81,12 @@ $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/synth/pbc.v
 	$(call equiv_job,pbc,$(ECO_DIR)/equiv)
 	$(call equivalence,pbc,$(ECO_DIR)/equiv)
 
-$(ECO_DIR)/equiv_final/report.json: $(ECO_DIR)/final/pbc.def $(ECO_DIR)/synth/pbc.v
+$(ECO_DIR)/equiv_final/report.json: $(ECO_DIR)/final/pbc.def $(ECO_DIR)/synth/pbc.v $(TOP_DIR)/synth/pbc.v
 	rm -rf $(ECO_DIR)/equiv_final
 	mkdir -p $(ECO_DIR)/equiv_final/in
-	cp -r $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv_final/in/stages
+	cp -r $(TOP_DIR)/synth/stages $(ECO_DIR)/equiv_final/in/stages
 	python3 flow/drop_port.py $(ECO_DIR)/final/pbc.v pbc scan_out $(ECO_DIR)/equiv_final/in/netlist.v
 	$(call equiv_reference,pbc,$(ECO_DIR)/equiv_final,$(EQUIV_REFERENCE_NO_SCAN_OUT))
 	$(call equiv_job,pbc,$(ECO_DIR)/equiv_final,$(EQUIV_JOB_SCAN_OFF))
 	$(call equivalence,pbc,$(ECO_DIR)/equiv_final)
 
-# the patched RTL from an unknown state through reset and traffic
-ECO_XPROP_DIR := $(ECO_DIR)/xprop
-ECO_XPROP_SOURCES = $(RTL_pbc_eco) $(ECO_SRC)/tb/pbc_tb_pkg.sv $(ECO_SRC)/tb/pbc_tb_l2.sv \
-  $(sort $(wildcard $(ECO_SRC)/tb/macros/*.sv)) $(sort $(wildcard $(ECO_SRC)/tb/cells/*.sv)) \
-  $(ECO_SRC)/tests/xprop/pbc_reset_x_tb.sv
-
-.PHONY: reset-x-sim-eco
-reset-x-sim-eco: $(ECO_SRC)/applied
-	rm -rf $(ECO_XPROP_DIR)
-	mkdir -p $(ECO_XPROP_DIR)
-	printf '%s\n' $(abspath $(ECO_XPROP_SOURCES)) +stim=$(abspath $(XPROP_CASE)) > $(ECO_XPROP_DIR)/files.f
-	$(call simulate,$(ECO_XPROP_DIR),pbc_reset_x_tb)
-	@grep "^reset-x" $(ECO_XPROP_DIR)/log.txt

@@ -255,6 +255,75 @@ connect $copy SE [[$next_flop findITerm SE] getNet]
 connect $next_flop SI $copy_out
 say "scan: [$copy getName] linked ahead of [$next_flop getName], after net [$chain_in getName]"
 
+# the chain that gained the flop: follow the scan path to its scan_out port,
+# through scan inputs, partitions and single-input cells such as hold buffers
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+proc scan_port_after {net depth} {
+  if {$depth > 20000} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [$bterm getName]
+    }
+  }
+  set hops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend hops [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+    } elseif {$pin eq "SI"} {
+      lappend hops [[output_iterm $inst] getNet]
+    } elseif {[is_logic $inst] && [single_input $inst]} {
+      lappend hops [[output_iterm $inst] getNet]
+    }
+  }
+  foreach hop $hops {
+    set port [scan_port_after $hop [expr {$depth + 1}]]
+    if {$port ne ""} {
+      return $port
+    }
+  }
+  return ""
+}
+interp recursionlimit {} 100000
+set chain_port [scan_port_after $copy_out 0]
+if {![regexp {scan_out\[(\d+)\]} $chain_port -> chain_index]} {
+  error "the new flop's chain ends on $chain_port"
+}
+say "scan: chain $chain_index gains [$copy getName]"
+
+# the stitch log of placement with the new length of that chain, for the scan check
+set stitch_in [open $::env(STITCH_LOG)]
+set stitch_out [open $reports/stitch_log.txt w]
+set logged 0
+while {[gets $stitch_in line] >= 0} {
+  if {[regexp {^scan: chain (\d+) returns from (\S+) through (\d+) corridor and\s+(\d+) region} $line -> chain from corridor region]} {
+    if {$chain == $chain_index} {
+      incr corridor
+    }
+    puts $stitch_out "scan: chain $chain returns from $from through $corridor corridor and $region region flops"
+    incr logged
+  }
+}
+close $stitch_in
+close $stitch_out
+if {$logged == 0} {
+  error "no chain lengths in $::env(STITCH_LOG)"
+}
+
 # free sites: fill and decap cells next to each new cell's anchor give way
 set fill_masters $::env(FILL_CELLS)
 proc is_fill {inst} {
@@ -401,6 +470,40 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/pbc.spef
 read_spef $reports/pbc.spef
 say [slack_line "extracted"]
+set total [cell_area]
+say [format "cell area %.2f um2" $total]
+
+# hold cells of the released repairs, by the names that the repair gives them
+set count 0
+set area 0.0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr count
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+say [format "hold cells %d, %.2f um2, %.2f%% of the cell area" $count $area [expr {100.0 * $area / $total}]]
 report_corners $reports
 report_clock_skew > $reports/skew.txt
+
+# the ECO fails on a router fault or on slack below the floor (0 ps unless set)
+set floor [sta::time_ui_sta [expr {[info exists ::env(ECO_MIN_SLACK_PS)] ? $::env(ECO_MIN_SLACK_PS) : 0}]]
+set faults [file size $reports/drc.rpt]
+foreach scene [sta::scenes] {
+  foreach kind {max min} {
+    if {[sta::worst_slack_scene $scene $kind] < $floor} {
+      error "[$scene name] $kind slack [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]] ps is below the floor"
+    }
+  }
+}
+if {$faults > 0} {
+  error "the router left faults, see $reports/drc.rpt"
+}
+
+# the time that open_q has to settle before each register that samples it
+foreach scene [sta::scenes] {
+  report_checks -path_delay max -scenes [$scene name] -from [get_cells {u_reset.open_q*}] \
+    -group_path_count 40 -endpoint_path_count 1 -format end > $reports/open_q_[$scene name].txt
+}
 close $summary

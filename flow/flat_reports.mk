@@ -1,5 +1,5 @@
 # clock insertion and boundary hold of the routed strip, from the same final files as flat-timing
-FLAT_REPORT_DIR := $(BUILD)/flat_reports
+FLAT_REPORT_DIR := $(CHECKS_DIR)/flat_reports
 FLAT_REPORT_MODES := func shift
 FLAT_REPORT_THREADS := 4
 FLAT_REPORT_PATHS := 1000
@@ -18,12 +18,12 @@ flat-reports: $(FLAT_REPORT_DIR)/done
 
 # A flat session takes several GB, so the two corners of a mode run together and
 # the modes one after the other.
-$(FLAT_REPORT_DIR)/done: $(foreach level,$(FLAT_REPORT_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
+$(FLAT_REPORT_DIR)/done: $(foreach level,$(FLAT_REPORT_LEVELS),$(call final_file,$(level),def)) \
   flow/flat_reports.tcl flow/flat_reports_summary.py flow/flat_names.py \
   constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl
 	rm -rf $(FLAT_REPORT_DIR)
 	mkdir -p $(FLAT_REPORT_DIR)
-	python3 flow/flat_names.py $(BUILD)/pbc/final/pbc.v $(BUILD)/pbc/final/pbc.spef \
+	python3 flow/flat_names.py $(TOP_FINAL)/pbc.v $(TOP_FINAL)/pbc.spef \
 	  $(FLAT_REPORT_DIR)/pbc.v $(FLAT_REPORT_DIR)/pbc.spef
 	status=0; \
 	for mode in $(FLAT_REPORT_MODES); do \

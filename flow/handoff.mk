@@ -1,10 +1,10 @@
 # hand-off views of the routed strip for chip integration
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(CHECKS_DIR)/handoff
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
 HANDOFF_LEVELS := pbc pbc_lane pbc_packer
-HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).def)
+HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(call final_file,$(level),def))
 HANDOFF_FLAT_SCRIPTS := flow/handoff_flat.tcl flow/flat_names.py flow/view_sdc.py $(SDC_pbc) constraints/pbc_ports.tcl
 HANDOFF_VIEWS := $(HANDOFF_DIR)/pbc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pbc_$(corner).lib)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pbc.gds $(HANDOFF_DIR)/pbc.v \
@@ -21,9 +21,9 @@ handoff_flat = HANDOFF_THREADS=$(HANDOFF_THREADS) PARTITION_COUNT=6 STAGE_DIR=$(
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/done
 
-$(HANDOFF_DIR)/done: $(HANDOFF_FILES) $(HANDOFF_PORTS) $(BUILD)/pbc/final/pbc.def \
+$(HANDOFF_DIR)/done: $(HANDOFF_FILES) $(HANDOFF_PORTS) $(TOP_FINAL)/pbc.def \
   scripts/check_model.py scripts/check_abstract.py
-	python3 scripts/check_abstract.py $(HANDOFF_DIR)/pbc.lef $(BUILD)/pbc/final/pbc.def
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/pbc.lef $(TOP_FINAL)/pbc.def
 	python3 scripts/check_model.py $(foreach corner,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_DIR)/pbc_$(corner).lib $(HANDOFF_DIR)/work/ports_$(corner).txt)
 	touch $@
@@ -33,24 +33,24 @@ $(HANDOFF_DIR)/done: $(HANDOFF_FILES) $(HANDOFF_PORTS) $(BUILD)/pbc/final/pbc.de
 $(HANDOFF_DIR)/work/names.done: $(HANDOFF_LAYOUTS) $(HANDOFF_FLAT_SCRIPTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
-	python3 flow/flat_names.py $(BUILD)/pbc/final/pbc.v $(BUILD)/pbc/final/pbc.spef \
+	python3 flow/flat_names.py $(TOP_FINAL)/pbc.v $(TOP_FINAL)/pbc.spef \
 	  $(HANDOFF_DIR)/work/pbc.v $(HANDOFF_DIR)/work/pbc.spef
 	python3 flow/view_sdc.py $(SDC_pbc) > $(HANDOFF_DIR)/work/model.sdc
 	touch $@
 
-$(HANDOFF_DIR)/pbc.gds: $(BUILD)/pbc/final/pbc.gds $(HANDOFF_DIR)/work/names.done
+$(HANDOFF_DIR)/pbc.gds: $(TOP_FINAL)/pbc.gds $(HANDOFF_DIR)/work/names.done
 	cp $< $@
 
 $(HANDOFF_DIR)/pbc.v: $(HANDOFF_DIR)/work/names.done
-	cat $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).v) > $@
+	cat $(foreach level,$(HANDOFF_LEVELS),$(call final_file,$(level),v)) > $@
 
 $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/work/names.done
-	cp $(BUILD)/$*/final/$*.spef $@
+	cp $(call final_file,$*,spef) $@
 
 # The stamp line of the layout tool is dropped from the committed views, so
 # that they name no tool.
 $(HANDOFF_DIR)/pbc.lef: $(HANDOFF_DIR)/work/names.done flow/handoff_abstract.tcl
-	ROUTED=$(BUILD)/pbc/final/pbc.odb STAGE_DIR=$(HANDOFF_DIR) \
+	ROUTED=$(TOP_FINAL)/pbc.odb STAGE_DIR=$(HANDOFF_DIR) \
 	  $(call lay_out_to,flow/handoff_abstract.tcl,$(HANDOFF_DIR)/work/log_abstract.txt)
 	sed -i '1{/generated-by/d}' $@
 

@@ -185,17 +185,26 @@ def function_steps(args):
     return [
         # the top's function checks take longest, so they start first
         signoff_step("pbc", checks, OUT / "pbc-function", threads=4, memory=4),
-        Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py tests/test_power_sources.py"),
+        Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py "
+                            "tests/test_power_sources.py tests/test_reset_stage.py"),
         # committed cases equal what the generator writes now
         Step("cases-current",
              f"rm -rf {fresh} && mkdir -p {fresh}/tests {fresh}/rtl/common && "
              f"cp -r model {fresh}/ && cp tests/gen_cases.py {fresh}/tests/ && "
              f"cp rtl/common/pbc_pkg.sv {fresh}/rtl/common/ && "
-             f"python3 {fresh}/tests/gen_cases.py && diff -r {fresh}/tests/cases tests/cases"),
+             f"python3 {fresh}/tests/gen_cases.py && diff -r -x reset_stage {fresh}/tests/cases tests/cases"),
         signoff_step("pbc_packer", checks, OUT / "pbc_packer-function", threads=4, memory=3),
         signoff_step("pbc_lane", checks, OUT / "pbc_lane-function", threads=4, memory=3),
         Step("reset-four-state", "make reset-x-sim", threads=4, memory=2, locks=["scan"]),
         Step("index-simulation", "make index-sim", threads=4, memory=2),
+        Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
+        # release 1.1: the patched copy of the RTL and bench, which later steps read
+        Step("eco-source", "make eco-src synth-pbc-eco", threads=4, memory=2, locks=["eco-src"]),
+        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", threads=4, memory=4,
+                     after=["eco-source", "signoff-pbc_lane-" + checks.replace(",", "-")]),
+        Step("reset-four-state-eco", "make reset-x-sim ECO=1", threads=4, memory=2, after=["eco-source"],
+             locks=["scan-eco"]),
+        Step("reset-edge-rtl", "make reset-edge-rtl", threads=4, memory=2, after=["eco-source"]),
     ]
 
 
@@ -203,27 +212,48 @@ def flow_steps():
     steps = []
     gds = {level: f"flow-{level}-to-gds" for level in LEVELS}
 
+    final = {level: f"flow-{level}-routed" for level in LEVELS}
+
     # The partitions lay out side by side, the packer first since it takes longer,
-    # and each writes its views for the top.
+    # and each writes its views for the top. The GDS merge waits for nothing
+    # that reads the routed database, so it runs beside the views.
     for level in reversed(PARTITIONS):
         steps.append(Step(f"flow-{level}", f"make place-{level}", threads=8, memory=4, locks=[level],
                           critical=True))
-        steps.append(Step(gds[level], f"make gds-{level}", threads=4, memory=6,
+        steps.append(Step(final[level], f"make build/{level}/final/{level}.def", threads=4, memory=6,
                           after=[f"flow-{level}"], locks=[level], critical=True))
         steps.append(Step(f"flow-{level}-views", f"make views-{level}", threads=4, memory=4,
-                          after=[gds[level]], locks=[level], critical=True))
+                          after=[final[level]], locks=[level], critical=True))
+        steps.append(Step(gds[level], f"make gds-{level}", threads=2, memory=4,
+                          after=[final[level]], locks=[f"{level}-gds"]))
 
     # the top starts once both partitions' views exist
     steps.append(Step("flow-pbc", "make place-pbc", threads=4, memory=8,
                       after=[f"flow-{level}-views" for level in PARTITIONS], locks=["pbc"], critical=True))
     steps.append(Step("flow-pbc-global-route", "make route-pbc", threads=4, memory=8,
                       after=["flow-pbc"], locks=["pbc"], critical=True))
-    steps.append(Step(gds["pbc"], "make gds-pbc", threads=4, memory=10,
+    steps.append(Step(final["pbc"], "make build/pbc/final/pbc.def", threads=4, memory=10,
                       after=["flow-pbc-global-route"], locks=["pbc"], critical=True))
+    steps.append(Step(gds["pbc"], "make gds-pbc", threads=2, memory=6,
+                      after=[final["pbc"]] + [gds[part] for part in PARTITIONS], locks=["pbc-gds"]))
+
+    # release 1.1: the ECO on the routed top, its equivalence and its reset checks
+    steps.append(Step("eco-pbc", "make eco-pbc", threads=4, memory=8, after=[final["pbc"]],
+                      locks=["pbc-eco"]))
+    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco", threads=2, memory=6,
+                      after=["eco-pbc"] + [gds[part] for part in PARTITIONS], locks=["pbc-eco"]))
+    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", threads=4, memory=4, after=["eco-source"]))
+    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco", threads=4, memory=4,
+                      after=["eco-pbc", "equivalence-pbc_eco"], locks=["pbc-eco"]))
+    steps.append(Step("reset-stage-check", "make check-reset-stage check-reset-stage-1.0", memory=2,
+                      after=["eco-pbc", "equivalence-pbc_eco", final["pbc"]], locks=["pbc-eco"]))
+    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist", threads=4, memory=4,
+                      after=["eco-pbc", "eco-source"] + [final[part] for part in PARTITIONS], locks=["pbc-eco"]))
 
     # The floorplan checks are short and share the top's lock with the long
     # early sign-off, so they go ahead of it: behind it they were the last steps.
     steps.append(Step("floorplan-check", "make check-floorplan", after=["flow-pbc"], locks=["pbc"]))
+    steps.append(Step("floorplan-check-eco", "make check-floorplan ECO=1", after=["eco-pbc"], locks=["pbc-eco"]))
     steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", threads=2, memory=4,
                       after=["flow-pbc"], locks=["pbc"]))
 
@@ -231,9 +261,9 @@ def flow_steps():
     for level in reversed(LEVELS):
         threads, memory = (6, 16) if level == "pbc" else (4, 8)
         steps.append(signoff_step(level, "slack,routing", OUT / f"{level}-routed", threads=threads,
-                                  memory=memory, after=[gds[level]], critical=level == "pbc"))
+                                  memory=memory, after=[final[level]], critical=level == "pbc"))
     steps.append(Step("flat-timing", "make flat-timing", threads=MAKE_PINS["FLAT_THREADS"], memory=4,
-                      after=list(gds.values()), locks=["flat"]))
+                      after=list(final.values()), locks=["flat"]))
     steps.append(Step("target-checks", "make check-targets", after=["flat-timing"], locks=["flat"]))
 
     for level in LEVELS:
@@ -254,7 +284,9 @@ def flow_steps():
                           needs=[f"build/{level}/place/place.def"]))
 
     steps.append(Step("scan-simulation", "make scan-sim", threads=4, memory=4,
-                      after=list(gds.values()), locks=["scan"]))
+                      after=list(final.values()), locks=["scan"]))
+    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1", threads=4, memory=4,
+                      after=["eco-pbc"] + [final[part] for part in PARTITIONS], locks=["scan-eco", "pbc-eco"]))
     return steps
 
 
