@@ -11,15 +11,17 @@ only the requirements and the plan and reporting only faults with a failing case
 faults in rows V1 to V8. Every fix of these rows is now part of the Balalaika-PBC implementation
 plan or the Balalaika-PBC specification.
 
-Rows C1 to C6 are faults found in closure, in the routed strip's sign-off, flat timing and global
-route, and in the packer's RTL and the testbench. Their fixes are being made.
+Rows C1 to C9 are faults found in closure, in the routed strip's sign-off, flat timing, global
+route and IR drop, in the packer's RTL and the testbench, and in the scan check and the sign-off
+run. Release 1.0 (commit ``d21cf98``) carries every fix, and its release run, signoff_4, passes
+sign-off at every level. Parts of rows R9, R10, C1, C2 and C3 stay open as misses of the plan's
+targets that sign-off does not judge, each with its figure from the runs.
 
 The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
 older entry at a block start instead, which covers both failing cases.
 
 The last column names testbench runs by their ``+test`` argument (such as ``limits``), and run
-records and rows of the run table by their names (such as flat_2 and top-4). "Pending" marks a
-run that has not been recorded yet.
+records and rows of the run table by their names (such as signoff_4 and top-4).
 
 +-----+-------------------------------+----------+------------------------------+------------------+
 | id  | failing case                  | severity | fix                          | covered by       |
@@ -91,23 +93,31 @@ run that has not been recorded yet.
 |     | about 300 ps of insertion     |          | branches offset to published | pbc_lane_cts_1   |
 |     | against a 220 ps budget, the  |          | figures, partitions          | (245 ps          |
 |     | trunk about 280 ps rather     |          | publishing about 300 ps held | published) and   |
-|     | than 400, and ceilings alone  |          | within 15 ps with 40 ps of   | flat_2 (flat     |
-|     | let a lane sit at 220 ps and  |          | spread, and a stated skew    | clock report)    |
-|     | the packer at 120 ps.         |          | measure and split.           |                  |
+|     | than 400, and ceilings alone  |          | within 15 ps with 40 ps of   | signoff_4 (flat  |
+|     | let a lane sit at 220 ps and  |          | spread, and a stated skew    | clock report,    |
+|     | the packer at 120 ps.         |          | measure and split.           | skew 53.7 ps at  |
+|     |                               |          |                              | SS), with the    |
+|     |                               |          |                              | trunk open (C2)  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | R10 | A 12 um corridor cannot carry | high     | Record buses of 72 data bits | the top's global |
 |     | about 500 east-west nets      |          | carrying a record in two     | route and        |
 |     | (four 114-bit record buses,   |          | beats, scan links chained to | congestion map   |
 |     | 40 scan links, resets and     |          | 16 nets a cut, and a         | (runs            |
-|     | clock) on M4 and M6.          |          | corridor of about 16 um.     | pbc_place_1 and  |
-|     |                               |          |                              | pbc_place_2, row |
-|     |                               |          |                              | top-4)           |
+|     | clock) on M4 and M6.          |          | corridor of about 16 um.     | pbc_place_1,     |
+|     |                               |          |                              | pbc_place_2 and  |
+|     |                               |          |                              | pbc_route_3,     |
+|     |                               |          |                              | rows top-4 and   |
+|     |                               |          |                              | top-route-4),    |
+|     |                               |          |                              | open at 1,242    |
+|     |                               |          |                              | tracks over the  |
+|     |                               |          |                              | router's derated |
+|     |                               |          |                              | capacity         |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| R11 | A 2% IR share at the top      | medium   | Shares of 2.25% at the top   | run signoff_2    |
-|     | fails with 60 um bumps,       |          | and 0.75% in each partition, | (top 1.33%, lane |
-|     | because the macros alone draw |          | with 16 um pads for each     | 0.53%); the      |
-|     | 1.4 W/mm2 and the total is at |          | rail on a 50 um pitch        | packer's drop    |
-|     | least 2.25 W/mm2.             |          | feeding the M9 straps under  | pending          |
+| R11 | A 2% IR share at the top      | medium   | Shares of 2.25% at the top   | run signoff_4    |
+|     | fails with 60 um bumps,       |          | and 0.75% in each partition, | (top 1.80% on    |
+|     | because the macros alone draw |          | with 16 um pads for each     | VDD and 1.55% on |
+|     | 1.4 W/mm2 and the total is at |          | rail on a 50 um pitch        | VSS, lane 0.53%, |
+|     | least 2.25 W/mm2.             |          | feeding the M9 straps under  | packer 0.49%)    |
 |     |                               |          | them.                        |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | S1  | With one block parity bit, a  | high     | Every older insert and       | ``lanes``        |
@@ -125,12 +135,12 @@ run that has not been recorded yet.
 |     | packer context and mixes two  |          | whole list.                  |                  |
 |     | blocks in it.                 |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| S3  | Port delays counted from the  | high     | Port budgets count from the  | run signoff_2    |
-|     | clock port ignore about 600   |          | mean register clock arrival, | and the          |
-|     | ps of clock insertion, so a   |          | and the strip publishes the  | constraints      |
-|     | register clocked at 600 ps    |          | arrival that its neighbours  |                  |
-|     | cannot meet the 433 ps left   |          | must match.                  |                  |
-|     | before the L2 pins.           |          |                              |                  |
+| S3  | Port delays counted from the  | high     | Port budgets count from the  | run signoff_4    |
+|     | clock port ignore about 600   |          | mean register clock arrival, | (554.9 ps at SS  |
+|     | ps of clock insertion, so a   |          | and the strip publishes the  | and 358.2 ps at  |
+|     | register clocked at 600 ps    |          | arrival that its neighbours  | FF published)    |
+|     | cannot meet the 433 ps left   |          | must match.                  | and the          |
+|     | before the L2 pins.           |          |                              | constraints      |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | S4  | The pointer advances without  | high     | The wrap test comes before   | ``limits``       |
 |     | a test against the buffer     |          | allocation, and a region     |                  |
@@ -184,10 +194,10 @@ run that has not been recorded yet.
 |     | and hold the strip near 560   |          |                              |                  |
 |     | triangles per 1000 cycles.    |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| V3  | The constraints' comment      | medium   | Port budgets count from the  | runs flat_2      |
-|     | assumes registers clocked at  |          | measured mean arrival at     | (599.3 ps at SS  |
+| V3  | The constraints' comment      | medium   | Port budgets count from the  | run signoff_4    |
+|     | assumes registers clocked at  |          | measured mean arrival at     | (554.9 ps at SS  |
 |     | 600 ps at SS, where the       |          | every corner; the figure     | published) and   |
-|     | published partition figure    |          | given to the neighbours is   | signoff_2        |
+|     | published partition figure    |          | given to the neighbours is   | the constraints  |
 |     | gives at most 545 ps, so the  |          | published with the top tree. |                  |
 |     | outside budgets quoted to the |          |                              |                  |
 |     | neighbours are 55 ps off.     |          |                              |                  |
@@ -221,50 +231,53 @@ run that has not been recorded yet.
 |     | where one word a cycle        |          |                              |                  |
 |     | carries about 1.8.            |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| C1  | The partitions' ungated port  | high     | Always-enabled gates of the  | run              |
-|     | registers hang on leaves of   |          | same kind ahead of each      | partitions_3;    |
-|     | the ungated tree, where a     |          | group of up to eight ungated | sign-off of both |
-|     | buffer stands in the place of |          | port registers, before the   | partitions       |
-|     | the clock gate that most      |          | tree. The ECO swaps hold     | passes           |
-|     | registers sit behind. They    |          | cells for buffers on narrow  | (signoff_3)      |
-|     | were clocked up to 10.5 ps    |          | windows and runs in rounds   |                  |
-|     | from the mean at SS and 11.0  |          | on the extracted wires. The  |                  |
-|     | ps at FF, which left their    |          | packer's offsets stay up to  |                  |
-|     | paths a window of 7 to 20 ps  |          | 11.6 ps at SS on registers   |                  |
-|     | between setup at SS and hold  |          | behind inferred gates.       |                  |
-|     | at FF. Sign-off found the     |          |                              |                  |
-|     | lane 0.09 ps short of setup   |          |                              |                  |
+| C1  | The partitions' ungated port  | high     | Always-enabled gates of the  | runs             |
+|     | registers hang on leaves of   |          | same kind ahead of each      | partitions_3     |
+|     | the ungated tree, where a     |          | group of up to eight ungated | (offsets) and    |
+|     | buffer stands in the place of |          | port registers, before the   | signoff_4 (both  |
+|     | the clock gate that most      |          | tree. The ECO swaps hold     | partitions pass, |
+|     | registers sit behind. They    |          | cells for buffers on narrow  | setup +1.43 and  |
+|     | were clocked up to 10.5 ps    |          | windows and runs in rounds   | +5.79 ps, hold   |
+|     | from the mean at SS and 11.0  |          | on the extracted wires. The  | +3.21 and +0.49  |
+|     | ps at FF, which left their    |          | packer's code data registers | ps)              |
+|     | paths a window of 7 to 20 ps  |          | behind inferred gates stay   |                  |
+|     | between setup at SS and hold  |          | 11.6 ps from the mean at SS, |                  |
+|     | at FF. Sign-off found the     |          | 1.6 ps over the aim of 10    |                  |
+|     | lane 0.09 ps short of setup   |          | ps, and remain open.         |                  |
 |     | and the packer 3.5 ps short   |          |                              |                  |
 |     | of setup and 0.2 ps of hold.  |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | C2  | The trunk from clk to the     | high     | An own trunk along the       | runs             |
 |     | partition pins is 337.6 to    |          | corridor was built and       | pbc_trunk_1,     |
-|     | 349.7 ps at SS against 300    |          | routed: its pins matched     | pbc_trunk_2 and  |
-|     | ps, because the tree builder  |          | within 5.2 ps but came to    | signoff_4;       |
-|     | matches the arrival of the    |          | 337.9 to 343.1 ps, and the   | pending target   |
-|     | top's 29,000 registers. The   |          | top's registers behind it    | misses           |
+|     | 349.7 ps at SS against 300    |          | routed. Its pins matched     | pbc_trunk_2 and  |
+|     | ps, because the tree builder  |          | within 5.2 ps but came to    | signoff_4 (open, |
+|     | matches the arrival of the    |          | 337.9 to 343.1 ps, and the   | listed target    |
+|     | top's 29,000 registers. The   |          | top's registers behind it    | misses)          |
 |     | top's tree moved by up to 40  |          | broke the 650 ps limit, so   |                  |
 |     | ps between builds.            |          | the builder's tree stays. In |                  |
 |     |                               |          | the release it gives 286.0   |                  |
 |     |                               |          | to 308.4 ps, three branches  |                  |
-|     |                               |          | over by up to 8.4 ps, and    |                  |
-|     |                               |          | moves by up to 18.4 ps with  |                  |
-|     |                               |          | the placement density; both  |                  |
-|     |                               |          | listed.                      |                  |
+|     |                               |          | over by 2.9 to 8.4 ps, and   |                  |
+|     |                               |          | it moves by up to 18.4 ps    |                  |
+|     |                               |          | with the placement density.  |                  |
+|     |                               |          | Both stay open as listed     |                  |
+|     |                               |          | misses.                      |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-| C3  | The top's global route ends   | medium   | The write pins and the L2    | run pbc_route_3  |
-|     | 289 tracks over capacity on   |          | pins below them spread at    |                  |
-|     | 288 gcell edges, 33 short of  |          | five tracks over 70 um. No   |                  |
-|     | tracks, in the corridor by    |          | edge is short of tracks; the |                  |
-|     | the L2 pins, because the      |          | derated capacity stays       |                  |
-|     | packer's 292 write pins and   |          | exceeded in the distributor  |                  |
-|     | the L2 pins below them are    |          | region.                      |                  |
-|     | packed into about 28 um.      |          |                              |                  |
+| C3  | The top's global route ends   | medium   | The write pins and the L2    | runs pbc_route_3 |
+|     | 289 tracks over capacity on   |          | pins below them spread at    | and signoff_4,   |
+|     | 288 gcell edges, 33 short of  |          | five tracks over 70 um. No   | row top-route-4  |
+|     | tracks, in the corridor by    |          | edge is short of tracks. The |                  |
+|     | the L2 pins, because the      |          | router's derated capacity    |                  |
+|     | packer's 292 write pins and   |          | stays exceeded, most of it   |                  |
+|     | the L2 pins below them are    |          | in the distributor region,   |                  |
+|     | packed into about 28 um.      |          | by 1,242 tracks in the       |                  |
+|     |                               |          | release layout, and remains  |                  |
+|     |                               |          | open.                        |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | C4  | The packer reads arrays of    | low      | A checker bound into the     | make index-sim   |
-|     | five entries with 3-bit lane  |          | header buffer and the write  |                  |
-|     | indices. The indices never    |          | port, run on every committed |                  |
-|     | pass 4, but a change that let |          | case by make index-sim in CI |                  |
+|     | five entries with 3-bit lane  |          | header buffer and the write  | (all 11 cases    |
+|     | indices. The indices never    |          | port, run on every committed | pass in          |
+|     | pass 4, but a change that let |          | case by make index-sim in CI | signoff_4)       |
 |     | them would go unseen. Sign-   |          | and make signoff. It fails   |                  |
 |     | off's design check refuses a  |          | the workload case on an RTL  |                  |
 |     | bench that binds into the     |          | copy whose lane index        |                  |
@@ -284,7 +297,7 @@ run that has not been recorded yet.
 | C6  | The testbench fails a strip   | medium   | The bench rule is removed;   | the eleven bench |
 |     | whose l2_addr or l2_data      |          | the bench reads the two      | runs at every    |
 |     | change while no write is      |          | buses only in a write.       | level            |
-|     | made, which the interface     |          |                              | (signoff_3)      |
+|     | made, which the interface     |          |                              | (signoff_4)      |
 |     | leaves free.                  |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | C7  | Once the partitions pass      | high     | M8 and M9 carry no signals   | runs signoff_3   |
@@ -300,9 +313,9 @@ run that has not been recorded yet.
 | C8  | The partitions' always-       | medium   | A gate whose ENA is held at  | tests of the     |
 |     | enabled port gates hold SE    |          | 1 passes the clock in shift; | scan script;     |
 |     | low, and the scan check       |          | the check now accepts it,    | make scan-sim    |
-|     | wanted every clock gate's SE  |          | and fails a gate held shut.  |                  |
-|     | on scan_en, so CI's scan      |          | Every chain shifts in        |                  |
-|     | simulation failed.            |          | simulation.                  |                  |
+|     | wanted every clock gate's SE  |          | and fails a gate held shut.  | (every level     |
+|     | on scan_en, so CI's scan      |          | Every chain shifts in        | passes in        |
+|     | simulation failed.            |          | simulation.                  | signoff_4)       |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | C9  | From a clean checkout, make   | medium   | make signoff builds the      | run signoff_4    |
 |     | signoff built the hand-off    |          | hand-off views while the     |                  |

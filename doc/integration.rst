@@ -170,10 +170,11 @@ driving cell on ``clk``, so their clock latency is that of the tree alone.
 Reset
 -----
 
-``rst_n`` is active low and asserted asynchronously. It must be held low for at least one cycle
-of ``clk``, with the clock running. It clears the two-stage synchronizer in the corridor, whose
-two flip-flops are the only ones with an asynchronous clear and stay off the scan chains. The
-release is timed as a path of 833 ps from the pin, with no hold or removal check.
+``rst_n`` is active low and may fall at any time, asynchronously to ``clk``. It must be held low
+at three rising edges of ``clk`` or more, with the clock running, so that both readies are low
+before it rises. A shorter pulse still resets the strip, as described below. It clears the two-stage synchronizer in
+the corridor, whose two flip-flops are the only ones with an asynchronous clear and stay off the
+scan chains. The release is timed as a path of 833 ps from the pin, with no hold or removal check.
 
 After the synchronizer releases, a counter holds every level in reset for 32 cycles and then
 releases all of them at the same edge. ``tiler_ready`` and ``l2_ready`` rise at the 34th rising
@@ -182,11 +183,21 @@ cycles after ``rst_n`` rises. A fall of ``rst_n`` during the stretch starts it a
 loses every open block and every outstanding L2 credit, and the tiler must start its blocks
 again.
 
-``tiler_ready``, ``l2_ready`` and ``l2_valid`` fall at the first rising edge after ``rst_n``
-falls, because their registers take the synchronizer's output directly. A fall of ``rst_n`` that
-is not aligned to ``clk`` can therefore leave these three outputs metastable for that cycle. The
-chip should drive ``rst_n`` from a register on ``clk``, or its neighbours must take those outputs
-as unknown in the cycle in which ``rst_n`` falls.
+The synchronizer's output is registered once more by a scan flip-flop without a clear
+(``open_q``), and the port registers and the reset tree take that copy. ``tiler_ready``,
+``l2_ready`` and ``l2_valid`` fall together at the second rising edge after ``rst_n`` falls, or at
+the third when the fall lands within the setup time of ``open_q``, one edge before the logic
+behind them enters reset. ``l2_valid`` is never high while ``l2_ready`` is low. No gate follows a
+port register and no port register has an asynchronous clear, so every output changes only after
+a rising edge of ``clk`` and the neighbours need no precaution in the cycle in which ``rst_n``
+falls. A reset of one or two cycles can end before the readies fall, and a beat or credit pulse in
+the first cycle after ``rst_n`` rises is then lost. Held low at three rising edges or more,
+``rst_n`` rises only after both readies are low.
+
+This is the reset of release 1.1, an ECO of the release 1.0 top. In release 1.0 (commit
+``d21cf98``) the port registers took the synchronizer's output directly, so the three outputs fell
+one edge earlier and a fall of ``rst_n`` near a rising edge could leave them metastable for a
+cycle.
 
 
 Scan

@@ -42,8 +42,9 @@ port             dir  width  edge                   budget outside             r
                              quarter
 ===============  ===  =====  =====================  =========================  ============
 
-``rst_n`` is asserted without the clock, and its release must reach the synchronizer within one
-cycle. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` and is not registered.
+``rst_n`` can fall at any time, asynchronously to ``clk``, and its release must reach the
+synchronizer within one cycle. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` and is not
+registered.
 
 
 Partition ports
@@ -257,7 +258,10 @@ Tiler stream and distributor
 +------------------------------------------+-------------------------------------------------------+
 | ``tiler_valid`` high in the first cycle  | The beat is not taken while ``tiler_ready`` is low,   |
 | after ``rst_n`` rises                    | and is taken in the first cycle with ``tiler_ready``  |
-|                                          | high if it is still presented.                        |
+|                                          | high if it is still presented. After a reset of one   |
+|                                          | or two cycles ``tiler_ready`` can still be high in    |
+|                                          | that cycle (see Reset), and a beat transferred then   |
+|                                          | is lost.                                              |
 +------------------------------------------+-------------------------------------------------------+
 
 Lanes
@@ -324,7 +328,11 @@ Packer and L2 port
 | one cycle                                | one, which is spent no earlier than the next cycle.   |
 +------------------------------------------+-------------------------------------------------------+
 | an ``l2_credit`` pulse in the first      | It is ignored while ``l2_ready`` is low, and counted  |
-| cycle after ``rst_n`` rises              | in the first cycle with ``l2_ready`` high.            |
+| cycle after ``rst_n`` rises              | in the first cycle with ``l2_ready`` high. After a    |
+|                                          | reset of one or two cycles ``l2_ready`` can still be  |
+|                                          | high in that cycle, and the pulse is counted and then |
+|                                          | lost with every outstanding credit when ``l2_ready``  |
+|                                          | falls.                                                |
 +------------------------------------------+-------------------------------------------------------+
 | two blocks whose regions cover the same  | The strip does not test regions for overlap. They     |
 | words                                    | overlap after a wrap or a base write, or when the     |
@@ -342,14 +350,16 @@ Resets in traffic
 +------------------------------------------+-------------------------------------------------------+
 | case                                     | outcome                                               |
 +==========================================+=======================================================+
-| ``rst_n`` falling in a cycle in which a  | The beat is taken and lost with every open block.     |
-| beat is transferred                      |                                                       |
+| ``rst_n`` falling in a cycle in which a  | The beat is taken and lost with every open block, and |
+| beat is transferred                      | so is every beat transferred after it until           |
+|                                          | ``tiler_ready`` falls.                                |
 +------------------------------------------+-------------------------------------------------------+
-| ``rst_n`` falling while writes are       | A write shown with ``l2_valid`` in the cycle in which |
-| queued in the strip or shown on the L2   | ``rst_n`` falls is a write. From the first rising     |
-| pins                                     | edge after the fall, ``l2_valid`` and ``l2_ready``    |
-|                                          | are low. Every write still queued in the strip is     |
-|                                          | dropped, and none is sent after the reset.            |
+| ``rst_n`` falling while writes are       | Every cycle with ``l2_valid`` high before             |
+| queued in the strip or shown on the L2   | ``l2_valid`` and ``l2_ready`` fall, at the second     |
+| pins                                     | rising edge after the fall of ``rst_n`` or the third  |
+|                                          | (see Reset), is a write. From that edge both are low. |
+|                                          | Every write still queued in the strip is dropped, and |
+|                                          | none is sent after the reset.                         |
 +------------------------------------------+-------------------------------------------------------+
 | ``l2_ready`` falling during a burst of   | ``l2_ready`` falls only at a reset, at the same edge  |
 | writes                                   | as ``l2_valid``. A write shown in its last cycle high |
@@ -422,13 +432,30 @@ same cycle, so no level ever sees a transfer from a neighbour that is out of res
 still in it. ``tiler_ready`` and ``l2_ready`` rise no earlier than 34 cycles after ``rst_n``
 rises, two cycles for the synchronizer and 32 for the stretch.
 
+The fall of ``rst_n`` clears the synchronizer at once, and a flip-flop without a clear
+(``open_q``) registers its output, so that the port registers and the reset tree take a copy that
+has had a cycle to settle. ``tiler_ready``, ``l2_ready`` and ``l2_valid`` fall together at the
+second rising edge after ``rst_n`` falls, or at the third when the fall lands within the setup
+time of ``open_q``. Either way they fall one edge before the logic behind them enters reset, and
+``l2_valid`` is never high while ``l2_ready`` is low. Every output of the strip changes only after
+a rising edge of ``clk``, because no gate follows a port register and no port register has an
+asynchronous clear.
+
+A reset of one or two cycles can end before the readies fall. A beat transferred or a credit pulse
+counted in the first cycle after ``rst_n`` rises is then lost with the reset. With ``rst_n`` low
+at three rising edges or more, both readies are low before it rises.
+
+These edges are those of release 1.1. In release 1.0 (commit ``d21cf98``) the port registers and
+the reset tree took the synchronizer's output directly, so the readies, ``l2_valid`` and the reset
+tree fell one edge earlier. The release edges are the same in both.
+
 ===========  ======================================  ==========================================
 interface    while in reset                          after release
 ===========  ======================================  ==========================================
-tiler        ``tiler_ready`` low from the first      configuration table at reset values,
-             clock edge after ``rst_n`` falls until  pointer at buffer base 0, every tag
-             the cycle after the release, no beat    closed, error count 0, blocks numbered
-             taken                                   from 0
+tiler        ``tiler_ready`` low from the second     configuration table at reset values,
+             rising edge after ``rst_n`` falls (or   pointer at buffer base 0, every tag
+             the third, as above) until the cycle    closed, error count 0, blocks numbered
+             after the release, no beat taken        from 0
 L2           ``l2_ready`` and ``l2_valid`` low,      the slice grants its full count, and no
              credit count 0, ``l2_credit`` ignored   word of a block opened before the reset
                                                      is written
@@ -440,12 +467,12 @@ writes       ``wr_valid`` and ``wr_credit`` low      ``WR_CREDITS`` in the packe
                                                      output queue empty
 ===========  ======================================  ==========================================
 
-Each partition's ``rst_n`` comes from a register of the top's reset tree, which falls at the first
-rising edge after ``rst_n`` falls at the strip's pin. A partition's valid and credit outputs are
-low from the next edge, except the lane's ``code_valid``, which comes from the lane's own
-registered copy of ``rst_n`` and is low one edge later. The corridor stage between the lane and
-the packer is in reset by then, so no beat crosses. Every register of the reset tree rises at the
-same edge at the release.
+Each partition's ``rst_n`` comes from a register of the top's reset tree, which falls at the same
+edge as the readies, the second rising edge after ``rst_n`` falls at the strip's pin (or the
+third). A partition's valid and credit outputs are low from the next edge, except the lane's
+``code_valid``, which comes from the lane's own registered copy of ``rst_n`` and is low one edge
+later. The corridor stage between the lane and the packer is in reset by then, so no beat crosses.
+Every register of the reset tree rises at the same edge at the release.
 
 Every block open at the reset is lost, and so is every outstanding L2 credit. Writes of blocks
 that opened before the reset may or may not have reached the L2 slice. After the reset the tiler

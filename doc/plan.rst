@@ -142,12 +142,25 @@ Reset
 -----
 
 ``rst_n`` enters at the west edge and is synchronized by the two stages of ``pbc_sync``, which
-assert asynchronously and release on the clock. A counter then holds every level in reset for
-``RESET_STRETCH`` (32) cycles. The reset tree is registered, with one flip-flop driving the
-``rst_n`` pin of each partition and others driving the top logic, and every branch releases in
-the same cycle. Every control flip-flop resets synchronously, because the kit's scan flip-flops
-have no asynchronous clear. ``pbc_sync`` is the only exception, and its two flip-flops stay out of
-the scan chains. Data flip-flops that are always written before they are read have no reset.
+assert asynchronously and release on the clock. Since ``rst_n`` may fall anywhere in the cycle, one
+more flip-flop (``open_q``) registers the synchronizer's output, and the port registers of
+``tiler_ready``, ``l2_ready`` and ``l2_valid`` and every register of the reset tree take that copy.
+Both fall at the second rising edge after ``rst_n`` falls (the third when the fall lands within the
+setup time of ``open_q``), one edge before the logic behind the ports enters reset. The stretch
+counter takes the synchronizer's output itself, because the reset tree stands between it and every
+partition. It holds every level in reset for ``RESET_STRETCH`` (32) cycles. The reset tree is
+registered, with one flip-flop driving the ``rst_n`` pin of each partition and others driving the
+top logic, and every branch releases in the same cycle.
+
+Every control flip-flop resets synchronously, because the kit's scan flip-flops have no
+asynchronous clear. ``pbc_sync`` is the only exception, and its two flip-flops stay out of the
+scan chains. ``open_q`` has no reset and is a scan flip-flop on a chain like the rest. Data
+flip-flops that are always written before they are read have no reset.
+
+``open_q`` is the ECO of release 1.1 on the release 1.0 top. In release 1.0 (commit ``d21cf98``)
+the port registers and the reset tree took the synchronizer's output directly and fell one edge
+earlier, so a fall of ``rst_n`` near a rising edge could leave the three port outputs metastable
+for a cycle.
 
 
 Scan and clock gating

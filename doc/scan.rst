@@ -7,9 +7,11 @@ so each flop in a chain inverts the data it shifts. Each partition has four chai
 has eight. Top chain ``k`` and ``k + 4`` (``k`` from 0 to 3) pass partition chain ``k`` of every
 other partition from west to east, starting at lane 0 and lane 1 respectively, and then return
 through the top's own corridor and region flops to the west pins. The two flops of the reset
-synchronizer keep their asynchronous clear and stay off the chains. ``scan_en`` is never
-registered. It is buffered from its pin to the SE pin of every scan flop and to the test enable
-of every clock gate, so shift and capture follow the pin in the same cycle.
+synchronizer keep their asynchronous clear and stay off the chains. The flop that registers the
+synchronizer's output in release 1.1 (``open_q``) has no clear and is on a top chain like the
+others. ``scan_en`` is never registered. It is buffered from its pin to the SE pin of every scan
+flop and to the test enable of every clock gate, so shift and capture follow the pin in the same
+cycle.
 
 Two simulations check this on the placed netlists and the reset behaviour on the RTL. Both run in
 the four-state simulator named in ``tools/``.

@@ -309,19 +309,28 @@ The packer starts with ``WR_CREDITS`` (8).
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. A low pulse of
-one clock cycle or more resets the strip. The top holds every level in reset for ``RESET_STRETCH``
-(32) cycles after the synchronizer releases, then releases the partitions and the top logic
-together. While a level is in reset, its valid and credit outputs are low. ``tiler_ready`` and
-``l2_ready`` are low from the first clock edge after ``rst_n`` falls, one edge before the logic
-behind them enters reset, until the cycle after that release, so no port
-accepts a transfer while the logic behind it is in reset. A reset loses every block in the strip,
-closes every tag, restores every register of the configuration table to its reset value, sets the
-region pointer to the reset buffer base (0), clears the protocol error count, and loses every
-outstanding L2 credit. Writes of blocks that opened before the reset may or may not have reached
-the L2 slice, and none is sent after it. The L2 slice must return every credit within
-``RESET_STRETCH`` cycles of the write that spent it, so that no credit of an old write arrives
-after ``l2_ready`` rises again.
+``rst_n`` can fall at any time in the clock cycle. It clears a two-stage synchronizer
+asynchronously and is released through it. A low pulse of one clock cycle or more resets the
+strip. The top holds every level in reset for ``RESET_STRETCH`` (32) cycles after the synchronizer
+releases, then releases the partitions and the top logic together. While a level is in reset, its
+valid and credit outputs are low.
+
+``tiler_ready``, ``l2_ready`` and ``l2_valid`` fall together at the second rising edge of ``clk``
+after ``rst_n`` falls, or at the third when the fall comes within the setup time of the flip-flop
+that registers the synchronizer's output. That is one edge before the logic behind them enters
+reset. The readies stay low until the cycle after the release, so no port accepts a transfer while
+the logic behind it is in reset. A beat taken or a credit counted before the readies fall is lost
+with the reset. After a pulse of one or two cycles this can include the first cycle after ``rst_n``
+rises, whereas with ``rst_n`` low at three rising edges or more both readies are low before it
+rises. This describes release 1.1. In release 1.0 (commit ``d21cf98``) the three outputs fell one
+edge earlier.
+
+A reset loses every block in the strip, closes every tag, restores every register of the
+configuration table to its reset value, sets the region pointer to the reset buffer base (0),
+clears the protocol error count, and loses every outstanding L2 credit. Writes of blocks that
+opened before the reset may or may not have reached the L2 slice, and none is sent after it. The L2
+slice must return every credit within ``RESET_STRETCH`` cycles of the write that spent it, so that
+no credit of an old write arrives after ``l2_ready`` rises again.
 
 
 Latencies
