@@ -1,6 +1,7 @@
 include flow/platform.mk
 include flow/settings.mk
 include tools/tools.mk
+include tools/eco.mk
 
 BUILD ?= build
 STAMP := python3 flow/stamp.py

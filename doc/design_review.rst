@@ -17,6 +17,12 @@ run. Release 1.0 (commit ``d21cf98``) carries every fix, and its release run, si
 sign-off at every level. Parts of rows R9, R10, C1, C2 and C3 stay open as misses of the plan's
 targets that sign-off does not judge, each with its figure from the runs.
 
+Rows E1 to E6 cover release 1.1, the reset port stage made as an ECO on the release 1.0 top.
+Row E1 is the fault that started it. A review given only the specification, the fault, the fix
+and the plan worked falls of ``rst_n`` at several points of a cycle, short and back-to-back
+resets, scan and the clock tree through the fix, and reported rows E2 to E4 and E6. Row E5 was
+found by the testbench. Release 1.1 carries the fixes of rows E2, E4, E5 and E6.
+
 The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
 older entry at a block start instead, which covers both failing cases.
 
@@ -323,3 +329,57 @@ records and rows of the run table by their names (such as signoff_4 and top-4).
 |     | off, whose rebuilt check then |          | before the top.              |                  |
 |     | found no built abstract.      |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
+| E1  | rst_n falls close to a rising | high     | Release 1.1: open_q, a scan  | reset_edge; the  |
+|     | edge. The synchronizer's      |          | flip-flop without a clear,   | reset stage      |
+|     | output falls with it, and the |          | registers the synchronizer's | check; run eco_1 |
+|     | port registers of             |          | output, and the port         |                  |
+|     | tiler_ready, l2_ready and     |          | registers and leaves take    |                  |
+|     | l2_valid and the reset leaves |          | open_q. The ports fall at    |                  |
+|     | sample it, so they can stay   |          | the second edge after rst_n  |                  |
+|     | metastable for a cycle: an L2 |          | falls.                       |                  |
+|     | write taken, a tiler beat     |          |                              |                  |
+|     | dropped.                      |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| E2  | A fall of rst_n in the setup  | high     | release_q is cleared by      | the reset stage  |
+|     | window of an edge: open_q     |          | open_q as well. Only open_q  | check (open_q    |
+|     | resolves to 1 and release_q,  |          | and the stretch counter      | and stretch_q    |
+|     | which also took the           |          | sample the synchronizer, and | only); run eco_1 |
+|     | synchronizer, to 0. A leaf    |          | the counter reaches a leaf   |                  |
+|     | then falls one edge before    |          | only through release_q.      |                  |
+|     | the ports, and the logic      |          |                              |                  |
+|     | enters reset at the edge at   |          |                              |                  |
+|     | which a port still takes a    |          |                              |                  |
+|     | beat.                         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| E3  | The readies rise at the       | none     | No fault. The port registers | reset_mid (rise  |
+|     | fourth edge after rst_n       |          | are cleared by their own     | no earlier than  |
+|     | rises, 31 edges before the    |          | unit's leaf, so they stay    | edge 35)         |
+|     | logic is released, so beats   |          | low until the release, as in |                  |
+|     | and credits are taken by      |          | release 1.0.                 |                  |
+|     | logic in reset.               |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| E4  | open_q is placed next to the  | medium   | Measured in the ECO stage:   | run eco_1        |
+|     | synchronizer and reaches the  |          | the paths from open_q end    | (open_q_SS.txt)  |
+|     | L2 port at the east end, so   |          | with 131.6 ps of setup slack |                  |
+|     | the time left for a           |          | or more at SS (tiler_ready's |                  |
+|     | metastable open_q to settle   |          | register), 339.7 ps at the   |                  |
+|     | is not a whole cycle and was  |          | L2 port registers.           |                  |
+|     | not known.                    |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| E5  | A reset of one cycle, or of   | medium   | The integration notes ask    | reset_mid        |
+|     | two when the fall lands in    |          | for rst_n low at three       | (one-cycle       |
+|     | open_q's setup window, ends   |          | rising edges or more. A      | resets)          |
+|     | before the readies fall, so a |          | shorter pulse still resets   |                  |
+|     | beat taken in the first cycle |          | the strip, and the           |                  |
+|     | after rst_n rises is lost     |          | specification states the     |                  |
+|     | with the reset.               |          | loss. The bench presents     |                  |
+|     |                               |          | such a beat again and logs   |                  |
+|     |                               |          | it.                          |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| E6  | The specification and the     | low      | Both documents give the 1.1  | none needed      |
+|     | integration notes still give  |          | edges, and the rule is       |                  |
+|     | the first edge, and ask the   |          | withdrawn.                   |                  |
+|     | chip to drive rst_n from a    |          |                              |                  |
+|     | register on clk.              |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+

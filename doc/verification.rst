@@ -257,6 +257,74 @@ credit pulse sent in the first cycle with ``l2_ready`` high is checked by the gr
 L2 slice model above.
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes the reset edges of the top, and its bench changes with it. Both changes are
+patches in ``eco/``, applied by ``make eco-src`` to a copy of the frozen RTL, bench and cases in
+``build/pbc_eco/src``, and the release 1.1 configuration runs the bench from that copy.
+
+===========================  ====================================================================
+check or run                 release 1.1
+===========================  ====================================================================
+reset levels                 ``tiler_ready``, ``l2_ready`` and ``l2_valid`` are low from the
+                             second rising edge after ``rst_n`` falls until the release, and
+                             the rise is as in release 1.0. The levels are sampled 1 ps after
+                             each edge.
+outputs at edges only        A change of any of the three outputs at a time other than a rising
+                             edge of ``clk`` fails the run.
+first beat after a short     A beat taken at or before the second edge after ``rst_n`` fell is
+reset                        lost with the reset. The bench presents it again after the release
+                             and prints a line for it (twice in ``reset_mid``).
+``+test=reset_edge``         seven resets in mid-traffic, each with a beat and an L2 write in
+                             flight, with ``rst_n`` falling 1, 3, 200, 400 and 600 ps after a
+                             rising edge and 3 and 1 ps before one. No beat or write may be
+                             taken from the edge at which the ports fall until the release,
+                             and at least one reset must show all three outputs still high
+                             after the first edge.
+===========================  ====================================================================
+
+The ``R`` record takes two more fields, ``R <cycles> <offset> <window>``: the bench drops
+``rst_n`` ``offset`` ps after a rising edge (before the next one when negative) in the first
+cycle with a beat and a write in flight, once at most ``window`` beats remain before the record.
+The beats left are lost with the reset. The model ignores the two fields.
+
+The four-state reset simulation holds ``rst_n`` low for three edges and judges values from the
+fourth edge, since the reset reaches a partition's ports one edge later than in release 1.0.
+
+Zero-delay simulation always gives the second edge, so the third edge of a fall inside the setup
+window of ``open_q``, and metastability itself, are not shown by any run. The settling time is
+taken from timing instead (``runs/eco_1.rst``). The netlist runs use the kit's functional cell
+models from an unknown state, without timing.
+
+``make reset-edge-rtl`` runs every case of the copy on the patched RTL, and
+``make reset-edge-netlist`` runs ``reset_edge`` on the ECO's routed netlist with the partitions'
+netlists. The reset stage check (``make check-reset-stage``) lists every flip-flop whose data
+input reaches the synchronizer's output through logic alone, and fails if one of them reaches a
+port or a partition's ``rst_n`` with no register between. ``make check-reset-stage-1.0`` passes
+only if the check fails on release 1.0's synthesized and routed netlists, on its three port
+registers and six partition leaves.
+
+The bench changes were seen to fail on these inputs:
+
+=============================================================  ===================================
+input                                                          result
+=============================================================  ===================================
+release 1.0's RTL, ``reset_edge``                              ``l2_ready`` fell at edge 1 (7
+                                                               times), and the coverage check
+release 1.0's RTL, ``reset_mid``, ``random_1`` and             the reset level check
+``random_2``
+``l2_ready`` gated by the synchronizer's output                an output changed 1, 3, 200 and
+                                                               400 ps after an edge; the level
+                                                               check; ``l2_valid`` while
+                                                               ``l2_ready`` is low
+one more flip-flop ahead of the port registers (ports fall     the level check; a tiler beat
+at the third edge)                                             taken at edge 3
+``l2_ready`` and ``l2_valid`` ignoring ``port_open``           an L2 write taken at edge 3
+release 1.0's routed netlist, ``reset_edge``                   ``l2_ready`` fell at edge 1
+=============================================================  ===================================
+
+
 Throughput
 ----------
 

@@ -60,18 +60,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=sequential",
-      "+test=limits",
-      "+test=errors",
-      "+test=config",
-      "+test=lanes",
-      "+test=credits_scarce",
-      "+test=credits_bursty",
-      "+test=reset_mid",
-      "+test=reset_edge",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=sequential +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=limits +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=errors +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=config +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=lanes +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=credits_scarce +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=credits_bursty +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=reset_mid +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=reset_edge +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=random +seed=1 +case_dir=build/pbc_eco/src/tests/cases",
+      "+test=random +seed=2 +case_dir=build/pbc_eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,7 +15,7 @@ def main(argv):
     netlist, top, port, output = argv[1:5]
     with open(netlist) as handle:
         text = handle.read()
-    start = re.search(rf"^module {re.escape(top)} \(", text, re.M)
+    start = re.search(rf"^module {re.escape(top)} ?\(", text, re.M)
     if not start:
         sys.exit(f"drop_port: no module {top} in {netlist}")
     header_end = text.index(");", start.end())

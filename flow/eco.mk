@@ -66,11 +66,13 @@ $(ECO_DIR)/final/pbc.gds: $(ECO_DIR)/final/pbc.def $(TOP_PARTITION_GDS) flow/gds
 	  -r flow/gds_merge.py > $(ECO_DIR)/final/gds_log.txt 2>&1 $(call show_failure,$(ECO_DIR)/final/gds_log.txt)
 	tail -n 3 $(ECO_DIR)/final/gds_log.txt
 
-# equivalence with the patched RTL: its synthesis, and the ECO's routed netlist
-# with scan held off. The routed netlist descends from release 1.0's synthesis,
-# whose stage hints name its gates; with the patched synthesis's hints the
-# checker paired no registers and gave no answer in 884 s.
-$(ECO_DIR)/equiv/report.json $(ECO_DIR)/equiv_final/report.json: RTL_pbc = $(RTL_pbc_eco)
+# equivalence with the patched RTL's synthesis, which is itself proved equal to
+# the patched RTL; the ECO's routed netlist is compared with it, scan held off
+# and the scan outputs taken off both. Against the RTL's own reference the
+# checker paired no registers and gave no answer in 884 s, since the routed
+# netlist descends from release 1.0's synthesis and neither set of stage hints
+# names both sides.
+$(ECO_DIR)/equiv/report.json: RTL_pbc = $(RTL_pbc_eco)
 
 $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/synth/pbc.v
 	rm -rf $(ECO_DIR)/equiv
@@ -81,12 +83,19 @@ $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/synth/pbc.v
 	$(call equiv_job,pbc,$(ECO_DIR)/equiv)
 	$(call equivalence,pbc,$(ECO_DIR)/equiv)
 
-$(ECO_DIR)/equiv_final/report.json: $(ECO_DIR)/final/pbc.def $(ECO_DIR)/synth/pbc.v $(TOP_DIR)/synth/pbc.v
+$(ECO_DIR)/equiv_final/report.json: $(ECO_DIR)/final/pbc.def $(ECO_DIR)/equiv/report.json
 	rm -rf $(ECO_DIR)/equiv_final
 	mkdir -p $(ECO_DIR)/equiv_final/in
-	cp -r $(TOP_DIR)/synth/stages $(ECO_DIR)/equiv_final/in/stages
+	python3 flow/drop_port.py $(ECO_DIR)/synth/pbc.v pbc scan_out $(ECO_DIR)/equiv_final/in/reference.v
+	cp $(ECO_DIR)/equiv/in/reference.v.boxes $(ECO_DIR)/equiv_final/in/reference.v.boxes
 	python3 flow/drop_port.py $(ECO_DIR)/final/pbc.v pbc scan_out $(ECO_DIR)/equiv_final/in/netlist.v
-	$(call equiv_reference,pbc,$(ECO_DIR)/equiv_final,$(EQUIV_REFERENCE_NO_SCAN_OUT))
 	$(call equiv_job,pbc,$(ECO_DIR)/equiv_final,$(EQUIV_JOB_SCAN_OFF))
+	$(call equiv_job_no_hints,$(ECO_DIR)/equiv_final)
 	$(call equivalence,pbc,$(ECO_DIR)/equiv_final)
 
+# the new cells next to the synchronizer, for the run record
+.PHONY: image-pbc-eco
+image-pbc-eco: $(ECO_DIR)/final/eco_cells.svg
+
+$(ECO_DIR)/final/eco_cells.svg: $(ECO_DIR)/final/pbc.def flow/eco_picture.py
+	python3 flow/eco_picture.py $< $@ $(LEFS) $(TOP_BLOCK_LEFS)
