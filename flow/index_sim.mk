@@ -3,8 +3,8 @@ INDEX_SIM_DIR := $(CHECKS_DIR)/index_sim
 INDEX_SIM_RTL ?= $(if $(filter 1,$(ECO)),$(RTL_pbc_eco),$(RTL_pbc))
 INDEX_SIM_CHECKER ?= $(XPROP_ROOT)/tb/pbc_tb_index.sv
 INDEX_SIM_PLACES := 3
-INDEX_SIM_CASE_DIR := tests/cases
-INDEX_SIM_CASES := $(sort $(basename $(notdir $(wildcard $(INDEX_SIM_CASE_DIR)/*.stim))))
+INDEX_SIM_CASE_DIR = $(if $(filter 1,$(ECO)),$(ECO_SRC)/tests/cases,tests/cases)
+INDEX_SIM_CASES = $(sort $(basename $(notdir $(wildcard $(INDEX_SIM_CASE_DIR)/*.stim))))
 
 # the bench as sign-off builds it, from the design's JSON
 INDEX_SIM_DESIGN ?= $(if $(filter 1,$(ECO)),eco/design.json,design.json)
