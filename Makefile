@@ -192,19 +192,23 @@ ci:
 # and side by side, since the top's levels check reads their runs, with the
 # ECO's hand-off views built meanwhile for the top's rebuilt check) and the
 # project's own checks on the ECO's layout; a failed step does not stop the
-# others. Release 1.0's top is built on the way and kept in build/pbc.
+# others. Release 1.0's top is built on the way and kept in build/pbc. The
+# ECO's sign-off reads the patched copy and its synthesis, which no layout
+# target builds. For a release, SIGNOFF_FLAGS adds --release.
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	$(MAKE) gds-pbc
-	$(MAKE) gds-pbc-eco
+	$(MAKE) gds-pbc-eco synth-pbc-eco
 	status=0; \
-	signoff run signoff/pbc_lane.toml --record > $(BUILD)/signoff_pbc_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/pbc_packer.toml --record > $(BUILD)/signoff_pbc_packer.log 2>&1 & packer=$$!; \
+	signoff run signoff/pbc_lane.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_pbc_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/pbc_packer.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_pbc_packer.log 2>&1 & packer=$$!; \
 	$(MAKE) handoff ECO=1 || status=1; \
 	wait $$lane || status=1; wait $$packer || status=1; \
 	cat $(BUILD)/signoff_pbc_lane.log $(BUILD)/signoff_pbc_packer.log; \
-	signoff run signoff/pbc_eco.toml --record || status=1; \
+	signoff run signoff/pbc_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ECO=1 flat-timing check-targets flat-reports || status=1; \
 	$(MAKE) ECO=1 check-floorplan scan-sim reset-x-sim index-sim || status=1; \
 	$(MAKE) check-reset-stage check-reset-stage-1.0 reset-edge-rtl reset-edge-netlist check-gds-merge-bad || status=1; \
