@@ -194,21 +194,19 @@ ci:
 # project's own checks on the ECO's layout; a failed step does not stop the
 # others. Release 1.0's top is built on the way and kept in build/pbc. The
 # ECO's sign-off reads the patched copy and its synthesis, which no layout
-# target builds. For a release, SIGNOFF_FLAGS adds --release.
-SIGNOFF_FLAGS ?= --record
-
-.PHONY: signoff
+# target builds.
+.PHONY: signoff signoff-release
 signoff:
 	$(MAKE) gds
 	$(MAKE) gds-pbc
 	$(MAKE) gds-pbc-eco synth-pbc-eco
 	status=0; \
-	signoff run signoff/pbc_lane.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_pbc_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/pbc_packer.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_pbc_packer.log 2>&1 & packer=$$!; \
+	signoff run signoff/pbc_lane.toml --record > $(BUILD)/signoff_pbc_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/pbc_packer.toml --record > $(BUILD)/signoff_pbc_packer.log 2>&1 & packer=$$!; \
 	$(MAKE) handoff ECO=1 || status=1; \
 	wait $$lane || status=1; wait $$packer || status=1; \
 	cat $(BUILD)/signoff_pbc_lane.log $(BUILD)/signoff_pbc_packer.log; \
-	signoff run signoff/pbc_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pbc_eco.toml --record || status=1; \
 	$(MAKE) ECO=1 flat-timing check-targets flat-reports || status=1; \
 	$(MAKE) ECO=1 check-floorplan scan-sim reset-x-sim index-sim || status=1; \
 	$(MAKE) check-reset-stage check-reset-stage-1.0 reset-edge-rtl reset-edge-netlist check-gds-merge-bad || status=1; \
@@ -217,3 +215,16 @@ signoff:
 	for level in $(PARTITIONS); do $(MAKE) equiv-final-$$level || status=1; done; \
 	$(MAKE) equiv-final-pbc-eco || status=1; \
 	exit $$status
+
+# the release bars on the build that make signoff left, each level in a run of
+# its own, since a release run compares its figures with the record that make
+# signoff wrote and refuses to write one
+signoff-release:
+	status=0; \
+	signoff run signoff/pbc_lane.toml --release --out $(BUILD)/release/pbc_lane > $(BUILD)/release_pbc_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/pbc_packer.toml --release --out $(BUILD)/release/pbc_packer > $(BUILD)/release_pbc_packer.log 2>&1 & packer=$$!; \
+	wait $$lane || status=1; wait $$packer || status=1; \
+	tail -n 1 $(BUILD)/release_pbc_lane.log $(BUILD)/release_pbc_packer.log; \
+	signoff run signoff/pbc_eco.toml --release --out $(BUILD)/release/pbc_eco || status=1; \
+	exit $$status
+
