@@ -25,3 +25,4 @@ top-trunk-1,pbc,route,9f233d6,15.9,0.0,3.0,1713,0,n/a,n/a,n/a,7.5
 top-route-3,pbc,route,a89d0a6,36.6,0.0,6.1,1713,0,82132,86,76687,5.9
 top-route-4,pbc,route,817130c,27.3,0.0,8.5,1242,0,82038,86,76489,5.6
 top-variant-1,pbc,route,817130c,24.8,0.0,3.6,762,0,82159,86,n/a,n/a
+top-eco-1,pbc,eco,afff459,27.3,0.0,8.5,n/a,0,n/a,n/a,76496,5.6

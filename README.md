@@ -13,22 +13,60 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 The strip is 701.6 by 139.2 um. From the west it holds the distributor region, five lanes and
 the packer, above an 18 um corridor that carries every east-west bus.
 
-**Release 1.0 is commit `d21cf98`.** From a clean checkout of it, one `make signoff` built every
-level from its RTL to GDS and gave `SIGNOFF PASS` at `pbc_lane`, `pbc_packer` and `pbc`, and every
-project check that it runs passed; `signoff run --release` then passed at each of the three
-levels (run record `runs/signoff_4.rst`). The figures below come from that build (RTL at
-`87655eb`). Targets of the plan that sign-off does not judge and that are missed stay listed
-with their figure and cause in `scripts/targets.pending` and under Open: three of the six trunk
-branches are over 300 ps by up to 8.4 ps, two builds with a small placement change differ by up
-to 18.4 ps at a partition pin, the top's global route exceeds the router's derated capacity, and
-the packer's port registers sit 11.6 ps from the mean arrival against an aim of 10 ps.
+**Release 1.1 is the layout of commit `afff459`.** It is release 1.0 with one late fix, made as
+an ECO on release 1.0's routed top: the port registers of `tiler_ready`, `l2_ready` and
+`l2_valid` and the reset leaves take a registered copy of the reset synchronizer's output
+(`open_q`), so that an asynchronous fall of `rst_n` can no longer leave them metastable. From a
+clean checkout of `afff459`, `make signoff` built every level from its RTL to GDS, release 1.0's
+top included, applied the ECO, and every project check that it runs passed on the ECO's layout.
+Its three sign-off runs stopped at once, because it gave them `--record` with `--release`, which
+the command refuses (fixed in `9f2c060`). The sign-off runs were then made on that build:
+`pbc_eco` passed 30 of its 31 checks and gave `SIGNOFF FAIL` on `levels` alone, because the partitions' own runs of that build had stopped, and `pbc_lane` passed its release run (`SIGNOFF PASS`). The partitions' whole runs passed in the clean build of `919848e`, whose partition files
+are byte for byte those of `afff459`, but the top's `levels` check did not take them (run record
+`runs/signoff_5.rst`). `make signoff` has
+therefore not yet passed as one command for release 1.1 (open). Targets of the plan that
+sign-off does not judge and that are missed stay listed with their figure and cause in
+`scripts/targets.pending` and under Open: three of the six trunk branches are over 300 ps by up
+to 8.4 ps, two builds with a small placement change differ by up to 18.4 ps at a partition pin,
+the top's global route exceeds the router's derated capacity, and the packer's port registers
+sit 11.6 ps from the mean arrival against an aim of 10 ps.
+
+Release 1.0 is commit `d21cf98` (run record `runs/signoff_4.rst`). Its RTL, bench and scripts
+are unchanged in this checkout, and make still builds its databases: `make gds-pbc` writes
+release 1.0's top to `build/pbc/final/`, `signoff run signoff/pbc.toml` signs it off against the
+release 1.0 views in `handoff/1.0/`, and the project's checks read it unless `ECO=1` is given.
+A checkout of `d21cf98` rebuilds release 1.0 as it was released.
+
+## Release 1.1
+
+The ECO (`flow/eco_reset.tcl`, run record `runs/eco_1.rst`) reads release 1.0's routed top and:
+
+- adds `u_reset.open_q`, a scan flip-flop without a clear, with an inverter on its input, on the
+  synchronizer's clock net, and links it into top chain 6;
+- gives the flop's output to the three port registers, the seven reset leaves and `release_q`
+  in place of the synchronizer's, copying five gates that the stretch counter shares;
+- places the seven cells in fill sites within 2.3 um of the synchronizer, so that no cell of the
+  released layout moves, and routes 28 changed nets again.
+
+The sign-off's frozen check measured 7 cells added, none removed, resized or moved, and 30 nets routed again against release 1.0's layout, with ports, pins,
+pin order, outline, placement, M8 and M9 unchanged and the clock tree changed only by the new
+sink. Slack, flat timing, skew and insertion are those of release 1.0 to the tenth of a
+picosecond. The RTL and bench changes are patches in `eco/`, applied to a copy of the frozen
+sources in `build/pbc_eco/src`. The ports now fall at the second rising edge after `rst_n`
+falls (the third when the fall is within `open_q`'s setup time), one edge before the logic
+behind them enters reset, and `rst_n` held low at three rising edges or more loses no beat
+(`doc/spec.rst`, Reset). A review of the change found two faults in the first fix, both mended
+before layout (design review rows E1 to E6). The hand-off views in `handoff/` are those of
+release 1.1; the abstract is unchanged, and the timing model differs from release 1.0's by
+0.8 um2 of area and at most 0.72 ps, on the arcs of `rst_n`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `87655eb` and has not changed since. A later change needs a reason
-from a report, a review or a failing test. In the release build the eleven bench runs cover
-100% of lines and 99.7% of branches of the lane, 100% and 100% of the packer, and 99.9% and 99.5%
-of the top (sign-off coverage check, `runs/signoff_4.rst`), against the 90% target.
+The RTL is frozen at commit `87655eb` and has not changed since. Release 1.1's change to the
+top is the patch `eco/reset_port_stage.patch`, which make applies to a copy, and its bench change
+the two other patches there. In the release 1.1 build the bench runs cover 99.9% of lines and 99.5% of branches of the top (1,939 of 1,940 and 741 of 745), and mutants
+catch 28 of 30 and 19 of 20 in control, against the
+90% target.
 
 The outline comes from the starting utilization of 63% and the synthesized netlists with every
 flip-flop counted as its scan flip-flop. A partition's width holds its cells at 63% of its rows,
@@ -49,40 +87,42 @@ macros 5 x 2,210.4 + 1,765.6 um2, from the floorplan logs of the build of `3c7e6
 
 ## Targets and results
 
-Routed figures come from `make signoff` on a clean checkout of the release commit `d21cf98`
-(RTL at `87655eb`): the whole sign-off run of every level, the flat timing and the flat reports
-(`runs/signoff_4.rst`), and the comparison with a build of other placement density
-(`runs/pbc_trunk_2.rst`). Placement figures come from the clean-clone CI run of commit `aa47ab7`
+Routed figures come from `make signoff` on a clean checkout of the commit `afff459`
+(RTL at `87655eb` with the patches of `eco/`): the whole sign-off run of the partitions and of
+the ECO's top, the flat timing and the flat reports of the ECO's top (`runs/signoff_5.rst`), and
+the comparison with a build of other placement density (`runs/pbc_trunk_2.rst`). Placement figures come from the clean-clone CI run of commit `aa47ab7`
 (`runs/ci_aa47ab7.rst`, rows lane-4, packer-6 and top-4 of `runs/runs.csv`), with ideal clocks
 at SS. Bench figures are from the `workload` run.
 
 | target | specification | result | run |
 |---|---|---|---|
 | setup at SS after placement | WNS no worse than -42 ps before the tree | +26.1 ps lane, +12.2 ps packer, +18.4 ps top | lane-4, packer-6, top-4 |
-| setup and hold, routed, sign-off, both modes, SS and FF | no negative slack | lane +1.43 ps setup, +3.21 ps hold; packer +5.79 ps, +0.49 ps; top +27.3 ps, +8.5 ps | `runs/signoff_4.rst` |
+| setup and hold, routed, sign-off, both modes, SS and FF | no negative slack | lane +1.43 ps setup, +3.21 ps hold; packer +5.79 ps, +0.49 ps; top +27.3 ps, +8.5 ps | `runs/signoff_5.rst` |
 | router faults, DRC, LVS | clean | 0 router faults, DRC and LVS clean at every level (the top's DRC on 199 of its 994 windows, as the command samples them) | same |
 | top global route | no overflow | no gcell edge short of tracks; after the tree and repair 1,242 tracks on 1,174 edges over the router's derated capacity, after the hold repair 2,866 on 2,725, most in the distributor region, all on edges with free tracks (miss) | same |
 | starting utilization | 63% | 62.8% of the rows in every site | floorplan logs |
 | channels between partitions | at most 12 um | 2.16 um | floorplan logs |
 | SLVT share | at most 32% of cells | 3.2% lane, 19.9% packer, 5.6% top | `make check-targets` |
 | hold buffers | under 7% of cell area | 5.27% lane, 6.24% packer, 2.58% top | same |
-| partition insertion | 245 ps published at SS, held within 15 ps, spread at most 40 ps | 246.0 to 251.8 ps lane (spread 26.1 ps), 246.9 ps packer (33.1 ps), in the strip | `runs/signoff_4.rst` |
+| partition insertion | 245 ps published at SS, held within 15 ps, spread at most 40 ps | 246.0 to 251.8 ps lane (spread 26.1 ps), 246.9 ps packer (33.1 ps), in the strip | `runs/signoff_5.rst` |
 | port registers against the mean arrival | aim of 10 ps at SS and FF | lane 4.2 and 3.8 ps; packer 11.6 and 7.1 ps (miss of 1.6 ps at SS) | `runs/partitions_3.rst` |
-| trunk, `clk` to a partition pin | at most 300 ps at SS | 286.0 to 308.4 ps; three of six branches over by 2.9 to 8.4 ps (miss) | `runs/signoff_4.rst` |
+| trunk, `clk` to a partition pin | at most 300 ps at SS | 286.0 to 308.4 ps; three of six branches over by 2.9 to 8.4 ps (miss) | `runs/signoff_5.rst` |
 | trunk, two builds with a small placement change | within 5 ps at every pin | up to 18.4 ps apart at SS and 17.0 ps at FF between placement densities of 0.85 and 0.86 (miss) | `runs/pbc_trunk_2.rst` |
-| insertion, `clk` to any sink, flat | at most 650 ps, with 20 ps to spare | 580.4 ps at SS | `runs/signoff_4.rst` |
+| insertion, `clk` to any sink, flat | at most 650 ps, with 20 ps to spare | 580.4 ps at SS | `runs/signoff_5.rst` |
 | skew, flat | at most 120 ps | 53.7 ps at SS, 47.2 ps at FF | same |
 | setup and hold, flat, both modes | no violation | +14.1 ps setup at SS, +7.2 ps hold at FF; worst hold by hop class at FF: distributor to lane 74.5, lane to packer 28.5, packer to L2 port 25.2, credits 38.8 ps | same |
-| static IR drop | 3% (0.75% a partition, 2.25% top) | lane 0.53%, packer 0.49%, top 1.80% on VDD and 1.55% on VSS with the plan's pads as sources | same |
+| static IR drop | 3% (0.75% a partition, 2.25% top) | lane 0.53%, packer 0.49%, top 1.80% on VDD and 1.55% on VSS with the plan's pads as sources, release 1.0's grid, which the ECO leaves unchanged | `runs/signoff_4.rst` |
 | strip throughput | 2,000 triangles per 1000 cycles | 2,000.0 | bench `workload` |
 | lane throughput with input | 500 triangles per 1000 cycles | 500.5 | bench `workload` |
-| size | about 300,000 placed cells | 272,906 placed (5 x 29,060 + 51,117 + 76,489), routed and with hold cells | `runs/signoff_4.rst` |
+| size | about 300,000 placed cells | 272,913 placed (5 x 29,060 + 51,117 + 76,496), routed and with hold cells | `runs/signoff_5.rst` |
 | scan shift at 100 MHz | every chain | 8 top chains and 4 a partition shifted and captured in zero-delay simulation of the routed netlists | `make scan-sim` |
-| mutants | 26 of 30, 14 of 20 in control | lane and packer 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | `runs/signoff_4.rst` |
+| mutants | 26 of 30, 14 of 20 in control | lane and packer 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | `runs/signoff_5.rst` |
 | coverage | 90% of lines and branches | lane 100% and 99.7%, packer 100% and 100%, top 99.9% and 99.5% | same |
 | lane indices in the packer | below `LANES` | every committed case with the checker bound, at 3 places | `make index-sim` |
 | hand-off views | abstract and timing model as built | LEF and Liberty committed in `handoff/`; the model within 0.88 ps of the flat port figures, the abstract equal to the routed top | `make handoff` |
-| CI time | 30 minutes | 39 minutes (2,353 s) in the CI run of `c85eab6` (miss) | `runs/ci_c85eab6.rst` |
+| ECO, release 1.1 | the ECO's own goals | 7 cells added (at most 8), 0 removed, resized or moved, 30 nets routed again (at most 40); ports, pins, outline, placement, M8 and M9 unchanged | `runs/eco_1.rst` |
+| reset stage | no register fed by the synchronizer drives a port or a partition reset directly | release 1.0 fails on 9 flops; release 1.1 passes, synthesized and routed | `make check-reset-stage` |
+| CI time | 30 minutes | 1,848 s (31 minutes) in the CI of the landing of `45fd0bf`; not yet timed with the ECO's steps (open) | CI |
 
 Trial synthesis gave far fewer cells than the plan's estimates (22,600 a lane against 55,000),
 so `LANES` was set to 5, the value from 2 to 5 that brings the strip nearest 300,000 cells
@@ -92,27 +132,45 @@ figure over the open blocks (`doc/verification.rst`).
 
 ## Status
 
-Closed in release 1.0 (`d21cf98`, run record `runs/signoff_4.rst`):
-- `make signoff` from a clean checkout, end to end as one command: `SIGNOFF PASS` at `pbc_lane`,
-  `pbc_packer` and `pbc`, and every project check it runs passes (target checks with their
-  listed misses, flat reports, hand-off checks, floorplan check, scan, reset and index
-  simulations, equivalence of the synthesized and routed netlists); `signoff run --release`
-  passes at all three levels;
-- the top's static IR drop: M8 and M9, which carry no signals, are filled with straps (M8 pairs
-  every 5.4 um, five M9 straps under each pad column), and the drop fell from 4.99% to 1.80% on
-  VDD and from 4.57% to 1.55% on VSS with the partitions' own power counted; a floorplan
-  estimate (`make ir-estimate-pbc`) judged the grid before layout;
-- the scan check accepts a clock gate whose enable is held at 1, since it passes the clock in
-  shift; the partitions' port gates had failed CI's scan simulation on it;
-- `make signoff` builds the hand-off views while the partitions are signed off, so that the
-  top's rebuilt check finds them from a clean checkout;
-- the committed abstract and timing model are those of the release layout; the model lies within
-  0.88 ps of the flat figures at SS and 0.59 ps at FF;
-- two builds with a small placement change were compared (`runs/pbc_trunk_2.rst`);
-- from the closure before it (`runs/partitions_3.rst`, `runs/pbc_route_3.rst`,
-  `runs/flat_3.rst`): the partitions' port gates and ECO rounds, the spread write and L2 pins,
-  flat hold, `make flat-reports`, `make handoff`, `make index-sim`, the tracker count, the
-  bench's L2 rule and two of the four top mutant survivors.
+Closed in release 1.1 (layout of `afff459`, run records `runs/eco_1.rst` and `runs/signoff_5.rst`):
+- the reset port stage, as an ECO on release 1.0's routed top: the three port registers and the
+  reset leaves no longer sample the asynchronously falling synchronizer output; the integration
+  rule that asked the chip to drive `rst_n` from a register on `clk` is withdrawn;
+- its review: falls of `rst_n` at several points of a cycle, short and back-to-back resets, scan
+  and the clock tree were worked through the fix, and the two faults found in the first fix
+  (a leaf falling ahead of the ports through `release_q`, and an unknown settling time) were
+  mended or measured before layout (design review rows E1 to E6);
+- the project's own reset stage check, which lists every flip-flop fed by the synchronizer and
+  fails release 1.0 on its three port registers and six partition leaves, and passes release
+  1.1's synthesized and routed netlists;
+- the `reset_edge` run, with `rst_n` falling at seven points of a cycle in mid-traffic, on the
+  patched RTL and the ECO's routed netlist; the existing runs of each reset alone, in
+  mid-traffic and with an access in the first cycle after the reset, pass on the patched
+  design;
+- `make signoff` from a clean checkout builds release 1.0's databases, applies the ECO and runs
+  every project check on the ECO's layout, all of which passed on `afff459`;
+- the GDS merge's guard against cells outside the top was seen failing on a block abstract
+  whose FOREIGN names a kit cell (`make check-gds-merge-bad`);
+- the design review's rows C1 to C9 and R11 now say what release 1.0's run shows.
+
+Closed in release 1.0 (`d21cf98`, `runs/signoff_4.rst`): `make signoff` from a clean checkout
+with `SIGNOFF PASS` at every level, the top's IR drop (1.80% and 1.55% against 2.25%) with the
+M8 and M9 straps, the scan check on gates held open, the hand-off views, and the closure before
+it (`runs/partitions_3.rst`, `runs/pbc_route_3.rst`, `runs/flat_3.rst`).
+
+Open for release 1.1:
+- `make signoff` as one command from a clean checkout: the run of `919848e` stopped because the
+  top's sign-off found no patched copy (fixed in `afff459`), and the run of `afff459` because its
+  sign-off runs were given `--record` with `--release` (fixed in `9f2c060`). No clean build of
+  `9f2c060` was made;
+- the release runs: `pbc_lane` passed `--release` on the build of `afff459`; the packer's release
+  run was stopped by the memory guard while the top's run went on and was not run again (release
+  1.0's packer release run passed on a byte-identical GDS); `pbc_eco` has no passing whole run
+  yet, since its `levels` check needs the partitions' own runs in the same build, and no
+  `--release` run;
+- the top's IR drop and power of that run (0.95%, 22.2 mW) left out the partitions' power, which
+  comes from their own runs, so they are not figures of release 1.1; release 1.0's 1.80% and
+  1.55% stand for the unchanged grid;
 
 Open (misses of the plan's targets that sign-off does not judge, each in
 `scripts/targets.pending` or listed here with its figure and cause):
@@ -129,18 +187,20 @@ Open (misses of the plan's targets that sign-off does not judge, each in
   no edge is short of tracks and detailed routing ends with no fault;
 - the packer's code data registers behind inferred gates sit 11.6 ps from the mean arrival at SS,
   1.6 ps over the aim of 10 ps;
-- CI time: the CI run of `c85eab6`, the first with the steps side by side, took 2,353 s
-  (39 minutes) against the aim of 30, and failed one step (the scan simulation, since fixed).
-  The longest chain is the packer's and then the top's flow to GDS (about 950 s) followed by the
-  top's `slack,routing` sign-off (1,118 s); the floorplan checks, which had waited behind the
-  top's early sign-off at the end, now go ahead of it.
+- CI time: the last CI on record, of the landing of `45fd0bf`, passed in 1,848 s (31 minutes)
+  against the aim of 30. The ECO adds ten steps, none on the longest chain, and each level's GDS
+  merge now runs beside its later steps instead of ahead of them (`scripts/ci.py`). A clean CI
+  run with these changes was not timed here, so the aim stays open until the next CI run.
 
-Weaknesses found: the guard in the GDS merge against cells outside the top has not been seen
-failing, since every bad input tried (an unplaced component, a via inside a LEF macro, a
-partition GDS with two top cells) is dropped by the reader or stops the merge earlier; the
-timer's `read_spef -path` finds no instance named with brackets, so the flat runs rename the
-lane copies (`flow/flat_names.py`); the reset inputs of the tiler and L2 ports rely on `rst_n`
-coming from a register on `clk` (`doc/integration.rst`).
+Weaknesses found: zero-delay simulation cannot show the third edge of a fall inside `open_q`'s
+setup window, nor metastability, and no mean time between failures is given (the paths from
+`open_q` leave at least 131.6 ps at SS, `runs/eco_1.rst`); a reset shorter than three edges may
+lose one beat or credit taken before the readies fall, as the specification states; the GDS
+merge does not check that each cell a partition's GDS references is defined, and the kit's SRAM
+and register file cells stand as empty cells in the merged GDS (`flow/README.rst`); the timer's
+`read_spef -path` finds no instance named with brackets, so the flat runs rename the lane copies
+(`flow/flat_names.py`); the ECO's routed netlist is proved against the patched synthesis rather
+than the patched RTL's own reference, on which the checker gave no answer.
 
 ## Using the repository
 
@@ -152,7 +212,12 @@ coming from a register on `clk` (`doc/integration.rst`).
 | `make gds-pbc`, `make flat-timing`, `make check-targets`, `make flat-reports` | the top to GDS, flat timing of the strip, the project's target checks, the flat clock and hold reports |
 | `make handoff` | the strip's hand-off views (GDS, abstract, timing model at SS and FF, flat netlist, SPEF, SDC by mode) and their checks |
 | `make index-sim` | the committed cases on the top's RTL with the lane index checker |
-| `make signoff` | every level to GDS, the whole `signoff run` of each level (the partitions side by side while the hand-off views are built, then the top), and the project's checks |
+| `make signoff` | every level to GDS with release 1.0's top, the ECO, the whole `signoff run` of the partitions side by side while the ECO's hand-off views are built, then of `pbc_eco`, and the project's checks on the ECO's layout |
+| `make signoff-release` | `signoff run --release` on the partitions and `pbc_eco`, after `make signoff`, against the record it wrote |
+| `make eco-pbc`, `make gds-pbc-eco`, `make equiv-final-pbc-eco` | release 1.1's ECO on release 1.0's routed top, its GDS, and its routed netlist against the patched synthesis |
+| `make check-reset-stage`, `make check-reset-stage-1.0` | the reset stage check on the ECO's netlists, and its failure on release 1.0's |
+| `make reset-edge-rtl`, `make reset-edge-netlist` | every case on the patched RTL, and `reset_edge` on the ECO's routed netlist |
+| `make <check> ECO=1` | any of the project's checks above on release 1.1's top, into `build/pbc_eco/` |
 | `make ir-estimate-pbc` | an estimate of the top's static drop on its floorplan, with the partitions at their sign-off power, to judge a grid before layout |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
 
@@ -169,7 +234,8 @@ result and is not committed.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | layout scripts; tool commands and the synthesis script |
 | `scripts/` | CI steps, floorplan check, scan simulation, target checks and their pending misses, hand-off checks |
-| `handoff/` | the strip's committed abstract and timing model, generated by `make handoff` |
-| `signoff/` | sign-off configurations, locked limits, pending misses |
+| `handoff/` | the strip's committed abstract and timing model of release 1.1, generated by `make handoff ECO=1`, and those of release 1.0 in `handoff/1.0/` |
+| `eco/` | release 1.1's patches to the RTL, bench and cases, and the design JSON of the patched copy |
+| `signoff/` | sign-off configurations (`pbc_eco.toml` for release 1.1's top), locked limits, pending misses |
 | `doc/` | specification, interface, plan, design review, integration notes, verification, scan |
 | `runs/` | run table, records and pictures |
