@@ -54,6 +54,8 @@ class Step:
         self.reserved = 0
         self.cores = []
         self.seconds = 0.0
+        self.cpu = 0.0
+        self.peak_gb = 0.0
         self.tail = ""
 
 
@@ -129,9 +131,16 @@ class Schedule:
             try:
                 cores = ",".join(map(str, step.cores))
                 with log.open("w") as handle:
-                    result = subprocess.run(["taskset", "-c", cores, "sh", "-c", step.command], cwd=ROOT,
-                                            stdout=handle, stderr=subprocess.STDOUT, env=environment)
-                passed = result.returncode == 0
+                    child = subprocess.Popen(["taskset", "-c", cores, "sh", "-c", step.command], cwd=ROOT,
+                                             stdout=handle, stderr=subprocess.STDOUT, env=environment)
+                    # the step's own use: CPU time and the largest resident set of
+                    # the step and every process it waited for, read to size its
+                    # thread and memory reservation
+                    _, status, usage = os.wait4(child.pid, 0)
+                    child.returncode = os.waitstatus_to_exitcode(status)
+                step.cpu = usage.ru_utime + usage.ru_stime
+                step.peak_gb = usage.ru_maxrss / 2**20
+                passed = child.returncode == 0
                 lines = log.read_text(errors="replace").strip().splitlines()
                 tail = lines[-1] if lines else ""
             except OSError as error:
@@ -147,8 +156,8 @@ class Schedule:
             self.running.discard(step.name)
             self.order.append(step)
             state = "PASS" if passed else "FAIL"
-            print(f"{state} {step.name} ({step.seconds:.0f} s, ended at {time.time() - self.origin:.0f} s): "
-                  f"{tail[:160]}", flush=True)
+            print(f"{state} {step.name} ({step.seconds:.0f} s, {step.cpu:.0f} s of CPU, {step.peak_gb:.1f} GB, "
+                  f"ended at {time.time() - self.origin:.0f} s): {tail[:160]}", flush=True)
             if not passed and not missing:
                 print("\n".join(log.read_text(errors="replace").splitlines()[-30:]), flush=True)
             self.condition.notify_all()
@@ -315,9 +324,16 @@ def main():
     passed = sum(1 for step in schedule.order if step.passed)
     failed = len(schedule.order) - passed
     print()
+    # each step with its start, wall time, reserved threads, CPU time, peak
+    # memory, and the time it stood ready but waited for threads, memory or a lock
+    print("       start     wall  threads       CPU   peak GB    held  step")
     for step in schedule.order:
-        print(f"{'pass' if step.passed else 'FAIL'}  {step.start - schedule.origin:7.0f} s  "
-              f"{step.seconds:7.0f} s  {step.name}")
+        ready = max([schedule.by_name[name].start + schedule.by_name[name].seconds for name in step.after],
+                    default=schedule.origin)
+        held = max(0.0, step.start - max(ready, schedule.origin))
+        print(f"{'pass' if step.passed else 'FAIL'}  {step.start - schedule.origin:7.0f} s "
+              f"{step.seconds:7.0f} s  {step.reserved:7d}  {step.cpu:7.0f} s  {step.peak_gb:8.1f}  "
+              f"{held:5.0f} s  {step.name}")
     print(f"{passed} passed, {failed} failed in {time.time() - schedule.origin:.0f} s")
     return 1 if failed else 0
 
