@@ -99,3 +99,12 @@ image-pbc-eco: $(ECO_DIR)/final/eco_cells.svg
 
 $(ECO_DIR)/final/eco_cells.svg: $(ECO_DIR)/final/pbc.def flow/eco_picture.py
 	python3 flow/eco_picture.py $< $@ $(LEFS) $(TOP_BLOCK_LEFS)
+
+# the ECO's routed top as a whole, and a copy at half the size for the run record
+.PHONY: image-final-pbc-eco
+image-final-pbc-eco: $(ECO_DIR)/final/final.png
+
+$(ECO_DIR)/final/final.png: $(ECO_DIR)/final/pbc.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' DEF=$< IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_DIR)/final/image_log.txt 2>&1
+	convert $@ -resize 50% $(ECO_DIR)/final/final_small.png
