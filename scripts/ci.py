@@ -29,6 +29,67 @@ MAKE_PINS = {
 THREAD_BUDGET = 14
 MEMORY_BUDGET_GB = 40
 
+# Each step's cores are the CPU time over the wall time that it used in the
+# clean-clone run of c891a56 on 15 cores (runs/ci_c891a56.rst), rounded, and its
+# expected seconds are that run's wall time. A step gets no more cores than it
+# kept busy, so that the budget holds work rather than idle reservations; the
+# expected times only rank the steps, so a wrong one costs time, never a result.
+# The top's slack and routing, the longest step of the longest chain, gets one
+# core more than it kept busy. A step not listed gets one core and 60 s.
+MEASURED = {
+    "cases-current": (1, 37),
+    "early-pbc": (1, 460),
+    "early-pbc_lane": (1, 121),
+    "early-pbc_packer": (1, 231),
+    "eco-pbc": (3, 19),
+    "eco-pbc-to-gds": (1, 105),
+    "eco-source": (2, 8),
+    "equivalence-pbc": (2, 22),
+    "equivalence-pbc_eco": (2, 26),
+    "equivalence-pbc_lane": (2, 11),
+    "equivalence-pbc_packer": (2, 11),
+    "equivalence-placed-pbc_lane": (3, 9),
+    "equivalence-placed-pbc_packer": (2, 10),
+    "equivalence-routed-pbc": (2, 23),
+    "equivalence-routed-pbc_eco": (2, 54),
+    "equivalence-routed-pbc_lane": (2, 10),
+    "equivalence-routed-pbc_packer": (2, 10),
+    "flat-timing": (4, 29),
+    "floorplan-check": (1, 10),
+    "floorplan-check-eco": (1, 19),
+    "floorplan-check-fails-on-bad-input": (1, 15),
+    "flow-pbc": (3, 28),
+    "flow-pbc-global-route": (2, 5),
+    "flow-pbc-routed": (3, 101),
+    "flow-pbc-to-gds": (1, 94),
+    "flow-pbc_lane": (3, 11),
+    "flow-pbc_lane-routed": (3, 65),
+    "flow-pbc_lane-to-gds": (1, 19),
+    "flow-pbc_lane-views": (1, 13),
+    "flow-pbc_packer": (3, 17),
+    "flow-pbc_packer-routed": (3, 109),
+    "flow-pbc_packer-to-gds": (1, 30),
+    "flow-pbc_packer-views": (1, 20),
+    "gds-merge-fails-on-bad-input": (1, 4),
+    "index-simulation": (3, 10),
+    "model-tests": (1, 3),
+    "reset-edge-netlist": (2, 6),
+    "reset-edge-rtl": (4, 9),
+    "reset-four-state": (1, 1),
+    "reset-four-state-eco": (1, 1),
+    "reset-stage-check": (1, 24),
+    "scan-simulation": (2, 45),
+    "scan-simulation-eco": (2, 31),
+    "signoff-pbc-lock-design-bench-mutants": (3, 687),
+    "signoff-pbc-slack-routing": (5, 617),
+    "signoff-pbc_eco-lock-design-bench-mutants": (3, 727),
+    "signoff-pbc_lane-lock-design-bench-mutants": (3, 134),
+    "signoff-pbc_lane-slack-routing": (3, 173),
+    "signoff-pbc_packer-lock-design-bench-mutants": (3, 198),
+    "signoff-pbc_packer-slack-routing": (4, 331),
+    "target-checks": (1, 3),
+}
+
 
 def verdict(report):
     try:
@@ -39,11 +100,13 @@ def verdict(report):
 
 class Step:
 
-    def __init__(self, name, command, threads=1, memory=2, after=(), locks=(), needs=(), critical=False):
+    def __init__(self, name, command, memory=2, after=(), locks=(), needs=(), critical=False):
         self.name = name
         self.critical = critical
+        # a function check without mutants is sized as the one with them
+        self.threads, self.expect = MEASURED.get(name) or MEASURED.get(name + "-mutants") or (1, 60)
+        self.chain = self.expect
         self.command = command
-        self.threads = threads
         self.memory = memory
         self.after = list(after)
         self.locks = set(locks)
@@ -82,6 +145,35 @@ class Schedule:
             unknown = [name for name in step.after if name not in self.by_name]
             if unknown:
                 raise SystemExit(f"ci: {step.name} waits for unknown steps {unknown}")
+        # A step's chain is its expected time and the longest of what waits for
+        # it: the chain of one such step, or the time of all such steps that
+        # share a lock and so run one after another.
+        later = {step.name: [] for step in steps}
+        for step in steps:
+            for name in step.after:
+                later[name].append(step)
+        for step in reversed(self.ordered()):
+            chains = [after.chain for after in later[step.name]]
+            for lock in {lock for after in later[step.name] for lock in after.locks}:
+                chains.append(sum(after.expect for after in later[step.name] if lock in after.locks))
+            step.chain = step.expect + max(chains, default=0)
+        self.steps = sorted(steps, key=lambda step: (not step.critical, -step.chain))
+
+    def ordered(self):
+        # the steps with each one ahead of every step that waits for it
+        order, seen = [], set()
+
+        def visit(step):
+            if step.name in seen:
+                return
+            seen.add(step.name)
+            for name in step.after:
+                visit(self.by_name[name])
+            order.append(step)
+
+        for step in self.steps:
+            visit(step)
+        return order
 
     def locks_of(self, step):
         # A step behind a failed one may rebuild that step's level, so it takes its locks too.
@@ -97,15 +189,22 @@ class Schedule:
             return False
         return not self.locks_of(step) & self.held
 
-    def fits(self, step):
+    def fits(self, step, room):
         # a step larger than the budget runs alone
         if not self.running:
             return True
-        return (self.used_threads + min(step.threads, self.threads) <= self.threads
+        return (self.used_threads + min(step.threads, self.threads) <= room
                 and self.used_memory + step.memory <= self.memory)
 
-    def launch(self, step):
-        step.start = time.time()
+    def kept(self, waiting):
+        # the cores of the longest chain's next step: one whose steps before it
+        # have all started
+        return max((min(step.threads, self.threads) for step in waiting
+                    if step.critical and step.start is None
+                    and all(self.by_name[name].start is not None for name in step.after)), default=0)
+
+    def launch(self, step, now):
+        step.start = now
         step.held = self.locks_of(step)
         step.reserved = min(step.threads, self.threads)
         step.cores = self.free_cores[:step.reserved]
@@ -168,18 +267,43 @@ class Schedule:
                 waiting = [step for step in self.steps if step.start is None]
                 if not waiting and not self.running:
                     return
-                # Steps start in the order of the list. A critical step that does not fit
-                # holds back every step behind it; other steps let later ones pass.
-                for step in waiting:
-                    if not self.ready(step):
-                        continue
-                    if self.fits(step):
-                        self.launch(step)
-                    elif step.critical:
-                        break
+                self.dispatch(waiting, time.time())
                 if not self.running and all(step.start is None for step in waiting) and waiting:
                     raise SystemExit("ci: no step can start: " + " ".join(step.name for step in waiting))
                 self.condition.wait()
+
+    def dispatch(self, waiting, now):
+        # The longest chain's steps start first, then the others longest chain
+        # first. Steps off the longest chain leave room for its next step, so
+        # that a long check started meanwhile cannot hold it back. Each step that
+        # does not fit keeps its locks from those after it; the first of the
+        # others that does not fit also keeps its cores from those after it that
+        # would still run when the running steps are expected to free them.
+        wanted, kept, free_at = set(), 0, now
+        for step in waiting:
+            if not self.ready(step) or self.locks_of(step) & wanted:
+                continue
+            room = self.threads if step.critical else self.threads - self.kept(waiting)
+            if kept and now + step.expect > free_at:
+                room -= kept
+            if self.fits(step, room):
+                self.launch(step, now)
+            else:
+                wanted |= self.locks_of(step)
+                if not step.critical and not kept:
+                    kept = min(step.threads, self.threads)
+                    free_at = self.free_at(kept, now)
+
+    def free_at(self, cores, now):
+        # when the running steps are expected to leave this many cores free
+        free = self.threads - self.used_threads
+        for end, reserved in sorted((self.by_name[name].start + self.by_name[name].expect,
+                                     self.by_name[name].reserved) for name in self.running):
+            if free >= cores:
+                break
+            free += reserved
+            now = max(now, end)
+        return now
 
 
 def signoff_step(level, checks, out, **options):
@@ -192,8 +316,8 @@ def function_steps(args):
     checks = "lock,design,bench" if args.skip_mutants else "lock,design,bench,mutants"
     fresh = OUT / "cases"
     return [
-        # the top's function checks take longest, so they start first
-        signoff_step("pbc", checks, OUT / "pbc-function", threads=4, memory=4),
+        # the function checks of both tops are the longest steps
+        signoff_step("pbc", checks, OUT / "pbc-function", memory=4),
         Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py "
                             "tests/test_power_sources.py tests/test_reset_stage.py"),
         # committed cases equal what the generator writes now
@@ -202,18 +326,18 @@ def function_steps(args):
              f"cp -r model {fresh}/ && cp tests/gen_cases.py {fresh}/tests/ && "
              f"cp rtl/common/pbc_pkg.sv {fresh}/rtl/common/ && "
              f"python3 {fresh}/tests/gen_cases.py && diff -r -x reset_stage {fresh}/tests/cases tests/cases"),
-        signoff_step("pbc_packer", checks, OUT / "pbc_packer-function", threads=4, memory=3),
-        signoff_step("pbc_lane", checks, OUT / "pbc_lane-function", threads=4, memory=3),
-        Step("reset-four-state", "make reset-x-sim", threads=4, memory=2, locks=["scan"]),
-        Step("index-simulation", "make index-sim", threads=4, memory=2),
+        signoff_step("pbc_packer", checks, OUT / "pbc_packer-function", memory=3),
+        signoff_step("pbc_lane", checks, OUT / "pbc_lane-function", memory=3),
+        Step("reset-four-state", "make reset-x-sim", memory=2, locks=["scan"]),
+        Step("index-simulation", "make index-sim", memory=2),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
         # release 1.1: the patched copy of the RTL and bench, which later steps read
-        Step("eco-source", "make eco-src synth-pbc-eco", threads=4, memory=2, locks=["eco-src"]),
-        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", threads=4, memory=4,
-                     after=["eco-source", "signoff-pbc_lane-" + checks.replace(",", "-")]),
-        Step("reset-four-state-eco", "make reset-x-sim ECO=1", threads=4, memory=2, after=["eco-source"],
+        Step("eco-source", "make eco-src synth-pbc-eco", memory=2, locks=["eco-src"]),
+        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", memory=4,
+                     after=["eco-source"]),
+        Step("reset-four-state-eco", "make reset-x-sim ECO=1", memory=2, after=["eco-source"],
              locks=["scan-eco"]),
-        Step("reset-edge-rtl", "make reset-edge-rtl", threads=4, memory=2, after=["eco-source"]),
+        Step("reset-edge-rtl", "make reset-edge-rtl", memory=2, after=["eco-source"]),
     ]
 
 
@@ -223,78 +347,77 @@ def flow_steps():
 
     final = {level: f"flow-{level}-routed" for level in LEVELS}
 
-    # The partitions lay out side by side, the packer first since it takes longer,
-    # and each writes its views for the top. The GDS merge waits for nothing
-    # that reads the routed database, so it runs beside the views.
+    # The partitions lay out side by side, and each writes its views for the
+    # top. The GDS merge waits for nothing that reads the routed database, so it
+    # runs beside the views. The steps to the top's routed database and its
+    # slack and routing are the longest chain, which keeps its cores.
     for level in reversed(PARTITIONS):
-        steps.append(Step(f"flow-{level}", f"make place-{level}", threads=8, memory=4, locks=[level],
-                          critical=True))
-        steps.append(Step(final[level], f"make build/{level}/final/{level}.def", threads=4, memory=6,
+        steps.append(Step(f"flow-{level}", f"make place-{level}", memory=4, locks=[level], critical=True))
+        steps.append(Step(final[level], f"make build/{level}/final/{level}.def", memory=6,
                           after=[f"flow-{level}"], locks=[level], critical=True))
-        steps.append(Step(f"flow-{level}-views", f"make views-{level}", threads=4, memory=4,
+        steps.append(Step(f"flow-{level}-views", f"make views-{level}", memory=4,
                           after=[final[level]], locks=[level], critical=True))
-        steps.append(Step(gds[level], f"make gds-{level}", threads=2, memory=4,
+        steps.append(Step(gds[level], f"make gds-{level}", memory=4,
                           after=[final[level]], locks=[f"{level}-gds"]))
 
     # the top starts once both partitions' views exist
-    steps.append(Step("flow-pbc", "make place-pbc", threads=4, memory=8,
+    steps.append(Step("flow-pbc", "make place-pbc", memory=8,
                       after=[f"flow-{level}-views" for level in PARTITIONS], locks=["pbc"], critical=True))
-    steps.append(Step("flow-pbc-global-route", "make route-pbc", threads=4, memory=8,
+    steps.append(Step("flow-pbc-global-route", "make route-pbc", memory=8,
                       after=["flow-pbc"], locks=["pbc"], critical=True))
-    steps.append(Step(final["pbc"], "make build/pbc/final/pbc.def", threads=4, memory=10,
+    steps.append(Step(final["pbc"], "make build/pbc/final/pbc.def", memory=10,
                       after=["flow-pbc-global-route"], locks=["pbc"], critical=True))
-    steps.append(Step(gds["pbc"], "make gds-pbc", threads=2, memory=6,
+    steps.append(Step(gds["pbc"], "make gds-pbc", memory=6,
                       after=[final["pbc"]] + [gds[part] for part in PARTITIONS], locks=["pbc-gds"]))
 
     # release 1.1: the ECO on the routed top, its equivalence and its reset checks
-    steps.append(Step("eco-pbc", "make eco-pbc", threads=4, memory=8, after=[final["pbc"]],
+    steps.append(Step("eco-pbc", "make eco-pbc", memory=8, after=[final["pbc"]],
                       locks=["pbc-eco"]))
-    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco", threads=2, memory=6,
+    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco", memory=6,
                       after=["eco-pbc"] + [gds[part] for part in PARTITIONS], locks=["pbc-eco"]))
-    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", threads=4, memory=4, after=["eco-source"]))
-    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco", threads=4, memory=4,
+    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", memory=4, after=["eco-source"]))
+    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco", memory=4,
                       after=["eco-pbc", "equivalence-pbc_eco"], locks=["pbc-eco"]))
     steps.append(Step("reset-stage-check", "make check-reset-stage check-reset-stage-1.0", memory=2,
                       after=["eco-pbc", "equivalence-pbc_eco", final["pbc"]], locks=["pbc-eco"]))
-    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist", threads=4, memory=4,
+    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist", memory=4,
                       after=["eco-pbc", "eco-source"] + [final[part] for part in PARTITIONS], locks=["pbc-eco"]))
 
     # The floorplan checks are short and share the top's lock with the long
     # early sign-off, so they go ahead of it: behind it they were the last steps.
     steps.append(Step("floorplan-check", "make check-floorplan", after=["flow-pbc"], locks=["pbc"]))
     steps.append(Step("floorplan-check-eco", "make check-floorplan ECO=1", after=["eco-pbc"], locks=["pbc-eco"]))
-    steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", threads=2, memory=4,
+    steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", memory=4,
                       after=["flow-pbc"], locks=["pbc"]))
 
     # slack and routing of each routed level; the top's is the longest step of all
     for level in reversed(LEVELS):
-        threads, memory = (6, 16) if level == "pbc" else (4, 8)
-        steps.append(signoff_step(level, "slack,routing", OUT / f"{level}-routed", threads=threads,
-                                  memory=memory, after=[final[level]], critical=level == "pbc"))
-    steps.append(Step("flat-timing", "make flat-timing", threads=MAKE_PINS["FLAT_THREADS"], memory=4,
+        memory = 16 if level == "pbc" else 8
+        steps.append(signoff_step(level, "slack,routing", OUT / f"{level}-routed", memory=memory,
+                                  after=[final[level]], critical=level == "pbc"))
+    steps.append(Step("flat-timing", "make flat-timing", memory=4,
                       after=list(final.values()), locks=["flat"]))
     steps.append(Step("target-checks", "make check-targets", after=["flat-timing"], locks=["flat"]))
 
     for level in LEVELS:
         placed = "flow-pbc" if level == "pbc" else f"flow-{level}"
-        steps.append(Step(f"equivalence-{level}", f"make equiv-{level}", threads=4, memory=4,
+        steps.append(Step(f"equivalence-{level}", f"make equiv-{level}", memory=4,
                           after=[placed], locks=[level]))
     for level in PARTITIONS:
-        steps.append(Step(f"equivalence-placed-{level}", f"make equiv-place-{level}", threads=4, memory=4,
+        steps.append(Step(f"equivalence-placed-{level}", f"make equiv-place-{level}", memory=4,
                           after=[f"flow-{level}"], locks=[level]))
     for level in LEVELS:
-        steps.append(Step(f"equivalence-routed-{level}", f"make equiv-final-{level}", threads=4, memory=4,
+        steps.append(Step(f"equivalence-routed-{level}", f"make equiv-final-{level}", memory=4,
                           after=[gds[level]] + ([gds[part] for part in PARTITIONS] if level == "pbc" else []),
                           locks=[level]))
     for level in LEVELS:
         placed = "flow-pbc" if level == "pbc" else f"flow-{level}"
-        steps.append(Step(f"early-{level}", f"make early-{level}", threads=2,
-                          memory=8 if level == "pbc" else 4, after=[placed], locks=[level],
+        steps.append(Step(f"early-{level}", f"make early-{level}", memory=8 if level == "pbc" else 4, after=[placed], locks=[level],
                           needs=[f"build/{level}/place/place.def"]))
 
-    steps.append(Step("scan-simulation", "make scan-sim", threads=4, memory=4,
+    steps.append(Step("scan-simulation", "make scan-sim", memory=4,
                       after=list(final.values()), locks=["scan"]))
-    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1", threads=4, memory=4,
+    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1", memory=4,
                       after=["eco-pbc"] + [final[part] for part in PARTITIONS], locks=["scan-eco", "pbc-eco"]))
     return steps
 
@@ -311,12 +434,10 @@ def main():
     log_dir = ROOT / OUT / "logs"
     log_dir.mkdir(parents=True, exist_ok=True)
 
-    # The order is the priority: the critical path first, then the function
-    # checks, which are long but wait for nothing, then the checks of the layouts.
+    # the schedule ranks the steps by the chains behind them
     steps = function_steps(args)
     if not args.skip_flow:
-        layout = flow_steps()
-        steps = [step for step in layout if step.critical] + steps + [step for step in layout if not step.critical]
+        steps += flow_steps()
     schedule = Schedule(steps, log_dir, args.threads, args.memory)
     print(f"{len(steps)} steps in at most {schedule.threads} threads and {args.memory} GB", flush=True)
     schedule.run()
