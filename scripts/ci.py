@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import os
 import subprocess
 import sys
@@ -29,65 +30,66 @@ MAKE_PINS = {
 THREAD_BUDGET = 14
 MEMORY_BUDGET_GB = 40
 
-# Each step's cores are the CPU time over the wall time that it used in the
-# clean-clone run of c891a56 on 15 cores (runs/ci_c891a56.rst), rounded, and its
-# expected seconds are that run's wall time. A step gets no more cores than it
-# kept busy, so that the budget holds work rather than idle reservations; the
-# expected times only rank the steps, so a wrong one costs time, never a result.
-# The top's slack and routing, the longest step of the longest chain, gets one
-# core more than it kept busy. A step not listed gets one core and 60 s.
+# Each step's cores, expected seconds and peak memory in GB, from the
+# clean-clone run of c891a56 on 15 cores (runs/ci_c891a56.rst): the cores are
+# its CPU time over its wall time, rounded, so that the budget holds work rather
+# than idle reservations, and it reserves half as much memory again as its peak
+# and 1 GB more. The top's slack and routing, the longest step of the longest
+# chain, gets one core more than it kept busy. The expected times only rank the
+# steps, so a wrong one costs time, never a result. A step not listed gets one
+# core, 60 s and 4 GB.
 MEASURED = {
-    "cases-current": (1, 37),
-    "early-pbc": (1, 460),
-    "early-pbc_lane": (1, 121),
-    "early-pbc_packer": (1, 231),
-    "eco-pbc": (3, 19),
-    "eco-pbc-to-gds": (1, 105),
-    "eco-source": (2, 8),
-    "equivalence-pbc": (2, 22),
-    "equivalence-pbc_eco": (2, 26),
-    "equivalence-pbc_lane": (2, 11),
-    "equivalence-pbc_packer": (2, 11),
-    "equivalence-placed-pbc_lane": (3, 9),
-    "equivalence-placed-pbc_packer": (2, 10),
-    "equivalence-routed-pbc": (2, 23),
-    "equivalence-routed-pbc_eco": (2, 54),
-    "equivalence-routed-pbc_lane": (2, 10),
-    "equivalence-routed-pbc_packer": (2, 10),
-    "flat-timing": (4, 29),
-    "floorplan-check": (1, 10),
-    "floorplan-check-eco": (1, 19),
-    "floorplan-check-fails-on-bad-input": (1, 15),
-    "flow-pbc": (3, 28),
-    "flow-pbc-global-route": (2, 5),
-    "flow-pbc-routed": (3, 101),
-    "flow-pbc-to-gds": (1, 94),
-    "flow-pbc_lane": (3, 11),
-    "flow-pbc_lane-routed": (3, 65),
-    "flow-pbc_lane-to-gds": (1, 19),
-    "flow-pbc_lane-views": (1, 13),
-    "flow-pbc_packer": (3, 17),
-    "flow-pbc_packer-routed": (3, 109),
-    "flow-pbc_packer-to-gds": (1, 30),
-    "flow-pbc_packer-views": (1, 20),
-    "gds-merge-fails-on-bad-input": (1, 4),
-    "index-simulation": (3, 10),
-    "model-tests": (1, 3),
-    "reset-edge-netlist": (2, 6),
-    "reset-edge-rtl": (4, 9),
-    "reset-four-state": (1, 1),
-    "reset-four-state-eco": (1, 1),
-    "reset-stage-check": (1, 24),
-    "scan-simulation": (2, 45),
-    "scan-simulation-eco": (2, 31),
-    "signoff-pbc-lock-design-bench-mutants": (3, 687),
-    "signoff-pbc-slack-routing": (5, 617),
-    "signoff-pbc_eco-lock-design-bench-mutants": (3, 727),
-    "signoff-pbc_lane-lock-design-bench-mutants": (3, 134),
-    "signoff-pbc_lane-slack-routing": (3, 173),
-    "signoff-pbc_packer-lock-design-bench-mutants": (3, 198),
-    "signoff-pbc_packer-slack-routing": (4, 331),
-    "target-checks": (1, 3),
+    "cases-current": (1, 37, 0.0),
+    "early-pbc": (1, 460, 1.4),
+    "early-pbc_lane": (1, 121, 0.6),
+    "early-pbc_packer": (1, 231, 0.9),
+    "eco-pbc": (3, 19, 1.7),
+    "eco-pbc-to-gds": (1, 105, 1.2),
+    "eco-source": (2, 8, 0.7),
+    "equivalence-pbc": (2, 22, 1.5),
+    "equivalence-pbc_eco": (2, 26, 1.4),
+    "equivalence-pbc_lane": (2, 11, 0.8),
+    "equivalence-pbc_packer": (2, 11, 0.9),
+    "equivalence-placed-pbc_lane": (3, 9, 0.8),
+    "equivalence-placed-pbc_packer": (2, 10, 0.9),
+    "equivalence-routed-pbc": (2, 23, 1.4),
+    "equivalence-routed-pbc_eco": (2, 54, 0.7),
+    "equivalence-routed-pbc_lane": (2, 10, 0.7),
+    "equivalence-routed-pbc_packer": (2, 10, 1.0),
+    "flat-timing": (4, 29, 1.7),
+    "floorplan-check": (1, 10, 0.3),
+    "floorplan-check-eco": (1, 19, 0.6),
+    "floorplan-check-fails-on-bad-input": (1, 15, 0.3),
+    "flow-pbc": (3, 28, 0.9),
+    "flow-pbc-global-route": (2, 5, 0.8),
+    "flow-pbc-routed": (3, 101, 2.7),
+    "flow-pbc-to-gds": (1, 94, 1.2),
+    "flow-pbc_lane": (3, 11, 0.6),
+    "flow-pbc_lane-routed": (3, 65, 1.2),
+    "flow-pbc_lane-to-gds": (1, 19, 0.5),
+    "flow-pbc_lane-views": (1, 13, 0.5),
+    "flow-pbc_packer": (3, 17, 0.7),
+    "flow-pbc_packer-routed": (3, 109, 1.5),
+    "flow-pbc_packer-to-gds": (1, 30, 0.5),
+    "flow-pbc_packer-views": (1, 20, 0.6),
+    "gds-merge-fails-on-bad-input": (1, 4, 0.4),
+    "index-simulation": (3, 10, 0.4),
+    "model-tests": (1, 3, 0.0),
+    "reset-edge-netlist": (2, 6, 0.5),
+    "reset-edge-rtl": (4, 9, 0.4),
+    "reset-four-state": (1, 1, 0.1),
+    "reset-four-state-eco": (1, 1, 0.1),
+    "reset-stage-check": (1, 24, 0.3),
+    "scan-simulation": (2, 45, 0.8),
+    "scan-simulation-eco": (2, 31, 0.8),
+    "signoff-pbc-lock-design-bench-mutants": (3, 687, 2.1),
+    "signoff-pbc-slack-routing": (5, 617, 8.6),
+    "signoff-pbc_eco-lock-design-bench-mutants": (3, 727, 2.5),
+    "signoff-pbc_lane-lock-design-bench-mutants": (3, 134, 1.0),
+    "signoff-pbc_lane-slack-routing": (3, 173, 4.8),
+    "signoff-pbc_packer-lock-design-bench-mutants": (3, 198, 1.1),
+    "signoff-pbc_packer-slack-routing": (4, 331, 5.8),
+    "target-checks": (1, 3, 0.1),
 }
 
 
@@ -100,14 +102,14 @@ def verdict(report):
 
 class Step:
 
-    def __init__(self, name, command, memory=2, after=(), locks=(), needs=(), critical=False):
+    def __init__(self, name, command, after=(), locks=(), needs=(), critical=False):
         self.name = name
         self.critical = critical
         # a function check without mutants is sized as the one with them
-        self.threads, self.expect = MEASURED.get(name) or MEASURED.get(name + "-mutants") or (1, 60)
+        self.threads, self.expect, peak = MEASURED.get(name) or MEASURED.get(name + "-mutants") or (1, 60, 2.0)
+        self.memory = math.ceil(1.5 * peak) + 1
         self.chain = self.expect
         self.command = command
-        self.memory = memory
         self.after = list(after)
         self.locks = set(locks)
         self.needs = list(needs)
@@ -317,7 +319,7 @@ def function_steps(args):
     fresh = OUT / "cases"
     return [
         # the function checks of both tops are the longest steps
-        signoff_step("pbc", checks, OUT / "pbc-function", memory=4),
+        signoff_step("pbc", checks, OUT / "pbc-function"),
         Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py "
                             "tests/test_power_sources.py tests/test_reset_stage.py"),
         # committed cases equal what the generator writes now
@@ -326,18 +328,17 @@ def function_steps(args):
              f"cp -r model {fresh}/ && cp tests/gen_cases.py {fresh}/tests/ && "
              f"cp rtl/common/pbc_pkg.sv {fresh}/rtl/common/ && "
              f"python3 {fresh}/tests/gen_cases.py && diff -r -x reset_stage {fresh}/tests/cases tests/cases"),
-        signoff_step("pbc_packer", checks, OUT / "pbc_packer-function", memory=3),
-        signoff_step("pbc_lane", checks, OUT / "pbc_lane-function", memory=3),
-        Step("reset-four-state", "make reset-x-sim", memory=2, locks=["scan"]),
-        Step("index-simulation", "make index-sim", memory=2),
+        signoff_step("pbc_packer", checks, OUT / "pbc_packer-function"),
+        signoff_step("pbc_lane", checks, OUT / "pbc_lane-function"),
+        Step("reset-four-state", "make reset-x-sim", locks=["scan"]),
+        Step("index-simulation", "make index-sim"),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
         # release 1.1: the patched copy of the RTL and bench, which later steps read
-        Step("eco-source", "make eco-src synth-pbc-eco", memory=2, locks=["eco-src"]),
-        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", memory=4,
-                     after=["eco-source"]),
-        Step("reset-four-state-eco", "make reset-x-sim ECO=1", memory=2, after=["eco-source"],
+        Step("eco-source", "make eco-src synth-pbc-eco", locks=["eco-src"]),
+        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", after=["eco-source"]),
+        Step("reset-four-state-eco", "make reset-x-sim ECO=1", after=["eco-source"],
              locks=["scan-eco"]),
-        Step("reset-edge-rtl", "make reset-edge-rtl", memory=2, after=["eco-source"]),
+        Step("reset-edge-rtl", "make reset-edge-rtl", after=["eco-source"]),
     ]
 
 
@@ -352,73 +353,70 @@ def flow_steps():
     # runs beside the views. The steps to the top's routed database and its
     # slack and routing are the longest chain, which keeps its cores.
     for level in reversed(PARTITIONS):
-        steps.append(Step(f"flow-{level}", f"make place-{level}", memory=4, locks=[level], critical=True))
-        steps.append(Step(final[level], f"make build/{level}/final/{level}.def", memory=6,
-                          after=[f"flow-{level}"], locks=[level], critical=True))
-        steps.append(Step(f"flow-{level}-views", f"make views-{level}", memory=4,
-                          after=[final[level]], locks=[level], critical=True))
-        steps.append(Step(gds[level], f"make gds-{level}", memory=4,
-                          after=[final[level]], locks=[f"{level}-gds"]))
+        steps.append(Step(f"flow-{level}", f"make place-{level}", locks=[level], critical=True))
+        steps.append(Step(final[level], f"make build/{level}/final/{level}.def", after=[f"flow-{level}"],
+                          locks=[level], critical=True))
+        steps.append(Step(f"flow-{level}-views", f"make views-{level}", after=[final[level]], locks=[level],
+                          critical=True))
+        steps.append(Step(gds[level], f"make gds-{level}", after=[final[level]], locks=[f"{level}-gds"]))
 
     # the top starts once both partitions' views exist
-    steps.append(Step("flow-pbc", "make place-pbc", memory=8,
-                      after=[f"flow-{level}-views" for level in PARTITIONS], locks=["pbc"], critical=True))
-    steps.append(Step("flow-pbc-global-route", "make route-pbc", memory=8,
-                      after=["flow-pbc"], locks=["pbc"], critical=True))
-    steps.append(Step(final["pbc"], "make build/pbc/final/pbc.def", memory=10,
-                      after=["flow-pbc-global-route"], locks=["pbc"], critical=True))
-    steps.append(Step(gds["pbc"], "make gds-pbc", memory=6,
-                      after=[final["pbc"]] + [gds[part] for part in PARTITIONS], locks=["pbc-gds"]))
+    steps.append(Step("flow-pbc", "make place-pbc", after=[f"flow-{level}-views" for level in PARTITIONS],
+                      locks=["pbc"], critical=True))
+    steps.append(Step("flow-pbc-global-route", "make route-pbc", after=["flow-pbc"], locks=["pbc"],
+                      critical=True))
+    steps.append(Step(final["pbc"], "make build/pbc/final/pbc.def", after=["flow-pbc-global-route"],
+                      locks=["pbc"], critical=True))
+    steps.append(Step(gds["pbc"], "make gds-pbc", after=[final["pbc"]] + [gds[part] for part in PARTITIONS],
+                      locks=["pbc-gds"]))
 
     # release 1.1: the ECO on the routed top, its equivalence and its reset checks
-    steps.append(Step("eco-pbc", "make eco-pbc", memory=8, after=[final["pbc"]],
+    steps.append(Step("eco-pbc", "make eco-pbc", after=[final["pbc"]],
                       locks=["pbc-eco"]))
-    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco", memory=6,
+    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco",
                       after=["eco-pbc"] + [gds[part] for part in PARTITIONS], locks=["pbc-eco"]))
-    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", memory=4, after=["eco-source"]))
-    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco", memory=4,
+    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", after=["eco-source"]))
+    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco",
                       after=["eco-pbc", "equivalence-pbc_eco"], locks=["pbc-eco"]))
-    steps.append(Step("reset-stage-check", "make check-reset-stage check-reset-stage-1.0", memory=2,
+    steps.append(Step("reset-stage-check", "make check-reset-stage check-reset-stage-1.0",
                       after=["eco-pbc", "equivalence-pbc_eco", final["pbc"]], locks=["pbc-eco"]))
-    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist", memory=4,
-                      after=["eco-pbc", "eco-source"] + [final[part] for part in PARTITIONS], locks=["pbc-eco"]))
+    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist",
+                      after=["eco-pbc", "eco-source"] + [final[part] for part in PARTITIONS],
+                      locks=["pbc-eco"]))
 
-    # The floorplan checks are short and share the top's lock with the long
-    # early sign-off, so they go ahead of it: behind it they were the last steps.
+    # the floorplan checks, which share the top's lock with its early sign-off
     steps.append(Step("floorplan-check", "make check-floorplan", after=["flow-pbc"], locks=["pbc"]))
-    steps.append(Step("floorplan-check-eco", "make check-floorplan ECO=1", after=["eco-pbc"], locks=["pbc-eco"]))
-    steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", memory=4,
-                      after=["flow-pbc"], locks=["pbc"]))
+    steps.append(Step("floorplan-check-eco", "make check-floorplan ECO=1", after=["eco-pbc"],
+                      locks=["pbc-eco"]))
+    steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", after=["flow-pbc"],
+                      locks=["pbc"]))
 
     # slack and routing of each routed level; the top's is the longest step of all
     for level in reversed(LEVELS):
-        memory = 16 if level == "pbc" else 8
-        steps.append(signoff_step(level, "slack,routing", OUT / f"{level}-routed", memory=memory,
-                                  after=[final[level]], critical=level == "pbc"))
-    steps.append(Step("flat-timing", "make flat-timing", memory=4,
-                      after=list(final.values()), locks=["flat"]))
+        steps.append(signoff_step(level, "slack,routing", OUT / f"{level}-routed", after=[final[level]],
+                                  critical=level == "pbc"))
+    steps.append(Step("flat-timing", "make flat-timing", after=list(final.values()), locks=["flat"]))
     steps.append(Step("target-checks", "make check-targets", after=["flat-timing"], locks=["flat"]))
 
     for level in LEVELS:
         placed = "flow-pbc" if level == "pbc" else f"flow-{level}"
-        steps.append(Step(f"equivalence-{level}", f"make equiv-{level}", memory=4,
-                          after=[placed], locks=[level]))
+        steps.append(Step(f"equivalence-{level}", f"make equiv-{level}", after=[placed], locks=[level]))
     for level in PARTITIONS:
-        steps.append(Step(f"equivalence-placed-{level}", f"make equiv-place-{level}", memory=4,
-                          after=[f"flow-{level}"], locks=[level]))
+        steps.append(Step(f"equivalence-placed-{level}", f"make equiv-place-{level}", after=[f"flow-{level}"],
+                          locks=[level]))
     for level in LEVELS:
-        steps.append(Step(f"equivalence-routed-{level}", f"make equiv-final-{level}", memory=4,
+        steps.append(Step(f"equivalence-routed-{level}", f"make equiv-final-{level}",
                           after=[gds[level]] + ([gds[part] for part in PARTITIONS] if level == "pbc" else []),
                           locks=[level]))
     for level in LEVELS:
         placed = "flow-pbc" if level == "pbc" else f"flow-{level}"
-        steps.append(Step(f"early-{level}", f"make early-{level}", memory=8 if level == "pbc" else 4, after=[placed], locks=[level],
+        steps.append(Step(f"early-{level}", f"make early-{level}", after=[placed], locks=[level],
                           needs=[f"build/{level}/place/place.def"]))
 
-    steps.append(Step("scan-simulation", "make scan-sim", memory=4,
-                      after=list(final.values()), locks=["scan"]))
-    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1", memory=4,
-                      after=["eco-pbc"] + [final[part] for part in PARTITIONS], locks=["scan-eco", "pbc-eco"]))
+    steps.append(Step("scan-simulation", "make scan-sim", after=list(final.values()), locks=["scan"]))
+    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1",
+                      after=["eco-pbc"] + [final[part] for part in PARTITIONS],
+                      locks=["scan-eco", "pbc-eco"]))
     return steps
 
 
