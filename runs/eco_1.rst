@@ -8,8 +8,9 @@ cycle. Release 1.1 registers the synchronizer's output once more in ``u_reset.op
 flip-flop without a clear, and gives it to the port registers, the leaves and ``release_q``
 (design review rows E1 and E2). The change is made on release 1.0's routed top by
 ``flow/eco_reset.tcl``; the RTL and bench changes are patches in ``eco/``. The figures below come
-from the ECO stage of the build of ``afff459``, and the sign-off lines from ``make signoff`` on a
-clean checkout of ``afff459`` (``runs/signoff_5.rst``).
+from the ECO stage of the build of ``afff459``, and the sign-off lines from ``make signoff`` and
+``make signoff-release`` on a clean checkout of ``e1940cb`` (``runs/signoff_6.rst``), whose ECO
+stage wrote the same cells, places, nets and slack to its summary.
 
 Estimate
 --------
@@ -127,19 +128,23 @@ Sign-off
 
 ::
 
-    SIGNOFF PASS pbc_lane: 27 passed                 (build of 919848e, same files)
-    SIGNOFF PASS pbc_packer: 27 passed               (build of 919848e, same files)
-    SIGNOFF PASS pbc_lane: 28 passed (--release)     (build of afff459)
-    SIGNOFF FAIL pbc_eco (not signed off): 30 passed; failed: levels
+    make signoff, clean checkout of e1940cb:
+    SIGNOFF PASS pbc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pbc_packer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pbc_eco: 31 passed; not applicable: antenna, faults, record
+    make signoff-release, same build:
+    SIGNOFF PASS pbc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pbc_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pbc_eco: 32 passed; not applicable: antenna, faults
 
-``levels`` failed because the partitions' own runs of the build of afff459 had stopped; see
-``runs/signoff_5.rst``.
+The build of afff459 had given ``SIGNOFF FAIL`` at ``pbc_eco`` on ``levels`` alone, because the
+partitions' own runs of that build had stopped (``runs/signoff_5.rst``).
 
 Flat timing, release 1.0 and 1.1
 --------------------------------
 
 =================================  ====================  ====================
-figure                             1.0 (``signoff_4``)   1.1 (``signoff_5``)
+figure                             1.0 (``signoff_4``)   1.1 (``signoff_6``)
 =================================  ====================  ====================
 setup, func, SS                    +14.1 ps              +14.1 ps
 hold, func, FF                     +7.2 ps               +7.2 ps

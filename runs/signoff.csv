@@ -19,6 +19,26 @@ pbc,setup_slack_ns,0.02734
 pbc,synth_cells,51350
 pbc,timed_endpoints,119942
 pbc,wire_length_um,923425
+pbc_eco,bench_cycles,5179
+pbc_eco,bench_lane_triangles_per_kcycle,500.5
+pbc_eco,bench_open_blocks,3.99
+pbc_eco,bench_sequential_triangles_per_kcycle,575.2
+pbc_eco,bench_triangles_per_kcycle,2000
+pbc_eco,bench_window_end_ns,4153.76
+pbc_eco,bench_window_start_ns,376.1
+pbc_eco,cell_area_um2,15574.4
+pbc_eco,core_area_um2,95742
+pbc_eco,die_area_um2,97686.3
+pbc_eco,excepted_endpoints,8
+pbc_eco,exceptions,6
+pbc_eco,hold_slack_ns,0.008487
+pbc_eco,max_delays_ns,0.833
+pbc_eco,period_ns,0.833
+pbc_eco,power_mw,471.421
+pbc_eco,setup_slack_ns,0.02734
+pbc_eco,synth_cells,51490
+pbc_eco,timed_endpoints,119946
+pbc_eco,wire_length_um,923455
 pbc_lane,bench_cycles,5179
 pbc_lane,bench_lane_triangles_per_kcycle,500.5
 pbc_lane,bench_open_blocks,3.99
