@@ -13,18 +13,16 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 The strip is 701.6 by 139.2 um. From the west it holds the distributor region, five lanes and
 the packer, above an 18 um corridor that carries every east-west bus.
 
-**Release 1.1 is the layout of commit `afff459`.** It is release 1.0 with one late fix, made as
-an ECO on release 1.0's routed top: the port registers of `tiler_ready`, `l2_ready` and
-`l2_valid` and the reset leaves take a registered copy of the reset synchronizer's output
-(`open_q`), so that an asynchronous fall of `rst_n` can no longer leave them metastable. From a
-clean checkout of `afff459`, `make signoff` built every level from its RTL to GDS, release 1.0's
-top included, applied the ECO, and every project check that it runs passed on the ECO's layout.
-Its three sign-off runs stopped at once, because it gave them `--record` with `--release`, which
-the command refuses (fixed in `9f2c060`). The sign-off runs were then made on that build:
-`pbc_eco` passed 30 of its 31 checks and gave `SIGNOFF FAIL` on `levels` alone, because the partitions' own runs of that build had stopped, and `pbc_lane` passed its release run (`SIGNOFF PASS`). The partitions' whole runs passed in the clean build of `919848e`, whose partition files
-are byte for byte those of `afff459`, but the top's `levels` check did not take them (run record
-`runs/signoff_5.rst`). `make signoff` has
-therefore not yet passed as one command for release 1.1 (open). Targets of the plan that
+**Release 1.1 is commit `e1940cb`** (run records `runs/signoff_6.rst` and `runs/eco_1.rst`). It
+is release 1.0 with one late fix, made as an ECO on release 1.0's routed top: the port registers
+of `tiler_ready`, `l2_ready` and `l2_valid` and the reset leaves take a registered copy of the
+reset synchronizer's output (`open_q`), so that an asynchronous fall of `rst_n` can no longer
+leave them metastable. From a clean checkout of `e1940cb`, `make signoff` ran once, end to end,
+in 53 minutes and exited with status 0: it built every level from its RTL to GDS, release 1.0's
+top included, applied the ECO, gave `SIGNOFF PASS` at `pbc_lane`, `pbc_packer` and `pbc_eco`
+(the top's ECO configuration), and every project check passed on the ECO's layout. `make
+signoff-release` on the same build then gave `SIGNOFF PASS` at all three with the release bars.
+Later commits change only CI, a picture target and documents. Targets of the plan that
 sign-off does not judge and that are missed stay listed with their figure and cause in
 `scripts/targets.pending` and under Open: three of the six trunk branches are over 300 ps by up
 to 8.4 ps, two builds with a small placement change differ by up to 18.4 ps at a partition pin,
@@ -35,7 +33,10 @@ Release 1.0 is commit `d21cf98` (run record `runs/signoff_4.rst`). Its RTL, benc
 are unchanged in this checkout, and make still builds its databases: `make gds-pbc` writes
 release 1.0's top to `build/pbc/final/`, `signoff run signoff/pbc.toml` signs it off against the
 release 1.0 views in `handoff/1.0/`, and the project's checks read it unless `ECO=1` is given.
-A checkout of `d21cf98` rebuilds release 1.0 as it was released.
+In the clean build of `e1940cb`, `make handoff` wrote release 1.0's abstract and timing models
+byte for byte equal to those released, and `signoff run signoff/pbc.toml --release` gave
+`SIGNOFF PASS` against release 1.0's record (`runs/signoff_6.rst`). A checkout of `d21cf98`
+rebuilds release 1.0 as it was released.
 
 ## Release 1.1
 
@@ -87,9 +88,9 @@ macros 5 x 2,210.4 + 1,765.6 um2, from the floorplan logs of the build of `3c7e6
 
 ## Targets and results
 
-Routed figures come from `make signoff` on a clean checkout of the commit `afff459`
+Routed figures come from `make signoff` on a clean checkout of the commit `e1940cb`
 (RTL at `87655eb` with the patches of `eco/`): the whole sign-off run of the partitions and of
-the ECO's top, the flat timing and the flat reports of the ECO's top (`runs/signoff_5.rst`), and
+the ECO's top, the flat timing and the flat reports of the ECO's top (`runs/signoff_6.rst`), and
 the comparison with a build of other placement density (`runs/pbc_trunk_2.rst`). Placement figures come from the clean-clone CI run of commit `aa47ab7`
 (`runs/ci_aa47ab7.rst`, rows lane-4, packer-6 and top-4 of `runs/runs.csv`), with ideal clocks
 at SS. Bench figures are from the `workload` run.
@@ -97,32 +98,32 @@ at SS. Bench figures are from the `workload` run.
 | target | specification | result | run |
 |---|---|---|---|
 | setup at SS after placement | WNS no worse than -42 ps before the tree | +26.1 ps lane, +12.2 ps packer, +18.4 ps top | lane-4, packer-6, top-4 |
-| setup and hold, routed, sign-off, both modes, SS and FF | no negative slack | lane +1.43 ps setup, +3.21 ps hold; packer +5.79 ps, +0.49 ps; top +27.3 ps, +8.5 ps | `runs/signoff_5.rst` |
+| setup and hold, routed, sign-off, both modes, SS and FF | no negative slack | lane +1.43 ps setup, +3.21 ps hold; packer +5.79 ps, +0.49 ps; top +27.3 ps, +8.5 ps | `runs/signoff_6.rst` |
 | router faults, DRC, LVS | clean | 0 router faults, DRC and LVS clean at every level (the top's DRC on 199 of its 994 windows, as the command samples them) | same |
 | top global route | no overflow | no gcell edge short of tracks; after the tree and repair 1,242 tracks on 1,174 edges over the router's derated capacity, after the hold repair 2,866 on 2,725, most in the distributor region, all on edges with free tracks (miss) | same |
 | starting utilization | 63% | 62.8% of the rows in every site | floorplan logs |
 | channels between partitions | at most 12 um | 2.16 um | floorplan logs |
 | SLVT share | at most 32% of cells | 3.2% lane, 19.9% packer, 5.6% top | `make check-targets` |
 | hold buffers | under 7% of cell area | 5.27% lane, 6.24% packer, 2.58% top | same |
-| partition insertion | 245 ps published at SS, held within 15 ps, spread at most 40 ps | 246.0 to 251.8 ps lane (spread 26.1 ps), 246.9 ps packer (33.1 ps), in the strip | `runs/signoff_5.rst` |
+| partition insertion | 245 ps published at SS, held within 15 ps, spread at most 40 ps | 246.0 to 251.8 ps lane (spread 26.1 ps), 246.9 ps packer (33.1 ps), in the strip | `runs/signoff_6.rst` |
 | port registers against the mean arrival | aim of 10 ps at SS and FF | lane 4.2 and 3.8 ps; packer 11.6 and 7.1 ps (miss of 1.6 ps at SS) | `runs/partitions_3.rst` |
-| trunk, `clk` to a partition pin | at most 300 ps at SS | 286.0 to 308.4 ps; three of six branches over by 2.9 to 8.4 ps (miss) | `runs/signoff_5.rst` |
+| trunk, `clk` to a partition pin | at most 300 ps at SS | 286.0 to 308.4 ps; three of six branches over by 2.9 to 8.4 ps (miss) | `runs/signoff_6.rst` |
 | trunk, two builds with a small placement change | within 5 ps at every pin | up to 18.4 ps apart at SS and 17.0 ps at FF between placement densities of 0.85 and 0.86 (miss) | `runs/pbc_trunk_2.rst` |
-| insertion, `clk` to any sink, flat | at most 650 ps, with 20 ps to spare | 580.4 ps at SS | `runs/signoff_5.rst` |
+| insertion, `clk` to any sink, flat | at most 650 ps, with 20 ps to spare | 580.4 ps at SS | `runs/signoff_6.rst` |
 | skew, flat | at most 120 ps | 53.7 ps at SS, 47.2 ps at FF | same |
 | setup and hold, flat, both modes | no violation | +14.1 ps setup at SS, +7.2 ps hold at FF; worst hold by hop class at FF: distributor to lane 74.5, lane to packer 28.5, packer to L2 port 25.2, credits 38.8 ps | same |
-| static IR drop | 3% (0.75% a partition, 2.25% top) | lane 0.53%, packer 0.49%, top 1.80% on VDD and 1.55% on VSS with the plan's pads as sources, release 1.0's grid, which the ECO leaves unchanged | `runs/signoff_4.rst` |
+| static IR drop | 3% (0.75% a partition, 2.25% top) | lane 0.53%, packer 0.49%, top 1.80% on VDD and 1.55% on VSS with the plan's pads as sources (release 1.0's grid, which the ECO leaves unchanged; the same figures as release 1.0's) | `runs/signoff_6.rst` |
 | strip throughput | 2,000 triangles per 1000 cycles | 2,000.0 | bench `workload` |
 | lane throughput with input | 500 triangles per 1000 cycles | 500.5 | bench `workload` |
-| size | about 300,000 placed cells | 272,913 placed (5 x 29,060 + 51,117 + 76,496), routed and with hold cells | `runs/signoff_5.rst` |
+| size | about 300,000 placed cells | 272,913 placed (5 x 29,060 + 51,117 + 76,496), routed and with hold cells | `runs/signoff_6.rst` |
 | scan shift at 100 MHz | every chain | 8 top chains and 4 a partition shifted and captured in zero-delay simulation of the routed netlists | `make scan-sim` |
-| mutants | 26 of 30, 14 of 20 in control | lane and packer 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | `runs/signoff_5.rst` |
+| mutants | 26 of 30, 14 of 20 in control | lane and packer 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | `runs/signoff_6.rst` |
 | coverage | 90% of lines and branches | lane 100% and 99.7%, packer 100% and 100%, top 99.9% and 99.5% | same |
 | lane indices in the packer | below `LANES` | every committed case with the checker bound, at 3 places | `make index-sim` |
 | hand-off views | abstract and timing model as built | LEF and Liberty committed in `handoff/`; the model within 0.88 ps of the flat port figures, the abstract equal to the routed top | `make handoff` |
 | ECO, release 1.1 | the ECO's own goals | 7 cells added (at most 8), 0 removed, resized or moved, 30 nets routed again (at most 40); ports, pins, outline, placement, M8 and M9 unchanged | `runs/eco_1.rst` |
 | reset stage | no register fed by the synchronizer drives a port or a partition reset directly | release 1.0 fails on 9 flops; release 1.1 passes, synthesized and routed | `make check-reset-stage` |
-| CI time | 30 minutes | 1,848 s (31 minutes) in the CI of the landing of `45fd0bf`; not yet timed with the ECO's steps (open) | CI |
+| CI time | 30 minutes | 2,757 s (46 minutes) in the CI of the landing of `e1940cb`, whose machine matches a model of 8 cores; with the new schedule 1,229 s on this machine's 15 cores and 2,094 s on 8 of them, where the steps' CPU time alone needs 1,682 s (miss) | `runs/ci_c891a56.rst` |
 
 Trial synthesis gave far fewer cells than the plan's estimates (22,600 a lane against 55,000),
 so `LANES` was set to 5, the value from 2 to 5 that brings the strip nearest 300,000 cells
@@ -132,7 +133,7 @@ figure over the open blocks (`doc/verification.rst`).
 
 ## Status
 
-Closed in release 1.1 (layout of `afff459`, run records `runs/eco_1.rst` and `runs/signoff_5.rst`):
+Closed in release 1.1 (`e1940cb`, run records `runs/signoff_6.rst` and `runs/eco_1.rst`):
 - the reset port stage, as an ECO on release 1.0's routed top: the three port registers and the
   reset leaves no longer sample the asynchronously falling synchronizer output; the integration
   rule that asked the chip to drive `rst_n` from a register on `clk` is withdrawn;
@@ -147,8 +148,12 @@ Closed in release 1.1 (layout of `afff459`, run records `runs/eco_1.rst` and `ru
   patched RTL and the ECO's routed netlist; the existing runs of each reset alone, in
   mid-traffic and with an access in the first cycle after the reset, pass on the patched
   design;
-- `make signoff` from a clean checkout builds release 1.0's databases, applies the ECO and runs
-  every project check on the ECO's layout, all of which passed on `afff459`;
+- `make signoff` from a clean checkout of `e1940cb`, once, end to end: it built release 1.0's
+  databases, applied the ECO, gave `SIGNOFF PASS` at `pbc_lane`, `pbc_packer` and `pbc_eco`, and
+  every project check passed on the ECO's layout; `make signoff-release` gave `SIGNOFF PASS` at
+  all three on the same build. The top's drop (1.80% and 1.55%) and power (471.4 mW) equal
+  release 1.0's. The two earlier clean builds stopped on faults of the Makefile, mended since
+  (`runs/signoff_5.rst`);
 - the GDS merge's guard against cells outside the top was seen failing on a block abstract
   whose FOREIGN names a kit cell (`make check-gds-merge-bad`);
 - the design review's rows C1 to C9 and R11 now say what release 1.0's run shows.
@@ -157,20 +162,6 @@ Closed in release 1.0 (`d21cf98`, `runs/signoff_4.rst`): `make signoff` from a c
 with `SIGNOFF PASS` at every level, the top's IR drop (1.80% and 1.55% against 2.25%) with the
 M8 and M9 straps, the scan check on gates held open, the hand-off views, and the closure before
 it (`runs/partitions_3.rst`, `runs/pbc_route_3.rst`, `runs/flat_3.rst`).
-
-Open for release 1.1:
-- `make signoff` as one command from a clean checkout: the run of `919848e` stopped because the
-  top's sign-off found no patched copy (fixed in `afff459`), and the run of `afff459` because its
-  sign-off runs were given `--record` with `--release` (fixed in `9f2c060`). No clean build of
-  `9f2c060` was made;
-- the release runs: `pbc_lane` passed `--release` on the build of `afff459`; the packer's release
-  run was stopped by the memory guard while the top's run went on and was not run again (release
-  1.0's packer release run passed on a byte-identical GDS); `pbc_eco` has no passing whole run
-  yet, since its `levels` check needs the partitions' own runs in the same build, and no
-  `--release` run;
-- the top's IR drop and power of that run (0.95%, 22.2 mW) left out the partitions' power, which
-  comes from their own runs, so they are not figures of release 1.1; release 1.0's 1.80% and
-  1.55% stand for the unchanged grid;
 
 Open (misses of the plan's targets that sign-off does not judge, each in
 `scripts/targets.pending` or listed here with its figure and cause):
@@ -187,10 +178,21 @@ Open (misses of the plan's targets that sign-off does not judge, each in
   no edge is short of tracks and detailed routing ends with no fault;
 - the packer's code data registers behind inferred gates sit 11.6 ps from the mean arrival at SS,
   1.6 ps over the aim of 10 ps;
-- CI time: the last CI on record, of the landing of `45fd0bf`, passed in 1,848 s (31 minutes)
-  against the aim of 30. The ECO adds ten steps, none on the longest chain, and each level's GDS
-  merge now runs beside its later steps instead of ahead of them (`scripts/ci.py`). A clean CI
-  run with these changes was not timed here, so the aim stays open until the next CI run.
+- CI time: the CI of the landing of `e1940cb` passed all 51 steps in 2,757 s (46 minutes)
+  against the aim of 30. A clean-clone run here with each step's CPU time and peak memory
+  (`runs/ci_c891a56.rst`) found the steps using 58% of the cores they reserved, and the ECO's
+  function check starting at 867 s behind steps that waited for four free cores. A model of the
+  schedule with that run's times gives 2,703 s on 8 cores, within 2% of the CI's figure, so the
+  CI's machine is taken to have 8 cores at about this machine's speed; this is not confirmed,
+  since the CI's output is kept only for a failed run. The schedule now reserves the cores and
+  memory each step used, ranks the steps by the chain behind them and keeps room for the longest
+  chain (`6749e36`, `17bb81d`): 1,229 s on this machine's 15 cores (from 1,594) and 2,094 s
+  (34.9 minutes) on 8 of them. No step was dropped. On 8 cores the steps' 13,456 s of CPU need
+  1,682 s however they are packed, so the aim stays missed there unless the sign-off runs that
+  CI makes take less time. The earlier attempts were the side-by-side schedule (`c85eab6`,
+  2,353 s), the floorplan checks ahead of the top's early sign-off (`02a9f69`) and the GDS merges
+  off the longest chain (`030d066`). The CI of this landing will give the figure on the CI's
+  machine.
 
 Weaknesses found: zero-delay simulation cannot show the third edge of a fall inside `open_q`'s
 setup window, nor metastability, and no mean time between failures is given (the paths from
@@ -206,7 +208,7 @@ than the patched RTL's own reference, on which the checker gave no answer.
 
 | command | does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model, scan-script and target-check tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, every level to GDS, equivalence of the synthesized, placed and routed netlists, early sign-off of every placed level, `signoff run --only slack,routing` on every routed level, flat timing and the target checks, the floorplan check and its bad inputs, the scan simulation on the routed netlists, the four-state reset simulation and the lane index simulation, side by side under a budget of threads (2,353 s, 39 minutes, in the CI run of `c85eab6`, the first with the steps side by side, `runs/ci_c85eab6.rst`, against 63 minutes before, `runs/ci_7d835d7.rst`) |
+| `make ci` | the test command, which `.ci/run` calls: model, scan-script and target-check tests, case currency, `signoff run --only lock,design,bench,mutants` at every level, every level to GDS, equivalence of the synthesized, placed and routed netlists, early sign-off of every placed level, `signoff run --only slack,routing` on every routed level, flat timing and the target checks, the floorplan check and its bad inputs, the scan simulation on the routed netlists, the four-state reset simulation and the lane index simulation, and release 1.1's ECO stage, GDS, equivalence, function and reset checks, side by side under a budget of 14 cores, each step reserving the cores and memory it used in `runs/ci_c891a56.rst` and ranked by the chain behind it (1,229 s on this machine's 15 cores at `6749e36`; 2,757 s in the CI of `e1940cb` with the schedule before) |
 | `make synth`, `make place`, `make views`, `make route-pbc` | the flow's stages (`flow/README.rst`) |
 | `make cts`, `make gds`, `make port-offsets-<partition>` | the partitions' clock trees, and their repair, routing and GDS; each port's registers against the mean arrival |
 | `make gds-pbc`, `make flat-timing`, `make check-targets`, `make flat-reports` | the top to GDS, flat timing of the strip, the project's target checks, the flat clock and hold reports |
@@ -214,7 +216,7 @@ than the patched RTL's own reference, on which the checker gave no answer.
 | `make index-sim` | the committed cases on the top's RTL with the lane index checker |
 | `make signoff` | every level to GDS with release 1.0's top, the ECO, the whole `signoff run` of the partitions side by side while the ECO's hand-off views are built, then of `pbc_eco`, and the project's checks on the ECO's layout |
 | `make signoff-release` | `signoff run --release` on the partitions and `pbc_eco`, after `make signoff`, against the record it wrote |
-| `make eco-pbc`, `make gds-pbc-eco`, `make equiv-final-pbc-eco` | release 1.1's ECO on release 1.0's routed top, its GDS, and its routed netlist against the patched synthesis |
+| `make eco-pbc`, `make gds-pbc-eco`, `make equiv-final-pbc-eco`, `make image-final-pbc-eco` | release 1.1's ECO on release 1.0's routed top, its GDS, its routed netlist against the patched synthesis, and a picture of it |
 | `make check-reset-stage`, `make check-reset-stage-1.0` | the reset stage check on the ECO's netlists, and its failure on release 1.0's |
 | `make reset-edge-rtl`, `make reset-edge-netlist` | every case on the patched RTL, and `reset_edge` on the ECO's routed netlist |
 | `make <check> ECO=1` | any of the project's checks above on release 1.1's top, into `build/pbc_eco/` |
