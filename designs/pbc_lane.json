@@ -70,6 +70,7 @@
       "+test=credits_scarce",
       "+test=credits_bursty",
       "+test=reset_mid",
+      "+test=reset_edge",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -20,6 +20,9 @@ module pbc_tb;
   localparam int WINDOW_TAIL = 64;
   localparam int LANE_TARGET = 500;
 
+  // rising edge after the fall of rst_n from which the readies and l2_valid are low
+  localparam int PORT_EDGE = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic tiler_valid = 1'b0;
@@ -65,9 +68,13 @@ module pbc_tb;
   );
 
   // clock
+  // each rising edge is counted and timed before clk moves, so every process woken by it sees both
+  int period_ps;
+  longint rises = 0;
+  realtime rise_ns = 0.0;
+
   initial begin
     real period_ns;
-    int period_ps;
     int high_ps;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.833;
@@ -75,7 +82,10 @@ module pbc_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     forever begin
-      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0);
+      rises++;
+      rise_ns = $realtime;
+      clk = 1'b1;
       #(high_ps / 1000.0) clk = 1'b0;
     end
   end
@@ -111,6 +121,11 @@ module pbc_tb;
   int record_value[$];
   logic [255:0] record_data[$];
   int total_beats = 0;
+
+  // timed resets, by record
+  int reset_offset[int];
+  int reset_window[int];
+  int arm_record[int];
 
   // expected writes
   int expect_epoch[$];
@@ -163,10 +178,20 @@ module pbc_tb;
     return first < last ? line.substr(first, last - 1) : "";
   endfunction
 
+  function automatic int words(string line);
+    int count = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      count += !blank(line.getc(i)) && (i == 0 || blank(line.getc(i - 1)));
+    end
+    return count;
+  endfunction
+
   function automatic bit read_stimulus(string path);
     int fd;
     int number = 0;
     int value;
+    int offset;
+    int window;
     string line;
     string word;
     string mode_name;
@@ -189,6 +214,14 @@ module pbc_tb;
         total_beats++;
       end else if (word == "R" && $sscanf(line, "%s %d", word, value) == 2) begin
         value = value < 1 ? 1 : value;
+        if (words(line) == 4 && $sscanf(line, "%s %d %d %d", word, value, offset, window) == 4 && offset != 0
+            && window > 0) begin
+          reset_offset[record_kind.size()] = offset;
+          reset_window[record_kind.size()] = window;
+        end else if (words(line) != 2) begin
+          fault($sformatf("%s line %0d cannot be read: %s", path, number, line));
+          return 1'b0;
+        end
       end else if (word == "C" && $sscanf(line, "%s %s", word, mode_name) == 2) begin
         case (mode_name)
           "plenty": value = CREDITS_PLENTY;
@@ -419,6 +452,23 @@ module pbc_tb;
     epoch_blocks[follow_epoch] = opened;
   endfunction
 
+  // a timed reset is armed at the beat that leaves WINDOW beats before its record
+  function automatic void plan_resets();
+    int beats;
+    int first;
+    foreach (reset_offset[record]) begin
+      beats = 0;
+      first = record;
+      for (int i = record - 1; i >= 0 && record_kind[i] != "R" && beats < reset_window[record]; i--) begin
+        if (record_kind[i] == "B") begin
+          beats++;
+          first = i;
+        end
+      end
+      arm_record[first] = record;
+    end
+  endfunction
+
   // the case lists every closed block with its words and every open one as cut
   function automatic bit check_case();
     int key;
@@ -571,6 +621,12 @@ module pbc_tb;
   logic fresh_reset = 1'b0;
   int low_edges = 0;
   int high_edges = 0;
+  longint fall_rise = 0;
+  longint reset_edges = 0;
+  bit armed = 1'b0;
+  bit fallen = 1'b0;
+  bit timed_reset = 1'b0;
+  int armed_offset;
   bit tiler_rose = 1'b0;
   bit ready_checked = 1'b0;
   bit first_taken = 1'b0;
@@ -591,6 +647,7 @@ module pbc_tb;
     cycle++;
 
     // reset and port levels
+    reset_edges = rises - fall_rise;
     if (rst_n === 1'b0) begin
       open_blocks = 0;
       low_edges++;
@@ -601,16 +658,22 @@ module pbc_tb;
       high_edges++;
       low_edges = 0;
     end
-    if (low_edges >= 2) begin
+    if (low_edges > PORT_EDGE) begin
       checking = 1'b1;
     end
     if (checking) begin
       if ($isunknown(tiler_ready)) begin
         fault($sformatf("tiler_ready is %b", tiler_ready));
-      end else if (low_edges >= 2 || (low_edges == 0 && high_edges < READY_EARLIEST)) begin
+      end else if (reset_edges > PORT_EDGE && (low_edges > 0 || high_edges < READY_EARLIEST)) begin
         if (tiler_ready || l2_ready === 1'b1) begin
           fault($sformatf("tiler_ready %b, l2_ready %b, %0d cycles into reset or %0d after it",
                           tiler_ready, l2_ready, low_edges, high_edges));
+        end
+        if (tiler_valid && tiler_ready) begin
+          fault($sformatf("tiler beat taken at edge %0d after rst_n fell", reset_edges));
+        end
+        if (l2_valid === 1'b1 && l2_ready === 1'b1) begin
+          fault($sformatf("L2 write taken at edge %0d after rst_n fell", reset_edges));
         end
       end
       if (tiler_ready === 1'b1) begin
@@ -668,6 +731,53 @@ module pbc_tb;
 
     if (bench_faults + l2_faults >= MAX_FAULTS) begin
       finish_run();
+    end
+  end
+
+  // port edges after each fall of rst_n
+  // sampled 1 ps after each edge, where the levels of the edge have settled in every model
+  bit edge_watch = 1'b0;
+  bit l2_open_at_fall;
+  bit [2:0] open_before_port_edge;
+  int timed_falls = 0;
+  int exact_falls = 0;
+
+  always @(negedge rst_n) begin
+    fall_rise = rises;
+    edge_watch = checking;
+    l2_open_at_fall = l2_ready === 1'b1;
+  end
+
+  always @(posedge clk) begin
+    longint edges;
+    #0.001;
+    edges = rises - fall_rise;
+    if (edge_watch && edges == PORT_EDGE - 1) begin
+      open_before_port_edge = {tiler_ready === 1'b1, l2_ready === 1'b1, l2_valid === 1'b1};
+      if (l2_open_at_fall && l2_ready !== 1'b1) begin
+        fault($sformatf("l2_ready fell at edge %0d after rst_n fell, before edge %0d", edges, PORT_EDGE));
+      end
+    end else if (edge_watch && edges >= PORT_EDGE) begin
+      if (tiler_ready !== 1'b0 || l2_ready !== 1'b0 || l2_valid !== 1'b0) begin
+        fault($sformatf("tiler_ready %b, l2_ready %b, l2_valid %b after edge %0d after rst_n fell", tiler_ready,
+                        l2_ready, l2_valid, edges));
+      end
+      if (edges == PORT_EDGE && timed_reset) begin
+        $display("timed reset %0d: tiler_ready, l2_ready, l2_valid %b after edge %0d, low after edge %0d",
+                 timed_falls, open_before_port_edge, PORT_EDGE - 1, PORT_EDGE);
+        exact_falls += open_before_port_edge == 3'b111;
+      end
+      if (rst_n === 1'b1) begin
+        edge_watch = 1'b0;
+      end
+    end
+  end
+
+  // outputs move only with a rising edge of clk
+  always @(tiler_ready or l2_valid or l2_ready or l2_addr or l2_data or scan_out) begin
+    if (checking && $realtime != rise_ns) begin
+      fault($sformatf("an output changed %0d ps after a rising edge of clk: tiler_ready %b, l2_ready %b, l2_valid %b",
+                      $rtoi(($realtime - rise_ns) * 1000.0 + 0.5), tiler_ready, l2_ready, l2_valid));
     end
   end
 
@@ -736,8 +846,16 @@ module pbc_tb;
       // tiler_ready is registered, so the level seen here is the one the next edge samples
       tiler_data = (tiler_ready !== 1'b1 && !holding && cycle % 2 == 1) ? decoy(data) : data;
       @(posedge clk);
+      if (fallen) begin
+        return;
+      end
       if (tiler_ready === 1'b1) begin
-        break;
+        if (!holding || rises - fall_rise > PORT_EDGE) begin
+          break;
+        end
+        // a reset of one cycle ends before the ports close, and a beat taken then is lost
+        $display("first beat after the reset taken at edge %0d after rst_n fell, presented again",
+                 rises - fall_rise);
       end
       @(negedge clk);
       if (last_write_cycle > since) begin
@@ -753,17 +871,77 @@ module pbc_tb;
     tiler_valid = 1'b0;
   endtask
 
-  task automatic apply_reset(int cycles);
+  function automatic void drop_reset();
     int epoch = stimulus_epoch;
     int listed = epoch_lines.exists(epoch) ? epoch_lines[epoch] : 0;
     int seen = epoch_seen.exists(epoch) ? epoch_seen[epoch] : 0;
     $display("reset after epoch %0d: %0d of %0d listed writes seen", epoch, seen, listed);
-    tiler_valid = 1'b0;
     rst_n = 1'b0;
     stimulus_epoch++;
+  endfunction
+
+  task automatic apply_reset(int cycles);
+    tiler_valid = 1'b0;
+    drop_reset();
     wait_cycles(cycles);
     rst_n = 1'b1;
     fresh_reset = 1'b1;
+  endtask
+
+  // timed resets
+  // armed WINDOW beats ahead, rst_n falls at the offset in the first cycle whose next edge would
+  // take both a beat and an L2 write
+  function automatic bit in_flight();
+    return tiler_valid === 1'b1 && tiler_ready === 1'b1 && l2_valid === 1'b1 && l2_ready === 1'b1;
+  endfunction
+
+  initial begin
+    forever begin
+      wait (armed);
+      @(posedge clk);
+      #((armed_offset > 0 ? armed_offset : period_ps + armed_offset) / 1000.0);
+      if (armed && in_flight()) begin
+        armed = 1'b0;
+        fallen = 1'b1;
+        timed_reset = 1'b1;
+        timed_falls++;
+        $display("timed reset %0d falls %0d ps after a rising edge, with a beat and an L2 write in flight",
+                 timed_falls, $rtoi(($realtime - rise_ns) * 1000.0 + 0.5));
+        drop_reset();
+      end
+    end
+  end
+
+  task automatic arm_reset(int record);
+    if (reset_offset[record] >= period_ps || reset_offset[record] <= -period_ps) begin
+      fault($sformatf("reset offset %0d ps lies outside the clock period of %0d ps", reset_offset[record],
+                      period_ps));
+      finish_run();
+    end
+    armed_offset = reset_offset[record];
+    armed = 1'b1;
+  endtask
+
+  // the beat in flight stays presented until rst_n rises, so a port left open would take it
+  task automatic end_timed_reset(int record, int cycles);
+    if (!fallen) begin
+      fault($sformatf("no cycle with a beat and an L2 write in flight in the %0d beats before the reset of record %0d",
+                      reset_window[record], record));
+      armed = 1'b0;
+      tiler_valid = 1'b0;
+      drop_reset();
+      fall_rise = rises;
+    end
+    tiler_valid = tiler_valid || timed_reset;
+    while (rises - fall_rise < cycles) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    tiler_valid = 1'b0;
+    fresh_reset = 1'b1;
+    fallen = 1'b0;
+    timed_reset = 1'b0;
   endtask
 
   task automatic drain(int record, bit at_end);
@@ -821,6 +999,7 @@ module pbc_tb;
     loaded = read_stimulus({case_dir, "/", case_name, ".stim"});
     loaded = loaded && read_expected({case_dir, "/", case_name, ".exp"});
     if (loaded) begin
+      plan_resets();
       follow_stimulus();
       loaded = check_case();
     end
@@ -843,9 +1022,28 @@ module pbc_tb;
     fresh_reset = 1'b1;
 
     foreach (record_kind[i]) begin
+      if (arm_record.exists(i)) begin
+        arm_reset(arm_record[i]);
+      end
+
+      // beats after a timed fall are lost with the reset
+      if (fallen && record_kind[i] inside {"B", "D"}) begin
+        if (record_kind[i] == "B" && tiler_valid !== 1'b1) begin
+          tiler_data = record_data[i];
+          tiler_valid = 1'b1;
+        end
+        continue;
+      end
+
       case (record_kind[i])
         "B": present(record_value[i], record_data[i], beat_open[i]);
-        "R": apply_reset(record_value[i]);
+        "R": begin
+          if (reset_offset.exists(i)) begin
+            end_timed_reset(i, record_value[i]);
+          end else begin
+            apply_reset(record_value[i]);
+          end
+        end
         "D": drain(i, 1'b0);
         "C": credit_mode = credit_mode_t'(record_value[i]);
         default: ;
@@ -853,6 +1051,15 @@ module pbc_tb;
     end
     drain(0, 1'b1);
     $display("%0d writes: %0d matched, %0d in cut regions", writes, writes - cut_writes, cut_writes);
+
+    // every timed reset in flight, and all three ports open until PORT_EDGE at one of them at least
+    if (reset_offset.size() > 0) begin
+      $display("%0d of %0d timed resets fell in flight, %0d with all three ports open until edge %0d",
+               timed_falls, reset_offset.size(), exact_falls, PORT_EDGE);
+      if (timed_falls != reset_offset.size() || exact_falls == 0) begin
+        fault("timed resets do not cover the port edge");
+      end
+    end
     finish_run();
   end
 

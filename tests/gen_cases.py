@@ -81,10 +81,13 @@ class Stimulus:
             self.tri(tag, (vertex, vertex + 1, vertex + 2), end=True)
             vertex += 3
 
-    def reset(self, cycles):
+    def reset(self, cycles, offset=None, window=None):
         self.flush()
         self.gap = 0
-        self.lines.append(f"R {cycles}")
+        if offset is None:
+            self.lines.append(f"R {cycles}")
+        else:
+            self.lines.append(f"R {cycles} {offset} {window}")
         self.records.append(("R", cycles))
         self.strip.reset()
 
@@ -792,6 +795,23 @@ def case_reset_mid():
     return s
 
 
+def case_reset_edge():
+    rng = random.Random(17)
+    s = Stimulus("reset_edge", "+test=reset_edge")
+    s.note("case R3: rst_n falls at points across the cycle, each time with an L2 write and a tiler beat "
+           "in flight")
+    s.note("R CYCLES OFFSET WINDOW: the bench drops rst_n OFFSET ps after a rising edge (before the next "
+           "one when negative) in the first cycle with both in flight, once at most WINDOW beats remain "
+           "before the record, and holds it low for CYCLES rising edges; the beats left are lost")
+    for offset, cycles in ((1, 2), (3, 3), (200, 12), (400, 2), (600, 40), (-3, 2), (-1, 5)):
+        interleave(s, traffic(rng, 400), rng, longest=16, shortest=8)
+        s.reset(cycles, offset, 120)
+    s.note("case: traffic after the last reset checked fully")
+    interleave(s, traffic(rng, 400), rng, longest=16, shortest=8)
+    s.close_open()
+    return s
+
+
 def case_random(seed):
     rng = random.Random(1000 + seed)
     s = Stimulus(f"random_{seed}", f"+test=random +seed={seed}")
@@ -863,6 +883,7 @@ def build_all():
         case_credits("scarce", 15),
         case_credits("bursty", 16),
         case_reset_mid(),
+        case_reset_edge(),
         case_random(1),
         case_random(2),
     ]

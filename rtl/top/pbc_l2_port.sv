@@ -85,8 +85,8 @@ module pbc_l2_port
 
   // credits
   // pulses that arrive while l2_ready is low at the pin are dropped
-  // l2_ready and l2_valid fall at the first edge after the synchronizer
-  // asserts, one edge before rst_n reaches this logic
+  // l2_ready and l2_valid fall at the first edge after port_open falls, one
+  // edge before rst_n reaches this logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_ready_q <= 1'b0;

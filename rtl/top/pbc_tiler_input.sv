@@ -72,8 +72,8 @@ module pbc_tiler_input
   assign beat = entry[read_ptr_q];
 
   // ready ignores this cycle's take, which comes late from the distributor
-  // it falls at the first edge after the synchronizer asserts, one edge before
-  // rst_n reaches this logic, so no beat is taken by logic in reset
+  // it falls at the first edge after port_open falls, one edge before rst_n
+  // reaches this logic, so no beat is taken by logic in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
