@@ -1,16 +1,12 @@
 include flow/platform.mk
 include flow/settings.mk
 include tools/tools.mk
-include tools/eco.mk
 
 BUILD ?= build
 STAMP := python3 flow/stamp.py
 
-# The project's checks read release 1.0's top, or with ECO=1 the top of release
-# 1.1 with its patched RTL and bench, each into folders of their own.
-ECO ?= 0
-TOP_FINAL = $(if $(filter 1,$(ECO)),$(BUILD)/pbc_eco/final,$(BUILD)/pbc/final)
-CHECKS_DIR = $(if $(filter 1,$(ECO)),$(BUILD)/pbc_eco,$(BUILD))
+TOP_FINAL = $(BUILD)/pbc/final
+CHECKS_DIR = $(BUILD)
 final_file = $(if $(filter pbc,$(1)),$(TOP_FINAL)/pbc.$(2),$(BUILD)/$(1)/final/$(1).$(2))
 
 PARTITIONS := pbc_lane pbc_packer
@@ -162,8 +158,7 @@ early-%: $(BUILD)/%/place/place.odb
 # the top level builds on the partitions' views
 -include flow/top.mk
 
-# release 1.1: the ECO on the routed top
--include flow/eco.mk
+# the reset stage check and the reset edge run on the routed netlists
 -include flow/reset_stage.mk
 -include flow/reset_edge.mk
 
@@ -187,33 +182,26 @@ early-%: $(BUILD)/%/place/place.odb
 ci:
 	python3 scripts/ci.py
 
-# every level from its RTL to GDS and release 1.1's ECO on the top, then the
-# whole sign-off of the partitions and of the ECO's top (the partitions first
-# and side by side, since the top's levels check reads their runs, with the
-# ECO's hand-off views built meanwhile for the top's rebuilt check) and the
-# project's own checks on the ECO's layout; a failed step does not stop the
-# others. Release 1.0's top is built on the way and kept in build/pbc. The
-# ECO's sign-off reads the patched copy and its synthesis, which no layout
-# target builds.
+# every level from its RTL to GDS, then the whole sign-off of the partitions
+# side by side while the hand-off views are built (the top's rebuilt check reads
+# them), then of the top, whose levels check reads the partitions' runs, and the
+# project's own checks; a failed step does not stop the others
 .PHONY: signoff signoff-release
 signoff:
 	$(MAKE) gds
 	$(MAKE) gds-pbc
-	$(MAKE) gds-pbc-eco synth-pbc-eco
 	status=0; \
 	signoff run signoff/pbc_lane.toml --record > $(BUILD)/signoff_pbc_lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/pbc_packer.toml --record > $(BUILD)/signoff_pbc_packer.log 2>&1 & packer=$$!; \
-	$(MAKE) handoff ECO=1 || status=1; \
+	$(MAKE) handoff || status=1; \
 	wait $$lane || status=1; wait $$packer || status=1; \
 	cat $(BUILD)/signoff_pbc_lane.log $(BUILD)/signoff_pbc_packer.log; \
-	signoff run signoff/pbc_eco.toml --record || status=1; \
-	$(MAKE) ECO=1 flat-timing check-targets flat-reports || status=1; \
-	$(MAKE) ECO=1 check-floorplan scan-sim reset-x-sim index-sim || status=1; \
-	$(MAKE) check-reset-stage check-reset-stage-1.0 reset-edge-rtl reset-edge-netlist check-gds-merge-bad || status=1; \
+	signoff run signoff/pbc.toml --record || status=1; \
+	$(MAKE) flat-timing check-targets flat-reports || status=1; \
+	$(MAKE) check-floorplan scan-sim reset-x-sim index-sim || status=1; \
+	$(MAKE) check-reset-stage reset-edge-netlist check-gds-merge-bad || status=1; \
 	for level in $(LEVELS); do $(MAKE) equiv-$$level || status=1; done; \
-	$(MAKE) equiv-pbc-eco || status=1; \
-	for level in $(PARTITIONS); do $(MAKE) equiv-final-$$level || status=1; done; \
-	$(MAKE) equiv-final-pbc-eco || status=1; \
+	for level in $(LEVELS); do $(MAKE) equiv-final-$$level || status=1; done; \
 	exit $$status
 
 # the release bars on the build that make signoff left, each level in a run of
@@ -225,6 +213,6 @@ signoff-release:
 	signoff run signoff/pbc_packer.toml --release --out $(BUILD)/release/pbc_packer > $(BUILD)/release_pbc_packer.log 2>&1 & packer=$$!; \
 	wait $$lane || status=1; wait $$packer || status=1; \
 	tail -n 1 $(BUILD)/release_pbc_lane.log $(BUILD)/release_pbc_packer.log; \
-	signoff run signoff/pbc_eco.toml --release --out $(BUILD)/release/pbc_eco || status=1; \
+	signoff run signoff/pbc.toml --release --out $(BUILD)/release/pbc || status=1; \
 	exit $$status
 

@@ -8,8 +8,7 @@ SCAN_PLACED_pbc_lane = $(BUILD)/pbc_lane/final/pbc_lane.def
 SCAN_PLACED_pbc_packer = $(BUILD)/pbc_packer/final/pbc_packer.def
 SCAN_PLACED_pbc = $(TOP_FINAL)/pbc.def $(SCAN_PLACED_pbc_lane) $(SCAN_PLACED_pbc_packer)
 
-# the top's chain lengths after the ECO come from the ECO's own log
-scan_stitch_log = $(if $(and $(filter 1,$(ECO)),$(filter pbc,$(1))),$(ECO_DIR)/final/stitch_log.txt,$(BUILD)/$(1)/place/log.txt)
+scan_stitch_log = $(BUILD)/$(1)/place/log.txt
 
 .PHONY: scan-sim reset-x-sim
 scan-sim: scan-sim-pbc_lane scan-sim-pbc_packer scan-sim-pbc
@@ -29,14 +28,14 @@ $(foreach level,pbc_lane pbc_packer pbc,$(eval $(call scan_sim_rules,$(level))))
 
 # the RTL from an unknown state through reset and traffic
 XPROP_DIR := $(CHECKS_DIR)/scan/xprop
-XPROP_ROOT = $(if $(filter 1,$(ECO)),$(ECO_SRC),.)
-XPROP_RTL ?= $(if $(filter 1,$(ECO)),$(RTL_pbc_eco),$(RTL_pbc))
+XPROP_ROOT = .
+XPROP_RTL ?= $(RTL_pbc)
 XPROP_CASE ?= tests/cases/sequential.stim
 XPROP_SOURCES = $(XPROP_RTL) $(XPROP_ROOT)/tb/pbc_tb_pkg.sv $(XPROP_ROOT)/tb/pbc_tb_l2.sv \
   $(sort $(wildcard $(XPROP_ROOT)/tb/macros/*.sv)) $(sort $(wildcard $(XPROP_ROOT)/tb/cells/*.sv)) \
   $(XPROP_ROOT)/tests/xprop/pbc_reset_x_tb.sv
 
-reset-x-sim: $(if $(filter 1,$(ECO)),$(ECO_SRC)/applied)
+reset-x-sim:
 	rm -rf $(XPROP_DIR)
 	mkdir -p $(XPROP_DIR)
 	printf '%s\n' $(abspath $(XPROP_SOURCES)) +stim=$(abspath $(XPROP_CASE)) > $(XPROP_DIR)/files.f

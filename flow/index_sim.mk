@@ -1,13 +1,13 @@
 # every committed case on the top's RTL with the lane index checker bound into the packer
 INDEX_SIM_DIR := $(CHECKS_DIR)/index_sim
-INDEX_SIM_RTL ?= $(if $(filter 1,$(ECO)),$(RTL_pbc_eco),$(RTL_pbc))
+INDEX_SIM_RTL ?= $(RTL_pbc)
 INDEX_SIM_CHECKER ?= $(XPROP_ROOT)/tb/pbc_tb_index.sv
 INDEX_SIM_PLACES := 3
-INDEX_SIM_CASE_DIR = $(if $(filter 1,$(ECO)),$(ECO_SRC)/tests/cases,tests/cases)
+INDEX_SIM_CASE_DIR = tests/cases
 INDEX_SIM_CASES = $(sort $(basename $(notdir $(wildcard $(INDEX_SIM_CASE_DIR)/*.stim))))
 
 # the bench as sign-off builds it, from the design's JSON
-INDEX_SIM_DESIGN ?= $(if $(filter 1,$(ECO)),eco/design.json,design.json)
+INDEX_SIM_DESIGN ?= design.json
 bench_field = $(shell python3 -c 'import json; value = json.load(open("$(INDEX_SIM_DESIGN)"))["bench"]["$(1)"]; \
   print(" ".join(value) if isinstance(value, list) else value)')
 INDEX_SIM_BENCH = $(call bench_field,files)
@@ -19,7 +19,7 @@ INDEX_SIM_SOURCES = $(INDEX_SIM_RTL) $(wildcard $(XPROP_ROOT)/tb/macros/*.sv) $(
 # The simulator takes the whole thread budget of the step, so the cases run one
 # after another. A case whose name ends in _N is a seeded run (+test and +seed).
 .PHONY: index-sim
-index-sim: $(if $(filter 1,$(ECO)),$(ECO_SRC)/applied)
+index-sim:
 	@test -n "$(INDEX_SIM_CASES)" || { echo "index-sim: FAIL, no cases in $(INDEX_SIM_CASE_DIR)"; exit 1; }
 	@test -n "$(INDEX_SIM_BENCH)" -a -n "$(INDEX_SIM_TOP)" || { echo "index-sim: FAIL, no bench in design.json"; exit 1; }
 	rm -rf $(INDEX_SIM_DIR)

@@ -1,19 +1,14 @@
-# release 1.1: the bench on the patched RTL, and the reset edge test on a netlist of the patched top
+# the reset edge test on the routed netlists, with rst_n falling at several points of a cycle
 RESET_EDGE_DIR := $(BUILD)/reset_edge
-RESET_EDGE_SRC := $(BUILD)/pbc_eco/src
-RESET_EDGE_CASE_DIR = $(RESET_EDGE_SRC)/tests/cases
-RESET_EDGE_BENCH = $(addprefix $(RESET_EDGE_SRC)/,tb/pbc_tb_pkg.sv tb/pbc_tb_l2.sv tb/pbc_tb.sv)
-RESET_EDGE_RTL_CASES ?=
+RESET_EDGE_CASE_DIR = tests/cases
+RESET_EDGE_BENCH = tb/pbc_tb_pkg.sv tb/pbc_tb_l2.sv tb/pbc_tb.sv
 RESET_EDGE_NETLIST_CASES ?= reset_edge
-RESET_EDGE_NETLIST ?= $(BUILD)/pbc_eco/final/pbc.v
+RESET_EDGE_NETLIST ?= $(TOP_FINAL)/pbc.v
 RESET_EDGE_PARTITIONS ?= $(BUILD)/pbc_lane/final/pbc_lane.v $(BUILD)/pbc_packer/final/pbc_packer.v
 
-# the copy is made in the same run, so its files are named from the repository's
-RESET_EDGE_MACROS = $(patsubst %,$(RESET_EDGE_SRC)/%,$(wildcard tb/macros/*.sv))
-RESET_EDGE_RTL_SOURCES = $(patsubst %,$(RESET_EDGE_SRC)/%,$(RTL_pbc) $(wildcard tb/cells/*.sv)) \
-  $(RESET_EDGE_MACROS) $(RESET_EDGE_BENCH)
+RESET_EDGE_MACROS = $(wildcard tb/macros/*.sv)
 RESET_EDGE_NETLIST_SOURCES = $(RESET_EDGE_DIR)/netlist/cells.v $(RESET_EDGE_MACROS) \
-  $(RESET_EDGE_SRC)/rtl/common/pbc_pkg.sv $(RESET_EDGE_NETLIST) $(RESET_EDGE_PARTITIONS) $(RESET_EDGE_BENCH)
+  rtl/common/pbc_pkg.sv $(RESET_EDGE_NETLIST) $(RESET_EDGE_PARTITIONS) $(RESET_EDGE_BENCH)
 
 # cell models from the libraries for the cells the netlists use, as the scan check builds them;
 # fill and tap cells have no function in the libraries and become empty modules
@@ -26,7 +21,7 @@ RESET_EDGE_CELL_MODELS = import re, sys; sys.path.insert(0, "scripts"); import s
   cells.update({n: {"pins": {}, "ff": None, "gate": False} for n in physical}); \
   open(sys.argv[1], "w").write("".join(scan_sim.Cell(n, cells[n]).model() for n in sorted(cells)))
 
-# $(1): folder, $(2): sources, $(3): cases, or every case of the copy when empty, $(4): name of the step
+# $(1): folder, $(2): sources, $(3): cases, or every case when empty, $(4): name of the step
 # A case named <test>_<seed> runs with +test and +seed. Only a zero exit with BENCH PASS and no
 # BENCH FAIL in the log passes.
 define reset_edge_run
@@ -53,12 +48,8 @@ done; \
 exit $$status
 endef
 
-.PHONY: reset-edge-rtl reset-edge-netlist
-reset-edge-rtl: $(RESET_EDGE_SRC)/applied
-	rm -rf $(RESET_EDGE_DIR)/rtl
-	@$(call reset_edge_run,$(RESET_EDGE_DIR)/rtl,$(RESET_EDGE_RTL_SOURCES),$(RESET_EDGE_RTL_CASES),reset-edge-rtl)
-
-reset-edge-netlist: $(RESET_EDGE_SRC)/applied
+.PHONY: reset-edge-netlist
+reset-edge-netlist:
 	@for file in $(RESET_EDGE_NETLIST) $(RESET_EDGE_PARTITIONS); do \
 	  test -s $$file || { echo "reset-edge-netlist: FAIL, no netlist $$file"; exit 1; }; \
 	done

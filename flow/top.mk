@@ -127,10 +127,8 @@ $(TOP_DIR)/route/images.done: $(TOP_DIR)/route/global_route.odb flow/top/images.
 	  $(TOP_DIR)/route/congestion.png $(TOP_BLOCK_LEFS) >> $(TOP_DIR)/route/image_log.txt
 	touch $@
 
-check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.done) $(TOP_DIR)/place/place.odb \
-  $(if $(filter 1,$(ECO)),$(TOP_FINAL)/pbc.def)
-	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/check_floorplan.py --build $(BUILD) \
-	  $(if $(filter 1,$(ECO)),--def pbc=$(TOP_FINAL)/pbc.def)
+check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.done) $(TOP_DIR)/place/place.odb
+	LEFS='$(LEFS) $(TOP_BLOCK_LEFS)' python3 scripts/check_floorplan.py --build $(BUILD)
 
 # clock tree, repair, routing and GDS of the top, on the partitions' routed views
 include flow/route_settings.mk

@@ -43,22 +43,16 @@ MEASURED = {
     "early-pbc": (1, 460, 1.4),
     "early-pbc_lane": (1, 121, 0.6),
     "early-pbc_packer": (1, 231, 0.9),
-    "eco-pbc": (3, 19, 1.7),
-    "eco-pbc-to-gds": (1, 105, 1.2),
-    "eco-source": (2, 8, 0.7),
     "equivalence-pbc": (2, 22, 1.5),
-    "equivalence-pbc_eco": (2, 26, 1.4),
     "equivalence-pbc_lane": (2, 11, 0.8),
     "equivalence-pbc_packer": (2, 11, 0.9),
     "equivalence-placed-pbc_lane": (3, 9, 0.8),
     "equivalence-placed-pbc_packer": (2, 10, 0.9),
     "equivalence-routed-pbc": (2, 23, 1.4),
-    "equivalence-routed-pbc_eco": (2, 54, 0.7),
     "equivalence-routed-pbc_lane": (2, 10, 0.7),
     "equivalence-routed-pbc_packer": (2, 10, 1.0),
     "flat-timing": (4, 29, 1.7),
     "floorplan-check": (1, 10, 0.3),
-    "floorplan-check-eco": (1, 19, 0.6),
     "floorplan-check-fails-on-bad-input": (1, 15, 0.3),
     "flow-pbc": (3, 28, 0.9),
     "flow-pbc-global-route": (2, 5, 0.8),
@@ -76,15 +70,11 @@ MEASURED = {
     "index-simulation": (3, 10, 0.4),
     "model-tests": (1, 3, 0.0),
     "reset-edge-netlist": (2, 6, 0.5),
-    "reset-edge-rtl": (4, 9, 0.4),
     "reset-four-state": (1, 1, 0.1),
-    "reset-four-state-eco": (1, 1, 0.1),
     "reset-stage-check": (1, 24, 0.3),
     "scan-simulation": (2, 45, 0.8),
-    "scan-simulation-eco": (2, 31, 0.8),
     "signoff-pbc-lock-design-bench-mutants": (3, 687, 2.1),
     "signoff-pbc-slack-routing": (5, 617, 8.6),
-    "signoff-pbc_eco-lock-design-bench-mutants": (3, 727, 2.5),
     "signoff-pbc_lane-lock-design-bench-mutants": (3, 134, 1.0),
     "signoff-pbc_lane-slack-routing": (3, 173, 4.8),
     "signoff-pbc_packer-lock-design-bench-mutants": (3, 198, 1.1),
@@ -333,12 +323,6 @@ def function_steps(args):
         Step("reset-four-state", "make reset-x-sim", locks=["scan"]),
         Step("index-simulation", "make index-sim"),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
-        # release 1.1: the patched copy of the RTL and bench, which later steps read
-        Step("eco-source", "make eco-src synth-pbc-eco", locks=["eco-src"]),
-        signoff_step("pbc_eco", checks, OUT / "pbc_eco-function", after=["eco-source"]),
-        Step("reset-four-state-eco", "make reset-x-sim ECO=1", after=["eco-source"],
-             locks=["scan-eco"]),
-        Step("reset-edge-rtl", "make reset-edge-rtl", after=["eco-source"]),
     ]
 
 
@@ -370,24 +354,12 @@ def flow_steps():
     steps.append(Step(gds["pbc"], "make gds-pbc", after=[final["pbc"]] + [gds[part] for part in PARTITIONS],
                       locks=["pbc-gds"]))
 
-    # release 1.1: the ECO on the routed top, its equivalence and its reset checks
-    steps.append(Step("eco-pbc", "make eco-pbc", after=[final["pbc"]],
-                      locks=["pbc-eco"]))
-    steps.append(Step("eco-pbc-to-gds", "make gds-pbc-eco",
-                      after=["eco-pbc"] + [gds[part] for part in PARTITIONS], locks=["pbc-eco"]))
-    steps.append(Step("equivalence-pbc_eco", "make equiv-pbc-eco", after=["eco-source"]))
-    steps.append(Step("equivalence-routed-pbc_eco", "make equiv-final-pbc-eco",
-                      after=["eco-pbc", "equivalence-pbc_eco"], locks=["pbc-eco"]))
-    steps.append(Step("reset-stage-check", "make check-reset-stage check-reset-stage-1.0",
-                      after=["eco-pbc", "equivalence-pbc_eco", final["pbc"]], locks=["pbc-eco"]))
-    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist",
-                      after=["eco-pbc", "eco-source"] + [final[part] for part in PARTITIONS],
-                      locks=["pbc-eco"]))
+    # the reset checks on the routed netlists
+    steps.append(Step("reset-stage-check", "make check-reset-stage", after=[final["pbc"]], locks=["pbc"]))
+    steps.append(Step("reset-edge-netlist", "make reset-edge-netlist", after=list(final.values())))
 
     # the floorplan checks, which share the top's lock with its early sign-off
     steps.append(Step("floorplan-check", "make check-floorplan", after=["flow-pbc"], locks=["pbc"]))
-    steps.append(Step("floorplan-check-eco", "make check-floorplan ECO=1", after=["eco-pbc"],
-                      locks=["pbc-eco"]))
     steps.append(Step("floorplan-check-fails-on-bad-input", "make check-floorplan-bad", after=["flow-pbc"],
                       locks=["pbc"]))
 
@@ -414,9 +386,6 @@ def flow_steps():
                           needs=[f"build/{level}/place/place.def"]))
 
     steps.append(Step("scan-simulation", "make scan-sim", after=list(final.values()), locks=["scan"]))
-    steps.append(Step("scan-simulation-eco", "make scan-sim-pbc ECO=1",
-                      after=["eco-pbc"] + [final[part] for part in PARTITIONS],
-                      locks=["scan-eco", "pbc-eco"]))
     return steps
 
 
