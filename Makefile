@@ -37,14 +37,14 @@ FLOORPLAN_SETTINGS = PARTITION_HEIGHT CORE_MARGIN CORE_UTILIZATION TAP_CELL TAP_
   MACRO_HALO_X MACRO_HALO_Y PIN_ROOM_DEPTH PIN_PITCH LANE_PROBE_SHARE \
   PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PARTITION_WIDTH \
   PIN_SHIFT_MACROS PIN_SHIFT PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
-PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS LATENCY_SPREAD PLACE_DONT_USE
+PLACE_SETTINGS = PLACE_THREADS PLACE_DENSITY SCAN_CHAINS CLOCK_LATENCY_PS LATENCY_SPREAD PLACE_DONT_USE MACRO_GATE_DELAY_PS
 VIEW_SETTINGS = VIEW_CORNERS CLOCK_LATENCY_PS
 
 # NAME=VALUE words for the stamps and the environment of a stage
 values = $(foreach name,$(2),$(name)='$(call setting,$(name),$(1))')
 
 FLOORPLAN_SCRIPTS := flow/libs.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/libs.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl
+PLACE_SCRIPTS := flow/libs.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl flow/macro_gates.tcl
 VIEW_SCRIPTS := flow/libs.tcl flow/views.tcl flow/timing.tcl flow/view_sdc.py
 
 .PHONY: all synth floorplan place views images FORCE

@@ -10,19 +10,32 @@ set_dont_use $::env(PLACE_DONT_USE)
 # tree gets on M5, which would make the builder add buffers it does not need.
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 
-# macro clock pins leave the net until the register tree stands
+# Each macro clock pin has a gate of its own from the RTL. The gates leave the
+# clock net until the register tree stands, so that the builder does not put
+# the macros on a tree of their own.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is on clk without a gate"
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_gates [list $iterm $load]
+      break
+    }
   }
 }
-foreach iterm $macro_pins {
-  $iterm disconnect
+foreach pair $macro_gates {
+  [lindex $pair 0] disconnect
 }
-puts "macro clock pins detached: [llength $macro_pins]"
+puts "macro clock gates detached: [llength $macro_gates]"
 
 # Registers behind a clock gate are the large majority, and the port budgets
 # count from their mean arrival. A gate scales from SS to FF unlike the buffer
@@ -144,15 +157,8 @@ foreach net [ungated_nets $clock_net] {
 }
 puts "ungated leaf nets: [llength $leaves]"
 
-# Every macro clock pin gets a buffer of its own beside it, fed from the net
-# that feeds the nearest ungated leaf buffer, so that the pin is a sibling of
-# that leaf. Hung on the leaf net itself, the 25 fF of a macro clock pin
-# slowed the leaf's flops, and one buffer for both pins of a macro left the
-# macros 25 ps behind the flops.
-set db [ord::get_db]
-set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
-foreach iterm $macro_pins {
-  lassign [$iterm getAvgXY] found x y
+# leaf net to the nearest driver of an ungated leaf, for a macro without capture registers
+proc nearest_leaf_feed {x y leaves} {
   set feed ""
   set best_distance inf
   foreach net $leaves {
@@ -164,17 +170,77 @@ foreach iterm $macro_pins {
       set feed [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  set net [odb::dbNet_create $block clknet_macro_$name]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "macro pin %s/%s fed from %s, %.1f um from the leaf driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+  return $feed
+}
+
+# The net above the clock driver of the registers that capture a macro's read
+# data, taken by majority over those registers. A macro gate hung there is a
+# sibling of their leaf driver, so the read cycle's launch and capture clocks
+# share the tree down to that net.
+proc capture_feed {macro} {
+  set block [ord::get_db_block]
+  set outputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"]
+  set votes {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set inst [$block findInst [get_name [get_property $pin instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver_inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    dict incr votes [[$input getNet] getName]
+  }
+  set best ""
+  set best_count 0
+  dict for {name count} $votes {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  return [list $best $best_count]
+}
+
+# Each macro gate stands beside its clock pin, fed from the branch that
+# clocks the macro's read capture registers. Both gates of a 1R1W macro take
+# the same branch.
+set feeds {}
+foreach pair $macro_gates {
+  lassign $pair gate_clock macro_pin
+  set macro [$macro_pin getInst]
+  set gate [$gate_clock getInst]
+  lassign [$macro_pin getAvgXY] found x y
+  if {![dict exists $feeds [$macro getName]]} {
+    lassign [capture_feed $macro] feed_name captures
+    if {$feed_name eq ""} {
+      set feed [nearest_leaf_feed $x $y $leaves]
+      set how "nearest ungated leaf"
+    } else {
+      set feed [$block findNet $feed_name]
+      set how "$captures capture registers"
+    }
+    dict set feeds [$macro getName] [list $feed $how]
+  }
+  lassign [dict get $feeds [$macro getName]] feed how
+  $gate_clock connect $feed
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "macro gate %s for %s/%s fed from %s (%s)" [$gate getName] [$macro getName] \
+    [[$macro_pin getMTerm] getName] [$feed getName] $how]
 }
 
 # The partition's published insertion holds in the strip, where a strong

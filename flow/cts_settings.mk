@@ -6,7 +6,6 @@ CTS_BUFFERS := BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE := 30
 CTS_CLUSTER_DIAMETER := 40
 CTS_CORNERS := SS TT FF
-CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_L
 # buffers ahead of each partition tree's root, so that its insertion in the
 # strip meets the published 245 ps at SS: the routed lane read 195 ps there
 # without them, and a BUFx4 adds about 24 ps at SS. The packer's port gates
