@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/pbc_pkg.sv",
     "rtl/common/pbc_clock_gate.sv",
+    "rtl/common/pbc_macro_clock_gate.sv",
     "rtl/common/pbc_ram_1r1w.sv",
     "rtl/common/pbc_ram_sp.sv",
     "rtl/common/pbc_sync.sv",

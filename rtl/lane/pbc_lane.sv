@@ -482,6 +482,7 @@ module pbc_lane
   pbc_lane_confirm u_confirm (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .s3_tri(s3_tri),
     .s3_match(s3_match),
     .s3_t(s3_t),
@@ -535,6 +536,7 @@ module pbc_lane
   pbc_lane_list u_list (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .reserve(reserve),
     .room(list_room),
     .s4_valid(s4_valid),

@@ -1,6 +1,7 @@
 module pbc_lane_confirm (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  s3_tri,
   input  logic [2:0]            s3_match,
@@ -106,6 +107,7 @@ module pbc_lane_confirm (
 
   pbc_ram_sp #(.DEPTH(256), .WIDTH(32)) u_ring (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(ring_read || s5_tri),
     .write_en(s5_tri),
     .addr(s5_tri ? write_number : candidate_t),

@@ -135,6 +135,7 @@ module pbc_lane_edge (
     for (genvar c = 0; c < 2; c++) begin : g_copy
       pbc_ram_1r1w #(.DEPTH(64), .WIDTH(64)) u_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .read_en(read_en[b][c]),
         .read_addr(read_addr[b][c]),
         .read_data(read_data[b][c]),

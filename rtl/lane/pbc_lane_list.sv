@@ -1,6 +1,7 @@
 module pbc_lane_list (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [1:0]            reserve,
   output logic                  room,
@@ -185,6 +186,7 @@ module pbc_lane_list (
 
   pbc_ram_sp #(.DEPTH(128), .WIDTH(64)) u_list (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(writing || read),
     .write_en(writing),
     .addr(first_valid ? alloc_ptr[6:0] : second_pending ? second_addr : read_ptr[6:0]),

@@ -171,6 +171,7 @@ module pbc_lane_vertex (
   for (genvar c = 0; c < 2; c++) begin : g_copy
     pbc_ram_1r1w #(.DEPTH(128), .WIDTH(64)) u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_en(read_en[c]),
       .read_addr(read_addr[c]),
       .read_data(read_data[c]),

@@ -119,6 +119,7 @@ module pbc_packer
   ) u_header (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .row_valid(header_row_valid),
     .row_tracker(header_row_tracker),
     .row_data(header_row_data),

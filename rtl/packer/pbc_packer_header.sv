@@ -5,6 +5,7 @@ module pbc_packer_header
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // rows of completed blocks, one queue per lane
   input  logic [LANES-1:0]         row_valid,
@@ -86,6 +87,7 @@ module pbc_packer_header
     .WIDTH(64)
   ) u_buffer (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_any || read_any),
     .write_en(write_any),
     .addr(addr),

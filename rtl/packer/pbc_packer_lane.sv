@@ -258,6 +258,7 @@ module pbc_packer_lane
     .WIDTH(64)
   ) u_staging (
     .clk(clk),
+    .scan_en(scan_en),
     .read_en(stage_read),
     .read_addr(stage_read_addr),
     .read_data(stage_read_data),
