@@ -145,102 +145,114 @@ proc ungated_nets {net} {
   return $nets
 }
 
-# leaves: ungated nets that reach flip-flop clock pins
-set leaves {}
-foreach net [ungated_nets $clock_net] {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $net
-      break
-    }
-  }
-}
-puts "ungated leaf nets: [llength $leaves]"
+# Each macro gate hangs on the ungated branch that clocks the registers
+# capturing its macro's read data, so that the read cycle's launch and capture
+# clocks share the tree as far down as possible. Its output is balanced to the
+# registers: it hangs on the branch's net whose arrival is nearest the mean
+# arrival at the registers less the gate's delay. Both gates of a 1R1W macro
+# take the same net.
+set ungated [ungated_nets $clock_net]
+set ungated_names [lmap net $ungated {$net getName}]
 
-# leaf net to the nearest driver of an ungated leaf, for a macro without capture registers
-proc nearest_leaf_feed {x y leaves} {
-  set feed ""
-  set best_distance inf
-  foreach net $leaves {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set feed [[[$driver getInst] findITerm A] getNet]
-    }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
   }
-  return $feed
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
 }
 
-# The net above the clock driver of the registers that capture a macro's read
-# data, taken by majority over those registers. A macro gate hung there is a
-# sibling of their leaf driver, so the read cycle's launch and capture clocks
-# share the tree down to that net.
-proc capture_feed {macro} {
-  set block [ord::get_db_block]
-  set outputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"]
-  set votes {}
-  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    set inst [$block findInst [get_name [get_property $pin instance]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    set input [$driver_inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver_inst findITerm CLK]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
-    }
-    dict incr votes [[$input getNet] getName]
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
   }
-  set best ""
-  set best_count 0
-  dict for {name count} $votes {
-    if {$count > $best_count} {
-      set best $name
-      set best_count $count
+  foreach name {A CLK} {
+    set input [[$driver getInst] findITerm $name]
+    if {$input ne "NULL"} {
+      return [$input getNet]
     }
   }
-  return [list $best $best_count]
+  return "NULL"
 }
 
-# Each macro gate stands beside its clock pin, fed from the branch that
-# clocks the macro's read capture registers. Both gates of a 1R1W macro take
-# the same branch.
+# the ungated net that a register's clock path leaves the ungated tree from
+proc ungated_ancestor {iterm ungated_names} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getName] ni $ungated_names} {
+    set net [driver_input $net]
+  }
+  return $net
+}
+
+set flop_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set gate_target [expr {$flop_mean - $::env(MACRO_GATE_DELAY_PS)}]
+puts [format "macro gates: registers' mean arrival %.1f ps, gate nets aimed at %.1f ps" $flop_mean $gate_target]
+
 set feeds {}
 foreach pair $macro_gates {
   lassign $pair gate_clock macro_pin
   set macro [$macro_pin getInst]
   set gate [$gate_clock getInst]
-  lassign [$macro_pin getAvgXY] found x y
   if {![dict exists $feeds [$macro getName]]} {
-    lassign [capture_feed $macro] feed_name captures
-    if {$feed_name eq ""} {
-      set feed [nearest_leaf_feed $x $y $leaves]
-      set how "nearest ungated leaf"
-    } else {
-      set feed [$block findNet $feed_name]
-      set how "$captures capture registers"
+    set outputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"]
+    set votes {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set inst [$block findInst [get_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set branch [ungated_ancestor [$inst findITerm CLK] $ungated_names]
+      if {$branch ne "NULL"} {
+        dict incr votes [$branch getName]
+      }
     }
-    dict set feeds [$macro getName] [list $feed $how]
+    if {[dict size $votes] == 0} {
+      error "macro [$macro getName]: no register captures its read data"
+    }
+    set branch ""
+    set captures 0
+    dict for {name count} $votes {
+      if {$count > $captures} {
+        set branch $name
+        set captures $count
+      }
+    }
+
+    # climb the branch towards the root until its arrival falls below the aim
+    set net [$block findNet $branch]
+    set arrival [net_arrival $net]
+    while {$arrival > $gate_target} {
+      set parent [driver_input $net]
+      if {$parent eq "NULL" || [$parent getName] ni $ungated_names} {
+        break
+      }
+      set parent_arrival [net_arrival $parent]
+      if {$parent_arrival < $gate_target && $gate_target - $parent_arrival > $arrival - $gate_target} {
+        break
+      }
+      set net $parent
+      set arrival $parent_arrival
+    }
+    dict set feeds [$macro getName] [list $net $arrival $branch $captures]
   }
-  lassign [dict get $feeds [$macro getName]] feed how
+  lassign [dict get $feeds [$macro getName]] feed arrival branch captures
+  lassign [$macro_pin getAvgXY] found x y
   $gate_clock connect $feed
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts [format "macro gate %s for %s/%s fed from %s (%s)" [$gate getName] [$macro getName] \
-    [[$macro_pin getMTerm] getName] [$feed getName] $how]
+  puts [format "macro gate %s for %s/%s on %s at %.1f ps, branch %s of %d capture registers" [$gate getName] \
+    [$macro getName] [[$macro_pin getMTerm] getName] [$feed getName] $arrival $branch $captures]
 }
 
 # The partition's published insertion holds in the strip, where a strong
