@@ -145,6 +145,8 @@ module pbc_lane
   // pipeline stages 1 to 5
   logic             s1_valid;
   logic             s1_tri;
+  logic             s1_lookup;
+  logic             issue_lookup;
   logic             s1_start;
   logic             s1_end;
   logic             s1_limit;
@@ -161,9 +163,11 @@ module pbc_lane
     if (!reset_n) begin
       s1_valid <= 1'b0;
       s1_tri <= 1'b0;
+      s1_lookup <= 1'b0;
     end else begin
       s1_valid <= issue_tri || issue_close;
       s1_tri <= issue_tri;
+      s1_lookup <= issue_lookup;
     end
   end
 
@@ -224,6 +228,10 @@ module pbc_lane
     .scan_en(scan_en),
     .gated_clk(s2_clk)
   );
+
+  // A block start, and a triangle issued two cycles behind one, resolve against a flushed
+  // table and use no word that the vertex and edge tables read, so both skip those reads.
+  assign issue_lookup = issue_tri && !issue_start && !(s2_tri && s2_start);
 
   always_ff @(posedge s2_clk) begin
     s2_start <= s1_start;
@@ -388,10 +396,10 @@ module pbc_lane
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .issue_tri(issue_tri),
+    .issue_lookup(issue_lookup),
     .issue_set0(head_vertex_set[0]),
     .issue_set1(head_vertex_set[1]),
-    .s1_tri(s1_tri),
+    .s1_lookup(s1_lookup),
     .s1_set2(s1_vertex_set[2]),
     .s2_tri(s2_tri),
     .s2_start(s2_start),
@@ -420,10 +428,10 @@ module pbc_lane
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .issue_tri(issue_tri),
+    .issue_lookup(issue_lookup),
     .issue_bank(head_edge_bank[1:0]),
     .issue_set(head_edge_set[1:0]),
-    .s1_tri(s1_tri),
+    .s1_lookup(s1_lookup),
     .s1_bank(s1_edge_bank),
     .s1_set2(s1_edge_set[2]),
     .s2_tri(s2_tri),

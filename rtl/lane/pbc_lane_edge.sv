@@ -3,10 +3,10 @@ module pbc_lane_edge (
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic                  issue_tri,
+  input  logic                  issue_lookup,
   input  logic [1:0]            issue_bank,
   input  logic [1:0][5:0]       issue_set,
-  input  logic                  s1_tri,
+  input  logic                  s1_lookup,
   input  logic [2:0]            s1_bank,
   input  logic [5:0]            s1_set2,
 
@@ -127,9 +127,9 @@ module pbc_lane_edge (
   logic [1:0][1:0][63:0] read_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign read_en[b][0] = (issue_tri && issue_bank[0] == b) || (s1_tri && s1_bank[2] == b);
-    assign read_addr[b][0] = s1_tri ? s1_set2 : issue_set[0];
-    assign read_en[b][1] = issue_tri && issue_bank[1] == b;
+    assign read_en[b][0] = (issue_lookup && issue_bank[0] == b) || (s1_lookup && s1_bank[2] == b);
+    assign read_addr[b][0] = s1_lookup ? s1_set2 : issue_set[0];
+    assign read_en[b][1] = issue_lookup && issue_bank[1] == b;
     assign read_addr[b][1] = issue_set[1];
 
     for (genvar c = 0; c < 2; c++) begin : g_copy
@@ -150,7 +150,7 @@ module pbc_lane_edge (
   logic [63:0] first_data;
 
   always_ff @(posedge clk) begin
-    if (s1_tri) begin
+    if (s1_lookup) begin
       first_data <= read_data[s1_bank[0]][0];
     end
   end

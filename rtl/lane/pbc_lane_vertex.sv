@@ -3,10 +3,10 @@ module pbc_lane_vertex (
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic                  issue_tri,
+  input  logic                  issue_lookup,
   input  logic [6:0]            issue_set0,
   input  logic [6:0]            issue_set1,
-  input  logic                  s1_tri,
+  input  logic                  s1_lookup,
   input  logic [6:0]            s1_set2,
 
   input  logic                  s2_tri,
@@ -161,9 +161,9 @@ module pbc_lane_vertex (
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  assign read_en[0] = issue_tri || s1_tri;
-  assign read_addr[0] = s1_tri ? s1_set2 : issue_set0;
-  assign read_en[1] = issue_tri;
+  assign read_en[0] = issue_lookup || s1_lookup;
+  assign read_addr[0] = s1_lookup ? s1_set2 : issue_set0;
+  assign read_en[1] = issue_lookup;
   assign read_addr[1] = issue_set1;
   assign write_data = {2{queue[0].slot[6:0], queue[0].tag}};
   assign write_mask = queue[0].way ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
@@ -185,7 +185,7 @@ module pbc_lane_vertex (
   logic [63:0] first_data;
 
   always_ff @(posedge clk) begin
-    if (s1_tri) begin
+    if (s1_lookup) begin
       first_data <= read_data[0];
     end
   end

@@ -135,8 +135,21 @@ module pbc_packer_reader
     end
   end
 
-  // staging reads, row 0 issued with the pick
-  assign stage_read = take_slot || state == READ;
+  // staging reads, row 0 issued with the pick. A row past the last written one is not read,
+  // since it goes out as zeros.
+  logic row_wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wanted <= 1'b0;
+    end else if (take_slot) begin
+      row_wanted <= ready_last != 2'd0;
+    end else begin
+      row_wanted <= state == READ && last_row > read_row;
+    end
+  end
+
+  assign stage_read = take_slot || row_wanted;
   assign stage_read_addr = take_slot ? {ready_slot, 2'd0} : {slot, read_row};
 
   assign base_tracker = tracker;
