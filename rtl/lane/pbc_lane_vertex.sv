@@ -137,8 +137,35 @@ module pbc_lane_vertex (
     for (int j = 0; j < QUEUE; j++) begin
       queue_held[j] <= queue_next[j];
     end
-    recent_held[0] <= queue[0];
-    recent_held[1] <= recent[0];
+  end
+
+  // a last write is loaded only with its valid bit, since no lookup reads it otherwise
+  for (genvar j = 0; j < RECENT; j++) begin : g_recent
+    logic    recent_clk;
+    logic    load;
+    insert_t next;
+    insert_t held;
+
+    if (j == 0) begin : g_first
+      assign load = write;
+      assign next = queue[0];
+    end else begin : g_later
+      assign load = recent_valid[j - 1];
+      assign next = recent[j - 1];
+    end
+
+    pbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .scan_en(scan_en),
+      .gated_clk(recent_clk)
+    );
+
+    always_ff @(posedge recent_clk) begin
+      held <= next;
+    end
+
+    assign recent_held[j] = held;
   end
 
   always_comb begin

@@ -68,6 +68,16 @@ module pbc_packer_trackers
 
   assign header_ready = |(written & idle);
 
+  // block flags, clocked only at block events
+  logic flag_clk;
+
+  pbc_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(!rst_n || alloc || header_sent || header_written || header_pick),
+    .scan_en(scan_en),
+    .gated_clk(flag_clk)
+  );
+
   // tracker state
   for (genvar t = 0; t < TRACKERS; t++) begin : g_tracker
     logic base_clk;
@@ -76,11 +86,10 @@ module pbc_packer_trackers
     assign opened[t] = word_open && word_open_tracker == TW'(t);
     assign sent[t] = word_sent && word_sent_tracker == TW'(t);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge flag_clk) begin
       if (!rst_n) begin
         free[t] <= 1'b1;
         written[t] <= 1'b0;
-        live[t] <= '0;
       end else begin
         if (alloc && free_tracker == TW'(t)) begin
           free[t] <= 1'b0;
@@ -92,6 +101,13 @@ module pbc_packer_trackers
         end else if (header_pick && header_tracker == TW'(t)) begin
           written[t] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[t] <= '0;
+      end else begin
         if (opened[t] && !sent[t]) begin
           live[t] <= live[t] + 1'b1;
         end else if (sent[t] && !opened[t]) begin
