@@ -174,6 +174,9 @@ early-%: $(BUILD)/%/place/place.odb
 # every case with the lane index checks bound into the packer
 -include flow/index_sim.mk
 
+# macro port activity on the workload
+-include flow/activity.mk
+
 # trial clock trees of the partitions
 -include flow/cts.mk
 

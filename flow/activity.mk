@@ -1,0 +1,41 @@
+# macro port activity on the top's RTL, with the counters bound into the wrappers' users
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_RTL ?= $(RTL_pbc)
+ACTIVITY_COUNTER ?= tb/pbc_tb_activity.sv
+ACTIVITY_CASES ?= workload reset_mid credits_scarce credits_bursty
+# 14 clock pins a lane and 11 in the packer
+ACTIVITY_LANES := 5
+ACTIVITY_PINS := 81
+
+# the bench as sign-off builds it, from the design's JSON
+ACTIVITY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY_SOURCES = $(ACTIVITY_RTL) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
+  $(ACTIVITY_BENCH) $(ACTIVITY_COUNTER)
+
+# The workload's counts are the power estimate's input; the other cases show the lanes idle.
+# The simulator takes four threads, so the cases run one after another.
+.PHONY: activity
+activity:
+	@test -n "$(ACTIVITY_BENCH)" || { echo "activity: FAIL, no bench in design.json"; exit 1; }
+	rm -rf $(ACTIVITY_DIR)
+	@status=0; \
+	for name in $(ACTIVITY_CASES); do \
+	  mkdir -p $(ACTIVITY_DIR)/$$name; \
+	  case $$name in \
+	    *_[0-9]*) run="+test=$${name%_*} +seed=$${name##*_}" ;; \
+	    *) run="+test=$$name" ;; \
+	  esac; \
+	  printf '%s\n' $(abspath $(ACTIVITY_SOURCES)) $$run +case_dir=$(abspath tests/cases) \
+	    > $(ACTIVITY_DIR)/$$name/files.f; \
+	  ($(call simulate,$(ACTIVITY_DIR)/$$name,pbc_tb)) > /dev/null; echo $$? > $(ACTIVITY_DIR)/$$name/exit.txt; \
+	  if [ "$$(cat $(ACTIVITY_DIR)/$$name/exit.txt)" != 0 ]; then \
+	    echo "activity $$name: FAIL, the simulator exited with $$(cat $(ACTIVITY_DIR)/$$name/exit.txt)"; status=1; \
+	  elif ! result=$$(python3 scripts/activity_counts.py $(ACTIVITY_DIR)/$$name/log.txt \
+	      $(ACTIVITY_DIR)/$$name/counts.tsv --pins $(ACTIVITY_PINS) --lanes $(ACTIVITY_LANES)); then \
+	    echo "activity $$name: $$result"; status=1; \
+	  else \
+	    echo "activity $$name: $$result"; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && cp $(ACTIVITY_DIR)/workload/counts.tsv $(ACTIVITY_DIR)/counts.tsv; \
+	exit $$status
