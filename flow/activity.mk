@@ -39,3 +39,10 @@ activity:
 	done; \
 	[ $$status = 0 ] && cp $(ACTIVITY_DIR)/workload/counts.tsv $(ACTIVITY_DIR)/counts.tsv; \
 	exit $$status
+
+# release 2.0's macro clock power from the workload's counts; the gate counts it writes are
+# committed, since the gate checks compare with them
+.PHONY: power-estimate
+power-estimate: activity
+	python3 scripts/power_estimate.py $(ACTIVITY_DIR)/counts.tsv --liberty $(LIB_DIR) \
+	  --report $(ACTIVITY_DIR)/estimate.rst --gate-counts tests/power/gate_counts.tsv

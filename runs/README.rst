@@ -74,3 +74,5 @@ Records
   ``pbc_route_1.png``, ``pbc_lane_route_2.png`` and ``pbc_packer_route_2.png``.
 - ``ci_7d835d7.rst``: the whole continuous integration from a clean clone with every level
   routed to GDS, flat timing and the target checks, and the listed misses open.
+- ``power_estimate.rst``: release 2.0's macro clock power estimated from the workload's port
+  activity on release 1.1's RTL, and the power goals proposed from it.
