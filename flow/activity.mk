@@ -1,6 +1,13 @@
 # macro port activity on the top's RTL, with the counters bound into the wrappers' users
 ACTIVITY_DIR := $(BUILD)/activity
 ACTIVITY_RTL ?= $(RTL_pbc)
+
+# ACTIVITY_COMMIT counts the RTL of another commit, unpacked into the build folder; the
+# estimate of release 2.0 counts release 1.1's (ACTIVITY_COMMIT=ee9d3ed)
+ACTIVITY_COMMIT ?=
+ACTIVITY_SOURCE := $(BUILD)/activity_rtl
+activity_rtl = $(if $(ACTIVITY_COMMIT),$$(cd $(ACTIVITY_SOURCE) && for folder in common lane packer top; do \
+  ls $$PWD/rtl/$$folder/*_pkg.sv 2>/dev/null; ls $$PWD/rtl/$$folder/*.sv | grep -v '_pkg\.sv$$'; done),$(abspath $(ACTIVITY_RTL)))
 ACTIVITY_COUNTER ?= tb/pbc_tb_activity.sv
 ACTIVITY_CASES ?= workload reset_mid credits_scarce credits_bursty
 # 14 clock pins a lane and 11 in the packer
@@ -9,7 +16,7 @@ ACTIVITY_PINS := 81
 
 # the bench as sign-off builds it, from the design's JSON
 ACTIVITY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ACTIVITY_SOURCES = $(ACTIVITY_RTL) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
+ACTIVITY_SOURCES = $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
   $(ACTIVITY_BENCH) $(ACTIVITY_COUNTER)
 
 # The workload's counts are the power estimate's input; the other cases show the lanes idle.
@@ -18,14 +25,16 @@ ACTIVITY_SOURCES = $(ACTIVITY_RTL) $(wildcard tb/macros/*.sv) $(wildcard tb/cell
 activity:
 	@test -n "$(ACTIVITY_BENCH)" || { echo "activity: FAIL, no bench in design.json"; exit 1; }
 	rm -rf $(ACTIVITY_DIR)
-	@status=0; \
+	$(if $(ACTIVITY_COMMIT),rm -rf $(ACTIVITY_SOURCE) && mkdir -p $(ACTIVITY_SOURCE) \
+	  && git archive $(ACTIVITY_COMMIT) rtl | tar -x -C $(ACTIVITY_SOURCE))
+	@rtl="$(activity_rtl)"; status=0; \
 	for name in $(ACTIVITY_CASES); do \
 	  mkdir -p $(ACTIVITY_DIR)/$$name; \
 	  case $$name in \
 	    *_[0-9]*) run="+test=$${name%_*} +seed=$${name##*_}" ;; \
 	    *) run="+test=$$name" ;; \
 	  esac; \
-	  printf '%s\n' $(abspath $(ACTIVITY_SOURCES)) $$run +case_dir=$(abspath tests/cases) \
+	  printf '%s\n' $$rtl $(abspath $(ACTIVITY_SOURCES)) $$run +case_dir=$(abspath tests/cases) \
 	    > $(ACTIVITY_DIR)/$$name/files.f; \
 	  ($(call simulate,$(ACTIVITY_DIR)/$$name,pbc_tb)) > /dev/null; echo $$? > $(ACTIVITY_DIR)/$$name/exit.txt; \
 	  if [ "$$(cat $(ACTIVITY_DIR)/$$name/exit.txt)" != 0 ]; then \

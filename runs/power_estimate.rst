@@ -7,15 +7,17 @@ The macro models charge 1.345 pJ on each edge of a clock pin, so each of the 81 
 clock gate (``ICGx4_ASAP7_75t_L``) on each pin, open in the cycles that access its port, and the
 read ports are to be opened only in the cycles whose data is used. This record estimates the
 workload power of release 2.0 from the activity of release 1.1's RTL, before any gated build, and
-proposes the power goals of the release. The counts come from ``make activity`` at ``ee9d3ed``
-and the figures from ``make power-estimate``, which also writes ``tests/power/gate_counts.tsv``.
+proposes the power goals of the release. The counts and figures come from ``make
+power-estimate ACTIVITY_COMMIT=ee9d3ed``, which counts release 1.1's RTL and also writes
+``tests/power/gate_counts.tsv``.
 
 Activity on the workload
 ------------------------
 
 The workload run is 5,179 cycles long, from time 0 to the end, as sign-off's power check takes
 it. A read is used when its consumer takes the data: in stage 2 of a lane for the vertex and edge
-tables, unless the triangle starts a block (its lookups are forced to miss), in the next cycle for
+tables, unless the triangle starts a block (its lookups are forced to miss) or follows a start
+by two cycles (the start's flush masks every word read in that cycle), in the next cycle for
 the history ring (``checking``) and the vertex list (``read_pending``), and for the packer's
 staging buffer only for the rows up to the word's last row. Every header buffer read is loaded by
 its reader. Counts of lane 0 and the packer:
@@ -23,17 +25,17 @@ its reader. Counts of lane 0 and the packer:
 ================================  ====  ======  =====  ======
 port                              pin   reads   used   writes
 ================================  ====  ======  =====  ======
-``u_vertex.g_copy[0].u_ram``      rclk  4,020   4,002
+``u_vertex.g_copy[0].u_ram``      rclk  4,020   3,984
 ``u_vertex.g_copy[0].u_ram``      wclk                 1,209
-``u_vertex.g_copy[1].u_ram``      rclk  2,010   2,001
+``u_vertex.g_copy[1].u_ram``      rclk  2,010   1,992
 ``u_vertex.g_copy[1].u_ram``      wclk                 1,209
-``u_edge.g_bank[0].g_copy[0]``    rclk  1,995   1,985
+``u_edge.g_bank[0].g_copy[0]``    rclk  1,995   1,973
 ``u_edge.g_bank[0].g_copy[0]``    wclk                 2,277
-``u_edge.g_bank[0].g_copy[1]``    rclk  997     993
+``u_edge.g_bank[0].g_copy[1]``    rclk  997     986
 ``u_edge.g_bank[0].g_copy[1]``    wclk                 2,277
-``u_edge.g_bank[1].g_copy[0]``    rclk  2,025   2,017
+``u_edge.g_bank[1].g_copy[0]``    rclk  2,025   2,011
 ``u_edge.g_bank[1].g_copy[0]``    wclk                 2,310
-``u_edge.g_bank[1].g_copy[1]``    rclk  1,013   1,008
+``u_edge.g_bank[1].g_copy[1]``    rclk  1,013   1,006
 ``u_edge.g_bank[1].g_copy[1]``    wclk                 2,310
 ``u_confirm.u_ring``              clk   1,700   1,700  2,010
 ``u_list.u_list``                 clk   607     607    607
@@ -97,18 +99,18 @@ plus the gate cell. Lane 0 and the packer (``make power-estimate`` writes every 
 port                              pin   accessed  gated  1.1 (mW)  gate (mW)  qualify (mW)  gate cell (uW)  2.0 (mW)
 ================================  ====  ========  =====  ========  =========  ============  ==============  ========
 u_confirm.u_ring                  clk   3710      3710   3.253     0.916      0.000         2.2             2.315
-u_edge.g_bank[0].g_copy[0].u_ram  rclk  1995      1985   3.253     1.985      0.006         1.4             1.239
+u_edge.g_bank[0].g_copy[0].u_ram  rclk  1995      1973   3.253     1.985      0.014         1.4             1.232
 u_edge.g_bank[0].g_copy[0].u_ram  wclk  2277      2277   3.253     1.810      0.000         1.5             1.421
-u_edge.g_bank[0].g_copy[1].u_ram  rclk  997       993    3.253     2.608      0.002         1.0             0.620
+u_edge.g_bank[0].g_copy[1].u_ram  rclk  997       986    3.253     2.608      0.007         1.0             0.616
 u_edge.g_bank[0].g_copy[1].u_ram  wclk  2277      2277   3.253     1.810      0.000         1.5             1.421
-u_edge.g_bank[1].g_copy[0].u_ram  rclk  2025      2017   3.253     1.967      0.005         1.4             1.259
+u_edge.g_bank[1].g_copy[0].u_ram  rclk  2025      2011   3.253     1.967      0.009         1.4             1.255
 u_edge.g_bank[1].g_copy[0].u_ram  wclk  2310      2310   3.253     1.789      0.000         1.6             1.442
-u_edge.g_bank[1].g_copy[1].u_ram  rclk  1013      1008   3.253     2.598      0.003         1.0             0.630
+u_edge.g_bank[1].g_copy[1].u_ram  rclk  1013      1006   3.253     2.598      0.004         1.0             0.628
 u_edge.g_bank[1].g_copy[1].u_ram  wclk  2310      2310   3.253     1.789      0.000         1.6             1.442
 u_list.u_list                     clk   1214      1214   3.253     2.472      0.000         1.1             0.758
-u_vertex.g_copy[0].u_ram          rclk  4020      4002   3.253     0.723      0.011         2.3             2.498
+u_vertex.g_copy[0].u_ram          rclk  4020      3984   3.253     0.723      0.022         2.3             2.486
 u_vertex.g_copy[0].u_ram          wclk  1209      1209   3.253     2.475      0.000         1.1             0.755
-u_vertex.g_copy[1].u_ram          rclk  2010      2001   3.253     1.976      0.006         1.4             1.249
+u_vertex.g_copy[1].u_ram          rclk  2010      1992   3.253     1.976      0.011         1.4             1.244
 u_vertex.g_copy[1].u_ram          wclk  1209      1209   3.253     2.475      0.000         1.1             0.755
 packer g_lane[0] u_staging        rclk  1844      1810   3.253     2.079      0.021         1.3             1.130
 packer g_lane[0] u_staging        wclk  1810      1810   3.253     2.101      0.000         1.3             1.130
@@ -133,30 +135,37 @@ measure              lane 0 (mW)  packer (mW)  strip (mW)
 ===================  ===========  ===========  ==========
 release 1.1          76.29        67.77        471.40
 gate per pin         -27.39       -24.15       -161.64
-read qualification   -0.03        -0.09        -0.26
+read qualification   -0.07        -0.09        -0.42
 clock gate cells     +0.02        +0.01        +0.11
 pin buffers removed  -0.34        -0.26        -1.94
-estimate             48.55        43.28        307.67
+estimate             48.51        43.28        307.51
 ===================  ===========  ===========  ==========
 
-Lanes 1 to 4 come to 48.44, 48.43, 48.42 and 48.37 mW. The strip saves 34.7%, almost all of it
-from gating each pin by its port's access. Qualifying the reads saves only 0.26 mW on the
-workload: the only reads whose data is dropped are the lookups of a block's first triangle (9 of
-2,010 triangles in lane 0) and staging rows past a word's last row (34 of 1,844 reads in the
-packer's lane 0).
+Lanes 1 to 4 come to 48.41, 48.40, 48.39 and 48.34 mW. The strip saves 34.8%, almost all of it
+from gating each pin by its port's access. Qualifying the reads saves only 0.42 mW on the
+workload: the only reads whose data is dropped are the lookups of a block's first triangle and
+of the triangle behind it (18 of 2,010 triangles in lane 0) and staging rows past a word's last
+row (34 of 1,844 reads in the packer's lane 0).
+
+The first estimate (``fc934db``) counted the lookups of the triangle behind a start as used and
+gave 307.67 mW. The gate checks found the qualified read enables of the gated RTL closed in those
+cycles, and a second reading of stage 2 agreed with them: with ``flush`` high, a way is either
+written by a pending insert or reads as invalid, so the macro word is never taken. The
+definition in the activity count was corrected and ``tests/power/gate_counts.tsv`` regenerated
+(``make power-estimate ACTIVITY_COMMIT=ee9d3ed``).
 
 Goals
 -----
 
-The estimate saves more than 15%, so the strip's goal is the estimate's figure and not the
-400 mW ceiling. Each partition's goal is its estimate, rounded up to 0.1 mW.
+The estimate saves more than 15%, so the strip's goal is the estimate's figure, rounded up to
+0.1 mW, and not the 400 mW ceiling. Each partition's goal is its estimate, rounded up to 0.1 mW.
 
 =========================  ========  ========
 level                      1.1       goal
 =========================  ========  ========
 lane, ``dut.g_lane[0]``    76.3 mW   48.6 mW
 packer, ``dut.u_packer``   67.8 mW   43.3 mW
-strip                      471.4 mW  307.7 mW
+strip                      471.4 mW  307.6 mW
 =========================  ========  ========
 
 The expected open cycles of every gate on the workload, which the gate checks compare exactly,
@@ -173,7 +182,7 @@ Left out and unchecked
 - The estimate has not been compared with a gated build's sign-off.
 - A finer rule was measured with a scratch bind that is not kept: a lookup's macro word decides
   nothing when both ways of its vertex set (or its edge entry) are invalid or written by a
-  pending insert. Of lane 0's 6,003 vertex lookups after qualification only 4,131 depend on the
-  macro word, and of its 6,003 edge lookups 2,457. Gating those reads too would save a further
-  3.4 mW in lane 0 and 16.9 mW over the strip, but the rule depends on the table state two
-  cycles after the read and is not proposed here.
+  pending insert. Of lane 0's 5,976 vertex lookups left after qualification only 4,131 depend on
+  the macro word, and of its 5,976 edge lookups 2,457. Gating those reads too would save a
+  further 3.3 mW in lane 0 and 16.8 mW over the strip, but the rule depends on the table state
+  two cycles after the read and is not proposed here.

@@ -12,6 +12,7 @@ which each gate should be open on the workload.
 """
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -264,10 +265,14 @@ def rst_table(header, rows):
     return "\n".join(lines)
 
 
+def ceiling(value):
+    return math.ceil(value * 10 - 1e-9) / 10
+
+
 def goals(figures):
     strip = figures["strip"][-1]
     saving = 1 - strip / RELEASE_STRIP_MW
-    strip_goal = strip if saving > GOAL_SAVING else GOAL_CEILING_MW
+    strip_goal = ceiling(strip) if saving > GOAL_SAVING else GOAL_CEILING_MW
     return saving, strip_goal
 
 
@@ -315,8 +320,8 @@ def report(pins, cycles, lanes, figures, top, energies):
     out.append(rst_table(("level", "1.1 (mW)", "2.0 (mW)", "cycles without a block"), rows))
     saving, strip_goal = goals(figures)
     out.append("")
-    out.append(f"strip saving {saving * 100:.1f}%, goal {strip_goal:.1f} mW; lane 0 goal {figures['lane 0'][-1]:.1f} mW, "
-               f"packer goal {figures['packer'][-1]:.1f} mW")
+    out.append(f"strip saving {saving * 100:.1f}%, goal {strip_goal:.1f} mW; lane 0 goal {ceiling(figures['lane 0'][-1]):.1f} mW, "
+               f"packer goal {ceiling(figures['packer'][-1]):.1f} mW")
     return "\n".join(out) + "\n"
 
 
@@ -344,8 +349,9 @@ def main():
         for entry in sorted(pins, key=lambda entry: (entry["instance"], entry["pin"])):
             out.write(f"{entry['instance']}\t{entry['pin']}\t{entry['gated']}\n")
     saving, strip_goal = goals(figures)
-    print(f"power-estimate: strip {RELEASE_STRIP_MW:.1f} to {figures['strip'][-1]:.1f} mW ({saving * 100:.1f}% less), "
-          f"lane 0 {figures['lane 0'][-1]:.1f} mW, packer {figures['packer'][-1]:.1f} mW; strip goal {strip_goal:.1f} mW")
+    print(f"power-estimate: strip {RELEASE_STRIP_MW:.1f} to {figures['strip'][-1]:.2f} mW ({saving * 100:.1f}% less), "
+          f"lane 0 {figures['lane 0'][-1]:.2f} mW, packer {figures['packer'][-1]:.2f} mW; goals {strip_goal:.1f}, "
+          f"{ceiling(figures['lane 0'][-1]):.1f} and {ceiling(figures['packer'][-1]):.1f} mW")
     return 0
 
 

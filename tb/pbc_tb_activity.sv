@@ -224,14 +224,15 @@ bind pbc_lane pbc_tb_lane_idle u_activity_idle (
 
 // vertex table: copy 0 reads set 0 at issue and set 2 in stage 1, copy 1 reads set 1 at
 // issue. The data is used in stage 2 unless the triangle starts a block, which forces every
-// lookup to miss.
+// lookup to miss, or the start two ahead of it flushes the table in that cycle (flush), which
+// leaves only the pending inserts of that start to hit.
 bind pbc_lane_vertex pbc_tb_pin_use #(
   .MACRO("fakeregfile_128x64"), .WRAPPER("g_copy[0].u_ram"), .PIN("rclk"), .DEPTH(2)
 ) u_activity_read0 (
   .clk(clk),
   .read(g_copy[0].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start, s2_tri && !s2_start, 1'b0})
+  .used({s2_tri && !s2_start && !flush, s2_tri && !s2_start && !flush, 1'b0})
 );
 
 bind pbc_lane_vertex pbc_tb_pin_use #(
@@ -240,7 +241,7 @@ bind pbc_lane_vertex pbc_tb_pin_use #(
   .clk(clk),
   .read(g_copy[1].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start, 2'b00})
+  .used({s2_tri && !s2_start && !flush, 2'b00})
 );
 
 bind pbc_lane_vertex pbc_tb_pin_use #(
@@ -262,14 +263,15 @@ bind pbc_lane_vertex pbc_tb_pin_use #(
 );
 
 // edge table: copy 0 of a bank reads edge 0 at issue and edge 2 in stage 1, copy 1 reads
-// edge 1 at issue, each from the bank of its edge. Used in stage 2 as for the vertex table.
+// edge 1 at issue, each from the bank of its edge. Used in stage 2 as for the vertex table,
+// with the edge table's own flush.
 bind pbc_lane_edge pbc_tb_pin_use #(
   .MACRO("fakeregfile_64x64"), .WRAPPER("g_bank[0].g_copy[0].u_ram"), .PIN("rclk"), .DEPTH(2)
 ) u_activity_read00 (
   .clk(clk),
   .read(g_bank[0].g_copy[0].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start && !s2_bank[0], s2_tri && !s2_start && !s2_bank[2], 1'b0})
+  .used({s2_tri && !s2_start && !flush && !s2_bank[0], s2_tri && !s2_start && !flush && !s2_bank[2], 1'b0})
 );
 
 bind pbc_lane_edge pbc_tb_pin_use #(
@@ -278,7 +280,7 @@ bind pbc_lane_edge pbc_tb_pin_use #(
   .clk(clk),
   .read(g_bank[0].g_copy[1].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start && !s2_bank[1], 2'b00})
+  .used({s2_tri && !s2_start && !flush && !s2_bank[1], 2'b00})
 );
 
 bind pbc_lane_edge pbc_tb_pin_use #(
@@ -287,7 +289,7 @@ bind pbc_lane_edge pbc_tb_pin_use #(
   .clk(clk),
   .read(g_bank[1].g_copy[0].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start && s2_bank[0], s2_tri && !s2_start && s2_bank[2], 1'b0})
+  .used({s2_tri && !s2_start && !flush && s2_bank[0], s2_tri && !s2_start && !flush && s2_bank[2], 1'b0})
 );
 
 bind pbc_lane_edge pbc_tb_pin_use #(
@@ -296,7 +298,7 @@ bind pbc_lane_edge pbc_tb_pin_use #(
   .clk(clk),
   .read(g_bank[1].g_copy[1].u_ram.read_en),
   .write(1'b0),
-  .used({s2_tri && !s2_start && s2_bank[1], 2'b00})
+  .used({s2_tri && !s2_start && !flush && s2_bank[1], 2'b00})
 );
 
 bind pbc_lane_edge pbc_tb_pin_use #(
