@@ -174,8 +174,9 @@ early-%: $(BUILD)/%/place/place.odb
 # every case with the lane index checks bound into the packer
 -include flow/index_sim.mk
 
-# macro port activity on the workload
+# macro port activity on the workload, and the macro clock gate checks
 -include flow/activity.mk
+-include flow/gate_sim.mk
 
 # trial clock trees of the partitions
 -include flow/cts.mk
