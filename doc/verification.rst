@@ -4,19 +4,24 @@ Balalaika-PBC verification
 The strip is verified at its ports by one self-checking testbench, ``pbc_tb``. It drives the
 tiler stream from a case's stimulus, plays the L2 slice, and compares every L2 write with the
 words that the reference model expects for that case. It never looks inside ``dut``, so every
-check below rests on what the ports show. The one exception, the lane index checker, is bound
-into the packer only in a simulation step of its own (see below). The case files come from the
-reference model (the generator under ``tests/``), and the bench reads them at run time.
+check below rests on what the ports show. The exceptions, the lane index checker and the macro
+activity counters and gate checks, are bound into the design only in simulation steps of their
+own (see below). The case files come from the reference model (the generator under
+``tests/``), and the bench reads them at run time.
 
-======================  ====================================================================
-file                    contents
-======================  ====================================================================
-``tb/pbc_tb.sv``        top: clock, reset, stimulus, write scoreboard, reset checks, figures
-``tb/pbc_tb_l2.sv``     model of the L2 slice: credit grants and returns, credit checks
-``tb/pbc_tb_pkg.sv``    credit modes and their figures
-``tb/pbc_tb_index.sv``  lane index assertion and its binds into the packer, for
-                        ``make index-sim``
-======================  ====================================================================
+==========================  ==================================================================
+file                        contents
+==========================  ==================================================================
+``tb/pbc_tb.sv``            top: clock, reset, stimulus, write scoreboard, reset checks,
+                            figures
+``tb/pbc_tb_l2.sv``         model of the L2 slice: credit grants and returns, credit checks
+``tb/pbc_tb_pkg.sv``        credit modes and their figures
+``tb/pbc_tb_index.sv``      lane index assertion and its binds into the packer, for
+                            ``make index-sim``
+``tb/pbc_tb_activity.sv``   macro port activity counters and their binds into the lane and
+                            packer, for ``make activity``
+``tb/pbc_tb_gates.sv``      macro clock gate checks and their binds, for ``make gate-sim``
+==========================  ==================================================================
 
 
 Runs
@@ -323,6 +328,143 @@ at the third edge)                                             taken at edge 3
 ``l2_ready`` and ``l2_valid`` ignoring ``port_open``           an L2 write taken at edge 3
 release 1.0's routed netlist, ``reset_edge``                   ``l2_ready`` fell at edge 1
 =============================================================  ===================================
+
+
+Macro port activity and clock gates
+-----------------------------------
+
+Each of the 46 macros has its clock pins (``rclk`` and ``wclk`` of a register file, ``clk`` of a
+single-port RAM) behind a clock gate of its own, 81 pins in all. The gate of a write pin is open
+in the cycles that write the port, and the gate of a read pin only in the cycles whose read data
+is used, so a read that the design would discard is not made. Two hand-run simulations measure
+and check this, with bench files that are bound into the RTL like the lane index checker and
+therefore stay out of the bench list in ``design.json``.
+
+The activity count (``tb/pbc_tb_activity.sv``) keeps, for every macro clock pin, the edges at
+which its port is read and written and the reads whose data the consumer takes. A read is judged
+when its consumer acts, up to two edges later, and the judgment is taken back to the edge of the
+read. The consumers and their rules are:
+
+==============================  ============================================================
+port                            read data used when
+==============================  ============================================================
+vertex table, copies 0 and 1    stage 2 holds a triangle (``s2_tri``) that does not start a
+                                block (``s2_start``) and the table is not flushed in that
+                                cycle (``flush``, the start two triangles ahead). Copy 0 is
+                                read at issue for position 0 and in stage 1 for position 2,
+                                copy 1 at issue for position 1.
+edge table, each bank and copy  the same, with the edge table's own ``flush``, for the bank
+                                of the edge that each read serves (edge 0 and 2 on copy 0,
+                                edge 1 on copy 1)
+history ring                    ``checking`` in the next cycle
+vertex list                     ``read_pending`` in the next cycle, which loads the beat
+                                buffer
+packer staging buffer           row 0 always; rows 1 and 2 when ``last_row`` reaches them, the
+                                next cycle; row 3 when ``top_row_valid`` is set at the first
+                                cycle of ``FULL``
+packer header buffer            a lane's reader is in ``HEADER_LOAD`` in the next cycle
+==============================  ============================================================
+
+A write is always counted as used. For each lane the count also keeps the cycles in which it
+holds no open block, from the issue of the start record to the issue of the triangle with
+``end`` set or of the close record, and the count of blocks opened. At the end of the run each
+pin, each lane and the run length print one line that starts with ``activity``.
+
+``make activity`` runs ``workload``, ``reset_mid``, ``credits_scarce`` and ``credits_bursty`` on
+the top's RTL with the counters bound, one after another, and writes
+``build/activity/<case>/counts.tsv``, with the workload's copied to
+``build/activity/counts.tsv``. ``ACTIVITY_COMMIT=<commit>`` counts the RTL of another commit,
+unpacked into ``build/activity_rtl``. A case fails when the bench fails, when the run length is
+missing, when fewer or more than 81 pins or 5 lanes are counted, or when a pin uses more reads
+than it makes.
+
+==================  ==================================================================
+column              contents
+==================  ==================================================================
+``item``            ``run``, ``lane`` or ``pin``
+``instance``        path below the bench top (``dut.g_lane[0].u_lane.u_list.u_list``)
+``pin``             ``rclk``, ``wclk`` or ``clk``
+``macro``           the macro's cell
+``read_accessed``   cycles with the read enable high, or ``ce_in`` without ``we_in``
+``write_accessed``  cycles with the write enable high, or ``ce_in`` with ``we_in``
+``read_used``       reads whose data is used
+``cycles``          rising edges of the run, or of a lane without an open block
+``blocks``          blocks opened on the lane
+==================  ==================================================================
+
+``make power-estimate`` runs ``make activity`` and ``scripts/power_estimate.py``, which prices
+each pin's cycles with the TT Liberty of the macros and of the gate cell, writes
+``build/activity/estimate.rst`` and regenerates ``tests/power/gate_counts.tsv``. That file holds
+the open cycles of every gate on the workload (writes plus used reads) and is committed, since
+the gate checks compare with it. Because the used reads do not depend on the gating, it must come
+out the same on release 1.1's RTL and on the gated RTL.
+
+The gate checks (``tb/pbc_tb_gates.sv``) observe each gate's output, ``gated_clk`` of
+``u_read_gate``, ``u_write_gate`` or ``u_gate``, and compare it with the activity count's judgment
+of its port, never with the gate's own enable. After the level's reset has been low once, and
+at every edge whose judgment window (the edge and the edges up to its consumer) lies wholly
+outside reset and shift, the gate must be open if the port is written or its read is used and
+closed otherwise. A fault prints ``GATE FAIL`` with the pin, the edge, and whether the gate was
+open or closed, up to five times a pin. At the end each check prints one ``gate check`` line, and
+with ``+gate_counts=FILE`` it also compares its open cycles over the whole run with the file and
+fails on a difference or a missing row.
+
+``make gate-sim`` runs every case in ``tests/cases`` on the top's RTL with both files bound, the
+workload with the count comparison, and fails when any of the following holds for a case:
+
+- the log is missing or holds fewer than 81 ``gate check`` lines
+- the log holds a ``GATE FAIL`` line
+- the workload does not confirm all 81 open counts
+- the simulator exits with an error, or the log holds ``BENCH FAIL`` or lacks ``BENCH PASS``
+
+``GATE_SIM_RTL`` names other RTL, and ``GATE_SIM_STOP=1`` ends the step at the first failed
+case. The twelve cases take about 11 s on four threads. ``make gate-sim-bad`` runs the workload
+twice with ``tests/power/gate_force.sv``, which holds lane 3's vertex list gate open
+(``+gate_force=open``) and the write gate of the packer's lane 1 staging buffer shut
+(``+gate_force=shut``), and passes only when each run fails on a ``GATE FAIL`` line of the held
+gate. The gate held open leaves the bench passing, so only the gate check sees it.
+
+``make gate-mutants`` copies ``rtl`` into ``build/gate_mutants/<mutant>`` for each mutant of
+``scripts/gate_mutants.py``, runs ``make gate-sim`` on the copy, and passes only when every mutant
+fails it with a ``GATE FAIL`` line. A mutant whose text does not occur exactly once in its file
+fails the step.
+
+=============================  ============================================================
+mutant                         first fault (case ``config``)
+=============================  ============================================================
+register file read gates       a staging read gate open at an idle edge
+enabled in every cycle
+register file write gates      an edge table write gate closed at a write
+enabled never
+single-port gates on writes    the history ring's gate closed at a used read
+alone
+table read qualification       vertex copy 0's read gate open at a block start
+removed
+reads behind a start no        vertex copy 0's read gate open behind a start
+longer skipped
+staging row qualification      a staging read gate open for a row past the last one
+removed
+gate test enable tied high     a staging write gate open at an idle edge
+=============================  ============================================================
+
+The checks were seen to fail on these inputs as well:
+
+=============================================================  ================================
+input                                                          result
+=============================================================  ================================
+the gated RTL before its reads were qualified (``b7d0d1f``)    35 read ports open at edges
+                                                               whose data is dropped, and
+                                                               their open counts too high
+the first rule for the tables, which called the reads of the   the qualified read gates closed
+triangle behind a start used                                   at those reads (every lane)
+no gate checks (``GATE_SIM_CHECKS`` without the gates file)    every case, 0 gates checked
+an inert mutant (whitespace only)                              ``make gate-mutants``: survived
+=============================================================  ================================
+
+The bench holds ``scan_en`` low, so the gates are never seen open in shift here. The rules above
+are those of the pipeline's control. A read can still carry a word that the lookup ignores,
+because both ways of its set are invalid or are written by a pending insert, and such reads are
+counted as used.
 
 
 Throughput

@@ -214,6 +214,8 @@ than the patched RTL's own reference, on which the checker gave no answer.
 | `make gds-pbc`, `make flat-timing`, `make check-targets`, `make flat-reports` | the top to GDS, flat timing of the strip, the project's target checks, the flat clock and hold reports |
 | `make handoff` | the strip's hand-off views (GDS, abstract, timing model at SS and FF, flat netlist, SPEF, SDC by mode) and their checks |
 | `make index-sim` | the committed cases on the top's RTL with the lane index checker |
+| `make activity`, `make power-estimate` | macro port activity on the workload and three other cases, and release 2.0's macro clock power estimated from it (`runs/power_estimate.rst`) |
+| `make gate-sim`, `make gate-sim-bad`, `make gate-mutants` | the committed cases with a check on every macro clock gate, its failure on gates held open and shut, and its mutants |
 | `make signoff` | every level to GDS with release 1.0's top, the ECO, the whole `signoff run` of the partitions side by side while the ECO's hand-off views are built, then of `pbc_eco`, and the project's checks on the ECO's layout |
 | `make signoff-release` | `signoff run --release` on the partitions and `pbc_eco`, after `make signoff`, against the record it wrote |
 | `make eco-pbc`, `make gds-pbc-eco`, `make equiv-final-pbc-eco`, `make image-final-pbc-eco` | release 1.1's ECO on release 1.0's routed top, its GDS, its routed netlist against the patched synthesis, and a picture of it |
