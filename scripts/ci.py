@@ -322,6 +322,9 @@ def function_steps(args):
         signoff_step("pbc_lane", checks, OUT / "pbc_lane-function"),
         Step("reset-four-state", "make reset-x-sim", locks=["scan"]),
         Step("index-simulation", "make index-sim"),
+        # each macro clock gate against its port's accesses, and the bad inputs and mutants it must catch
+        Step("gate-simulation", "make gate-sim gate-sim-bad"),
+        Step("gate-mutants", "make gate-mutants"),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
     ]
 
