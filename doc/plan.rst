@@ -120,7 +120,9 @@ old word, and the single-port macros hold their last read data through a write.
 
 The macros have a typical timing view only. It is used at every corner with a 10% derate, and
 every timing figure that rests on it is an estimate. Their signal pins are on the left edge on
-M4. The register files have separate ``rclk`` and ``wclk`` pins, and both are clock sinks.
+M4. The register files have separate ``rclk`` and ``wclk`` pins. Every macro clock pin is
+driven by a clock gate inside the wrapper and is a clock sink behind that gate (Macro clock
+gating and workload power).
 
 
 Clocks and modes
@@ -157,10 +159,11 @@ asynchronous clear. ``pbc_sync`` is the only exception, and its two flip-flops s
 scan chains. ``open_q`` has no reset and is a scan flip-flop on a chain like the rest. Data
 flip-flops that are always written before they are read have no reset.
 
-``open_q`` is the ECO of release 1.1 on the release 1.0 top. In release 1.0 (commit ``d21cf98``)
-the port registers and the reset tree took the synchronizer's output directly and fell one edge
-earlier, so a fall of ``rst_n`` near a rising edge could leave the three port outputs metastable
-for a cycle.
+``open_q`` came with release 1.1 (commit ``e1940cb``), which made it as an ECO on the routed
+top of release 1.0. It is now part of the RTL and is built with the rest of the top. In release
+1.0 (commit ``d21cf98``) the port registers and the reset tree took the synchronizer's output
+directly and fell one edge earlier, so a fall of ``rst_n`` near a rising edge could leave the
+three port outputs metastable for a cycle.
 
 
 Scan and clock gating
@@ -177,8 +180,18 @@ registered, so that shift and capture follow the pin in the same cycle. It is ti
 and held at 0 by case analysis in ``func``.
 
 Clock gates are ``ICG*`` cells behind ``pbc_clock_gate``, with the test enable on ``scan_en``.
-They gate large register groups that share one enable, such as the distributor's record queues.
-In ``shift`` every gate passes the clock.
+They gate large register groups that share one enable, such as the distributor's record queues,
+and every group of registers that holds its value in idle cycles. Each macro clock pin has a
+separate gate behind ``pbc_macro_clock_gate`` (Macro clock gating and workload power). In
+``shift`` every gate passes the clock.
+
+A gate's enable is the OR of every condition that loads a register behind it. The synchronous
+reset, ``code_credit`` returns, configuration loads and the vertex list drain all count, and all
+of them can arrive while a lane holds no open block. The lane's block state is therefore never an
+enable on its own. A gate enabled by it would shut at the first reset edge, which clears that
+state, and the registers behind it would miss the rest of the reset and stay unknown. An idle
+lane would also miss the credits returned while the packer drains and stall for good once it has
+a record to send.
 
 
 Floorplan
@@ -321,8 +334,9 @@ and at FF, without derates. Both are measured flat across the two levels.
 The trunk runs along the corridor on M6 with a double-width rule and large LVT buffers. Each
 branch to a partition clock pin has the same wire length and buffer count where the floorplan
 allows, so that the balance holds at both corners. A balance made of buffers on one branch and
-wire on another drifts apart at FF. Inside a partition the macro clock pins hang on the register
-tree, so that macros are not clocked early.
+wire on another drifts apart at FF. Inside a partition each macro clock gate hangs on the
+register tree, at the branch that clocks the registers capturing its macro's read data, so that
+macros are clocked neither early nor behind a second gate (Macro clock gating and workload power).
 
 ==================================================  ==========================================
 part                                                budget at SS
@@ -440,6 +454,120 @@ fills them with straps: M8 pairs every 5.4 um, and on M9 a bundle of five straps
 under each pad column. With one M9 strap a pad column and M8 pairs every 20 um the top's drop
 was 4.99%, once the partitions' own power counted at the top (run record ``signoff_3``); with
 the new grid it is 1.80% on VDD and 1.55% on VSS (run record ``signoff_4``).
+
+The assumed macro powers serve the IR analysis and the sign-off's power figure, which adds them to
+the power of the macros' clock pins. They do not change with the clock gating of the macros.
+
+
+Macro clock gating and workload power
+-------------------------------------
+
+Every macro clock pin is driven by a clock gate of its own inside the memory wrapper, opened only
+in the cycles that access its port. The kit's macro models charge 1.345 pJ on every edge of a
+clock pin, which is 3.2 mW a pin at 1.2 GHz whether the port is used or not. Release 1.1 tied every
+macro clock pin to ``clk``, so the strip's 81 pins drew about 261 mW of its 471.4 mW on the
+workload.
+
+==================  ========  ================  ===================================
+wrapper             pin       gate instance     enable
+==================  ========  ================  ===================================
+``pbc_ram_1r1w``    ``rclk``  ``u_read_gate``   ``read_en``
+``pbc_ram_1r1w``    ``wclk``  ``u_write_gate``  ``write_en``
+``pbc_ram_sp``      ``clk``   ``u_gate``        ``enable`` (a read or a write)
+==================  ========  ================  ===================================
+
+The gate is ``pbc_macro_clock_gate``, one ``ICGx4_ASAP7_75t_L`` with its test enable on
+``scan_en``, so every macro gate is open in ``shift``. It is sized for the macro clock pin of
+25 fF. An x1 gate would drive it in about 141 ps at SS with a slew of 291 ps, beyond the 227 ps at
+which the macro model's slew index ends. The x4 gate drives it in about 54 ps, and the slew at the
+pin must stay under 100 ps at SS.
+
+A read enable is asserted only for reads whose data is used. The vertex and edge tables are not
+read for the lookups of a block's first triangle, nor for those of the triangle behind it, whose
+results the start's flush discards. The packer's staging buffers are not read for rows past a
+word's last row. Registers that hold their value in idle cycles are gated by the rule under Scan
+and clock gating.
+
+Gate enable timing
+~~~~~~~~~~~~~~~~~~
+
+The tree balances each macro gate's output to the registers like any other sink, so the gate's
+clock pin sees the clock one gate delay, about 54 ps at SS, before the registers that launch its
+enable. The enable path therefore has one cycle less that delay, the gate's setup time and the
+25 ps uncertainty, with 5% on-chip variation on both clock paths and on its own cells.
+
+=====================================  ==================================================  =========
+path                                   derivation                                          at SS
+=====================================  ==================================================  =========
+enable, built tree                     833 - 54 gate delay - 25 uncertainty, less the      754 ps
+                                       gate's setup and the variation outside the common
+                                       path
+enable, before the tree                the same, less the ideal clock's 30 ps of           724 ps
+                                       variation (315 ps at launch, 285 ps at capture)
+=====================================  ==================================================  =========
+
+An enable decoded by logic that fills a whole cycle would miss by up to the gate's delay, so every
+macro enable comes from a register or from shallow logic behind one. Until the tree is built,
+placement clocks the gates' clock pins 54 ps ahead of the registers, so that the enables are
+timed with this budget from the first placement.
+
+Where the gates hang
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro gate hangs on the ungated branch of its partition's tree that clocks the registers
+capturing its macro's read data. Of that branch's nets it takes the one whose arrival is nearest
+the registers' mean arrival less the gate's delay, so that the gate's output arrives with the
+registers. The macro's read then leaves the shared tree only one gate earlier than its capture
+registers, and on-chip variation on the diverging part costs the read cycle a few picoseconds.
+That cost is measured with the gates in, at placement and after the clock tree step, and carried
+in the read cycle's budget. No gate hangs behind another gate, because a macro behind a second
+gate would lose its accesses in every cycle that gate is shut. Both gates of a 1R1W macro take
+the same net. Each gate is placed beside its macro clock pin, in the place of the
+``BUFx16f_ASAP7_75t_L`` that the release 1.1 flow placed there.
+
+A macro pin that arrives after its capture registers launches its read data that much later, and
+the difference comes off the probe cycle's 568 ps (Sizes and margins). A late macro pin also
+needs more hold delay on its inputs, which counts against the hold buffer limit, and it counts in
+the partition's spread of at most 40 ps. In a first trial of the tree with the gates (commit
+``32ffc3f``, not a release build), the lane's macro clock pins arrived at 309.7 ps mean at SS
+against 273.5 ps for its registers, and the packer's at 297.0 against 276.4 ps. Both rest on the
+macros' typical view and are estimates.
+
+Power by level
+~~~~~~~~~~~~~~
+
+Power is taken on the workload at TT, as the sign-off's power check measures it at the top. The
+release 1.1 figures come from run record ``signoff_6``. The release 2.0 figures are an estimate
+(run record ``power_estimate``, ``make power-estimate``), made before any gated build from the
+access count of every macro port on the workload and the TT models of the macros and the gate.
+
+=================  ==========  ================  ==============  ====================
+level              macro       their power,      release 1.1     release 2.0
+                   clock pins  release 1.1                       (estimate)
+=================  ==========  ================  ==============  ====================
+lane, each of 5    14          about 45 mW       76.3 mW         about 48.5 mW
+packer             11          about 35.5 mW     67.8 mW         about 43.3 mW
+top's own cells    none        none              about 22 mW     as in release 1.1
+strip              81          about 261 mW      471.4 mW        about 308 mW
+=================  ==========  ================  ==============  ====================
+
+The goal for the strip is at most 400 mW, 15% below release 1.1. Where the estimate saves more
+than 15%, its figure becomes the goal, and each partition's goal is its estimated figure. The
+estimate saves about 35%, nearly all of it from the gates on the pins. The clock tree's own power
+(buffers, gates and wire) is measured last. A change of its buffer count or size is made on every
+branch of a level alike, because buffers and wire scale differently between SS and FF, and it is
+kept only after flat skew has been measured at both corners.
+
+What stays
+~~~~~~~~~~
+
+Gating changes the power and nothing seen at the ports. Every target of the specification stays,
+as do the throughput, the two fixed latencies, full scan, the ports cycle for cycle (the committed
+expected outputs do not change), the outline, the partitions' pins and the published insertion of
+245 ps at SS, held within 15 ps with a spread of at most 40 ps. The workload, the testbench and the
+committed cases of release 1.1 are not changed. Each partition's insertion is measured again with
+the gates in and republished if it moves, and the flat insertion, skew and boundary hold are
+measured again.
 
 
 Cell mix
