@@ -17,11 +17,21 @@ run. Release 1.0 (commit ``d21cf98``) carries every fix, and its release run, si
 sign-off at every level. Parts of rows R9, R10, C1, C2 and C3 stay open as misses of the plan's
 targets that sign-off does not judge, each with its figure from the runs.
 
-Rows E1 to E6 cover release 1.1, the reset port stage made as an ECO on the release 1.0 top.
-Row E1 is the fault that started it. A review given only the specification, the fault, the fix
-and the plan worked falls of ``rst_n`` at several points of a cycle, short and back-to-back
-resets, scan and the clock tree through the fix, and reported rows E2 to E4 and E6. Row E5 was
-found by the testbench. Release 1.1 carries the fixes of rows E2, E4, E5 and E6.
+Rows E1 to E6 cover release 1.1, the reset port stage, which was made as an ECO on the release
+1.0 top and is now part of the RTL. Row E1 is the fault that started it. A review given only the
+specification, the fault, the fix and the plan worked falls of ``rst_n`` at several points of a
+cycle, short and back-to-back resets, scan and the clock tree through the fix, and reported rows
+E2 to E4 and E6. Row E5 was found by the testbench. Release 1.1 carries the fixes of rows E2, E4,
+E5 and E6.
+
+Rows P1 to P5 cover release 2.0, which gates every macro clock pin by its port's access, reads
+the tables and staging buffers only where the data is used, and gates registers that hold their
+value in idle cycles. A review given only the requirements, the plan and the change worked cases
+through it, recomputed its figures against the kit's macro and clock gate models, and reported
+only faults that it could show with a failing case. Every fix is part of the Balalaika-PBC
+implementation plan, under Scan and clock gating and Macro clock gating and workload power. Rows
+P3 and P5 are covered by runs of the gated build, signoff_7 and flat_4, which have not been made
+yet.
 
 The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
 older entry at a block start instead, which covers both failing cases.
@@ -381,5 +391,68 @@ records and rows of the run table by their names (such as signoff_4 and top-4).
 |     | the first edge, and ask the   |          | withdrawn.                   |                  |
 |     | chip to drive rst_n from a    |          |                              |                  |
 |     | register on clk.              |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| P1  | A register gate enabled by    | high     | A gate's enable is the OR of | make             |
+|     | the lane's open block shuts   |          | every load condition of its  | reset-x-sim;     |
+|     | at the first reset edge,      |          | registers (synchronous       | reset_mid,       |
+|     | which clears that state, so   |          | reset, credit returns,       | credits_scarce   |
+|     | the registers behind it miss  |          | configuration loads, list    | and              |
+|     | the rest of the synchronous   |          | drain). The lane's block     | credits_bursty,  |
+|     | reset and stay unknown. An    |          | state is never an enable on  | in which every   |
+|     | idle lane also misses the     |          | its own.                     | lane is idle for |
+|     | code_credit returns that come |          |                              | a while (counted |
+|     | while the packer drains, and  |          |                              | by make          |
+|     | stalls for good once it has a |          |                              | activity); the   |
+|     | record to send. Configuration |          |                              | gate checks      |
+|     | records and the list drain    |          |                              |                  |
+|     | arrive in idle cycles too.    |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| P2  | With the gate's output        | medium   | An x4 gate, with the slew at | placed timing of |
+|     | balanced to the registers,    |          | the pin under 100 ps at SS,  | each partition   |
+|     | its enable has one cycle less |          | and an enable budget that    | at SS with the   |
+|     | the gate's delay, not a whole |          | counts its delay. Each gate  | gates in (the    |
+|     | cycle. An x1 gate into the    |          | hangs on the branch that     | reports of gate  |
+|     | macro's 25 fF clock pin gives |          | clocks its macro's capture   | enable paths and |
+|     | about 141 ps and a 291 ps     |          | registers, and the read      | read paths of    |
+|     | slew at SS, beyond the        |          | cycle's budget carries the   | placement) and   |
+|     | model's 227 ps slew range (an |          | measured cost of the         | the macro        |
+|     | x4 about 54 ps). On-chip      |          | variation.                   | arrivals of the  |
+|     | variation on the macro's      |          |                              | clock tree step  |
+|     | diverging branch also costs   |          |                              |                  |
+|     | the read cycle a few ps.      |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| P3  | The saving may not reach      | medium   | Baseline corrected.          | the first whole  |
+|     | sign-off's power figure if    |          | Sign-off's power check is    | sign-off run of  |
+|     | the workload's activity does  |          | stated to count gating and   | a gated          |
+|     | not reach the gated clock     |          | stopped clocks. The first    | partition, its   |
+|     | nets. The draft also gave the |          | routed run's per-instance    | per-instance     |
+|     | packer 29 mW of clock pins,   |          | power is read to see that a  | power against    |
+|     | where its five staging macros |          | gated macro's clock pin      | the counted      |
+|     | and header buffer have 11     |          | power fell with its gated    | cycles (run      |
+|     | pins drawing 35.5 mW, so the  |          | cycles. If it did not, the   | signoff_7)       |
+|     | strip's pins draw about 261   |          | item stays a listed fault of |                  |
+|     | mW.                           |          | the command with what was    |                  |
+|     |                               |          | seen, and the estimate from  |                  |
+|     |                               |          | the counted cycles stands    |                  |
+|     |                               |          | in.                          |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| P4  | A mutant that ties a gate     | medium   | Bench files beside the       | make gate-sim,   |
+|     | enable high, or removes a     |          | locked ones check that each  | gate-sim-bad (a  |
+|     | read qualification, leaves    |          | macro gate is open in the    | gate forced open |
+|     | every port unchanged cycle    |          | cycles that access its port  | and one forced   |
+|     | for cycle. The locked bench   |          | and shut in every other      | shut) and        |
+|     | cannot kill it, and only the  |          | cycle outside shift, and     | gate-mutants     |
+|     | power figure would show it.   |          | compare each port's open     |                  |
+|     |                               |          | cycles with the estimate's   |                  |
+|     |                               |          | counts.                      |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| P5  | Cutting a buffer stage on one | low      | A change of buffer count or  | flat insertion   |
+|     | long branch and making up the |          | size is made on every branch | and skew at SS   |
+|     | delay with wire at SS leaves  |          | of a level alike and kept    | and FF of the    |
+|     | that branch about 26 ps late  |          | only after flat skew is      | release build    |
+|     | at FF (BUFx4 58.6 ps at SS,   |          | measured at SS and FF.       | (run flat_4)     |
+|     | 32.1 ps at FF), over the 20   |          |                              |                  |
+|     | ps share of trunk mismatch in |          |                              |                  |
+|     | the skew.                     |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
 
