@@ -10,7 +10,8 @@ specification.
 
 Figures marked with a run come from the release run, ``signoff_4``: ``make signoff`` from a clean
 checkout of release 1.0 (commit ``d21cf98``, RTL at ``87655eb``), which holds the sign-off of
-every level, the flat timing and the flat reports of one build.
+every level, the flat timing and the flat reports of one build. The release run of release 1.1
+(commit ``e1940cb``, run ``signoff_6``) gave the same figures, with seven more cells at the top.
 
 
 Outline and pins
@@ -194,10 +195,10 @@ falls. A reset of one or two cycles can end before the readies fall, and a beat 
 the first cycle after ``rst_n`` rises is then lost. Held low at three rising edges or more,
 ``rst_n`` rises only after both readies are low.
 
-This is the reset of release 1.1, an ECO of the release 1.0 top. In release 1.0 (commit
-``d21cf98``) the port registers took the synchronizer's output directly, so the three outputs fell
-one edge earlier and a fall of ``rst_n`` near a rising edge could leave them metastable for a
-cycle.
+This reset port stage came with release 1.1 (commit ``e1940cb``) and is part of the strip's RTL.
+In release 1.0 (commit ``d21cf98``) the port registers took the synchronizer's output directly, so
+the three outputs fell one edge earlier and a fall of ``rst_n`` near a rising edge could leave
+them metastable for a cycle.
 
 
 Scan
