@@ -147,24 +147,14 @@ proc ungated_nets {net} {
 
 # Each macro gate hangs on the ungated branch that clocks the registers
 # capturing its macro's read data, so that the read cycle's launch and capture
-# clocks share the tree as far down as possible. Its output is balanced to the
-# registers: it hangs on the branch's net whose arrival is nearest the mean
-# arrival at the registers less the gate's delay. Both gates of a 1R1W macro
-# take the same net.
+# clocks share the tree as far down as possible, at the net of that branch that
+# balances the macro pins to the registers' mean arrival. Both gates of a 1R1W
+# macro take the same net.
 set ungated [ungated_nets $clock_net]
 set ungated_names [lmap net $ungated {$net getName}]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0.0
-  }
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
 
 proc driver_input {net} {
   set driver [$net getFirstOutput]
@@ -196,64 +186,93 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-set gate_target [expr {$flop_mean - $::env(MACRO_GATE_DELAY_PS)}]
-puts [format "macro gates: registers' mean arrival %.1f ps, gate nets aimed at %.1f ps" $flop_mean $gate_target]
+puts [format "macro gates: registers' mean arrival %.1f ps" $flop_mean]
 
-set feeds {}
+# clock pins of each macro in the timer, by the database's instance name
+set macro_clock_pins {}
+foreach cell [get_cells -hier * -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict lappend macro_clock_pins [get_full_name $cell] $pin
+    }
+  }
+}
+
+# gates of each macro, placed beside their pins
+set gates_of {}
 foreach pair $macro_gates {
   lassign $pair gate_clock macro_pin
-  set macro [$macro_pin getInst]
   set gate [$gate_clock getInst]
-  if {![dict exists $feeds [$macro getName]]} {
-    set outputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"]
-    set votes {}
-    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-      set inst [$block findInst [get_name [get_property $pin instance]]]
-      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-        continue
-      }
-      set branch [ungated_ancestor [$inst findITerm CLK] $ungated_names]
-      if {$branch ne "NULL"} {
-        dict incr votes [$branch getName]
-      }
-    }
-    if {[dict size $votes] == 0} {
-      error "macro [$macro getName]: no register captures its read data"
-    }
-    set branch ""
-    set captures 0
-    dict for {name count} $votes {
-      if {$count > $captures} {
-        set branch $name
-        set captures $count
-      }
-    }
-
-    # climb the branch towards the root until its arrival falls below the aim
-    set net [$block findNet $branch]
-    set arrival [net_arrival $net]
-    while {$arrival > $gate_target} {
-      set parent [driver_input $net]
-      if {$parent eq "NULL" || [$parent getName] ni $ungated_names} {
-        break
-      }
-      set parent_arrival [net_arrival $parent]
-      if {$parent_arrival < $gate_target && $gate_target - $parent_arrival > $arrival - $gate_target} {
-        break
-      }
-      set net $parent
-      set arrival $parent_arrival
-    }
-    dict set feeds [$macro getName] [list $net $arrival $branch $captures]
-  }
-  lassign [dict get $feeds [$macro getName]] feed arrival branch captures
   lassign [$macro_pin getAvgXY] found x y
-  $gate_clock connect $feed
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts [format "macro gate %s for %s/%s on %s at %.1f ps, branch %s of %d capture registers" [$gate getName] \
-    [$macro getName] [[$macro_pin getMTerm] getName] [$feed getName] $arrival $branch $captures]
+  dict lappend gates_of [[$macro_pin getInst] getName] $gate_clock
 }
+
+proc latest_macro_pin {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+dict for {macro_name gate_clocks} $gates_of {
+  set macro [$block findInst $macro_name]
+  set outputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == output"]
+  set votes {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set inst [$block findInst [get_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set branch [ungated_ancestor [$inst findITerm CLK] $ungated_names]
+    if {$branch ne "NULL"} {
+      dict incr votes [$branch getName]
+    }
+  }
+  if {[dict size $votes] == 0} {
+    error "macro $macro_name: no register captures its read data"
+  }
+  set branch ""
+  set captures 0
+  dict for {name count} $votes {
+    if {$count > $captures} {
+      set branch $name
+      set captures $count
+    }
+  }
+
+  # Each net of the branch from the capture registers' leaf up to the root is
+  # tried with the gates on it, and the one that brings the macro pins nearest
+  # the registers' mean arrival is kept.
+  set pins [dict get $macro_clock_pins [string map {\\ {}} $macro_name]]
+  set best ""
+  set best_error inf
+  set net [$block findNet $branch]
+  while {$net ne "NULL" && [$net getName] in $ungated_names} {
+    foreach gate_clock $gate_clocks {
+      $gate_clock connect $net
+    }
+    estimate_parasitics -placement
+    set arrival [latest_macro_pin $pins]
+    if {abs($arrival - $flop_mean) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $flop_mean)}]
+      set best_arrival $arrival
+    }
+    foreach gate_clock $gate_clocks {
+      $gate_clock disconnect
+    }
+    set net [driver_input $net]
+  }
+  foreach gate_clock $gate_clocks {
+    $gate_clock connect $best
+  }
+  puts [format "macro gates of %s on %s, pins at %.1f ps against %.1f, branch %s of %d capture registers" \
+    $macro_name [$best getName] $best_arrival $flop_mean $branch $captures]
+}
+estimate_parasitics -placement
 
 # The partition's published insertion holds in the strip, where a strong
 # buffer of the top drives the clock pin. Routed, each tree came in under it

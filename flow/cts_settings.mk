@@ -7,11 +7,12 @@ CTS_CLUSTER_SIZE := 30
 CTS_CLUSTER_DIAMETER := 40
 CTS_CORNERS := SS TT FF
 # buffers ahead of each partition tree's root, so that its insertion in the
-# strip meets the published 245 ps at SS: the routed lane read 195 ps there
-# without them, and a BUFx4 adds about 24 ps at SS. The packer's port gates
-# took its insertion from 252.4 to 260.7 ps behind its BUFx12, so it has none.
+# strip meets the published 245 ps at SS, where the top's strong buffer drives
+# the clock pin; a BUFx4 adds about 27 ps at SS. The lane's tree of release 2.0
+# is one level deeper than release 1.1's (7 against 6), and came to 272 ps in
+# the strip behind two of them, so it keeps one. The packer has none.
 CTS_ROOT_DELAY :=
-CTS_ROOT_DELAY_pbc_lane := BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+CTS_ROOT_DELAY_pbc_lane := BUFx4_ASAP7_75t_L
 CTS_ROOT_DELAY_pbc_packer :=
 # a gate of the gated branches' kind ahead of each group of ungated port registers
 PORT_GATE_CELL := ICGx2_ASAP7_75t_L
