@@ -145,11 +145,11 @@ proc ungated_nets {net} {
   return $nets
 }
 
-# Each macro gate hangs on the ungated branch that clocks the registers
-# capturing its macro's read data, so that the read cycle's launch and capture
-# clocks share the tree as far down as possible, at the net of that branch that
-# balances the macro pins to the registers' mean arrival. Both gates of a 1R1W
-# macro take the same net.
+# Each macro gate stands beside its macro pin and hangs on the ungated tree,
+# preferably on the branch that clocks the registers capturing its macro's read
+# data, so that the read cycle's launch and capture clocks share the tree as far
+# down as possible. The net is chosen by measurement after the register tree is
+# built (below). Both gates of a 1R1W macro take the same net.
 set ungated [ungated_nets $clock_net]
 set ungated_names [lmap net $ungated {$net getName}]
 
@@ -179,9 +179,11 @@ proc ungated_ancestor {iterm ungated_names} {
   return $net
 }
 
+set flop_pins {}
 set flop_arrivals {}
 foreach pin [all_registers -clock_pins] {
   if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+    lappend flop_pins $pin
     lappend flop_arrivals [get_property $pin arrival_max_rise]
   }
 }
@@ -200,6 +202,7 @@ foreach cell [get_cells -hier * -filter "ref_name =~ fake*"] {
 
 # gates of each macro, placed beside their pins
 set gates_of {}
+set macro_pin_of {}
 foreach pair $macro_gates {
   lassign $pair gate_clock macro_pin
   set gate [$gate_clock getInst]
@@ -207,7 +210,67 @@ foreach pair $macro_gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   dict lappend gates_of [[$macro_pin getInst] getName] $gate_clock
+  dict lappend macro_pin_of [[$macro_pin getInst] getName] $macro_pin
 }
+
+# a net and every ungated net above it
+proc branch_nets {net ungated_names} {
+  set nets {}
+  while {$net ne "NULL" && [$net getName] in $ungated_names} {
+    lappend nets $net
+    set net [driver_input $net]
+  }
+  return $nets
+}
+
+# ungated nets that drive flip-flop clock pins
+set leaves {}
+foreach net $ungated {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $net
+      break
+    }
+  }
+}
+
+proc nearest_leaf {x y leaves} {
+  set nearest "NULL"
+  set best_distance inf
+  foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
+
+# ungated nets whose driver lies within a distance in um
+proc nets_near {x y nets reach} {
+  set near {}
+  set reach [expr {$reach * 1000}]
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      lappend near $net
+    }
+  }
+  return $near
+}
+
+proc sink_spread {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+set connected_pins {}
 
 proc latest_macro_pin {pins} {
   set latest 0.0
@@ -243,34 +306,42 @@ dict for {macro_name gate_clocks} $gates_of {
     }
   }
 
-  # Each net of the branch from the capture registers' leaf up to the root is
-  # tried with the gates on it, and the one that brings the macro pins nearest
-  # the registers' mean arrival is kept.
+  # Every net of that branch, from the capture registers' leaf up to the root,
+  # of the branch of the leaf nearest the macro pin, and every ungated net
+  # driven from within a cluster's diameter of the pin is tried with the gates
+  # on it. The one that leaves the partition's sinks the least spread is kept,
+  # and of two within a picosecond the one that brings the macro pins nearer
+  # the registers' mean arrival. A net far from the macro slows every sink
+  # below it by the wire to the gate, which the spread shows.
   set pins [dict get $macro_clock_pins [string map {\\ {}} $macro_name]]
+  lassign [[lindex [dict get $macro_pin_of $macro_name] 0] getAvgXY] found x y
+  set candidates [concat [branch_nets [$block findNet $branch] $ungated_names] \
+    [branch_nets [nearest_leaf $x $y $leaves] $ungated_names] [nets_near $x $y $ungated $::env(CTS_CLUSTER_DIAMETER)]]
   set best ""
-  set best_error inf
-  set net [$block findNet $branch]
-  while {$net ne "NULL" && [$net getName] in $ungated_names} {
+  foreach net [lsort -unique $candidates] {
     foreach gate_clock $gate_clocks {
       $gate_clock connect $net
     }
     estimate_parasitics -placement
     set arrival [latest_macro_pin $pins]
-    if {abs($arrival - $flop_mean) < $best_error} {
+    set spread [sink_spread [concat $flop_pins $connected_pins $pins]]
+    set error [expr {abs($arrival - $flop_mean)}]
+    if {$best eq "" || $spread < $best_spread - 1.0 || ($spread < $best_spread + 1.0 && $error < $best_error)} {
       set best $net
-      set best_error [expr {abs($arrival - $flop_mean)}]
+      set best_spread $spread
+      set best_error $error
       set best_arrival $arrival
     }
     foreach gate_clock $gate_clocks {
       $gate_clock disconnect
     }
-    set net [driver_input $net]
   }
   foreach gate_clock $gate_clocks {
     $gate_clock connect $best
   }
-  puts [format "macro gates of %s on %s, pins at %.1f ps against %.1f, branch %s of %d capture registers" \
-    $macro_name [$best getName] $best_arrival $flop_mean $branch $captures]
+  lappend connected_pins {*}$pins
+  puts [format "macro gates of %s on %s, pins at %.1f ps against %.1f, sinks spread %.1f ps, branch %s of %d capture registers" \
+    $macro_name [$best getName] $best_arrival $flop_mean $best_spread $branch $captures]
 }
 estimate_parasitics -placement
 

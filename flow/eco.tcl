@@ -45,6 +45,7 @@ if {$missed} {
   global_route -start_incremental
   source flow/eco_hold_cells.tcl
   puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
+  puts $summary "hold cells bypassed: [bypass_hold_cells SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set barred $::env(HOLD_REPAIR_DONT_USE)
   if {$barred ne ""} {

@@ -366,3 +366,61 @@ proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {ro
   }
   return $changes
 }
+
+# Setup misses behind hold cells that other ends need: an input port's net
+# is padded once for every register it feeds, so an end with hold to spare
+# pays at SS for the padding of a later-clocked neighbour. The end's path is
+# taken off a hold cell by connecting the pin that the hold cell drives to the
+# hold cell's own input, nearest the end first. Each step is kept only if the
+# end's setup rises, the end still meets hold by the margin at every hold
+# corner, and the design's worst hold stays where it was or above the margin.
+proc hold_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match HB* [[$inst getMaster] getName]] || [string match hold* $name]
+    || [string match window_pad* $name]}]
+}
+
+proc bypass_hold_cells {setup_scene hold_scenes margin setup_margin} {
+  set block [ord::get_db_block]
+  set bypassed 0
+  foreach path [find_timing_paths -path_delay max -scenes $setup_scene -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
+    set end [$path endpoint]
+    foreach point [lreverse [[$path path] pins]] {
+      set iterm [$block findITerm [get_full_name $point]]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![hold_cell [$driver getInst]]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set feed [[$cell findITerm A] getNet]
+      set padded [$iterm getNet]
+      set setup [end_slack $end max $setup_scene]
+      lassign [worst_pair $setup_scene $hold_scenes] design_setup design_hold
+      set floor_hold [expr {min($design_hold, $margin)}]
+      $iterm disconnect
+      $iterm connect $feed
+      set new_setup [end_slack $end max $setup_scene]
+      set new_hold 1e9
+      foreach scene $hold_scenes {
+        set new_hold [expr {min($new_hold, [end_slack $end min $scene])}]
+      }
+      lassign [worst_pair $setup_scene $hold_scenes] new_design_setup new_design_hold
+      if {$new_setup > $setup + 0.5 && $new_hold >= $margin && $new_design_hold >= $floor_hold} {
+        incr bypassed
+        puts [format "bypass: %s off %s for %s, setup %.1f to %.1f ps, hold %.1f ps" [get_full_name $point] \
+          [$cell getName] [get_full_name $end] $setup $new_setup $new_hold]
+        if {[llength [$padded getITerms]] == 1} {
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $padded
+        }
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $padded
+    }
+  }
+  return $bypassed
+}
