@@ -2,8 +2,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # code from the lanes
+# The packer keeps 30 ps more of this hop than the other partition ports. Its
+# tree is a level deeper than the lane's, and the 5% derates on it, which get
+# no common-path credit against the mean register, narrowed each code input's
+# window between setup at SS and hold at FF until repair could not close it.
+# The corridor side of the hop had 145 ps of setup slack in flat timing.
 set code_inputs [get_ports {code_valid[*] code_data[*] code_len[*] code_kind[*]}]
-set_input_delay {*}$outside -max 650 $code_inputs
+set_input_delay {*}$outside -max 620 $code_inputs
 set_input_delay {*}$outside -min 0 $code_inputs
 set_output_delay {*}$outside -max 650 [get_ports code_credit[*]]
 set_output_delay {*}$outside -min 0 [get_ports code_credit[*]]

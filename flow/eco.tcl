@@ -55,7 +55,7 @@ if {$missed} {
   if {$barred ne ""} {
     unset_dont_use $barred
   }
-  puts $summary "cells made slower on hold paths: [slow_hold_paths SS FF $::env(ECO_HOLD_MARGIN)]"
+  puts $summary "cells made slower on hold paths: [slow_hold_paths SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold ends padded: [pad_hold_ends SS FF $::env(ECO_HOLD_MARGIN) [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
   puts $summary "hold inputs padded: [pad_hold_inputs SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS)]"
   puts $summary "steps on narrow windows: [center_windows SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS) 12]"

@@ -121,7 +121,9 @@ proc pad_hold_inputs {setup_scene hold_scene margin setup_margin cells} {
 
 # Hold misses with a little setup room: the cells on the fast path move to a
 # slower threshold (SLVT to LVT to RVT), one at a time, each kept only while
-# setup at SS holds over the whole design.
+# setup at SS holds over the whole design and at the end itself. A hold cell
+# at RVT is about three times slower at SS than at FF, so an input port's end,
+# whose window is narrow, could otherwise trade all its setup for hold.
 proc slower {master} {
   if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
     return ${base}_ASAP7_75t_L
@@ -132,7 +134,7 @@ proc slower {master} {
   return ""
 }
 
-proc slow_hold_paths {setup_scene hold_scene margin} {
+proc slow_hold_paths {setup_scene hold_scene margin setup_margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scene [lindex [lmap s [sta::scenes] {expr {[$s name] eq $setup_scene ? $s : [continue]}}] 0]
@@ -156,9 +158,11 @@ proc slow_hold_paths {setup_scene hold_scene margin} {
           break
         }
         set before [sta::worst_slack_scene $scene max]
+        set end_before [end_slack $pin max $setup_scene]
         $inst swapMaster [$db findMaster $next]
         set after [sta::worst_slack_scene $scene max]
-        if {$after < 0 && $after < $before} {
+        set end_after [end_slack $pin max $setup_scene]
+        if {($after < 0 && $after < $before) || $end_after < min($end_before, $setup_margin)} {
           $inst swapMaster [$db findMaster $master]
           break
         }

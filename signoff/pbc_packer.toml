@@ -15,6 +15,15 @@ name = "shift"
 sdc = ["constraints/pbc_packer_shift.sdc"]
 
 # port budgets of the partition, 650 ps outside in func so that each side of a hop keeps about 160 ps
+# the lane-to-packer hop gives the packer 30 ps more than the other ports
+[[timing.port]]
+name = "code_*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -52,3 +61,9 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# workload power of release 2.0: the estimate made from the counted port accesses
+# before the first gated build, which saves more than 15% on release 1.1
+[[goal]]
+figure = "power_mw"
+max = 43.3
