@@ -171,7 +171,6 @@ module pbc_packer_lane
   ) u_slots (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .free_slot(free_slot),
     .free_count(free_slots),
     .alloc(alloc),

@@ -6,7 +6,6 @@ module pbc_packer_slots #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   // allocation by the bit packer
   output logic [SW-1:0] free_slot,
@@ -98,50 +97,23 @@ module pbc_packer_slots #(
   assign ready_word = slot_word[ready_slot];
   assign ready_last = slot_last[ready_slot];
 
-  // slot state, each group clocked only in cycles that may load it
-  logic free_clk;
-  logic ready_clk;
-  logic last_clk;
-
-  pbc_clock_gate u_free_gate (
-    .clk(clk),
-    .enable(!rst_n || alloc || release_slot),
-    .scan_en(scan_en),
-    .gated_clk(free_clk)
-  );
-
-  pbc_clock_gate u_ready_gate (
-    .clk(clk),
-    .enable(!rst_n || mark_code || mark_list || pick),
-    .scan_en(scan_en),
-    .gated_clk(ready_clk)
-  );
-
-  pbc_clock_gate u_last_gate (
-    .clk(clk),
-    .enable(mark_code || mark_list),
-    .scan_en(scan_en),
-    .gated_clk(last_clk)
-  );
-
+  // slot state
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         free[s] <= 1'b1;
-      end else if (alloc && free_slot == SW'(s)) begin
-        free[s] <= 1'b0;
-      end else if (release_slot && release_index == SW'(s)) begin
-        free[s] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge ready_clk) begin
-      if (!rst_n) begin
         ready[s] <= 1'b0;
-      end else if ((mark_code && mark_code_slot == SW'(s)) || (mark_list && mark_list_slot == SW'(s))) begin
-        ready[s] <= 1'b1;
-      end else if (pick && ready_slot == SW'(s)) begin
-        ready[s] <= 1'b0;
+      end else begin
+        if (alloc && free_slot == SW'(s)) begin
+          free[s] <= 1'b0;
+        end else if (release_slot && release_index == SW'(s)) begin
+          free[s] <= 1'b1;
+        end
+        if ((mark_code && mark_code_slot == SW'(s)) || (mark_list && mark_list_slot == SW'(s))) begin
+          ready[s] <= 1'b1;
+        end else if (pick && ready_slot == SW'(s)) begin
+          ready[s] <= 1'b0;
+        end
       end
     end
 
@@ -150,9 +122,6 @@ module pbc_packer_slots #(
         slot_tracker[s] <= alloc_tracker;
         slot_word[s] <= alloc_word;
       end
-    end
-
-    always_ff @(posedge last_clk) begin
       if (mark_code && mark_code_slot == SW'(s)) begin
         slot_last[s] <= mark_code_last;
       end else if (mark_list && mark_list_slot == SW'(s)) begin
