@@ -141,7 +141,10 @@ pin buffers removed  -0.34        -0.26        -1.94
 estimate             48.51        43.28        307.51
 ===================  ===========  ===========  ==========
 
-Lanes 1 to 4 come to 48.41, 48.40, 48.39 and 48.34 mW. The strip saves 34.8%, almost all of it
+Lanes 1 to 4 come to 48.41, 48.40, 48.39 and 48.34 mW. Sign-off's power check at the top counts
+every lane copy at its own run's figure, which is that of ``dut.g_lane[0].u_lane``: in release
+1.1, 22.18 + 5 x 76.29 + 67.77 mW gives its 471.4 mW. Counted that way the estimate is
+22.18 + 5 x 48.51 + 43.28 = 308.0 mW. The strip saves 34.8%, almost all of it
 from gating each pin by its port's access. Qualifying the reads saves only 0.42 mW on the
 workload: the only reads whose data is dropped are the lookups of a block's first triangle and
 of the triangle behind it (18 of 2,010 triangles in lane 0) and staging rows past a word's last
@@ -157,15 +160,16 @@ definition in the activity count was corrected and ``tests/power/gate_counts.tsv
 Goals
 -----
 
-The estimate saves more than 15%, so the strip's goal is the estimate's figure, rounded up to
-0.1 mW, and not the 400 mW ceiling. Each partition's goal is its estimate, rounded up to 0.1 mW.
+The estimate saves more than 15%, so the strip's goal is the estimate's figure as sign-off
+counts it (308.0 mW, five copies of lane 0), rounded up to 0.1 mW, and not the 400 mW ceiling.
+Each partition's goal is its estimate, rounded up to 0.1 mW.
 
 =========================  ========  ========
 level                      1.1       goal
 =========================  ========  ========
 lane, ``dut.g_lane[0]``    76.3 mW   48.6 mW
 packer, ``dut.u_packer``   67.8 mW   43.3 mW
-strip                      471.4 mW  307.6 mW
+strip                      471.4 mW  308.1 mW
 =========================  ========  ========
 
 The expected open cycles of every gate on the workload, which the gate checks compare exactly,

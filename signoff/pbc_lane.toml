@@ -52,3 +52,9 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# workload power of release 2.0: the estimate made from the counted port accesses
+# before the first gated build, which saves more than 15% on release 1.1
+[[goal]]
+figure = "power_mw"
+max = 48.6
