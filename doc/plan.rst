@@ -368,9 +368,10 @@ published at 245 ps at SS, so one trunk branch length serves all six. The lane's
 
 Routed and driven by the top's tree, the lane's insertion came to 195 ps and the packer's to
 237 ps, because the trial trees were timed behind the constraints' ``BUFx2`` driving cell on
-``clk``, which slows the first stage of the lane's tree by about 30 ps. The lane therefore places
-two ``BUFx4`` ahead of its tree's root, so that its insertion in the strip holds the published
-figure. The packer's port registers later got clock gates of their own (see below), which brought
+``clk``, which slows the first stage of the lane's tree by about 30 ps. The lane therefore placed
+two ``BUFx4`` ahead of its tree's root, so that its insertion in the strip held the published
+figure. In release 2.0 the lane's tree is a level deeper (path depth 5 to 7 against 5 to 6), and
+behind two buffers its insertion came to 272 ps in the strip, so it keeps one. The packer's port registers later got clock gates of their own (see below), which brought
 its insertion to 260.7 ps behind a ``BUFx12`` ahead of its root, so that buffer was taken out.
 
 Registers behind a clock gate are the majority in both partitions, and the port budgets count
@@ -514,24 +515,31 @@ timed with this budget from the first placement.
 Where the gates hang
 ~~~~~~~~~~~~~~~~~~~~
 
-Each macro gate hangs on the ungated branch of its partition's tree that clocks the registers
-capturing its macro's read data. Of that branch's nets it takes the one whose arrival is nearest
-the registers' mean arrival less the gate's delay, so that the gate's output arrives with the
-registers. The macro's read then leaves the shared tree only one gate earlier than its capture
-registers, and on-chip variation on the diverging part costs the read cycle a few picoseconds.
-That cost is measured with the gates in, at placement and after the clock tree step, and carried
-in the read cycle's budget. No gate hangs behind another gate, because a macro behind a second
-gate would lose its accesses in every cycle that gate is shut. Both gates of a 1R1W macro take
-the same net. Each gate is placed beside its macro clock pin, in the place of the
-``BUFx16f_ASAP7_75t_L`` that the release 1.1 flow placed there.
+Each macro gate is placed beside its macro clock pin, in the place of the ``BUFx16f_ASAP7_75t_L``
+that the release 1.1 flow put there, and hangs on an ungated net of its partition's tree: never
+behind another gate, because a macro behind a second gate would lose its accesses in every cycle
+that gate is shut. The net is chosen once the register tree stands. The candidates are the nets
+of the branch that clocks the registers capturing the macro's read data, from their leaf up to
+the root, the nets of the branch of the leaf nearest the macro pin, and every ungated net driven
+from within a cluster's diameter (40 um) of the pin. Each is tried with the gates on it, and the
+one that leaves the partition's flip-flops and macro pins the least spread is kept, then the one
+that brings the macro pins nearest the registers' mean arrival. Both gates of a 1R1W macro take
+the same net.
+
+Two simpler rules were tried first (run record ``gating_1``). Aiming each gate's net at the
+registers' mean less a nominal gate delay of 54 ps left the macro pins 36 ps (lane) and 21 ps
+(packer) after the registers, since the gate and its wire take more than that, and the packer's
+hold cells on macro inputs doubled. Keeping to the capture registers' branch let a gate hang on a
+net far from its macro, whose wire then slowed every register below that net, and the packer's
+sinks spread over 60.8 ps. With the rule above, the tree step left the lane's sinks within
+37.6 ps and the packer's within 33.6 ps at SS, with the macro pins' mean within 2 ps of the
+registers'.
 
 A macro pin that arrives after its capture registers launches its read data that much later, and
 the difference comes off the probe cycle's 568 ps (Sizes and margins). A late macro pin also
 needs more hold delay on its inputs, which counts against the hold buffer limit, and it counts in
-the partition's spread of at most 40 ps. In a first trial of the tree with the gates (commit
-``32ffc3f``, not a release build), the lane's macro clock pins arrived at 309.7 ps mean at SS
-against 273.5 ps for its registers, and the packer's at 297.0 against 276.4 ps. Both rest on the
-macros' typical view and are estimates.
+the partition's spread of at most 40 ps. These figures rest on the macros' typical view and are
+estimates.
 
 Power by level
 ~~~~~~~~~~~~~~
