@@ -642,6 +642,9 @@ probe cycle                 833 - 25 ps uncertainty - 240 ps macro clock-to-data
                             and 10% derate) leaves this for tag compare, way select and
                             setup (estimate)
 partition side of a hop     833 - 650 ps outside - 25 ps uncertainty                        158 ps
+packer's code inputs        833 - 620 ps outside - 25 ps uncertainty, because the packer's  188 ps
+                            deeper tree narrows these windows and the corridor side of
+                            the hop had 145 ps of flat setup slack
 tiler input inside          833 - 330 - 25, from pin to register                            478 ps
 L2 output inside            833 - 375 - 25, from register to pin                            433 ps
 corridor                    about 400 nets at five lanes against 440 usable M4 and M6       16 um
