@@ -39,11 +39,26 @@ foreach scene [sta::scenes] {
   }
 }
 
+# Ports of the strip are timed from the mean arrival over every register of
+# the strip, the partitions' included, while this level's constraints count
+# from its own registers alone. Where the two differ, inputs of the top need
+# that much more hold than its own timing asks (ECO_INPUT_HOLD_MARGIN).
+source flow/eco_hold_cells.tcl
+set input_margin $::env(ECO_INPUT_HOLD_MARGIN)
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "rst_n"} {
+    lappend data_inputs $port
+  }
+}
+if {$input_margin > 0 && [input_hold_misses FF $input_margin $data_inputs] > 0} {
+  set missed 1
+}
+
 # one round of repair on the extracted wires, then the router again
 if {$missed} {
   remove_fillers
   global_route -start_incremental
-  source flow/eco_hold_cells.tcl
   puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold cells bypassed: [bypass_hold_cells SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -57,6 +72,9 @@ if {$missed} {
   }
   puts $summary "cells made slower on hold paths: [slow_hold_paths SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold ends padded: [pad_hold_ends SS FF $::env(ECO_HOLD_MARGIN) [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
+  if {$input_margin > 0} {
+    puts $summary "input ends padded: [pad_input_holds SS FF $input_margin $data_inputs [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
+  }
   puts $summary "hold inputs padded: [pad_hold_inputs SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS)]"
   puts $summary "steps on narrow windows: [center_windows SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS) 12]"
   puts $summary [slack_line "repaired"]
