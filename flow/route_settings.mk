@@ -30,11 +30,13 @@ FILL_CELLS := $(foreach tag,L R SL,DECAPx10_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$
 
 # repair on extracted wires, where the route missed
 ECO_HOLD_MARGIN := 3
-# hold margin on the top's data inputs: in flat timing the strip's mean register
-# arrival at FF came 10.8 ps ahead of the top's own registers' mean, which the
-# top's constraints count from, and its tiler inputs missed hold by up to 6.2 ps
+# hold margin on the top's data inputs: at FF the reference register of the
+# strip's mean arrival, which flat timing counts the ports from, is clocked
+# 22.4 ps (early derate) before that of the top's own registers, which the
+# top's constraints count from, and the tiler inputs that met hold by 16.1 ps
+# in the top's own timing missed it by 6.2 ps in flat timing
 ECO_INPUT_HOLD_MARGIN := 0
-ECO_INPUT_HOLD_MARGIN_pbc := 14
+ECO_INPUT_HOLD_MARGIN_pbc := 26
 ECO_SETUP_MARGIN := 5
 ECO_ROUNDS := 3
 # delay cells that the ECO may put before an end whose window is narrow; the
