@@ -39,15 +39,22 @@ foreach scene [sta::scenes] {
   }
 }
 
-# Ports of the strip are timed from the mean arrival over every register of
-# the strip, the partitions' included, while this level's constraints count
-# from its own registers alone. Where the two differ, inputs of the top need
-# that much more hold than its own timing asks (ECO_INPUT_HOLD_MARGIN).
+# Input ports get a hold margin of their own (ECO_INPUT_HOLD_MARGIN). The
+# strip's ports are timed from the mean arrival over every register of the
+# strip, the partitions' included, while the top's constraints count from its
+# own registers alone; and sign-off read a partition's input hold up to 5 ps
+# below this session's, at FF and at TT, which the flow does not time.
 source flow/eco_hold_cells.tcl
 set input_margin $::env(ECO_INPUT_HOLD_MARGIN)
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "rst_n"} {
+  set skip 0
+  foreach pattern $::env(ECO_INPUT_HOLD_SKIP) {
+    if {[string match $pattern [get_full_name $port]]} {
+      set skip 1
+    }
+  }
+  if {!$skip} {
     lappend data_inputs $port
   }
 }
@@ -73,7 +80,7 @@ if {$missed} {
   puts $summary "cells made slower on hold paths: [slow_hold_paths SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold ends padded: [pad_hold_ends SS FF $::env(ECO_HOLD_MARGIN) [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
   if {$input_margin > 0} {
-    puts $summary "input ends padded: [pad_input_holds SS FF $input_margin $data_inputs [lindex $::env(REPAIR_FREE_CELLS) 0] 40]"
+    puts $summary "input ends padded: [pad_input_holds SS FF $input_margin $data_inputs [lindex $::env(REPAIR_FREE_CELLS) 0] $::env(ECO_SETUP_MARGIN)]"
   }
   puts $summary "hold inputs padded: [pad_hold_inputs SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS)]"
   puts $summary "steps on narrow windows: [center_windows SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS) 12]"

@@ -435,19 +435,28 @@ proc input_hold_misses {hold_scene margin inputs} {
     -group_path_count 1000 -endpoint_path_count 1]]
 }
 
-# Such ends get delay cells before the end pin, up to three, while the end
-# keeps the setup room at SS.
-proc pad_input_holds {setup_scene hold_scene margin inputs cell setup_room} {
+# Such ends get delay cells before the end pin, up to three, each kept only
+# while the end's setup at SS stays above the setup margin.
+proc pad_input_holds {setup_scene hold_scene margin inputs cell setup_margin} {
+  set block [ord::get_db_block]
   set padded 0
   foreach path [find_timing_paths -from $inputs -path_delay min -scenes $hold_scene -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path endpoint]
     for {set step 0} {$step < 3 && [end_slack $pin min $hold_scene] < $margin} {incr step} {
-      if {[end_slack $pin max $setup_scene] < $setup_room} {
+      incr padded
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_pad$padded -net_name input_pad_net$padded]
+      if {[end_slack $pin max $setup_scene] < $setup_margin} {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set feed [[$buffer findITerm A] getNet]
+        set delayed [[$buffer findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        incr padded -1
         puts "pad input: [get_full_name $pin] has too little setup slack"
         break
       }
-      incr padded
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_pad$padded -net_name input_pad_net$padded
       puts [format "pad input: %s hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
         [end_slack $pin min $hold_scene] [end_slack $pin max $setup_scene]]
     }

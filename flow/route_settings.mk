@@ -35,8 +35,13 @@ ECO_HOLD_MARGIN := 3
 # 22.4 ps (early derate) before that of the top's own registers, which the
 # top's constraints count from, and the tiler inputs that met hold by 16.1 ps
 # in the top's own timing missed it by 6.2 ps in flat timing
-ECO_INPUT_HOLD_MARGIN := 0
 ECO_INPUT_HOLD_MARGIN_pbc := 26
+ECO_INPUT_HOLD_SKIP_pbc := scan_* rst_n
+# and on the packer's inputs, since sign-off read its hold on rst_n and scan_in
+# up to 1.9 ps short at FF and at TT where the flow's ECO saw 3.1 ps at FF
+ECO_INPUT_HOLD_MARGIN := 0
+ECO_INPUT_HOLD_MARGIN_pbc_packer := 8
+ECO_INPUT_HOLD_SKIP := scan_en
 ECO_SETUP_MARGIN := 5
 ECO_ROUNDS := 3
 # delay cells that the ECO may put before an end whose window is narrow; the
