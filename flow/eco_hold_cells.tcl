@@ -444,7 +444,9 @@ proc pad_input_holds {setup_scene hold_scene margin inputs cell setup_margin} {
     set pin [$path endpoint]
     for {set step 0} {$step < 3 && [end_slack $pin min $hold_scene] < $margin} {incr step} {
       incr padded
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_pad$padded -net_name input_pad_net$padded]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name input_pad$padded -net_name input_pad_net$padded
+      set buffer [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+      set buffer [$buffer getInst]
       if {[end_slack $pin max $setup_scene] < $setup_margin} {
         set iterm [$block findITerm [get_full_name $pin]]
         set feed [[$buffer findITerm A] getNet]
