@@ -14,20 +14,12 @@ sdc = ["constraints/pbc_packer_func.sdc"]
 name = "shift"
 sdc = ["constraints/pbc_packer_shift.sdc"]
 
-# port budgets of the partition, 650 ps outside in func so that each side of a hop keeps about 160 ps
-# the lane-to-packer hop gives the packer 30 ps more than the other ports
-[[timing.port]]
-name = "code_*"
-modes = ["func"]
-input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.650]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
-
+# port budgets of the partition: 650 ps outside its outputs in func, as at the
+# lane, and 620 ps outside its inputs, whose windows its deeper tree narrows
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.620]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
