@@ -33,6 +33,9 @@ implementation plan, under Scan and clock gating and Macro clock gating and work
 P3 and P5 are covered by runs of the gated build, signoff_7 and flat_4, which have not been made
 yet.
 
+Rows G1 to G6 are faults that the layout of release 2.0 showed in closure, each with the run
+that covers its fix (run record ``gating_1`` tells the builds in order).
+
 The lane does not carry the block identity that rows R2 and S1 first asked for. It drops every
 older entry at a block start instead, which covers both failing cases.
 
@@ -455,4 +458,60 @@ records and rows of the run table by their names (such as signoff_4 and top-4).
 |     | ps share of trunk mismatch in |          |                              |                  |
 |     | the skew.                     |          |                              |                  |
 +-----+-------------------------------+----------+------------------------------+------------------+
-
+| G1  | The first rule for the macro  | high     | A macro gate hangs only on   | equivalence of   |
+|     | gates hung the history ring's |          | nets reached from clk        | the routed       |
+|     | gate on a net behind another  |          | through buffers alone.       | netlists with    |
+|     | clock gate, which would have  |          |                              | the RTL;         |
+|     | lost the ring's writes in     |          |                              | gating_1         |
+|     | every cycle that gate was     |          |                              |                  |
+|     | shut.                         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| G2  | Aiming each macro gate at the | medium   | The net is chosen by         | the tree step's  |
+|     | registers' mean arrival less  |          | measurement after the        | macro arrivals   |
+|     | a nominal 54 ps left the      |          | register tree is built.      | and the hold     |
+|     | macro pins 36 ps (lane) and   |          |                              | cell check of    |
+|     | 21 ps (packer) after the      |          |                              | signoff_7;       |
+|     | registers; the packer's hold  |          |                              | gating_1         |
+|     | cells on macro inputs doubled |          |                              |                  |
+|     | to 124 um2 and its hold cells |          |                              |                  |
+|     | reached 7.22% of cell area.   |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| G3  | Keeping each gate on its      | medium   | Nets near the macro are      | partition        |
+|     | capture registers' branch let |          | candidates too, and the one  | insertion and    |
+|     | it hang on a net far from its |          | that leaves the least sink   | spread in flat   |
+|     | macro, whose wire slowed      |          | spread is kept.              | timing (flat_4); |
+|     | every register below, and the |          |                              | gating_1         |
+|     | packer's sinks spread over    |          |                              |                  |
+|     | 60.8 ps against the plan's 40 |          |                              |                  |
+|     | ps.                           |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| G4  | Both partition trees came out | high     | The lane keeps one root      | partition        |
+|     | a level deeper than in        |          | delay buffer of two. The     | insertion in     |
+|     | release 1.1. The lane's       |          | packer's inputs keep 620 ps  | flat timing      |
+|     | insertion in the strip rose   |          | outside; the top's side of   | (flat_4); the    |
+|     | to 272 ps against 245 within  |          | those hops had 145 ps of     | packer's         |
+|     | 15, and the packer's deeper   |          | flat setup slack.            | sign-off         |
+|     | tree narrowed its input       |          |                              | (signoff_7)      |
+|     | windows until routed setup    |          |                              |                  |
+|     | missed by 14.8 ps and         |          |                              |                  |
+|     | sign-off hold by 2.4 ps at    |          |                              |                  |
+|     | TT.                           |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| G5  | Flat timing counts the        | medium   | The top's ECO closes hold on | flat hold at FF  |
+|     | strip's ports from the mean   |          | its data inputs with a       | (flat_4)         |
+|     | over every register of the    |          | margin of 26 ps.             |                  |
+|     | strip, 22.4 ps (early derate) |          |                              |                  |
+|     | before the top's own mean at  |          |                              |                  |
+|     | FF, so the tiler inputs that  |          |                              |                  |
+|     | met hold in the top's own     |          |                              |                  |
+|     | timing missed it by 6.2 ps    |          |                              |                  |
+|     | flat.                         |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
+| G6  | With the packer's slot flags  | medium   | The slot flags stay clocked  | the packer's     |
+|     | behind their own gates, a     |          | as in release 1.1; the       | mutant run       |
+|     | slot release that frees the   |          | tracker flags keep their     | (signoff_7)      |
+|     | wrong slot stayed hidden from |          | gate.                        |                  |
+|     | every bench run, and the      |          |                              |                  |
+|     | packer's mutant run fell to   |          |                              |                  |
+|     | 25 of 30 against a bar of 26. |          |                              |                  |
++-----+-------------------------------+----------+------------------------------+------------------+
