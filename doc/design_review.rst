@@ -30,8 +30,8 @@ value in idle cycles. A review given only the requirements, the plan and the cha
 through it, recomputed its figures against the kit's macro and clock gate models, and reported
 only faults that it could show with a failing case. Every fix is part of the Balalaika-PBC
 implementation plan, under Scan and clock gating and Macro clock gating and workload power. Rows
-P3 and P5 are covered by runs of the gated build, signoff_7 and flat_4, which have not been made
-yet.
+P3 and P5 are covered by the release run of the gated build, signoff_7, and its flat timing,
+flat_4.
 
 Rows G1 to G6 are faults that the layout of release 2.0 showed in closure, each with the run
 that covers its fix (run record ``gating_1`` tells the builds in order).

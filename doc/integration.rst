@@ -8,10 +8,10 @@ for each geometry front end, and each is integrated as described here. Port list
 reset behaviour are given in the Balalaika-PBC interface, and the formats in the Balalaika-PBC
 specification.
 
-Figures marked with a run come from the release run, ``signoff_4``: ``make signoff`` from a clean
-checkout of release 1.0 (commit ``d21cf98``, RTL at ``87655eb``), which holds the sign-off of
-every level, the flat timing and the flat reports of one build. The release run of release 1.1
-(commit ``e1940cb``, run ``signoff_6``) gave the same figures, with seven more cells at the top.
+Figures marked with a run come from the release run of release 2.0, ``signoff_7``: ``make
+signoff`` from a clean checkout of commit ``2a79c3b``, which holds the sign-off of every level, the
+flat timing and the flat reports of one build (run ``flat_4``). Releases 1.0 (``d21cf98``) and 1.1
+(``e1940cb``) published the figures of runs ``signoff_4`` and ``signoff_6``, which differ.
 
 
 Outline and pins
@@ -73,11 +73,11 @@ drop in the package, bumps or chip grid ahead of the pads is not covered by the 
 map with fewer or other pads needs the top's IR analysis to be run again with the real positions.
 
 ==========  =======  ==================================
-level       share    static drop (``signoff_4``)
+level       share    static drop (``signoff_7``)
 ==========  =======  ==================================
-top         2.25%    1.80% VDD, 1.55% VSS
-lane        0.75%    0.53%
-packer      0.75%    0.49%
+top         2.25%    1.15% VDD, 0.98% VSS
+lane        0.75%    0.56%
+packer      0.75%    0.43%
 chip        0
 ==========  =======  ==================================
 
@@ -126,13 +126,13 @@ strip's published arrival within 30 ps. Any further difference comes off the set
 margin of that interface.
 
 =============================================  ===============  ===============  ==========
-figure (run ``signoff_4``)                     SS               FF               limit
+figure (run ``flat_4``)                        SS               FF               limit
 =============================================  ===============  ===============  ==========
-mean arrival over every sink, published        554.9 ps         358.2 ps
-mean arrival of the top's own registers        565.5 ps         367.7 ps
-earliest sink                                  526.8 ps         333.0 ps
-latest sink                                    580.4 ps         380.3 ps         650 ps
-skew over the 71,255 sinks                     53.7 ps          47.2 ps          120 ps
+mean arrival over every sink, published        600.8 ps         384.8 ps
+mean arrival of the top's own registers        615.4 ps         398.7 ps
+earliest sink                                  555.3 ps         350.5 ps
+latest sink                                    634.2 ps         410.3 ps         650 ps
+skew over the 71,266 sinks                     78.8 ps          59.8 ps          120 ps
 =============================================  ===============  ===============  ==========
 
 Sinks are every flip-flop and macro clock pin of the routed strip, and arrivals are taken without
@@ -149,22 +149,23 @@ Each partition publishes its insertion from its ``clk`` pin to its sinks, and th
 built to it. The tolerance and the spread are checked at SS. The FF figures are measured only.
 
 ==========================  =============  ===============================  ================
-figure                      target at SS   ``pbc_lane`` (``signoff_4``)     ``pbc_packer``
-                                                                            (``signoff_4``)
+figure                      target at SS   ``pbc_lane`` (``flat_4``)        ``pbc_packer``
+                                                                            (``flat_4``)
 ==========================  =============  ===============================  ================
-mean insertion at SS        245 ps,        246.0 to 251.8 ps                246.9 ps
+mean insertion at SS        245 ps,        245.9 to 247.2 ps                234.1 ps
                             within 15 ps
-spread at SS                at most 40 ps  26.1 ps                          33.1 ps
-mean insertion at FF                       146.1 to 150.3 ps                148.2 ps
-spread at FF                               20.9 ps                          21.1 ps
-trunk, ``clk`` to the       at most 300    286.0 to 308.4 ps at SS,         302.9 ps at SS,
-partition's pin             ps             191.3 to 208.9 ps at FF          207.6 ps at FF
+spread at SS                at most 40 ps  35.6 ps                          33.0 ps
+mean insertion at FF                       147.1 to 147.7 ps                138.8 ps
+spread at FF                               22.4 ps                          23.2 ps
+trunk, ``clk`` to the       at most 300    327.6 to 353.8 ps at SS,         354.5 ps at SS,
+partition's pin             ps             214.4 to 236.6 ps at FF          238.6 ps at FF
 ==========================  =============  ===============================  ================
 
-The lane figures cover the five copies. The lane holds its figure with two ``BUFx4_ASAP7_75t_L``
-cells ahead of its tree's root, and the packer's tree has no buffer ahead of its root. The trunk
-misses its limit on three of the six branches (lanes 0 and 4 and the packer) by 2.9 to 8.4 ps
-and stands in the project's list of open misses. The partitions' timing views are written with no
+The lane figures cover the five copies, and count the 14 macro clock pins of each lane and the
+11 of the packer with the registers. The lane holds its figure with one ``BUFx4_ASAP7_75t_L``
+ahead of its tree's root, and the packer's tree has no buffer ahead of its root. The trunk misses
+its limit on all six branches, by 27.6 to 54.5 ps, because the top's tree came out a level deeper
+than in release 1.1, and stands in the project's list of open misses. The partitions' timing views are written with no
 driving cell on ``clk``, so their clock latency is that of the tree alone.
 
 
@@ -250,9 +251,8 @@ scan            ``scan_in``, ``scan_out`` (functional)       both   375 ps     0
 
 Every functional port is registered next to its pins, so each budget is one register-to-register
 hop. The sign-off slack of each level is given under Hand-off views. The flat timing of run
-``signoff_4`` met setup by 14.1 ps at SS and hold by 7.2 ps at FF over the whole strip. Across the
-partition boundaries its smallest hold slack is 25.2 ps at FF, on the packer's write bus to the L2
-port.
+``flat_4`` met setup by 24.7 ps at SS and hold by 6.0 ps at FF over the whole strip. Across the
+partition boundaries its smallest hold slack is 24.5 ps at FF.
 
 
 L2 slice
@@ -312,26 +312,26 @@ netlist (Verilog)           the routed netlists of ``pbc``,             release 
 parasitics (SPEF)           one file for each level: ``pbc``,           release run
                             ``pbc_lane``, ``pbc_packer``
 constraints (SDC)           one file for each mode: ``func`` and        constraints at
-                            ``shift``, as the strip flat reads them     ``d21cf98``
-flat clock and hold         arrivals, skew and the boundary hops at     ``signoff_4``
+                            ``shift``, as the strip flat reads them     ``2a79c3b``
+flat clock and hold         arrivals, skew and the boundary hops at     ``flat_4``
 reports                     SS and FF
 ==========================  ==========================================  =======================
 
 =====================================  ================  ================  ================
-figure (``signoff_4``)                 ``pbc_lane``      ``pbc_packer``    ``pbc``
+figure (``signoff_7``)                 ``pbc_lane``      ``pbc_packer``    ``pbc``
 =====================================  ================  ================  ================
-setup slack, worst (func, SS)          +1.43 ps          +5.79 ps          +27.3 ps
-hold slack, worst (func, FF)           +3.21 ps          +0.49 ps          +8.5 ps
-power on the workload (TT)             76.3 mW           67.8 mW           471.4 mW, strip
-static IR drop, VDD                    0.53%             0.49%             1.80%
+setup slack, worst (func, SS)          +4.8 ps           +6.0 ps           +30.3 ps
+hold slack, worst (func, FF)           +3.8 ps           +5.2 ps           +10.1 ps
+power on the workload (TT)             48.35 mW          43.00 mW          307.20 mW, strip
+static IR drop, VDD                    0.56%             0.43%             1.15%
 router faults, DRC, LVS                0, pass, pass     0, pass, pass     0, pass, pass
 lines and branches covered             100%, 99.7%       100%, 100%        99.9%, 99.5%
-mutants caught, all and control        28/30, 19/20      28/30, 19/20      28/30, 19/20
-placed cells                           29,060            51,117            76,489
+mutants caught, all and control        27/30, 19/20      26/30, 18/20      28/30, 19/20
+placed cells                           28,727            48,148            76,696
 =====================================  ================  ================  ================
 
-Every level passes its whole sign-off in run ``signoff_4``, and a release run (``--release``) of
-each passes too. The top's static drop counts the partitions' own power (471.4 mW over the strip
+Every level passes its whole sign-off in run ``signoff_7``, and a release run (``--release``) of
+each passes too. The top's static drop counts the partitions' own power (307.2 mW over the strip
 on the workload) through the assumed pads and the strip's M8 and M9 grid. A chip that feeds the
 strip from other pads has to run the top's IR analysis again.
 

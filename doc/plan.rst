@@ -547,17 +547,18 @@ Power by level
 Power is taken on the workload at TT, as the sign-off's power check measures it at the top. The
 release 1.1 figures come from run record ``signoff_6``. The release 2.0 figures are an estimate
 (run record ``power_estimate``, ``make power-estimate``), made before any gated build from the
-access count of every macro port on the workload and the TT models of the macros and the gate.
+access count of every macro port on the workload and the TT models of the macros and the gate,
+and the sign-off figures come from the release run, ``signoff_7``.
 
-=================  ==========  ================  ==============  ====================
-level              macro       their power,      release 1.1     release 2.0
-                   clock pins  release 1.1                       (estimate)
-=================  ==========  ================  ==============  ====================
-lane, each of 5    14          about 45 mW       76.3 mW         about 48.5 mW
-packer             11          about 35.5 mW     67.8 mW         about 43.3 mW
-top's own cells    none        none              about 22 mW     as in release 1.1
-strip              81          about 261 mW      471.4 mW        about 308 mW
-=================  ==========  ================  ==============  ====================
+=================  ==========  ================  ==============  ============  ==============
+level              macro       their power,      release 1.1     release 2.0,  release 2.0,
+                   clock pins  release 1.1                       estimate      sign-off
+=================  ==========  ================  ==============  ============  ==============
+lane, each of 5    14          about 45 mW       76.3 mW         48.5 mW       48.35 mW
+packer             11          about 35.5 mW     67.8 mW         43.3 mW       43.00 mW
+top's own cells    none        none              about 22 mW     22.2 mW       22.46 mW
+strip              81          about 261 mW      471.4 mW        308.0 mW      307.20 mW
+=================  ==========  ================  ==============  ============  ==============
 
 The goal for the strip is at most 400 mW, 15% below release 1.1. Where the estimate saves more
 than 15%, its figure becomes the goal, and each partition's goal is its estimated figure. The

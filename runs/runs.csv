@@ -26,3 +26,6 @@ top-route-3,pbc,route,a89d0a6,36.6,0.0,6.1,1713,0,82132,86,76687,5.9
 top-route-4,pbc,route,817130c,27.3,0.0,8.5,1242,0,82038,86,76489,5.6
 top-variant-1,pbc,route,817130c,24.8,0.0,3.6,762,0,82159,86,n/a,n/a
 top-eco-1,pbc,eco,afff459,27.3,0.0,8.5,n/a,0,n/a,n/a,76496,5.6
+lane-rel2,pbc_lane,place,2a79c3b,33.4,0.0,-23.3,4,n/a,6362,65,24783,3.2
+packer-rel2,pbc_packer,place,2a79c3b,21.6,0.0,-19.4,0,n/a,9689,65,41647,3.7
+top-rel2,pbc,place,2a79c3b,44.9,0.0,-43.4,n/a,n/a,80580,84,57920,4.2
