@@ -265,9 +265,9 @@ L2 slice model above.
 Release 1.1
 -----------
 
-Release 1.1 changes the reset edges of the top, and its bench changes with it. Both changes are
-patches in ``eco/``, applied by ``make eco-src`` to a copy of the frozen RTL, bench and cases in
-``build/pbc_eco/src``, and the release 1.1 configuration runs the bench from that copy.
+Release 1.1 changed the reset edges of the top, and its bench changed with it. Both changes were
+made as patches to a copy of the frozen sources; they are now part of the RTL, the bench and the
+cases, and the locked bench holds the bench's part.
 
 ===========================  ====================================================================
 check or run                 release 1.1
@@ -302,13 +302,11 @@ window of ``open_q``, and metastability itself, are not shown by any run. The se
 taken from timing instead (``runs/eco_1.rst``). The netlist runs use the kit's functional cell
 models from an unknown state, without timing.
 
-``make reset-edge-rtl`` runs every case of the copy on the patched RTL, and
-``make reset-edge-netlist`` runs ``reset_edge`` on the ECO's routed netlist with the partitions'
-netlists. The reset stage check (``make check-reset-stage``) lists every flip-flop whose data
+The bench runs every case, ``reset_edge`` included, on the RTL, and ``make reset-edge-netlist``
+runs ``reset_edge`` on the routed top with the partitions' netlists. The reset stage check (``make check-reset-stage``) lists every flip-flop whose data
 input reaches the synchronizer's output through logic alone, and fails if one of them reaches a
-port or a partition's ``rst_n`` with no register between. ``make check-reset-stage-1.0`` passes
-only if the check fails on release 1.0's synthesized and routed netlists, on its three port
-registers and six partition leaves.
+port or a partition's ``rst_n`` with no register between. It was seen to fail on release 1.0's
+synthesized and routed netlists, on its three port registers and six partition leaves.
 
 The bench changes were seen to fail on these inputs:
 
