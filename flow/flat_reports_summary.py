@@ -48,6 +48,49 @@ class Session:
         self.sections = set()
 
 
+def read_line(session, words):
+    if len(words) == 5 and words[:2] == ["worst", "setup"] and words[3] == "hold":
+        session.worst = {"setup": float(words[2]), "hold": float(words[4])}
+        session.sections.add("worst")
+    elif len(words) == 10 and words[0] in session.hops and words[1] == "hop":
+        kind, source, destination, group = words[0], words[2], words[3], words[4]
+        if source not in COPIES or destination not in COPIES:
+            return False
+        slack, endpoints, listed = float(words[5]), int(words[6]), int(words[7])
+        hop = (source, destination, group)
+        # A hop listed twice keeps its worse slack, so that the figure does not
+        # depend on the order of the lines.
+        earlier = session.hops[kind].get(hop)
+        if earlier is None or slack < earlier[0]:
+            session.hops[kind][hop] = (slack, endpoints, listed, words[8], words[9])
+    elif len(words) == 8 and words[:2] == ["hold", "violation"]:
+        if words[2] not in COPIES or words[3] not in COPIES:
+            return False
+        float(words[5])
+        session.violations.append(words[2:])
+    elif len(words) == 7 and words[:2] == ["hold", "checked"]:
+        pins, counted = int(words[5]), int(words[6])
+        if pins < 1:
+            return False
+        session.checked += 1
+        session.counted += counted
+    elif words == ["hold", "end"]:
+        session.sections.add("hold")
+    elif len(words) == 5 and words[:2] == ["clock", "sink"]:
+        if words[2] not in COPIES or words[3] not in ["flop", "macro"]:
+            return False
+        session.sinks.setdefault(words[2], []).append((words[3], float(words[4])))
+    elif len(words) == 4 and words[:2] == ["clock", "pin"]:
+        if words[2] not in COPIES:
+            return False
+        session.pins[words[2]] = float(words[3])
+    elif words == ["clock", "end"]:
+        session.sections.add("clock")
+    else:
+        return False
+    return True
+
+
 def read_session(path, mode, corner, problems):
     session = Session(mode, corner)
     if not path.exists():
@@ -56,28 +99,13 @@ def read_session(path, mode, corner, problems):
     lines = path.read_text().splitlines()
     if not lines or lines[0].split() != ["session", mode, corner]:
         problems.append(f"{session.name}: {path} does not begin with its session line")
-    for line in lines[1:]:
-        words = line.split()
-        if words[:1] == ["worst"]:
-            session.worst = {"setup": float(words[2]), "hold": float(words[4])}
-            session.sections.add("worst")
-        elif words[1:2] == ["hop"]:
-            kind, source, destination, group = words[0], words[2], words[3], words[4]
-            slack, endpoints, listed = float(words[5]), int(words[6]), int(words[7])
-            session.hops[kind][(source, destination, group)] = (slack, endpoints, listed, words[8], words[9])
-        elif words[:2] == ["hold", "violation"]:
-            session.violations.append(words[2:])
-        elif words[:2] == ["hold", "checked"]:
-            session.checked += 1
-            session.counted += int(words[6])
-        elif words[:2] == ["hold", "end"]:
-            session.sections.add("hold")
-        elif words[:2] == ["clock", "sink"]:
-            session.sinks.setdefault(words[2], []).append((words[3], float(words[4])))
-        elif words[:2] == ["clock", "pin"]:
-            session.pins[words[2]] = float(words[3])
-        elif words[:2] == ["clock", "end"]:
-            session.sections.add("clock")
+    for number, line in enumerate(lines[1:], start=2):
+        try:
+            understood = read_line(session, line.split())
+        except ValueError:
+            understood = False
+        if not understood:
+            problems.append(f"{session.name}: line {number} of {path.name} not understood: {line.strip()!r}")
     for section in ["worst", "hold", "clock"]:
         if section not in session.sections:
             problems.append(f"{session.name}: {section} section missing")
