@@ -311,7 +311,7 @@ def function_steps(args):
         # the function checks of both tops are the longest steps
         signoff_step("pbc", checks, OUT / "pbc-function"),
         Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py "
-                            "tests/test_power_sources.py tests/test_reset_stage.py"),
+                            "tests/test_power_sources.py tests/test_reset_stage.py tests/test_flat_reports_summary.py"),
         # committed cases equal what the generator writes now
         Step("cases-current",
              f"rm -rf {fresh} && mkdir -p {fresh}/tests {fresh}/rtl/common && "
