@@ -169,9 +169,11 @@ early-%: $(BUILD)/%/place/place.odb
 # every case with the lane index checks bound into the packer
 -include flow/index_sim.mk
 
-# macro port activity on the workload, and the macro clock gate checks
+# macro port activity on the workload, the macro clock gate checks and the register
+# clock gate checks
 -include flow/activity.mk
 -include flow/gate_sim.mk
+-include flow/register_gate_sim.mk
 
 # trial clock trees of the partitions
 -include flow/cts.mk
@@ -204,7 +206,7 @@ signoff:
 	$(MAKE) flat-timing check-targets flat-reports || status=1; \
 	$(MAKE) check-floorplan scan-sim reset-x-sim index-sim || status=1; \
 	$(MAKE) check-reset-stage reset-edge-netlist check-gds-merge-bad || status=1; \
-	$(MAKE) gate-sim gate-sim-bad gate-mutants || status=1; \
+	$(MAKE) gate-sim gate-sim-bad gate-mutants register-gate-sim register-gate-sim-bad || status=1; \
 	for level in $(LEVELS); do $(MAKE) equiv-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) equiv-final-$$level || status=1; done; \
 	exit $$status

@@ -325,6 +325,8 @@ def function_steps(args):
         # each macro clock gate against its port's accesses, and the bad inputs and mutants it must catch
         Step("gate-simulation", "make gate-sim gate-sim-bad"),
         Step("gate-mutants", "make gate-mutants"),
+        # each register behind a register gate against its load conditions, and a gate without its reset term
+        Step("register-gate-simulation", "make register-gate-sim register-gate-sim-bad"),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
     ]
 
