@@ -406,9 +406,9 @@ records and rows of the run table by their names (such as signoff_4 and top-4).
 |     | code_credit returns that come |          |                              | a while (counted |
 |     | while the packer drains, and  |          |                              | by make          |
 |     | stalls for good once it has a |          |                              | activity); the   |
-|     | record to send. Configuration |          |                              | gate checks      |
-|     | records and the list drain    |          |                              |                  |
-|     | arrive in idle cycles too.    |          |                              |                  |
+|     | record to send. Configuration |          |                              | gate checks and  |
+|     | records and the list drain    |          |                              | register gate    |
+|     | arrive in idle cycles too.    |          |                              | checks           |
 +-----+-------------------------------+----------+------------------------------+------------------+
 | P2  | With the gate's output        | medium   | An x4 gate, with the slew at | placed timing of |
 |     | balanced to the registers,    |          | the pin under 100 ps at SS,  | each partition   |

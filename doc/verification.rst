@@ -4,24 +4,26 @@ Balalaika-PBC verification
 The strip is verified at its ports by one self-checking testbench, ``pbc_tb``. It drives the
 tiler stream from a case's stimulus, plays the L2 slice, and compares every L2 write with the
 words that the reference model expects for that case. It never looks inside ``dut``, so every
-check below rests on what the ports show. The exceptions, the lane index checker and the macro
-activity counters and gate checks, are bound into the design only in simulation steps of their
-own (see below). The case files come from the reference model (the generator under
+check below rests on what the ports show. The exceptions, the lane index checker, the macro
+activity counters and gate checks and the register gate checks, are bound into the design only
+in simulation steps of their own (see below). The case files come from the reference model (the generator under
 ``tests/``), and the bench reads them at run time.
 
-==========================  ==================================================================
-file                        contents
-==========================  ==================================================================
-``tb/pbc_tb.sv``            top: clock, reset, stimulus, write scoreboard, reset checks,
-                            figures
-``tb/pbc_tb_l2.sv``         model of the L2 slice: credit grants and returns, credit checks
-``tb/pbc_tb_pkg.sv``        credit modes and their figures
-``tb/pbc_tb_index.sv``      lane index assertion and its binds into the packer, for
-                            ``make index-sim``
-``tb/pbc_tb_activity.sv``   macro port activity counters and their binds into the lane and
-                            packer, for ``make activity``
-``tb/pbc_tb_gates.sv``      macro clock gate checks and their binds, for ``make gate-sim``
-==========================  ==================================================================
+================================  ==================================================================
+file                              contents
+================================  ==================================================================
+``tb/pbc_tb.sv``                  top: clock, reset, stimulus, write scoreboard, reset checks,
+                                  figures
+``tb/pbc_tb_l2.sv``               model of the L2 slice: credit grants and returns, credit checks
+``tb/pbc_tb_pkg.sv``              credit modes and their figures
+``tb/pbc_tb_index.sv``            lane index assertion and its binds into the packer, for
+                                  ``make index-sim``
+``tb/pbc_tb_activity.sv``         macro port activity counters and their binds into the lane and
+                                  packer, for ``make activity``
+``tb/pbc_tb_gates.sv``            macro clock gate checks and their binds, for ``make gate-sim``
+``tb/pbc_tb_register_gates.sv``   register clock gate checks and their binds, for
+                                  ``make register-gate-sim``
+================================  ==================================================================
 
 
 Runs
@@ -463,6 +465,103 @@ The bench holds ``scan_en`` low, so the gates are never seen open in shift here.
 are those of the pipeline's control. A read can still carry a word that the lookup ignores,
 because both ways of its set are invalid or are written by a pending insert, and such reads are
 counted as used.
+
+
+Register clock gates
+--------------------
+
+Register groups that hold their value in idle cycles are clocked through ``pbc_clock_gate``. The
+gate's enable must cover every condition that loads a register behind it, the synchronous reset
+included, or the register misses that load while the gate is shut. The register gate checks
+(``tb/pbc_tb_register_gates.sv``) hold each such register to this rule in simulation.
+
+Each check is given the register and the value that the register's own load conditions give at
+the coming edge, as if its clock were not gated. These are written from the register's
+``always_ff`` block, or for the block fields of the packer from the beat that carries them, and
+never from the gate's enable. From the first edge at which the register's level is in reset,
+every edge is judged. Where the value before the edge differs from the predicted one, the
+register loads, and the gate's ``enable`` or ``scan_en`` must be high before the edge. An
+unknown enable counts as shut. After every edge the register must hold the predicted value,
+which also tests the prediction at each open edge. A fault prints ``REGISTER GATE FAIL`` with
+the register, the edge and the values, up to five times a register, and each check prints one
+``register gate check`` line at the end with its judged edges, loads and shut edges.
+
+The checks cover these registers, all of which hold their value unless loaded:
+
+======  =======================  ==============================  ===============================  ======
+level   module                   registers                       load conditions                  checks
+======  =======================  ==============================  ===============================  ======
+lane    ``pbc_lane_vertex``      ``valid``, ``ptr``              reset, resolved triangle          10
+                                 (``u_state_gate``)              (``s4_tri``), block start flush
+lane    ``pbc_lane_edge``        ``valid`` (``u_valid_gate``)    reset, resolved triangle, block   5
+                                                                 start
+lane    ``pbc_lane_output``      ``g_context[c].held``, the      start record issued for context   10
+                                 start record with the region    ``c``
+                                 size
+packer  ``pbc_packer_trackers``  ``free``, ``written``           reset, tracker taken, header      10
+                                 (``u_flag_gate``)               sent, header row stored, header
+                                                                 picked
+packer  ``pbc_packer_trackers``  ``g_tracker[t].stored_base``    tracker ``t`` taken by a start    80
+packer  ``pbc_packer_context``   ``g_ctx[c]`` start fields:      start beat of context ``c``       70
+                                 ``tracker``, ``size``,
+                                 ``errors``, ``continued``,
+                                 ``wrapped``, ``cap_large``,
+                                 ``cap``
+packer  ``pbc_packer_context``   ``g_ctx[c]`` end fields:        end beat of context ``c``         30
+                                 ``triangles``,
+                                 ``list_length``,
+                                 ``end_flags``
+======  =======================  ==============================  ===============================  ======
+
+That is 25 checks in the five lanes, 190 in the packer's five lanes and 215 in all. No counter
+is behind a register gate. Queue pointers and counts, the credit counters, the packer's stream
+positions (``ctx_bits``, ``ctx_list``), its live word counts and ``free_count``, and the
+configuration registers of the distributor and the lane (``region_size``, the hash seeds) all
+run on the ungated clock. The registers left out are those whose only load condition is the
+gate's enable, since a check would compare that enable with itself:
+
+======  ====================================================================================
+level   registers behind a register gate and not checked
+======  ====================================================================================
+lane    pipeline stages 1 to 4 (``u_s1_gate`` to ``u_s4_gate``), input queue entries
+        (``pbc_lane_intake``), code beat queue entries (``pbc_lane_output``), the last
+        vertex writes (``g_recent``), and the vertex table's ``top`` bits, which load from
+        the last triangle at every open edge, reset included, and are read only under their
+        valid bit
+packer  partial rows and the staging write row (``pbc_packer_bits``), the operation register
+        (``u_op_gate``), the reader's rows, ``region_base``, ``low_sum`` and ``word_addr``,
+        the header queue entries, and the write port's ``wr_addr`` and ``wr_data``
+top     tiler input queue entries, the distributor's slot bodies, the L2 port's queue entries
+        and output registers, and the record queue entries
+======  ====================================================================================
+
+``make register-gate-sim`` runs every case in ``tests/cases`` on the top's RTL with the file
+bound, and fails when any of the following holds for a case:
+
+- the log is missing or holds other than 215 ``register gate check`` lines
+- a check judged no edge
+- the log holds a ``REGISTER GATE FAIL`` line
+- the simulator exits with an error, or the log holds ``BENCH FAIL`` or lacks ``BENCH PASS``
+
+``REGISTER_GATE_SIM_RTL`` names other RTL. The twelve cases take about 11 s on four threads, and
+every case passes. Trackers 13 to 15 of the packer's lanes are taken in no case, so their 15
+base checks judge held edges only.
+
+``make register-gate-sim-bad`` runs ``scripts/register_gate_bad.py``, which copies ``rtl`` into
+``build/register_gate_bad`` with the reset term taken out of the vertex table's state gate
+(``.enable(s4_tri)``), runs ``make register-gate-sim`` on the copy, and passes only when that
+fails and every case has a ``REGISTER GATE FAIL`` line on ``u_vertex.valid``. On the copy every
+case fails on ``valid`` and ``ptr`` in all five lanes, while the bench itself passes every case.
+At the first reset edge the enable is still unknown:
+
+.. code-block:: text
+
+   REGISTER GATE FAIL: dut.g_lane[0].u_lane.u_vertex.valid loads at edge 4 with its gate
+   unknown: xxxx...xxxx before the edge, 0000...0000 by its load conditions
+
+In ``reset_mid`` the gate is also shut through the reset in mid-run, and from edge 489 on lane
+0 keeps valid bits set where the reset clears them (78 faults on ``valid`` in that lane). The bench holds ``scan_en``
+low, so the gates are never seen open in shift here.
 
 
 Throughput

@@ -67,6 +67,7 @@ top's own cells and each partition copy at its own run's figure. Bench figures a
 | size | about 300,000 placed cells | 268,479 placed (5 x 28,727 + 48,148 + 76,696), routed and with hold cells | signoff_7 |
 | scan shift at 100 MHz | every chain | 8 top chains and 4 a partition shifted and captured on the routed netlists | `make scan-sim` |
 | macro clock gates | open exactly in the cycles that access their port | every case, 81 gates; open cycles equal the estimate's counts; fails on a gate forced open or shut and on 7 of 7 own mutants | `make gate-sim gate-sim-bad gate-mutants` |
+| register clock gates | open at every load of the registers behind them, reset included | every case, 215 registers; fails on the vertex table's state gate without its reset term | `make register-gate-sim register-gate-sim-bad` |
 | mutants | 26 of 30, 14 of 20 in control; release 1.1's 28 and 19 held | lane 27 and 19, packer 26 and 18, top 28 and 19 (the lane and packer below 1.1's) | signoff_7 |
 | coverage | 90% of lines and branches | lane 100% and 99.7%, packer 100% and 100%, top 99.9% and 99.5% | signoff_7 |
 | hand-off views | abstract and timing model as built | LEF and Liberty committed in `handoff/`; the model within 0.92 ps of the flat port figures at SS and 0.55 ps at FF | `make handoff` |
@@ -87,6 +88,7 @@ and is not committed. The flow's stages and settings are described in `flow/READ
 | `make flat-timing check-targets flat-reports` | flat timing of the strip at SS and FF, the targets that sign-off does not judge, the flat clock and hold reports |
 | `make activity power-estimate` | macro port accesses on the workload and the power estimate made from them (`runs/power_estimate.rst`) |
 | `make gate-sim gate-sim-bad gate-mutants` | every macro clock gate against its port's accesses in every case, and the bad inputs and mutants that check must catch |
+| `make register-gate-sim register-gate-sim-bad` | every register behind a register clock gate that has load conditions of its own, against those conditions in every case, and a copy of the RTL with a gate's reset term removed, which that check must catch |
 | `make scan-sim reset-x-sim index-sim check-reset-stage reset-edge-netlist` | scan shift and capture on the routed netlists, four-state reset, lane index checks, reset stage, reset edges on the routed netlists |
 | `make handoff` | GDS, abstract, timing models at SS and FF, flat netlist, SPEF and SDC by mode; the abstract and models are committed in `handoff/` |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
