@@ -65,6 +65,12 @@ if {$input_margin > 0 && [input_hold_misses FF $input_margin $data_inputs] > 0} 
 # one round of repair on the extracted wires, then the router again
 if {$missed} {
   remove_fillers
+  if {[info exists ::env(SPINE_LAYER)]} {
+    set spine [get_nets -quiet {clknet_clkspine_* clknet_clkpad_*}]
+  if {[llength $spine]} {
+    set_net_routing -layers $::env(SPINE_LAYER) $spine
+  }
+  }
   global_route -start_incremental
   puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold cells bypassed: [bypass_hold_cells SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"

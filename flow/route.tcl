@@ -25,6 +25,12 @@ set summary [open $reports/summary.txt w]
 
 # global route, which stops on overflow
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+if {[info exists ::env(SPINE_LAYER)]} {
+  set spine [get_nets -quiet {clknet_clkspine_* clknet_clkpad_*}]
+  if {[llength $spine]} {
+    set_net_routing -layers $::env(SPINE_LAYER) $spine
+  }
+}
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 

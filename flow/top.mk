@@ -141,16 +141,53 @@ CTS_MAX_SKEW := 40
 # 29,000 flops; every partition pin's branch came earlier by the same.
 CTS_CLUSTER_SIZE_pbc := 50
 CTS_CLUSTER_DIAMETER_pbc := 60
+# The top's clock: the tree builder over every sink (builder), or the spine of
+# flow/top/cts_spine.tcl (spine), which is not yet signed off.
+TOP_CLOCK_TREE := builder
+# The spine: an INVx13 at each partition pin and one halfway to the first lane,
+# on M6 at double width and spacing along the corridor's middle. Pad stages
+# are the same cell laid back and forth about their node at the lanes' pitch.
+# A BUFx24 stage came to 40 ps on the estimate, against about 30 for an inverter.
+SPINE_CELL := INVx13_ASAP7_75t_L
+SPINE_ROOT_CELL := BUFx16f_ASAP7_75t_L
+SPINE_TAP_CELL := INVx4_ASAP7_75t_L
+SPINE_TAP_EVEN_CELL := BUFx4f_ASAP7_75t_L
+SPINE_TRIM_BUFFER := BUFx4_ASAP7_75t_L
+SPINE_TRIM_STEP_PS := 14
+SPINE_ROUNDS := 12
+SPINE_PAD_STOP_PS := 45
+SPINE_CELL_STOP_PS := 14
+SPINE_FINE_CELLS := BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+SPINE_NDR_WIDTH := *2
+SPINE_NDR_SPACING := *2
+SPINE_LAYER := M6
+SPINE_Y := 9
+SPINE_ROOT_X := 2
+SPINE_PAD_PITCH := 120
+SPINE_TARGET_PS := 555
+SPINE_ESTIMATE_SCALES := spine 1.16 pads 1.16 cells 1.0 partition 1.0 gates 1.07 registers 1.12
+# routed minus predicted at each tap, from the routed build with pads of 86.4 um
+SPINE_TAP_OFFSETS := {partition at node 2} 1.2 {partition at node 3} 1.0 {partition at node 4} -1.2 \
+  {partition at node 5} 1.9 {partition at node 6} 5.8 {partition at node 7} 15.5 {gates at node 1} -1.9 \
+  {gates at node 7} 14.3 {registers at node 1} -2.2 {registers at node 2} -3.1 {registers at node 3} 2.1 \
+  {registers at node 4} 3.9 {registers at node 5} 5.2 {registers at node 6} 6.3 {registers at node 7} 10.9
+GATE_TRIM_ROUNDS := 4
+GATE_REFERENCE_SHARE := 0.9
+PARTITION_INSERTION_PS := 246.5
 TOP_CTS_SETTINGS = CTS_THREADS CTS_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_MAX_SKEW CTS_TOOL_ARGS PLACE_DONT_USE CLOCK_LATENCY_PS LATENCY_SPREAD SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
-TOP_CTS_SCRIPTS := flow/libs.tcl flow/top/cts.tcl flow/top/scan_order.tcl flow/timing.tcl
+  CTS_MAX_SKEW CTS_TOOL_ARGS PLACE_DONT_USE CLOCK_LATENCY_PS LATENCY_SPREAD SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
+  SPINE_CELL SPINE_ROOT_CELL SPINE_TAP_CELL SPINE_TAP_EVEN_CELL SPINE_TRIM_BUFFER SPINE_TRIM_STEP_PS SPINE_NDR_WIDTH SPINE_NDR_SPACING SPINE_LAYER SPINE_Y SPINE_ROOT_X \
+  SPINE_PAD_PITCH SPINE_TARGET_PS SPINE_ESTIMATE_SCALES SPINE_TAP_OFFSETS SPINE_ROUNDS SPINE_PAD_STOP_PS SPINE_CELL_STOP_PS SPINE_FINE_CELLS GATE_TRIM_ROUNDS GATE_REFERENCE_SHARE \
+  PARTITION_INSERTION_PS
+TOP_CTS_SCRIPT := $(if $(filter spine,$(TOP_CLOCK_TREE)),flow/top/cts_spine.tcl,flow/top/cts.tcl)
+TOP_CTS_SCRIPTS := flow/libs.tcl $(TOP_CTS_SCRIPT) flow/top/spine.tcl flow/top/scan_order.tcl flow/timing.tcl
 TOP_REPAIR_SETTINGS = REPAIR_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
   HOLD_AREA_PERCENT HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE CTS_CLOCK_LAYER REPAIR_HOLD_SETUP_MARGIN
 TOP_ROUTE_STAGE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT \
   HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT FILL_CELLS \
-  ROUTE_HOLD_SETUP_MARGIN
+  ROUTE_HOLD_SETUP_MARGIN SPINE_LAYER
 TOP_ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
-  ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_WINDOW_CELLS ECO_ROUNDS ECO_INPUT_HOLD_MARGIN ECO_INPUT_HOLD_SKIP
+  ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_WINDOW_CELLS ECO_ROUNDS ECO_INPUT_HOLD_MARGIN ECO_INPUT_HOLD_SKIP SPINE_LAYER
 TOP_PARTITION_GDS = $(foreach block,$(TOP_BLOCKS),$(BUILD)/$(block)/final/$(block).gds)
 top_settings = $(call values,pbc,$(1)) LEVEL=pbc SDC=$(SDC_pbc) $(top_views)
 
@@ -167,7 +204,7 @@ $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/place.odb FORCE
 
 $(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts/inputs.sha
 	STAGE_DIR=$(TOP_DIR)/cts PLACED=$(TOP_DIR)/place/place.odb $(call top_settings,$(TOP_CTS_SETTINGS)) \
-	  $(call lay_out,flow/top/cts.tcl,$(TOP_DIR)/cts)
+	  $(call lay_out,$(TOP_CTS_SCRIPT),$(TOP_DIR)/cts)
 	cat $(TOP_DIR)/cts/branches.txt
 
 $(TOP_DIR)/repair/inputs.sha: $(TOP_DIR)/cts/cts.odb FORCE

@@ -2,8 +2,8 @@
 """Hold the routed strip to the plan's targets that sign-off does not measure.
 
 Usage:
-  check_targets.py CHECK [--pending FILE] INPUT...
-  check_targets.py clock REPORT...        flat insertion and skew (flow/flat_timing.tcl reports)
+  check_targets.py CHECK [--pending FILE] [--arrival FILE] INPUT...
+  check_targets.py clock REPORT...        flat arrival, insertion, skew, trunk and taps (flow/flat_timing.tcl reports)
   check_targets.py flat REPORT...         flat setup and hold, and every boundary hop's hold
   check_targets.py hold-share SUMMARY...  hold cells as a share of cell area (final summaries)
   check_targets.py slvt NETLIST...        SLVT cells as a share of standard cells
@@ -26,10 +26,15 @@ INSERTION_LIMIT_PS = 650.0
 SKEW_LIMIT_PS = 120.0
 HOLD_SHARE_LIMIT_PCT = 7.0
 SLVT_LIMIT_PCT = 32.0
-TRUNK_LIMIT_PS = 300.0
+LATEST_SINK_PLAN_PS = {"SS": 630.0}
 # partition insertion published for SS, held within the tolerance in the strip
 PUBLISHED_INSERTION_PS = {"SS": 245.0}
 INSERTION_TOLERANCE_PS = 15.0
+# the strip's mean arrival, held to its published figure at every corner, and the
+# trunk to the published figure less the partition's, at SS
+ARRIVAL_TOLERANCE_PS = 15.0
+TAP_TOLERANCE_PS = 10.0
+ARRIVAL_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "pbc_arrival.tcl")
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
@@ -90,7 +95,20 @@ def header(checker, path, text):
     return f"{match.group(1)} {match.group(2)}"
 
 
-def check_clock(checker, paths):
+def read_arrival(checker, path):
+    text = read(checker, path)
+    if text is None:
+        return None
+    match = re.search(r"^set published_arrival \{([^}]*)\}$", text, re.M)
+    words = match.group(1).split() if match else []
+    if not words or len(words) % 2 or not all(re.fullmatch(NUMBER, word) for word in words[1::2]):
+        checker.item(False, f"{path}: no published arrival line")
+        return None
+    return {corner: float(value) for corner, value in zip(words[::2], words[1::2])}
+
+
+def check_clock(checker, paths, arrival_path=ARRIVAL_FILE):
+    published_arrival = read_arrival(checker, arrival_path)
     pattern = re.compile(rf"^insertion (\S+)\s+pins\s+(\d+)\s+min\s+{NUMBER}\s+mean\s+{NUMBER}\s+max\s+{NUMBER}\s+spread\s+{NUMBER} ps$", re.M)
     for path in paths:
         text = read(checker, path)
@@ -99,6 +117,7 @@ def check_clock(checker, paths):
         label = header(checker, path, text)
         if label is None:
             continue
+        corner = label.split()[-1]
         levels = {m.group(1): m for m in pattern.finditer(text)}
         if "all" not in levels or "top" not in levels:
             checker.item(False, f"{label}: insertion lines for the whole strip or the top are missing")
@@ -106,19 +125,45 @@ def check_clock(checker, paths):
         whole = levels["all"]
         checker.item(float(whole.group(5)) <= INSERTION_LIMIT_PS,
                      f"{label} insertion: latest sink {whole.group(5)} ps (at most {INSERTION_LIMIT_PS:.0f})")
+        if corner in LATEST_SINK_PLAN_PS:
+            checker.item(float(whole.group(5)) <= LATEST_SINK_PLAN_PS[corner],
+                         f"{label} latest sink: {whole.group(5)} ps (plan at most {LATEST_SINK_PLAN_PS[corner]:.0f})")
         checker.item(float(whole.group(6)) <= SKEW_LIMIT_PS,
                      f"{label} skew: spread {whole.group(6)} ps over {whole.group(2)} sinks (at most {SKEW_LIMIT_PS:.0f})")
+        if published_arrival is not None:
+            if corner not in published_arrival:
+                checker.item(False, f"{label} mean arrival: no published figure for {corner}")
+            else:
+                target = published_arrival[corner]
+                checker.item(abs(float(whole.group(4)) - target) <= ARRIVAL_TOLERANCE_PS,
+                             f"{label} mean arrival: {whole.group(4)} ps over every sink "
+                             f"(published {target:.1f} within {ARRIVAL_TOLERANCE_PS:.0f})")
         trunks = re.findall(rf"^trunk (\S+)\s+pin\s+{NUMBER} ps partition mean\s+{NUMBER} ps$", text, re.M)
         if not trunks:
             checker.item(False, f"{label}: no trunk lines")
-        published = PUBLISHED_INSERTION_PS.get(label.split()[-1])
+            continue
+        partitions = sorted(level for level in levels if level not in ("top", "all"))
+        if sorted(inst for inst, pin, inside in trunks) != partitions:
+            checker.item(False, f"{label}: trunk lines for {len(trunks)} partitions, insertion lines for {len(partitions)}")
+        published = PUBLISHED_INSERTION_PS.get(corner)
         for inst, pin, inside in trunks:
-            checker.item(float(pin) <= TRUNK_LIMIT_PS,
-                         f"{label} trunk to {inst}: {pin} ps (at most {TRUNK_LIMIT_PS:.0f}); partition behind it {inside} ps")
             if published is not None:
                 checker.item(abs(float(inside) - published) <= INSERTION_TOLERANCE_PS,
                              f"{label} insertion of {inst}: mean {inside} ps from its clock pin "
                              f"(published {published:.0f} within {INSERTION_TOLERANCE_PS:.0f})")
+                if published_arrival is not None and corner in published_arrival:
+                    derived = published_arrival[corner] - published
+                    checker.item(abs(float(pin) - derived) <= ARRIVAL_TOLERANCE_PS,
+                                 f"{label} trunk to {inst}: {pin} ps (published arrival less the partition's, "
+                                 f"{derived:.1f} within {ARRIVAL_TOLERANCE_PS:.0f}); partition behind it {inside} ps")
+        far = [float(pin) for inst, pin, inside in trunks if "packer" in inst]
+        if len(far) != 1:
+            checker.item(False, f"{label}: no single far tap (the packer's clock pin) among the trunk lines")
+        else:
+            for inst, pin, inside in trunks:
+                checker.item(abs(float(pin) - far[0]) <= TAP_TOLERANCE_PS,
+                             f"{label} tap of {inst}: {pin} ps against the far tap's {far[0]:.1f} "
+                             f"(within {TAP_TOLERANCE_PS:.0f})")
         for level, match in sorted(levels.items()):
             print(f"  {label} {level}: mean {match.group(4)} ps, spread {match.group(6)} ps")
 
@@ -189,18 +234,26 @@ def main(argv):
         return 2
     inputs = argv[2:]
     pending_path = None
-    if inputs[0] == "--pending":
+    arrival_path = ARRIVAL_FILE
+    while inputs and inputs[0] in ("--pending", "--arrival"):
         if len(inputs) < 3:
             print(__doc__)
             return 2
-        pending_path, inputs = inputs[1], inputs[2:]
+        if inputs[0] == "--pending":
+            pending_path = inputs[1]
+        else:
+            arrival_path = inputs[1]
+        inputs = inputs[2:]
     try:
         pending = read_pending(pending_path, argv[1]) if pending_path else []
     except (OSError, ValueError) as error:
         print(f"FAIL pending file: {error}")
         return 1
     checker = Checker(pending)
-    CHECKS[argv[1]](checker, inputs)
+    if argv[1] == "clock":
+        check_clock(checker, inputs, arrival_path)
+    else:
+        CHECKS[argv[1]](checker, inputs)
     checker.finish(pending_path)
     return 1 if checker.failures else 0
 

@@ -19,17 +19,23 @@ hold u_a to u_b: none
 insertion top                  pins    100 min  500.0 mean  520.0 max  540.0 spread   40.0 ps
 insertion u_a                  pins    200 min  510.0 mean  530.0 max  560.0 spread   50.0 ps
 insertion all                  pins    300 min  500.0 mean  525.0 max  560.0 spread   60.0 ps
+insertion u_packer             pins     50 min  505.0 mean  515.0 max  530.0 spread   25.0 ps
 trunk u_a                  pin  290.0 ps partition mean  240.0 ps
+trunk u_packer             pin  285.0 ps partition mean  234.0 ps
 """
 
+ARRIVAL = "# published\nset published_arrival {SS 525 FF 330}\n"
 
-def run(tmp_path, check, files):
+
+def run(tmp_path, check, files, arrival=ARRIVAL):
     paths = []
     for index, text in enumerate(files):
         path = tmp_path / f"file{index}.txt"
         path.write_text(text)
         paths.append(str(path))
-    return check_targets.main(["check_targets.py", check] + paths)
+    published = tmp_path / "arrival.tcl"
+    published.write_text(arrival)
+    return check_targets.main(["check_targets.py", check, "--arrival", str(published)] + paths)
 
 
 def test_good_flat_report_passes(tmp_path):
@@ -41,14 +47,29 @@ def test_good_flat_report_passes(tmp_path):
     ("max  560.0 spread   60.0 ps\n", "max  660.0 spread   60.0 ps\n"),
     ("max  560.0 spread   60.0 ps\n", "max  560.0 spread  121.0 ps\n"),
     ("insertion all", "insertion whole"),
-    ("pin  290.0 ps", "pin  310.0 ps"),
+    ("pin  290.0 ps", "pin  296.0 ps"),
+    ("pin  290.0 ps", "pin  264.0 ps"),
     ("trunk u_a", "branch u_a"),
+    ("trunk u_packer", "trunk u_other"),
+    ("mean  525.0 max  560.0", "mean  541.0 max  560.0"),
+    ("mean  525.0 max  560.0", "mean  509.0 max  560.0"),
+    ("max  560.0 spread   60.0 ps\n", "max  631.0 spread   60.0 ps\n"),
     ("partition mean  240.0 ps", "partition mean  195.0 ps"),
     ("partition mean  240.0 ps", "partition mean  261.0 ps"),
     ("mode func corner SS", "mode func"),
 ])
 def test_clock_fails(tmp_path, old, new):
     assert run(tmp_path, "clock", [FLAT.replace(old, new)]) == 1
+
+
+def test_clock_at_ff_passes_a_latest_sink_over_the_plan(tmp_path):
+    ff = FLAT.replace("corner SS", "corner FF").replace("mean  525.0 max  560.0", "mean  335.0 max  560.0")
+    assert run(tmp_path, "clock", [ff.replace("max  560.0 spread   60.0 ps\n", "max  631.0 spread   60.0 ps\n")]) == 0
+
+
+@pytest.mark.parametrize("arrival", ["set published_arrival {SS 525 FF}\n", "set published_arrival {FF 330}\n", ""])
+def test_clock_fails_without_its_published_arrival(tmp_path, arrival):
+    assert run(tmp_path, "clock", [FLAT], arrival) == 1
 
 
 @pytest.mark.parametrize("old,new", [
@@ -104,8 +125,11 @@ def test_pending_row_opens_a_listed_miss(tmp_path, capsys):
     pending = tmp_path / "pending"
     pending.write_text("clock:* trunk to u_a  the top's own tree sets the arrival\n")
     report = tmp_path / "report.txt"
-    report.write_text(FLAT.replace("pin  290.0 ps", "pin  310.0 ps"))
-    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 0
+    report.write_text(FLAT.replace("pin  290.0 ps", "pin  296.0 ps").replace("pin  285.0 ps", "pin  290.0 ps"))
+    published = tmp_path / "arrival.tcl"
+    published.write_text(ARRIVAL)
+    assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), "--arrival", str(published),
+                               str(report)]) == 0
     assert "OPEN func SS trunk to u_a" in capsys.readouterr().out
 
 
@@ -121,7 +145,7 @@ def test_pending_row_of_another_item_leaves_a_miss(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("clock:* skew  another item\nflat:* trunk to u_a  another check\n")
     report = tmp_path / "report.txt"
-    report.write_text(FLAT.replace("pin  290.0 ps", "pin  310.0 ps"))
+    report.write_text(FLAT.replace("pin  290.0 ps", "pin  296.0 ps"))
     assert check_targets.main(["check_targets.py", "clock", "--pending", str(pending), str(report)]) == 1
 
 

@@ -95,6 +95,24 @@ and is not committed. The flow's stages and settings are described in `flow/READ
 
 ## Status
 
+Release 2.1 (a fixed published clock arrival) is in progress and not signed off. Main still
+builds release 2.0's clock tree (`TOP_CLOCK_TREE = builder`), and every figure below is release
+2.0's. Landed so far:
+- the cause of the deeper top tree: the tree builder's depth over the top's 29,330 sinks moves by
+  a level with a single register (`runs/pbc_clock_cause_1.rst`);
+- a clock spine placed by script from the die and the partition pins (`TOP_CLOCK_TREE = spine`),
+  its routed far end before any target (526.5 ps), the published SS target of 555 ps that it set,
+  and padded builds with every partition pin within 9.1 ps of the far tap at SS but up to
+  20.1 ps before it at FF (`runs/pbc_spine_1.rst`); not yet through the ECO stage, flat timing,
+  sign-off or the stability pair;
+- the published targets in `constraints/pbc_arrival.tcl` (TT and FF provisional), and the target
+  check of the flat mean, the trunk against the target less the partition's figure, the taps and
+  the plan's 630 ps latest sink (`scripts/check_targets.py`); the ports are still timed from each
+  build's own mean;
+- the register gate checks of review row P1 (`make register-gate-sim register-gate-sim-bad`);
+- the flat reports' hold class table, found right (the FF figures above SS were the setup table),
+  with its parser now failing on any line it does not read (`runs/flat_5.rst`).
+
 Closed in release 2.0 (`2a79c3b`):
 - the workload power: the strip from 471.4 to 307.2 mW, a lane from 76.3 to 48.35 mW and the
   packer from 67.8 to 43.00 mW, each at its goal, as the sign-off's power check gives them, with
