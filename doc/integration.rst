@@ -280,14 +280,16 @@ Lanes and the tiler
 ``LANES`` is 5 and fixed. The tiler's limit of open blocks is set to the same value, one block on
 each lane, each under a 3-bit tag. A start that would open more than ``LANES`` blocks closes the
 least recently used one. That block's header is flagged, the tag's later triangles are dropped
-until it starts again, and the strip does not stall.
+until it starts again, and the start costs the tiler stream up to two cycles (Balalaika-PBC
+interface, Protocol errors and limits).
 
 The strip compresses 2,000 triangles per 1000 cycles, one tiler beat a cycle, while the tiler
 keeps at least four blocks open and sends at most 16 consecutive triangles of one block while
 others are open. Each lane that holds an open block then runs at 500 per 1000 cycles, so a fifth
-open block adds nothing. Blocks sent one after another are compressed at about 500 per 1000
-cycles. A block of separate quads runs at about 0.47 triangles a cycle at best on its lane. The
-``workload`` run of the testbench measured 2,000.0 and 500.5.
+open block adds nothing. Blocks sent one after another are compressed at about 570 per 1000
+cycles for blocks of 250 triangles, because the next block opens on another lane while the last
+one's lane still works through its queue. A block of separate quads runs at about 0.47 triangles
+a cycle at best on its lane. The ``workload`` run of the testbench measured 2,000.0 and 500.5.
 
 
 Hand-off views

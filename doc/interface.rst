@@ -104,7 +104,9 @@ Tiler stream
 A beat is transferred in every cycle in which ``tiler_valid`` and ``tiler_ready`` are both high,
 and in no other cycle. ``tiler_ready`` is registered and may fall in any cycle. A beat that is not
 transferred has no effect, so the tiler may hold, change or withdraw it. No transferred beat is
-lost. The strip takes a beat every cycle while the tiler meets the interleave condition below.
+lost. Some starts and configuration writes cost the tiler stream cycles (Protocol errors and
+limits). Apart from these cycles, the strip takes a beat every cycle while the tiler meets the
+interleave condition below.
 
 The two slots of a beat are handled in order, slot 0 first. An empty slot (kind 0) does nothing.
 A triangle slot is dealt to a block as the Balalaika-PBC specification states under Blocks and
@@ -368,16 +370,26 @@ Resets in traffic
 +------------------------------------------+-------------------------------------------------------+
 | ``rst_n`` falling again during the reset | The stretch starts again, and ``tiler_ready`` and     |
 | stretch                                  | ``l2_ready`` rise no earlier than 34 cycles after the |
-|                                          | last rise of ``rst_n``.                               |
+|                                          | last rise of ``rst_n``. A fall after the last edge    |
+|                                          | before the readies rise no longer stops them: they    |
+|                                          | rise for a cycle and fall at the second rising edge   |
+|                                          | after the fall (the third within ``open_q``'s setup   |
+|                                          | time).                                                |
 +------------------------------------------+-------------------------------------------------------+
 
 
 Protocol errors and limits
 --------------------------
 
-None of these cases stalls the strip. Protocol errors are counted in a 7-bit count that saturates
-at 127. The count travels in the start record of the next block to open, appears in that block's
-header, and is then cleared. Errors counted after the last block opened before a reset are lost.
+None of these cases stops the strip, but some slots cost the tiler stream cycles, and the costs
+add. A start costs up to two where it closes an open block (a restart or an eviction), one where
+it needs a configuration record, and up to two where one of the two slots before it opened or
+refused a block or wrote the configuration. A second configuration write in one beat costs one.
+No other slot costs a cycle while the distributor queues have room.
+
+Protocol errors are counted in a 7-bit count that saturates at 127. The count travels in the start
+record of the next block to open, appears in that block's header, and is then cleared. Errors
+counted after the last block opened before a reset are lost.
 
 +--------------------------------------+--------------------------------+-------------+--------+
 | case                                 | outcome                        | header mark | errors |

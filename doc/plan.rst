@@ -596,7 +596,8 @@ four. The fifth lane was added for size (Cell counts) and does not raise it.
 
 The figure holds only while the tiler keeps at least four blocks open and sends at most 16
 consecutive triangles of one block while others are open. Blocks sent one after another are
-compressed at about 500 per 1000 cycles, because one lane works at a time. A block start costs no
+compressed at about 570 per 1000 cycles for blocks of 250 triangles, because the next block opens
+on another lane while the last one's lane still works through its queue. A block start costs no
 lane slot, because the start rides in the record of the block's first triangle and configuration
 records go to a lane only after a change. With a separate start record, a block of 250 triangles
 would take 502 cycles, which gives 498 per 1000 cycles.

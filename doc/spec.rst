@@ -42,7 +42,7 @@ block tag in ``[98:96]``, ``start`` in ``[99]`` and ``end`` in ``[100]``. Bits `
 ignored.
 
 A configuration slot holds a field number in ``[99:96]`` and a value in ``[63:0]``. Only the low
-bits that a field uses are read.
+bits that a field uses are read. Bits ``[95:64]`` and ``[125:100]`` are ignored.
 
 =======  ==============  =====  =========================  ============================
 field    register        bits   reset value                accepted values
@@ -347,3 +347,6 @@ beats average at most two a triangle. Each beat carries at most 64 bits, so a bl
 more than 128 bits of code and list a triangle (the code length plus 32 bits for each literal)
 runs at one beat a cycle and below the full rate. A block of separate quads needs 147 code bits
 and four list entries for every two triangles, and runs at about 0.47 triangles a cycle at best.
+
+A lane starts at most one block about every 11 cycles, so blocks of fewer than six triangles run
+below one triangle every two cycles.
