@@ -175,6 +175,9 @@ early-%: $(BUILD)/%/place/place.odb
 -include flow/gate_sim.mk
 -include flow/register_gate_sim.mk
 
+# separate quads on one lane against the specified rate
+-include flow/rate_sim.mk
+
 # trial clock trees of the partitions
 -include flow/cts.mk
 

@@ -5,8 +5,8 @@ The strip is verified at its ports by one self-checking testbench, ``pbc_tb``. I
 tiler stream from a case's stimulus, plays the L2 slice, and compares every L2 write with the
 words that the reference model expects for that case. It never looks inside ``dut``, so every
 check below rests on what the ports show. The exceptions, the lane index checker, the macro
-activity counters and gate checks and the register gate checks, are bound into the design only
-in simulation steps of their own (see below). The case files come from the reference model (the generator under
+activity counters and gate checks, the register gate checks and the lane rate bench's probes,
+are bound into the design only in simulation steps of their own (see below). The case files come from the reference model (the generator under
 ``tests/``), and the bench reads them at run time.
 
 ================================  ==================================================================
@@ -23,6 +23,8 @@ file                              contents
 ``tb/pbc_tb_gates.sv``            macro clock gate checks and their binds, for ``make gate-sim``
 ``tb/pbc_tb_register_gates.sv``   register clock gate checks and their binds, for
                                   ``make register-gate-sim``
+``tb/pbc_tb_rate.sv``             bench of its own for one lane's rate on separate quads, for
+                                  ``make rate-sim``
 ================================  ==================================================================
 
 
@@ -595,6 +597,79 @@ triangle, so each lane that holds a block must keep one triangle every two cycle
 below 500 fails the run. In the workload run the tiler port allows no more than 2000 triangles per
 1000 cycles, and with four blocks open the margin is only what the gaps between a block and its
 successor leave (about 0.1%), so a lost cycle in a few hundred at the port fails it.
+
+
+Lane rate on separate quads
+---------------------------
+
+Mesh blocks never load a lane's code bus, so the runs above cannot show a lane that falls short
+on blocks of more than 128 bits of code and list a triangle. ``make rate-sim`` runs a bench of
+its own for that, ``pbc_tb_rate``, on cases that ``tests/gen_rate_cases.py`` writes with the
+reference model into ``build/rate_sim/cases``. In every case four beats first open a block of
+one triangle on each of tags 1 to 4. These blocks stay open, so every block on tag 0 goes to
+lane 4. From then on ``tiler_valid`` stays high, and each beat carries two triangles of tag 0,
+a block starting in the slot after the last one ends. The bench's own L2 slice grants 128
+credits and returns each one 1 to 8 cycles after its write.
+
+==============  ==========  ================================================================
+case            triangles   triangles of a block (random indices, fixed seed)
+                a block
+==============  ==========  ================================================================
+``quads``       128         64 separate quads, each (a, b, c) and (a, c, d) of four new
+                            indices
+``literals_2``  127         two new indices and the second vertex of the triangle before
+``literals_3``  85          three new indices
+==============  ==========  ================================================================
+
+The window covers cycles 1,000 to 16,000 after the first beat of tag 0 is taken. The bench counts
+the triangles taken at the tiler port in it and, through the code ports of the lanes
+(``dut.g_lane[l].u_lane``), the cycles with ``code_valid`` high and the code and list beats of the
+busiest lane. It prints them as ``rate_triangles_per_cycle``, ``rate_lane``,
+``rate_code_valid_share``, ``rate_code_beats_per_triangle`` and ``rate_list_beats_per_triangle``.
+
+==============  ===========================================================================
+check           rule
+==============  ===========================================================================
+rate            At least ``RATE_SIM_MIN`` (0.45, ``+min_rate``) triangles a cycle on
+                ``quads``. The literal cases give figures only.
+one lane        No lane but the busiest sends a beat in the window, and the busiest sends one.
+credit          An L2 write needs a credit held by the strip, and ``l2_valid`` is never X.
+stimulus        The case lasts to the end of the window, and no 4,096 cycles pass without a
+                beat taken.
+written words   Each case also runs in ``pbc_tb`` (``+test=<case>``, ``+case_dir``), which
+                compares every write with the model. The case closes the four held blocks
+                at its end for this run.
+==============  ===========================================================================
+
+The specification gives about 0.47 triangles a cycle for separate quads, from 147 code bits and
+four list entries every two triangles at 64 bits a beat. A block also spends a start beat and an
+end beat, and about one quad in four loses its edge reuse (52 code bits instead of 47) because
+the three edges of its first triangle fall in one bank of the edge table. On ``quads`` a lane
+that sends a full beat in every cycle reaches 0.459 triangles a cycle, and 0.45 leaves about
+2% for block changes. The same bound is 0.450 on ``literals_2`` (140 bits a triangle) and 0.323
+on ``literals_3`` (196 bits).
+
+The bench reaches inside ``dut``, so it stays out of the bench list of ``design.json``. It also
+builds and runs in Verilator. Each case prints a line of figures and a line for its written
+words, and the step fails when a rate run or a words run fails or a log holds no rate. The step
+was seen to fail on these inputs:
+
+===============================================  ==================================================
+input                                            result
+===============================================  ==================================================
+the lane RTL of commit ``7f8d1b7``               0.3344 triangles a cycle on ``quads``, below 0.45
+a missing stimulus file                          cannot read
+``quads`` cut to 1,500 lines                     the stimulus ran out
+``quads`` without the four held blocks           lane 1 sent beats besides lane 0
+a bench copy that counts no returned credit      L2 write without a credit
+a bench copy whose L2 slice grants nothing       no beat taken for 4,096 cycles
+a bench copy that drives ``l2_valid`` X for one  ``l2_valid`` is x
+cycle
+a bench copy with the lane probes tied to 0      no lane sent a beat in the window
+RTL that does not compile (``RATE_SIM_RTL``)     no rate in the log, words failed
+a bench list without the L2 model                words failed
+(``RATE_SIM_BENCH``)
+===============================================  ==================================================
 
 
 Mutants
