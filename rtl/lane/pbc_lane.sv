@@ -100,6 +100,7 @@ module pbc_lane
   logic [1:0] start_sent;
   logic       last_two_literals;
   logic       block_ctx;
+  logic       ending;
 
   pbc_lane_issue u_issue (
     .clk(clk),
@@ -118,7 +119,8 @@ module pbc_lane
     .issue_start(issue_start),
     .issue_close(issue_close),
     .issue_config(issue_config),
-    .reserve(reserve)
+    .reserve(reserve),
+    .ending(ending)
   );
 
   // configuration and block context
@@ -564,7 +566,7 @@ module pbc_lane
   );
 
   // code beats to the packer
-  logic first_code;
+  logic [1:0] first_codes;
 
   pbc_lane_output u_output (
     .clk(clk),
@@ -592,6 +594,7 @@ module pbc_lane
     .list_ctx(list_ctx),
     .list_last(list_last),
     .list_taken(list_taken),
+    .ending(ending),
     .credit(credit),
     .code_valid(code_valid),
     .code_data(code_data),
@@ -601,7 +604,7 @@ module pbc_lane
     .stall(stall),
     .busy(busy),
     .start_sent(start_sent),
-    .first_code(first_code)
+    .first_codes(first_codes)
   );
 
 `ifndef SYNTHESIS
@@ -624,7 +627,8 @@ module pbc_lane
   end
 
   // first code beat of a triangle on the port within eight cycles of its issue,
-  // not counting cycles in which a beat waited for a code credit
+  // not counting cycles in which a beat waited for a code credit. One beat can carry the
+  // first bits of up to three triangles.
   int unsigned cycle;
   int unsigned waited;
   int unsigned issued_at [16];
@@ -646,13 +650,18 @@ module pbc_lane
         waited_at[issue_slot] <= waited;
         issue_slot <= issue_slot + 1'b1;
       end
-      if (first_code) begin
+      if (first_codes != 2'd0) begin
         if (reset_seen) begin
-          assert (cycle + 1 - issued_at[check_slot] <= 8 + (waited - waited_at[check_slot]))
-            else $error("code beat left %0d cycles after its issue",
-                        cycle + 1 - issued_at[check_slot]);
+          for (int n = 0; n < 3; n++) begin
+            if (n < first_codes) begin
+              assert (cycle + 1 - issued_at[4'(check_slot + n)]
+                      <= 8 + (waited - waited_at[4'(check_slot + n)]))
+                else $error("code beat left %0d cycles after its issue",
+                            cycle + 1 - issued_at[4'(check_slot + n)]);
+            end
+          end
         end
-        check_slot <= check_slot + 1'b1;
+        check_slot <= check_slot + 4'(first_codes);
       end
     end
   end

@@ -20,7 +20,8 @@ module pbc_lane_issue
   output logic       issue_start,
   output logic       issue_close,
   output logic       issue_config,
-  output logic [1:0] reserve
+  output logic [1:0] reserve,
+  output logic       ending
 );
 
   localparam int BEAT_RECORDS = 4;
@@ -37,6 +38,7 @@ module pbc_lane_issue
 
   // records in stages 1 to 5 that will owe code-bus beats
   logic [5:1] in_flight;
+  logic [5:1] in_flight_end;
   logic [4:1] triangle;
   logic [4:1] uncorrected;
 
@@ -70,7 +72,10 @@ module pbc_lane_issue
 
   assign pace_ok = !in_flight[1];
   assign shared_ok = pace_ok && list_room && backlog + flight_count < BEAT_RECORDS;
-  assign tri_ok = shared_ok && vertex_load <= 4'd3 && corrected + is_start <= 4'd2
+  // the insert queue writes one entry a cycle while it holds any, so with the triangle at
+  // stage 2 adding up to three more, a load of four still leaves room for this one's three
+  // when it reaches stage 4
+  assign tri_ok = shared_ok && vertex_load <= 4'd4 && corrected + is_start <= 4'd2
                   && !(is_start && next_busy);
   assign close_ok = shared_ok && corrected <= 4'd2;
 
@@ -91,10 +96,13 @@ module pbc_lane_issue
     after_issue = corrected + owed;
   end
 
+  assign ending = in_flight_end != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       backlog_cycles <= '0;
       in_flight <= '0;
+      in_flight_end <= '0;
       triangle <= '0;
       uncorrected <= '0;
     end else begin
@@ -104,6 +112,7 @@ module pbc_lane_issue
         backlog_cycles <= after_issue - 4'd1;
       end
       in_flight <= {in_flight[4:1], issue_tri || issue_close};
+      in_flight_end <= {in_flight_end[4:1], (issue_tri && head_end) || issue_close};
       triangle <= {triangle[3:1], issue_tri};
       uncorrected <= {uncorrected[3:1], 1'b0};
       if ((issue_tri || issue_close) && idle_bus) begin

@@ -117,7 +117,7 @@ module pbc_lane_list (
   logic       drain_half;
   logic       can_read;
   logic       read;
-  logic [1:0] buffered;
+  logic [2:0] buffered;
   logic       read_pending;
 
   assign writing = first_valid || second_pending;
@@ -137,7 +137,9 @@ module pbc_lane_list (
     end
   end
 
-  assign read = can_read && start_sent[drain_ctx] && !writing && buffered + read_pending < 2'd2;
+  // four beats read ahead cover the list writes of two triangles, so a beat is ready in every
+  // cycle that the code bus leaves free
+  assign read = can_read && start_sent[drain_ctx] && !writing && buffered + read_pending < 3'd4;
 
   logic [7:0] alloc_next;
   logic       close_first;
@@ -222,7 +224,10 @@ module pbc_lane_list (
     logic        last;
   } list_beat_t;
 
-  list_beat_t buffer [2];
+  list_beat_t buffer [4];
+  logic [2:0] fill;
+
+  assign fill = buffered - beat_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,19 +238,16 @@ module pbc_lane_list (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_taken) begin
-      buffer[0] <= buffer[1];
-    end
-    if (read_pending) begin
-      if (buffered - beat_taken == 2'd0) begin
-        buffer[0] <= '{data: read_data, half: pending_half, ctx: pending_ctx, last: pending_last};
-      end else begin
-        buffer[1] <= '{data: read_data, half: pending_half, ctx: pending_ctx, last: pending_last};
+    for (int i = 0; i < 4; i++) begin
+      if (read_pending && fill == 3'(i)) begin
+        buffer[i] <= '{data: read_data, half: pending_half, ctx: pending_ctx, last: pending_last};
+      end else if (beat_taken && i < 3) begin
+        buffer[i] <= buffer[(i + 1) % 4];
       end
     end
   end
 
-  assign beat_valid = buffered != 2'd0;
+  assign beat_valid = buffered != 3'd0;
   assign beat_data = buffer[0].data;
   assign beat_length = buffer[0].half ? 7'd32 : 7'd64;
   assign beat_ctx = buffer[0].ctx;
@@ -276,7 +278,7 @@ module pbc_lane_list (
         else $error("vertex list buffer overflow");
       assert (!(s4_valid && s4_ending && closed_count - (read && drain_last) == 2'd2))
         else $error("more than two blocks in the vertex list buffer");
-      assert (!(beat_taken && buffered == 2'd0))
+      assert (!(beat_taken && buffered == 3'd0))
         else $error("vertex list beat taken while none waits");
     end
   end
