@@ -77,3 +77,8 @@ check-targets: $(FLAT_DIR)/done $(TARGETS_PENDING)
 	python3 scripts/check_targets.py hold-share --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(dir $(call final_file,$(level),def))summary.txt) || status=1; \
 	python3 scripts/check_targets.py slvt --pending $(TARGETS_PENDING) $(foreach level,$(FLAT_LEVELS),$(call final_file,$(level),v)) || status=1; \
 	exit $$status
+
+# one SRAM derate block in every SDC, timed at a macro of each kind at SS and FF
+.PHONY: check-sram-derate
+check-sram-derate:
+	python3 scripts/check_sram_derate.py constraints/*.sdc
