@@ -1,4 +1,5 @@
 source flow/slack.tcl
+source flow/hold_cells.tcl
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -75,6 +76,7 @@ if {$missed} {
   puts $summary "hold cells made smaller: [trim_hold_cells SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   puts $summary "hold cells bypassed: [bypass_hold_cells SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  set names [instance_names]
   set barred $::env(HOLD_REPAIR_DONT_USE)
   if {$barred ne ""} {
     set_dont_use $barred
@@ -90,6 +92,7 @@ if {$missed} {
   }
   puts $summary "hold inputs padded: [pad_hold_inputs SS FF $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS)]"
   puts $summary "steps on narrow windows: [center_windows SS {FF SS} $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_WINDOW_CELLS) 12]"
+  check_hold_insertions $names eco
   puts $summary [slack_line "repaired"]
   detailed_placement
   global_route -end_incremental

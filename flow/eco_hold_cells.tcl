@@ -378,12 +378,6 @@ proc center_windows {setup_scene hold_scenes margin setup_margin delay_cells {ro
 # hold cell's own input, nearest the end first. Each step is kept only if the
 # end's setup rises, the end still meets hold by the margin at every hold
 # corner, and the design's worst hold stays where it was or above the margin.
-proc hold_cell {inst} {
-  set name [$inst getName]
-  return [expr {[string match HB* [[$inst getMaster] getName]] || [string match hold* $name]
-    || [string match window_pad* $name]}]
-}
-
 proc bypass_hold_cells {setup_scene hold_scenes margin setup_margin} {
   set block [ord::get_db_block]
   set bypassed 0

@@ -1,4 +1,5 @@
 source flow/slack.tcl
+source flow/hold_cells.tcl
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -35,18 +36,7 @@ puts $summary [slack_line "extracted"]
 set total [cell_area]
 puts $summary [format "cell area %.2f um2" $total]
 
-# hold cells of both repairs, by the names that the repair gives them
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set count 0
-set area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    set master [$inst getMaster]
-    incr count
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  }
-}
-puts $summary [format "hold cells %d, %.2f um2, %.2f%% of the cell area" $count $area [expr {100.0 * $area / $total}]]
+puts $summary [hold_cell_line $total]
 close $summary
 report_corners $reports
 report_clock_skew > $reports/skew.txt

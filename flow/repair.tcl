@@ -1,4 +1,5 @@
 source flow/slack.tcl
+source flow/hold_cells.tcl
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -15,7 +16,6 @@ set_thread_count $::env(REPAIR_THREADS)
 
 read_db $::env(BUILT)
 
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 
@@ -46,10 +46,7 @@ estimate_parasitics -placement
 puts $summary [slack_line "after setup"]
 
 set before [cell_area]
-set names {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set names [$inst getName] 1
-}
+set names [instance_names]
 
 # cells barred from the hold repair alone, to steer it to the delay cells
 set barred $::env(HOLD_REPAIR_DONT_USE)
@@ -61,6 +58,7 @@ repair_timing -hold -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN) -hold_margin 
 if {$barred ne ""} {
   unset_dont_use $barred
 }
+check_hold_insertions $names repair
 detailed_placement
 estimate_parasitics -placement
 puts $summary [slack_line "after hold"]
@@ -72,22 +70,10 @@ detailed_placement
 estimate_parasitics -placement
 puts $summary [slack_line "setup again"]
 
-# hold cells: every instance that the hold repair added
-set count 0
-set added 0.0
-set kinds {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $names [$inst getName]]} {
-    continue
-  }
-  set master [$inst getMaster]
-  incr count
-  set added [expr {$added + double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  dict incr kinds [$master getName]
-}
 set total [cell_area]
-puts $summary [format "hold cells %d, %.2f um2, %.2f%% of %.2f um2 of cells (%.2f um2 before hold repair)" \
-  $count $added [expr {100.0 * $added / $total}] $total $before]
+lassign [hold_cells] count added kinds
+puts $summary [hold_cell_line $total]
+puts $summary [format "cell area %.2f um2, %.2f um2 before hold repair" $total $before]
 dict for {name number} $kinds {
   puts $summary [format "  %-24s %d" $name $number]
 }

@@ -10,10 +10,10 @@ ROUTE_SETTINGS = ROUTE_THREADS REPAIR_CORNERS REPAIR_SETUP_MARGIN REPAIR_HOLD_MA
 ECO_SETTINGS = ROUTE_THREADS REPAIR_CORNERS HOLD_REPAIR_DONT_USE REPAIR_FREE_CELLS PLACE_DONT_USE FILL_CELLS \
   ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_WINDOW_CELLS ECO_ROUNDS ECO_INPUT_HOLD_MARGIN ECO_INPUT_HOLD_SKIP
 FINAL_SETTINGS = ROUTE_THREADS REPAIR_CORNERS
-REPAIR_SCRIPTS := flow/repair.tcl flow/slack.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/slack.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/eco_hold_cells.tcl flow/slack.tcl
-FINAL_SCRIPTS := flow/final.tcl flow/slack.tcl flow/gds_merge.py
+REPAIR_SCRIPTS := flow/repair.tcl flow/slack.tcl flow/hold_cells.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/slack.tcl flow/hold_cells.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_hold_cells.tcl flow/slack.tcl flow/hold_cells.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/slack.tcl flow/hold_cells.tcl flow/gds_merge.py
 
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,4 +1,5 @@
 source flow/slack.tcl
+source flow/hold_cells.tcl
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -42,6 +43,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+set names [instance_names]
 set barred $::env(HOLD_REPAIR_DONT_USE)
 if {$barred ne ""} {
   set_dont_use $barred
@@ -51,6 +53,7 @@ repair_timing -hold -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN) -hold_margin $
 if {$barred ne ""} {
   unset_dont_use $barred
 }
+check_hold_insertions $names route
 detailed_placement
 global_route -end_incremental
 check_supplies route

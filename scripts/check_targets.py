@@ -35,6 +35,8 @@ INSERTION_TOLERANCE_PS = 15.0
 ARRIVAL_TOLERANCE_PS = 15.0
 TAP_TOLERANCE_PS = 10.0
 ARRIVAL_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "pbc_arrival.tcl")
+# the hold cell rule that the flow's summaries count by
+HOLD_RULE_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "hold_cells.tcl")
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
@@ -193,8 +195,24 @@ def check_flat(checker, paths):
                      f"{label} boundary hold: worst {worst} ps over {len(hops)} hops")
 
 
-def check_hold_share(checker, paths):
-    pattern = re.compile(rf"^hold cells (\d+), {NUMBER} um2, {NUMBER}% of the cell area", re.M)
+def hold_rule(path):
+    """The name and master patterns of flow/hold_cells.tcl, as the summary line prints them."""
+    with open(path) as handle:
+        text = handle.read()
+    lists = [re.search(rf"^set hold_cell_{kind} \{{([^}}]*)\}}", text, re.M) for kind in ("names", "masters")]
+    if not all(lists) or not all(found.group(1).split() for found in lists):
+        raise ValueError(f"{path}: no hold_cell_names or hold_cell_masters list")
+    return tuple(" ".join(found.group(1).split()) for found in lists)
+
+
+def check_hold_share(checker, paths, rule_path=HOLD_RULE_FILE):
+    try:
+        names, masters = hold_rule(rule_path)
+    except (OSError, ValueError) as error:
+        checker.item(False, f"hold cell rule: {error}")
+        return
+    pattern = re.compile(rf"^hold cells (\d+), {NUMBER} um2, {NUMBER}% of the cell area \(names (.*), masters (.*)\)$",
+                         re.M)
     for path in paths:
         text = read(checker, path)
         if text is None:
@@ -202,6 +220,10 @@ def check_hold_share(checker, paths):
         match = pattern.search(text)
         if not match:
             checker.item(False, f"{path}: no hold cell line")
+            continue
+        if (match.group(4), match.group(5)) != (names, masters):
+            checker.item(False, f"{path}: hold cells counted as names {match.group(4)}, masters {match.group(5)}, "
+                                f"where the flow counts names {names}, masters {masters}")
             continue
         checker.item(float(match.group(3)) < HOLD_SHARE_LIMIT_PCT,
                      f"{path}: {match.group(1)} hold cells, {match.group(3)}% of the cell area "

@@ -89,11 +89,42 @@ def test_missing_file_fails(tmp_path):
     assert check_targets.main(["check_targets.py", "slvt", str(tmp_path / "none.v")]) == 1
 
 
+HOLD_LINE = ("hold cells 10, 2.00 um2, 4.40% of the cell area "
+             "(names hold* input_pad* window_pad*, masters HB*)\n")
+
+
 def test_hold_share(tmp_path):
-    good = "hold cells 10, 2.00 um2, 4.40% of the cell area\n"
-    assert run(tmp_path, "hold-share", [good]) == 0
-    assert run(tmp_path, "hold-share", [good.replace("4.40%", "7.10%")]) == 1
+    assert run(tmp_path, "hold-share", [HOLD_LINE]) == 0
+    assert run(tmp_path, "hold-share", [HOLD_LINE.replace("4.40%", "7.10%")]) == 1
     assert run(tmp_path, "hold-share", ["cell area 100 um2\n"]) == 1
+
+
+@pytest.mark.parametrize("old,new", [
+    # the line that counted hold* alone
+    (" (names hold* input_pad* window_pad*, masters HB*)", ""),
+    ("input_pad* ", ""),
+    ("masters HB*", "masters BUF*"),
+    ("4.40%", "4.40 %"),
+])
+def test_hold_share_fails_on_another_rule_or_an_unread_line(tmp_path, old, new):
+    assert run(tmp_path, "hold-share", [HOLD_LINE.replace(old, new)]) == 1
+
+
+def test_hold_share_reads_the_flow_rule():
+    assert check_targets.hold_rule(check_targets.HOLD_RULE_FILE) == ("hold* input_pad* window_pad*", "HB*")
+
+
+def test_hold_share_fails_without_its_rule(tmp_path):
+    summary = tmp_path / "summary.txt"
+    summary.write_text(HOLD_LINE)
+    rule = tmp_path / "hold_cells.tcl"
+    rule.write_text("set hold_cell_names {hold*}\n")
+    checker = check_targets.Checker()
+    check_targets.check_hold_share(checker, [str(summary)], str(rule))
+    assert checker.failures == 1
+    checker = check_targets.Checker()
+    check_targets.check_hold_share(checker, [str(summary)], str(tmp_path / "none.tcl"))
+    assert checker.failures == 1
 
 
 NETLIST = """module m (a, y);
