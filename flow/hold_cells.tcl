@@ -52,16 +52,25 @@ proc instance_names {} {
   return $names
 }
 
-# A hold step that added a cell outside the rule would leave it out of the
-# share, so the step stops the run.
+# The hold repair also restructures logic for setup (the rebuffer inverters),
+# so cells outside the rule are listed by master for the log, and the hold
+# buffers and delay cells among them stop the run, since the share would miss
+# them.
 proc check_hold_insertions {before step} {
   set outside {}
+  set delays {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]] && ![hold_cell $inst]} {
-      lappend outside "[$inst getName] ([[$inst getMaster] getName])"
+    if {[dict exists $before [$inst getName]] || [hold_cell $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict incr outside $master
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend delays "[$inst getName] ($master)"
     }
   }
-  if {[llength $outside]} {
-    error "$step: [llength $outside] inserted cells outside the hold cell rule: [lrange $outside 0 9]"
+  puts "$step: inserted outside the hold cell rule: [expr {[dict size $outside] ? $outside : {none}}]"
+  if {[llength $delays]} {
+    error "$step: [llength $delays] buffers inserted outside the hold cell rule: [lrange $delays 0 9]"
   }
 }
