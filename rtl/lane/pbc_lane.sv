@@ -651,15 +651,12 @@ module pbc_lane
         issue_slot <= issue_slot + 1'b1;
       end
       if (first_codes != 2'd0) begin
-        if (reset_seen) begin
-          for (int n = 0; n < 3; n++) begin
-            if (n < first_codes) begin
-              assert (cycle + 1 - issued_at[4'(check_slot + n)]
-                      <= 8 + (waited - waited_at[4'(check_slot + n)]))
-                else $error("code beat left %0d cycles after its issue",
-                            cycle + 1 - issued_at[4'(check_slot + n)]);
-            end
-          end
+        for (int n = 0; n < 3; n++) begin
+          assert (!reset_seen || n >= first_codes
+                  || cycle + 1 - issued_at[4'(check_slot + n)]
+                     <= 8 + (waited - waited_at[4'(check_slot + n)]))
+            else $error("code beat left %0d cycles after its issue",
+                        cycle + 1 - issued_at[4'(check_slot + n)]);
         end
         check_slot <= check_slot + 4'(first_codes);
       end

@@ -280,8 +280,7 @@ module pbc_lane_output
         pack_age <= 2'd0;
       end else if (hold_join) begin
         pack_bits <= joined_bits[6:0];
-        pack_age <= (pack_firsts != 2'd0 && pack_age != 2'd3) ? pack_age + 2'd1
-                  : (pack_firsts != 2'd0) ? pack_age : head_age + 2'd1;
+        pack_age <= (pack_firsts != 2'd0) ? pack_age + 2'd1 : head_age + 2'd1;
         pack_firsts <= pack_firsts + 2'd1;
       end else if (pack_bits != 7'd0 && pack_age != 2'd3) begin
         pack_age <= pack_age + 2'd1;
