@@ -37,7 +37,9 @@ MEMORY_BUDGET_GB = 40
 # and 1 GB more. The top's slack and routing, the longest step of the longest
 # chain, gets one core more than it kept busy. The expected times only rank the
 # steps, so a wrong one costs time, never a result. A step not listed gets one
-# core, 60 s and 4 GB.
+# core, 60 s and 4 GB. The function checks of the lane and the top were timed
+# again once they ran coverage beside mutants, on four cores; the packer's
+# coverage ran beside its bench in the same time, so its figures stand.
 MEASURED = {
     "cases-current": (1, 37, 0.0),
     "early-pbc": (1, 460, 1.4),
@@ -73,11 +75,11 @@ MEASURED = {
     "reset-four-state": (1, 1, 0.1),
     "reset-stage-check": (1, 24, 0.3),
     "scan-simulation": (2, 45, 0.8),
-    "signoff-pbc-lock-design-bench-mutants": (3, 687, 2.1),
+    "signoff-pbc-lock-design-bench-mutants-coverage": (3, 723, 2.3),
     "signoff-pbc-slack-routing": (5, 617, 8.6),
-    "signoff-pbc_lane-lock-design-bench-mutants": (3, 134, 1.0),
+    "signoff-pbc_lane-lock-design-bench-mutants-coverage": (3, 173, 0.7),
     "signoff-pbc_lane-slack-routing": (3, 173, 4.8),
-    "signoff-pbc_packer-lock-design-bench-mutants": (3, 198, 1.1),
+    "signoff-pbc_packer-lock-design-bench-mutants-coverage": (3, 198, 1.1),
     "signoff-pbc_packer-slack-routing": (4, 331, 5.8),
     "target-checks": (1, 3, 0.1),
 }
@@ -96,7 +98,8 @@ class Step:
         self.name = name
         self.critical = critical
         # a function check without mutants is sized as the one with them
-        self.threads, self.expect, peak = MEASURED.get(name) or MEASURED.get(name + "-mutants") or (1, 60, 2.0)
+        self.threads, self.expect, peak = (MEASURED.get(name) or MEASURED.get(name.replace("-bench-", "-bench-mutants-"))
+                                           or (1, 60, 2.0))
         self.memory = math.ceil(1.5 * peak) + 1
         self.chain = self.expect
         self.command = command
@@ -305,13 +308,14 @@ def signoff_step(level, checks, out, **options):
 
 
 def function_steps(args):
-    checks = "lock,design,bench" if args.skip_mutants else "lock,design,bench,mutants"
+    checks = "lock,design,bench,coverage" if args.skip_mutants else "lock,design,bench,mutants,coverage"
     fresh = OUT / "cases"
     return [
         # the function checks of both tops are the longest steps
         signoff_step("pbc", checks, OUT / "pbc-function"),
         Step("model-tests", "python3 -m pytest -q tests/test_model.py tests/scan tests/test_targets.py "
-                            "tests/test_power_sources.py tests/test_reset_stage.py tests/test_flat_reports_summary.py"),
+                            "tests/test_power_sources.py tests/test_reset_stage.py tests/test_flat_reports_summary.py "
+                            "tests/test_sram_derate.py"),
         # committed cases equal what the generator writes now
         Step("cases-current",
              f"rm -rf {fresh} && mkdir -p {fresh}/tests {fresh}/rtl/common && "
