@@ -210,6 +210,7 @@ signoff:
 	$(MAKE) check-floorplan scan-sim reset-x-sim index-sim || status=1; \
 	$(MAKE) check-reset-stage reset-edge-netlist check-gds-merge-bad check-sram-derate || status=1; \
 	$(MAKE) gate-sim gate-sim-bad gate-mutants register-gate-sim register-gate-sim-bad || status=1; \
+	$(MAKE) rate-sim || status=1; \
 	for level in $(LEVELS); do $(MAKE) equiv-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) equiv-final-$$level || status=1; done; \
 	exit $$status

@@ -70,6 +70,7 @@ MEASURED = {
     "flow-pbc_packer-views": (1, 20, 0.6),
     "gds-merge-fails-on-bad-input": (1, 4, 0.4),
     "index-simulation": (3, 10, 0.4),
+    "lane-rate": (4, 20, 0.5),
     "model-tests": (1, 3, 0.0),
     "reset-edge-netlist": (2, 6, 0.5),
     "reset-four-state": (1, 1, 0.1),
@@ -332,6 +333,8 @@ def function_steps(args):
         # each register behind a register gate against its load conditions, and a gate without its reset term
         Step("register-gate-simulation", "make register-gate-sim register-gate-sim-bad"),
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
+        # one lane on blocks of separate quads, at the rate the code bus allows
+        Step("lane-rate", "make rate-sim"),
     ]
 
 
