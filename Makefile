@@ -177,6 +177,7 @@ early-%: $(BUILD)/%/place/place.odb
 
 # separate quads on one lane against the specified rate
 -include flow/rate_sim.mk
+-include flow/lane_trace.mk
 
 # trial clock trees of the partitions
 -include flow/cts.mk

@@ -58,3 +58,11 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[goal]]
 figure = "power_mw"
 max = 48.6
+
+
+# the lane's recorded ports in a run of separate quads, which holds code bits for packing in
+# states the released bench rarely reaches; every output is compared at every cycle
+[[extra_bench]]
+top = "pbc_tb_lane_replay"
+files = ["tb/pbc_tb_lane_replay.sv"]
+plusargs = ["+trace=tests/rate/quads_short_lane4.trace", "+trace=tests/rate/workload_lane0.trace"]

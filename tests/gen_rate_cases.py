@@ -39,16 +39,22 @@ def three_literals(rng, count):
     return [tuple(rng.getrandbits(32) for _ in range(3)) for _ in range(count)]
 
 
-# name: (seed, triangles a block, block builder)
+def quad_blocks(rng, count):
+    return [t for _ in range(count // 2) for t in quads(rng)]
+
+
+# name: (seed, triangles a block, block builder, triangles on tag 0); the short quads case
+# runs in the sign-off's extra bench, where every mutant repeats it
 CASES = {
-    "quads": (1, 128, lambda rng, count: [t for _ in range(count // 2) for t in quads(rng)]),
-    "literals_2": (2, 127, two_literals),
-    "literals_3": (3, 85, three_literals),
+    "quads": (1, 128, quad_blocks, STREAM_TRIANGLES),
+    "literals_2": (2, 127, two_literals, STREAM_TRIANGLES),
+    "literals_3": (3, 85, three_literals, STREAM_TRIANGLES),
+    "quads_short": (4, 128, quad_blocks, 512),
 }
 
 
 def build(name):
-    seed, length, builder = CASES[name]
+    seed, length, builder, total = CASES[name]
     rng = random.Random(seed)
     s = gen_cases.Stimulus(name, f"+case={name}")
     s.note(f"tags {', '.join(map(str, HELD_TAGS))} open one triangle each and stay open")
@@ -57,7 +63,7 @@ def build(name):
         s.empty()
     s.note(f"blocks of {length} triangles on tag {STREAM_TAG}, two triangles a beat, no idle beats")
     sent = 0
-    while sent < STREAM_TRIANGLES:
+    while sent < total:
         s.block(STREAM_TAG, builder(rng, length))
         sent += length
     s.close_open()
