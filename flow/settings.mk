@@ -17,6 +17,9 @@ SYNTH_DONT_USE_pbc := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
 PARTITION_HEIGHT := 121.24
 CORE_MARGIN := 1.08
 CORE_UTILIZATION := 0.63
+# The outline was sized at 63% and is now a sign-off limit, so the lane keeps its width
+# after the code-bus repair added cells, and starts fuller.
+PARTITION_WIDTH_pbc_lane := 84.24
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 MACRO_HALO_X := 2

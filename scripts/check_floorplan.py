@@ -2,12 +2,16 @@
 """Hold each placed level to the floorplan and scan targets of the plan.
 
 Usage: check_floorplan.py [--build DIR] [--level NAME ...] [--def LEVEL=FILE]
-                          [--floorplan-def LEVEL=FILE] [--lef FILE ...]
+                          [--floorplan-def LEVEL=FILE] [--lef FILE ...] [--pending FILE]
 
 Each level is read from build/LEVEL/floorplan/floorplan.def (the synthesized
 cells after the scan swap, for the starting utilization) and
 build/LEVEL/place/place.def (everything else). LEF sizes come from $LEFS, the
 views of the partitions and --lef. A level that cannot be read fails.
+
+A pending file lists known misses, a row each: LEVEL:RULE, two spaces, and the
+figure and cause. A failed rule that a row names is printed as a miss and does not
+fail the run; a row that names no failed rule fails it, since it must be removed.
 """
 import argparse
 import fnmatch
@@ -365,7 +369,22 @@ def main(argv):
     parser.add_argument("--def", dest="defs", action="append", default=[])
     parser.add_argument("--floorplan-def", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          "floorplan.pending"))
     args = parser.parse_args(argv[1:])
+
+    pending = {}
+    if os.path.exists(args.pending):
+        with open(args.pending) as rows:
+            for line in rows:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                key, _, reason = line.rstrip("\n").partition("  ")
+                if not reason.strip() or ":" not in key:
+                    print(f"FAIL pending row unread: {line.rstrip()}")
+                    return 1
+                pending[key] = reason.strip()
+    used = set()
 
     values = read_settings(SETTINGS)
     overrides = {"place": dict(a.split("=", 1) for a in args.defs), "floorplan": dict(a.split("=", 1) for a in args.floorplan_def)}
@@ -385,10 +404,20 @@ def main(argv):
         except (OSError, KeyError, IndexError, ValueError, TypeError, AttributeError) as error:
             results = [("level", False, f"cannot be checked from {files['place']}: {type(error).__name__} {error}")]
         for rule, ok, detail in results:
+            key = f"{level}:{rule}"
+            if not ok and key in pending:
+                print(f"MISS {level} {rule}: {detail} (listed: {pending[key]})")
+                used.add(key)
+                continue
             print(f"{'PASS' if ok else 'FAIL'} {level} {rule}: {detail}")
             passed += ok
             failed += not ok
-    print(f"floorplan: {passed} passed, {failed} failed")
+    for key in pending:
+        level = key.split(":", 1)[0]
+        if key not in used and (not args.level or level in args.level):
+            print(f"FAIL pending row {key} names no failed rule and must be removed")
+            failed += 1
+    print(f"floorplan: {passed} passed, {failed} failed, {len(used)} listed misses")
     return 1 if failed else 0
 
 

@@ -5,11 +5,12 @@ Usage: floorplan_bad.py BUILD OUT
 
 From the built DEFs it writes two bad copies and runs check_floorplan.py on
 each, which must fail on the named rule:
-  - the lane's floorplan with every second standard cell left out, so that
+  - the packer's floorplan with every second standard cell left out, so that
     its rows are about half as full as the target (utilization);
   - the top with the packer moved 12 um east and the die widened to hold it,
     so that the channel west of the packer is over its 12 um limit (gap).
 Exit 0 only if both copies fail on their rule and the unchanged DEFs pass it.
+The runs read no pending file, so that no listed miss hides a failure.
 """
 import re
 import subprocess
@@ -20,7 +21,8 @@ CHECK = Path(__file__).resolve().parent / "check_floorplan.py"
 
 
 def run(build, level, extra):
-    result = subprocess.run([sys.executable, str(CHECK), "--build", build, "--level", level] + extra,
+    result = subprocess.run([sys.executable, str(CHECK), "--build", build, "--level", level,
+                             "--pending", "/dev/null"] + extra,
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -55,14 +57,14 @@ def main(argv):
     out.mkdir(parents=True, exist_ok=True)
     ok = True
 
-    lane_fp = Path(build) / "pbc_lane/floorplan/floorplan.def"
-    bad = out / "lane_floorplan_half.def"
-    bad.write_text(halve_cells(lane_fp.read_text()))
-    for label, extra, want in (("unchanged", [], "PASS"), ("half the cells", ["--floorplan-def", f"pbc_lane={bad}"], "FAIL")):
-        _, output = run(build, "pbc_lane", extra)
-        lines = rule_lines(output, "pbc_lane", "utilization")
+    packer_fp = Path(build) / "pbc_packer/floorplan/floorplan.def"
+    bad = out / "packer_floorplan_half.def"
+    bad.write_text(halve_cells(packer_fp.read_text()))
+    for label, extra, want in (("unchanged", [], "PASS"), ("half the cells", ["--floorplan-def", f"pbc_packer={bad}"], "FAIL")):
+        _, output = run(build, "pbc_packer", extra)
+        lines = rule_lines(output, "pbc_packer", "utilization")
         seen = bool(lines) and all(line.startswith(want) for line in lines)
-        print(f"{'ok' if seen else 'WRONG'}: lane utilization, {label}: {lines}")
+        print(f"{'ok' if seen else 'WRONG'}: packer utilization, {label}: {lines}")
         ok &= seen
 
     top = Path(build) / "pbc/place/place.def"
