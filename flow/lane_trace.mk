@@ -1,7 +1,7 @@
 # the lane replay bench's traces: one lane's ports in a top-level run of a case whose written
 # words the released bench checks against the reference model (case, case folder, lane)
 LANE_TRACE_DIR ?= $(BUILD)/lane_trace
-LANE_TRACES := quads_short:tests/rate:4 workload:tests/cases:0
+LANE_TRACES := quads_lanes:tests/rate:0 mixed_gaps:tests/rate:4 workload:tests/cases:0
 
 .PHONY: lane-trace
 lane-trace:

@@ -65,4 +65,4 @@ max = 48.6
 [[extra_bench]]
 top = "pbc_tb_lane_replay"
 files = ["tb/pbc_tb_lane_replay.sv"]
-plusargs = ["+trace=tests/rate/quads_short_lane4.trace", "+trace=tests/rate/workload_lane0.trace"]
+plusargs = ["+trace=tests/rate/quads_lanes_lane0.trace", "+trace=tests/rate/mixed_gaps_lane4.trace", "+trace=tests/rate/workload_lane0.trace"]

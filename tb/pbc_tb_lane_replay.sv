@@ -1,7 +1,7 @@
-// Replays one lane's recorded inputs from a top-level run of separate quads and compares every
-// output at every cycle with the recorded one. The words of that run are checked against the
-// reference model at the top, so any change of the lane's cycle behaviour on this input, packing
-// and list timing included, fails here.
+// Replays one lane's recorded inputs from a top-level run and compares every output at every
+// cycle with the recorded one. The words of that run are checked against the reference model at
+// the top, so any change of the lane's cycle behaviour on that input, packing and list timing
+// included, fails here. A change to the lane's timing needs the traces recorded again.
 module pbc_tb_lane_replay;
 
   import pbc_pkg::*;
@@ -50,7 +50,7 @@ module pbc_tb_lane_replay;
   end
 
   // the lane's outputs are judged from the first recorded cycle after reset whose outputs are known
-  string path = "tests/rate/quads_short_lane4.trace";
+  string path = "tests/rate/quads_lanes_lane0.trace";
   int    file;
   int    cycles = 0;
   int    judged = 0;

@@ -43,17 +43,57 @@ def quad_blocks(rng, count):
     return [t for _ in range(count // 2) for t in quads(rng)]
 
 
-# name: (seed, triangles a block, block builder, triangles on tag 0); the short quads case
-# runs in the sign-off's extra bench, where every mutant repeats it
+# name: (seed, triangles a block, block builder, triangles on tag 0)
 CASES = {
     "quads": (1, 128, quad_blocks, STREAM_TRIANGLES),
     "literals_2": (2, 127, two_literals, STREAM_TRIANGLES),
     "literals_3": (3, 85, three_literals, STREAM_TRIANGLES),
-    "quads_short": (4, 128, quad_blocks, 512),
 }
 
 
+def rotating(name):
+    # blocks of quads on tags 0 to 4 in turn, each opening on a free lane, so that every lane
+    # in turn runs at the code bus's rate
+    rng = random.Random(5)
+    s = gen_cases.Stimulus(name, f"+case={name}")
+    s.note("blocks of 64 quads on tags 0 to 4 in turn, two triangles a beat, no idle beats")
+    for number in range(10):
+        s.block(number % 5, quad_blocks(rng, 128))
+    return s
+
+
+def mixed(name):
+    # one lane, as in quads: triangles of three new vertices and repeats of the one before
+    # (codes of 100 and 23 bits), with pauses of two to four cycles after some repeats, so that
+    # a short code waits in the pack until its deadline
+    rng = random.Random(6)
+    s = gen_cases.Stimulus(name, f"+case={name}")
+    s.note(f"tags {', '.join(map(str, HELD_TAGS))} open one triangle each and stay open")
+    for tag in HELD_TAGS:
+        s.tri(tag, tuple(rng.getrandbits(32) for _ in range(3)), start=True)
+        s.empty()
+    s.note(f"blocks of 80 triangles on tag {STREAM_TAG}, new and repeated triangles, pauses")
+    for _ in range(6):
+        last = None
+        for number in range(80):
+            end = number == 79
+            if last is not None and rng.random() < 0.4:
+                a, b, c = last
+                s.tri(STREAM_TAG, (b, c, a), end=end)
+                if rng.random() < 0.5:
+                    s.idle(rng.randint(2, 4))
+            else:
+                last = tuple(rng.getrandbits(32) for _ in range(3))
+                s.tri(STREAM_TAG, last, start=number == 0, end=end)
+    s.close_open()
+    return s
+
+
 def build(name):
+    if name == "quads_lanes":
+        return rotating(name)
+    if name == "mixed_gaps":
+        return mixed(name)
     seed, length, builder, total = CASES[name]
     rng = random.Random(seed)
     s = gen_cases.Stimulus(name, f"+case={name}")
@@ -95,7 +135,7 @@ def write(stimulus, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(CASES) + ["quads_lanes", "mixed_gaps"])
     args = parser.parse_args()
     for name in args.names:
         for line in write(build(name), args.folder):
