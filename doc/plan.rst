@@ -77,11 +77,20 @@ Lane
     Input queue, hash, probe, confirm, assign, encode, insert and output, in pipeline order. The
     probe cycle holds the macro read, the tag compare and the way select. The insertions of
     triangle ``n`` reach triangle ``n+1`` through bypass registers compared beside the macro read
-    data. Vertex inserts wait in an insert queue of five entries, the depth that the issue rule
-    needs, since a triangle is issued only while at most three inserts are queued or arriving.
+    data. Vertex inserts wait in an insert queue of five entries. A triangle is issued only
+    while at most four inserts are queued or arriving, since the queue writes one entry a cycle
+    while it holds any and the triangle in stage 2 can add three more before this one's three
+    arrive.
     The bypass covers the previous triangle's inserts, the queue and the last two table writes.
     Valid bits, the top slot bit of every vertex way and the replacement pointers are flip-flops
     cleared in one cycle at a block start.
+    The output cuts each block's code stream into full 64-bit beats across triangle boundaries.
+    Code bits wait in a pack of up to 99 bits only while a list beat can take the bus and no
+    block end is in flight, and bits that hold a triangle's first code leave within the
+    eight-cycle latency. An arriving code is shifted both as a plain and as a reused code, so
+    the late reuse select follows the shifter. The vertex list buffer reads up to four beats
+    ahead of the bus, so that a list beat is ready in the cycles that list writes keep from the
+    macro.
 
 Packer
     ``LANES`` code inputs, one staging buffer for each lane, the bit packer, the header buffer, a

@@ -672,6 +672,41 @@ a bench list without the L2 model                words failed
 ===============================================  ==================================================
 
 
+Extra benches for coverage and mutants
+--------------------------------------
+
+No committed case keeps a lane's list beats waiting, so the released bench rarely reaches the
+states in which a lane holds code bits for packing. Sign-off runs two extra benches for its
+coverage and mutant checks. They do not count at a release, where only ``pbc_tb`` binds.
+
+========================  ========  ======================================================
+bench                     level     runs
+========================  ========  ======================================================
+``pbc_tb``                pbc       ``quads_lanes``: blocks of 64 separate quads on tags 0 to
+                                    4 in turn, so that each lane in turn runs at the rate of
+                                    its code bus. Every write is compared with the model.
+``pbc_tb_lane_replay``    pbc_lane  a lane's inputs as recorded at its ports in top-level runs
+                                    of ``quads_lanes`` (lane 0), ``mixed_gaps`` (lane 4) and
+                                    ``workload`` (lane 0). Every output is compared with the
+                                    recording in every cycle after reset.
+========================  ========  ======================================================
+
+``tests/gen_rate_cases.py`` writes both new cases into ``tests/rate``. ``mixed_gaps`` holds
+lanes 0 to 3 with open blocks, as ``quads`` does, and sends lane 4 triangles of three new
+indices and repeats of the triangle before (codes of 100 and 23 bits), with pauses of two to four
+cycles after some repeats, so that a short code waits in the pack until its deadline.
+``make lane-trace`` records the traces (``tests/rate/<case>_lane<N>.trace``) with
+``tb/pbc_tb_lane_record.sv`` bound into the lane, in runs whose words ``pbc_tb`` checks against
+the model. The replay compares cycle for cycle, so a change of the lane's timing fails it until
+the traces are recorded again.
+
+The replay was seen to fail on a trace with one ``code_valid`` inverted, and on two mutants of
+``pbc_lane_output`` made by hand: a join that holds its bits while the bus is idle (``!may_hold``
+left out of ``join_send``, caught on the ``workload`` trace), and a pushed record's age of 0
+(caught on the ``mixed_gaps`` trace). Neither mutant changes a written word or the latency, so
+``pbc_tb`` passes both.
+
+
 Mutants
 -------
 
@@ -735,9 +770,23 @@ of the occupancy change stuck at 1              mostly two triangles a beat and 
                                                 one record too many near the top.
 ==============================================  =================================================
 
-With these cases the top's mutant run catches 28 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic. The three left are the lane list and header queue mutants above and
-the header preference of lane 0 at the packer output, which the first table covers.
+With these cases and the extra benches above, the top's mutant run catches 28 of the 30 mutants
+drawn over all modules and 18 of the 20 in control logic, and the lane's catches 26 of 30 and 19
+of 20. The lane's released bench alone catches 25 of 30, one short of the release bar. Two
+survivors are new with the lane's code packing:
+
+==============================================  =================================================
+mutant                                          reason it stays
+==============================================  =================================================
+lane output: bit 0 of a constant written to     the reset value of every entry's age is
+the record queue's ages inverted (named by      overwritten at its push before any read. The
+sign-off only as a constant of the age array)   pushed age of 1, the array's other constant, was
+                                                caught by the lane replay when made by hand.
+lane list read-ahead buffer: one entry written  an entry at or above the fill point is not yet
+at every read (``fill == i`` stuck at 1, lane   valid, so a write there is overwritten before it
+2 at the top)                                   is used. Sign-off does not name the entry, and
+                                                which one it is was not examined.
+==============================================  =================================================
 
 The other survivors need traffic that the cases do not yet hold: short blocks under one L2
 credit that take every staging slot, region sizes above 1023 words, code streams that end on a
