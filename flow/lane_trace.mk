@@ -1,6 +1,7 @@
 # the lane replay bench's traces: one lane's ports in a top-level run of a case whose written
 # words the released bench checks against the reference model (case, case folder, lane)
 LANE_TRACE_DIR ?= $(BUILD)/lane_trace
+LANE_TRACE_OUT ?= tests/rate
 LANE_TRACES := quads_lanes:tests/rate:0 mixed_gaps:tests/rate:4 workload:tests/cases:0
 
 .PHONY: lane-trace
@@ -16,8 +17,8 @@ lane-trace:
 	    +record_file=$(abspath $(LANE_TRACE_DIR))/$$name/lane.trace > $$dir/files.f; \
 	  if ($(call simulate,$$dir,pbc_tb)) > /dev/null && grep -q "BENCH PASS" $$dir/log.txt \
 	      && test -s $$dir/lane.trace; then \
-	    cp $$dir/lane.trace tests/rate/$${name}_lane$$lane.trace; \
-	    echo "lane-trace: wrote tests/rate/$${name}_lane$$lane.trace, $$(grep -vc '^#' $$dir/lane.trace) cycles"; \
+	    mkdir -p $(LANE_TRACE_OUT); cp $$dir/lane.trace $(LANE_TRACE_OUT)/$${name}_lane$$lane.trace; \
+	    echo "lane-trace: wrote $(LANE_TRACE_OUT)/$${name}_lane$$lane.trace, $$(grep -vc '^#' $$dir/lane.trace) cycles"; \
 	  else \
 	    echo "lane-trace: FAIL, the top-level run of $$name or its trace; see $$dir/log.txt"; status=1; \
 	  fi; \

@@ -71,6 +71,8 @@ MEASURED = {
     "gds-merge-fails-on-bad-input": (1, 4, 0.4),
     "index-simulation": (3, 10, 0.4),
     "lane-rate": (4, 20, 0.5),
+    "lane-traces-current": (4, 15, 0.5),
+    "rate-cases-current": (1, 5, 0.2),
     "model-tests": (1, 3, 0.0),
     "reset-edge-netlist": (2, 6, 0.5),
     "reset-four-state": (1, 1, 0.1),
@@ -335,6 +337,14 @@ def function_steps(args):
         Step("gds-merge-fails-on-bad-input", "make check-gds-merge-bad"),
         # one lane on blocks of separate quads, at the rate the code bus allows
         Step("lane-rate", "make rate-sim"),
+        # the extra benches' cases and lane traces equal what their generators write now
+        Step("rate-cases-current",
+             f"rm -rf {OUT}/rate_cases && python3 tests/gen_rate_cases.py {OUT}/rate_cases quads_lanes mixed_gaps "
+             f"&& for name in quads_lanes mixed_gaps; do diff {OUT}/rate_cases/$name.stim tests/rate/$name.stim "
+             f"&& diff {OUT}/rate_cases/$name.exp tests/rate/$name.exp || exit 1; done"),
+        Step("lane-traces-current",
+             f"make lane-trace LANE_TRACE_DIR={OUT}/lane_trace LANE_TRACE_OUT={OUT}/lane_traces "
+             f"&& for trace in tests/rate/*.trace; do diff -q $trace {OUT}/lane_traces/$(basename $trace) || exit 1; done"),
     ]
 
 
