@@ -41,6 +41,9 @@ ECO_INPUT_HOLD_SKIP_pbc := scan_* rst_n
 # up to 1.9 ps short at FF and at TT where the flow's ECO saw 3.1 ps at FF
 ECO_INPUT_HOLD_MARGIN := 0
 ECO_INPUT_HOLD_MARGIN_pbc_packer := 8
+# and the lane's, where sign-off read tri_data[42] 1.2 ps short at FF while the flow's ECO saw
+# every hold met by 2.3 ps
+ECO_INPUT_HOLD_MARGIN_pbc_lane := 6
 ECO_INPUT_HOLD_SKIP := scan_en
 ECO_SETUP_MARGIN := 5
 ECO_ROUNDS := 3

@@ -224,34 +224,34 @@ module pbc_lane_list (
     logic        last;
   } list_beat_t;
 
+  // a ring of four, so that a taken beat moves no other
   list_beat_t buffer [4];
-  logic [2:0] fill;
-
-  assign fill = buffered - beat_taken;
+  logic [1:0] fill_ptr;
+  logic [1:0] take_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffered <= '0;
+      fill_ptr <= '0;
+      take_ptr <= '0;
     end else begin
       buffered <= buffered + read_pending - beat_taken;
+      fill_ptr <= fill_ptr + read_pending;
+      take_ptr <= take_ptr + beat_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (read_pending && fill == 3'(i)) begin
-        buffer[i] <= '{data: read_data, half: pending_half, ctx: pending_ctx, last: pending_last};
-      end else if (beat_taken && i < 3) begin
-        buffer[i] <= buffer[(i + 1) % 4];
-      end
+    if (read_pending) begin
+      buffer[fill_ptr] <= '{data: read_data, half: pending_half, ctx: pending_ctx, last: pending_last};
     end
   end
 
   assign beat_valid = buffered != 3'd0;
-  assign beat_data = buffer[0].data;
-  assign beat_length = buffer[0].half ? 7'd32 : 7'd64;
-  assign beat_ctx = buffer[0].ctx;
-  assign beat_last = buffer[0].last;
+  assign beat_data = buffer[take_ptr].data;
+  assign beat_length = buffer[take_ptr].half ? 7'd32 : 7'd64;
+  assign beat_ctx = buffer[take_ptr].ctx;
+  assign beat_last = buffer[take_ptr].last;
 
 `ifndef SYNTHESIS
   // judge nothing before rst_n has been low for two edges in a row. A random start state can
