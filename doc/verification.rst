@@ -500,6 +500,8 @@ lane    ``pbc_lane_edge``        ``valid`` (``u_valid_gate``)    reset, resolved
 lane    ``pbc_lane_output``      ``g_context[c].held``, the      start record issued for context   10
                                  start record with the region    ``c``
                                  size
+lane    ``pbc_lane_output``      ``pack_data`` (``u_pack_gate``)  reset, code joined to the pack,   5
+                                                                 pack sent
 packer  ``pbc_packer_trackers``  ``free``, ``written``           reset, tracker taken, header      10
                                  (``u_flag_gate``)               sent, header row stored, header
                                                                  picked
@@ -515,7 +517,7 @@ packer  ``pbc_packer_context``   ``g_ctx[c]`` end fields:        end beat of con
                                  ``end_flags``
 ======  =======================  ==============================  ===============================  ======
 
-That is 25 checks in the five lanes, 190 in the packer's five lanes and 215 in all. No counter
+That is 30 checks in the five lanes, 190 in the packer's five lanes and 220 in all. No counter
 is behind a register gate. Queue pointers and counts, the credit counters, the packer's stream
 positions (``ctx_bits``, ``ctx_list``), its live word counts and ``free_count``, and the
 configuration registers of the distributor and the lane (``region_size``, the hash seeds) all
@@ -540,7 +542,7 @@ top     tiler input queue entries, the distributor's slot bodies, the L2 port's 
 ``make register-gate-sim`` runs every case in ``tests/cases`` on the top's RTL with the file
 bound, and fails when any of the following holds for a case:
 
-- the log is missing or holds other than 215 ``register gate check`` lines
+- the log is missing or holds other than 220 ``register gate check`` lines
 - a check judged no edge
 - the log holds a ``REGISTER GATE FAIL`` line
 - the simulator exits with an error, or the log holds ``BENCH FAIL`` or lacks ``BENCH PASS``

@@ -4,8 +4,8 @@ REGISTER_GATE_SIM_RTL ?= $(RTL_pbc)
 REGISTER_GATE_SIM_CHECKS ?= tb/pbc_tb_register_gates.sv
 REGISTER_GATE_SIM_CASES ?= $(sort $(basename $(notdir $(wildcard tests/cases/*.stim))))
 
-# five lanes of 5 registers and five packer lanes of 38
-REGISTER_GATE_SIM_REGISTERS := 215
+# five lanes of 6 registers and five packer lanes of 38
+REGISTER_GATE_SIM_REGISTERS := 220
 
 REGISTER_GATE_SIM_SOURCES = $(REGISTER_GATE_SIM_RTL) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
   $(GATE_SIM_BENCH) $(REGISTER_GATE_SIM_CHECKS)

@@ -506,6 +506,16 @@ bind pbc_lane_output pbc_tb_register_gate_check #(.REGISTER("held"), .ARRAY("g_c
   .next((start_issue && start_ctx == 1'b1) ? start_fields : g_context[1].held)
 );
 
+bind pbc_lane_output pbc_tb_register_gate_check #(.REGISTER("pack_data"), .ARRAY(""), .INDEX(0), .WIDTH(100)) u_register_pack (
+  .clk(clk),
+  .reset_n(rst_n),
+  .enable(u_pack_gate.enable),
+  .scan_en(scan_en),
+  .value(pack_data),
+  .next(!rst_n ? 100'b0 : send_join ? {1'b0, joined[162:64]} : send_pack ? {64'b0, pack_data[99:64]}
+        : hold_join ? joined[99:0] : pack_data)
+);
+
 // packer
 bind pbc_packer_trackers pbc_tb_tracker_check #(.TRACKERS(TRACKERS)) u_register_trackers (
   .clk(clk),

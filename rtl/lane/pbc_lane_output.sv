@@ -289,7 +289,16 @@ module pbc_lane_output
   end
 
   // bits above pack_bits stay zero, since the next join ors into them
-  always_ff @(posedge clk) begin
+  logic pack_clk;
+
+  pbc_clock_gate u_pack_gate (
+    .clk(clk),
+    .enable(!rst_n || send_join || send_pack || hold_join),
+    .scan_en(scan_en),
+    .gated_clk(pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
     if (!rst_n) begin
       pack_data <= '0;
     end else if (send_join) begin
