@@ -500,8 +500,8 @@ lane    ``pbc_lane_edge``        ``valid`` (``u_valid_gate``)    reset, resolved
 lane    ``pbc_lane_output``      ``g_context[c].held``, the      start record issued for context   10
                                  start record with the region    ``c``
                                  size
-lane    ``pbc_lane_output``      ``pack_data`` (``u_pack_gate``)  reset, code joined to the pack,   5
-                                                                 pack sent
+lane    ``pbc_lane_output``      ``pack_data``                   reset, code joined to the pack,   5
+                                 (``u_pack_gate``)               pack sent
 packer  ``pbc_packer_trackers``  ``free``, ``written``           reset, tracker taken, header      10
                                  (``u_flag_gate``)               sent, header row stored, header
                                                                  picked
