@@ -133,11 +133,21 @@ module pbc_lane_output
   logic         join_send;
 
   assign can_join = head_owed[CODE] && !head_owed[START] && !pack_full;
-  assign stored_shifted = {63'b0, stored ? entry[read_ptr].data : e5_plain} << pack_bits;
-  assign reused_shifted = {63'b0, e5_reused[46:14], 1'b0, e5_reused[12:0]} << pack_bits;
+  // an empty pack takes a code as it is, and the shifters see zeros, so that they switch only
+  // while bits wait in the pack
+  logic         shifting;
+  logic [99:0]  shift_plain;
+  logic [46:0]  shift_reused;
+
+  assign shifting = pack_bits != 7'd0;
+  assign shift_plain = shifting ? (stored ? entry[read_ptr].data : e5_plain) : '0;
+  assign shift_reused = (shifting && !stored) ? {e5_reused[46:14], 1'b0, e5_reused[12:0]} : '0;
+  assign stored_shifted = {63'b0, shift_plain} << pack_bits;
+  assign reused_shifted = {63'b0, shift_reused} << pack_bits;
   assign swap_bit = {162'b0, e5_swap} << (pack_bits + 7'd13);
-  assign joined = {63'b0, pack_data}
-                  | ((!stored && e5_reuse) ? ({53'b0, reused_shifted} | swap_bit) : stored_shifted);
+  assign joined = !shifting ? {63'b0, head.data}
+                  : {63'b0, pack_data}
+                    | ((!stored && e5_reuse) ? ({53'b0, reused_shifted} | swap_bit) : stored_shifted);
   assign joined_bits = pack_bits + head.length;
 
   // a plain code is never shorter than the reused code of the same triangle, so the send
@@ -293,7 +303,7 @@ module pbc_lane_output
 
   pbc_clock_gate u_pack_gate (
     .clk(clk),
-    .enable(!rst_n || send_join || send_pack || hold_join),
+    .enable(!rst_n || hold_join || send_pack || (send_join && (shifting || fills_beat))),
     .scan_en(scan_en),
     .gated_clk(pack_clk)
   );
