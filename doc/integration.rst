@@ -289,7 +289,8 @@ others are open. Each lane that holds an open block then runs at 500 per 1000 cy
 open block adds nothing. Blocks sent one after another are compressed at about 570 per 1000
 cycles for blocks of 250 triangles, because the next block opens on another lane while the last
 one's lane still works through its queue. A block of separate quads runs at about 0.47 triangles
-a cycle at best on its lane. The ``workload`` run of the testbench measured 2,000.0 and 500.5.
+a cycle at best on its lane. The ``workload`` run of the testbench measured 2,000.0 and 500.5,
+and blocks of separate quads on one lane ran at 0.457 triangles a cycle (``make rate-sim``).
 
 
 Hand-off views
@@ -342,7 +343,7 @@ Estimates
 ---------
 
 The SRAM macros have a typical timing view only, and it is used at every corner with a 10%
-derate. Every figure that rests on it is an estimate: the macro access and hold paths, the
+derate on its delays and on its setup and hold checks, each in the pessimistic direction. Every figure that rests on it is an estimate: the macro access and hold paths, the
 partitions' insertion (their macro clock pins are sinks), and therefore the published arrival,
 the skew and the trunk figures above, and the FF figures in particular. The IR drop rests on the
 assumed macro powers (3 mW for each 1R1W macro and 2 mW for each single-port macro) and on the
