@@ -10,10 +10,11 @@ CTS_CORNERS := SS TT FF
 # strip meets the published 245 ps at SS, where the top's strong buffer drives
 # the clock pin; a BUFx4 adds about 27 ps at SS. The lane's tree of release 2.0
 # is one level deeper than release 1.1's (7 against 6), and came to 272 ps in
-# the strip behind two of them, so it kept one. The lane of release 2.1, with the
-# code-bus repair, came to 223 ps behind one, so it has two again. The packer has none.
+# the strip behind two of them, so it kept one. The tree of release 2.1's lane, with the
+# code-bus repair, came to 310 ps in the strip behind two, so it has none. Neither has the
+# packer.
 CTS_ROOT_DELAY :=
-CTS_ROOT_DELAY_pbc_lane := BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+CTS_ROOT_DELAY_pbc_lane :=
 CTS_ROOT_DELAY_pbc_packer :=
 # a gate of the gated branches' kind ahead of each group of ungated port registers
 PORT_GATE_CELL := ICGx2_ASAP7_75t_L
