@@ -29,3 +29,6 @@ top-eco-1,pbc,eco,afff459,27.3,0.0,8.5,n/a,0,n/a,n/a,76496,5.6
 lane-rel2,pbc_lane,place,2a79c3b,33.4,0.0,-23.3,4,n/a,6362,65,24783,3.2
 packer-rel2,pbc_packer,place,2a79c3b,21.6,0.0,-19.4,0,n/a,9689,65,41647,3.7
 top-rel2,pbc,place,2a79c3b,44.9,0.0,-43.4,n/a,n/a,80580,84,57920,4.2
+lane-rel21,pbc_lane,final,56861c1,14.1,0.0,-2.3,n/a,0,4739,68,31507,7.1
+packer-rel21,pbc_packer,final,56861c1,16.1,0.0,5.0,n/a,0,8468,63,49133,15.8
+top-rel21,pbc,final,56861c1,45.9,0.0,10.6,n/a,0,n/a,n/a,77617,5.8
