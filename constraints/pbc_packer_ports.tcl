@@ -1,5 +1,7 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+source constraints/pbc_reference_gaps.tcl
+lassign [reference_gaps $outside] early late
 
 # Every input of the packer keeps 30 ps more of its hop than the lane's do
 # (620 ps outside). Its tree is a level deeper than the lane's, and the 5%
@@ -10,24 +12,24 @@ set outside [at_mean_arrival clk]
 
 # code from the lanes
 set code_inputs [get_ports {code_valid[*] code_data[*] code_len[*] code_kind[*]}]
-set_input_delay {*}$outside -max 620 $code_inputs
-set_input_delay {*}$outside -min 0 $code_inputs
-set_output_delay {*}$outside -max 650 [get_ports code_credit[*]]
-set_output_delay {*}$outside -min 0 [get_ports code_credit[*]]
+set_input_delay {*}$outside -max [expr {620 + $late}] $code_inputs
+set_input_delay {*}$outside -min [expr {-$early}] $code_inputs
+set_output_delay {*}$outside -max [expr {650 + $early}] [get_ports code_credit[*]]
+set_output_delay {*}$outside -min [expr {-$late}] [get_ports code_credit[*]]
 
 # writes to the l2 port
 set write_outputs [get_ports {wr_valid wr_addr[*] wr_data[*]}]
-set_output_delay {*}$outside -max 650 $write_outputs
-set_output_delay {*}$outside -min 0 $write_outputs
-set_input_delay {*}$outside -max 620 [get_ports wr_credit]
-set_input_delay {*}$outside -min 0 [get_ports wr_credit]
+set_output_delay {*}$outside -max [expr {650 + $early}] $write_outputs
+set_output_delay {*}$outside -min [expr {-$late}] $write_outputs
+set_input_delay {*}$outside -max [expr {620 + $late}] [get_ports wr_credit]
+set_input_delay {*}$outside -min [expr {-$early}] [get_ports wr_credit]
 
 # reset, a registered synchronous input from the top
-set_input_delay {*}$outside -max 620 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {620 + $late}] [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$early}] [get_ports rst_n]
 
 # scan
-set_input_delay {*}$outside -max 620 [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$outside -max [expr {620 + $late}] [get_ports scan_in[*]]
+set_input_delay {*}$outside -min [expr {-$early}] [get_ports scan_in[*]]
+set_output_delay {*}$outside -max [expr {650 + $early}] [get_ports scan_out[*]]
+set_output_delay {*}$outside -min [expr {-$late}] [get_ports scan_out[*]]

@@ -18,12 +18,15 @@ set round $::env(ECO_ROUND)
 set input [expr {$round == 1 ? "$routed/route" : "$routed/eco_[expr {$round - 1}]"}]
 read_db $input.odb
 source $::env(SET_RC_TCL)
+
+# The wires come before the constraints, as in sign-off, because the ports'
+# reference register is taken from the clock arrivals when the SDC is read.
+read_spef $input.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 unset_dont_use $::env(REPAIR_FREE_CELLS)
-read_spef $input.spef
 
 set summary [open $routed/eco_summary_$round.txt w]
 puts $summary "round $round"

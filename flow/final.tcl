@@ -23,13 +23,14 @@ write_def $reports/$level.def
 write_verilog $reports/$level.v
 
 source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/$level.spef
 read_spef $reports/$level.spef
+
+# wires first, so that the ports' reference register is taken with them
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set summary [open $reports/summary.txt w]
 puts $summary [slack_line "extracted"]

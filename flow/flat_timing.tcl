@@ -17,10 +17,6 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design -hier pbc
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 read_spef $::env(TOP_SPEF)
 set partitions {}
 foreach inst [get_cells *] {
@@ -36,6 +32,11 @@ foreach inst [get_cells *] {
 if {[llength $partitions] != $::env(PARTITION_COUNT)} {
   error "flat timing: [llength $partitions] partition instances, $::env(PARTITION_COUNT) expected"
 }
+
+# wires first, so that the ports' reference register is taken with them
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set out [open $::env(REPORT) w]
 puts $out "mode $::env(MODE) corner $corner"

@@ -41,9 +41,8 @@ ECO_INPUT_HOLD_SKIP_pbc := scan_* rst_n
 # up to 1.9 ps short at FF and at TT where the flow's ECO saw 3.1 ps at FF
 ECO_INPUT_HOLD_MARGIN := 0
 ECO_INPUT_HOLD_MARGIN_pbc_packer := 8
-# and the lane's, where sign-off read its tri_data inputs up to 2.5 ps short at FF (34 of them)
-# while the flow's ECO saw every one of them 6 ps or more over hold
-ECO_INPUT_HOLD_MARGIN_pbc_lane := 15
+# and the lane's, whose tri_data inputs have narrow windows between setup at SS and hold at FF
+ECO_INPUT_HOLD_MARGIN_pbc_lane := 4
 ECO_INPUT_HOLD_SKIP := scan_en
 ECO_SETUP_MARGIN := 5
 ECO_ROUNDS := 3
