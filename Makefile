@@ -61,7 +61,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 equiv-$(1): $(BUILD)/$(1)/equiv/report.json
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(RTL_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(SYNTH_SETTINGS)) BLACKBOXES='$(BLACKBOXES_$(1))'
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
@@ -104,7 +104,7 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	  $(call lay_out,flow/floorplan.tcl,$(BUILD)/$(1)/floorplan)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/floorplan.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan/floorplan.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(PLACE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(PLACE_SETTINGS))
 
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
@@ -113,7 +113,7 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 	  $(call lay_out,flow/place.tcl,$(BUILD)/$(1)/place)
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).spef $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(VIEW_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(VIEW_SETTINGS))
 
 # the views of the routed partition, each corner in a session of its own

@@ -54,7 +54,7 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 flat-timing: $(FLAT_DIR)/done
 
 $(FLAT_DIR)/done: $(foreach level,$(FLAT_LEVELS),$(call final_file,$(level),def)) \
-  flow/flat_timing.tcl flow/flat_names.py constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl
+  flow/flat_timing.tcl flow/flat_names.py constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl constraints/pbc_reference_gaps.tcl
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
 	python3 flow/flat_names.py $(TOP_FINAL)/pbc.v $(TOP_FINAL)/pbc.spef $(FLAT_DIR)/pbc.v $(FLAT_DIR)/pbc.spef

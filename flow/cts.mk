@@ -17,7 +17,7 @@ cts-$(1): $(BUILD)/$(1)/cts/reports.done
 image-cts-$(1): $(BUILD)/$(1)/cts/cts.png
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/place.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(CTS_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/place/place.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(CTS_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(CTS_SETTINGS))
 
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha

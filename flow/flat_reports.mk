@@ -20,7 +20,7 @@ flat-reports: $(FLAT_REPORT_DIR)/done
 # the modes one after the other.
 $(FLAT_REPORT_DIR)/done: $(foreach level,$(FLAT_REPORT_LEVELS),$(call final_file,$(level),def)) \
   flow/flat_reports.tcl flow/flat_reports_summary.py flow/flat_names.py \
-  constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl
+  constraints/pbc_func.sdc constraints/pbc_shift.sdc constraints/pbc_ports.tcl constraints/pbc_reference_gaps.tcl
 	rm -rf $(FLAT_REPORT_DIR)
 	mkdir -p $(FLAT_REPORT_DIR)
 	python3 flow/flat_names.py $(TOP_FINAL)/pbc.v $(TOP_FINAL)/pbc.spef \

@@ -5,7 +5,7 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
 HANDOFF_LEVELS := pbc pbc_lane pbc_packer
 HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),$(call final_file,$(level),def))
-HANDOFF_FLAT_SCRIPTS := flow/handoff_flat.tcl flow/flat_names.py flow/view_sdc.py $(SDC_pbc) constraints/pbc_ports.tcl
+HANDOFF_FLAT_SCRIPTS := flow/handoff_flat.tcl flow/flat_names.py flow/view_sdc.py $(SDC_pbc) constraints/pbc_ports.tcl constraints/pbc_reference_gaps.tcl
 HANDOFF_VIEWS := $(HANDOFF_DIR)/pbc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pbc_$(corner).lib)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/pbc.gds $(HANDOFF_DIR)/pbc.v \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).spef) \

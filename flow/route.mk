@@ -32,7 +32,7 @@ gds-$(1): $(BUILD)/$(1)/final/$(1).gds
 image-route-$(1): $(BUILD)/$(1)/final/final.png
 
 $(BUILD)/$(1)/repair/inputs.sha: $(BUILD)/$(1)/cts/cts.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/cts/cts.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(REPAIR_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts/cts.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(REPAIR_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(REPAIR_SETTINGS))
 
 $(BUILD)/$(1)/repair/repair.odb: $(BUILD)/$(1)/repair/inputs.sha
@@ -42,7 +42,7 @@ $(BUILD)/$(1)/repair/repair.odb: $(BUILD)/$(1)/repair/inputs.sha
 	cat $(BUILD)/$(1)/repair/summary.txt
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/repair/repair.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/repair/repair.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(ROUTE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/repair/repair.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(ROUTE_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(ROUTE_SETTINGS))
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
@@ -52,7 +52,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	cat $(BUILD)/$(1)/route/summary.txt
 
 $(BUILD)/$(1)/route/eco_inputs.sha: $(BUILD)/$(1)/route/route.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/route.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(ECO_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/route.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(ECO_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(ECO_SETTINGS))
 
 # rounds of the ECO, each in a session of its own, until one finds no miss
@@ -70,7 +70,7 @@ $(BUILD)/$(1)/route/eco.odb: $(BUILD)/$(1)/route/eco_inputs.sha
 	cat $(BUILD)/$(1)/route/eco_summary.txt
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/eco.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route/eco.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
+	@$(STAMP) $$@ $(BUILD)/$(1)/route/eco.def $(SDC_$(1)) $(wildcard constraints/$(1)_ports.tcl) constraints/pbc_reference_gaps.tcl $(FINAL_SCRIPTS) $(TOOL_SCRIPTS) flow/platform.mk \
 	  -- $(call values,$(1),$(FINAL_SETTINGS))
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
