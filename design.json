@@ -57,7 +57,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extended"
     ],
     "seconds": 10,
     "plusargs": [
@@ -66,7 +67,7 @@
       "+test=limits",
       "+test=errors",
       "+test=config",
-      "+test=lanes",
+      "+test=lanes +case_dir=tests/extended",
       "+test=credits_scarce",
       "+test=credits_bursty",
       "+test=reset_mid",

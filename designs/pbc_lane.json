@@ -58,7 +58,8 @@
     "inc": [],
     "instance": "dut.g_lane[0].u_lane",
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extended"
     ],
     "seconds": 10,
     "plusargs": [
@@ -67,7 +68,7 @@
       "+test=limits",
       "+test=errors",
       "+test=config",
-      "+test=lanes",
+      "+test=lanes +case_dir=tests/extended",
       "+test=credits_scarce",
       "+test=credits_bursty",
       "+test=reset_mid",

@@ -345,6 +345,10 @@ def function_steps(args):
         Step("lane-traces-current",
              f"make lane-trace LANE_TRACE_DIR={OUT}/lane_trace LANE_TRACE_OUT={OUT}/lane_traces "
              f"&& for trace in tests/rate/*.trace; do diff -q $trace {OUT}/lane_traces/$(basename $trace) || exit 1; done"),
+        # the extended runs' cases equal what their generator writes now
+        Step("extended-cases-current",
+             f"rm -rf {OUT}/extended_cases && python3 tests/gen_extended_cases.py --folder {OUT}/extended_cases "
+             f"&& diff -r {OUT}/extended_cases tests/extended"),
     ]
 
 
