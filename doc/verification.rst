@@ -54,11 +54,13 @@ run                         covers
 ``+test=config``            seed, limit, base, end and size changes while a block is open, a
                             wrap after an end change, a configuration slot and a start in one
                             beat
-``+test=lanes``             back-to-back blocks on one lane sharing vertices and a
-                            continuation on the same lane (R2), back-to-back full blocks and
-                            a literal-heavy block of quads (R7), slots 128 to 255 in both
-                            ways of every set, and the top slot bit of every set and way read
-                            right after triangles on the other side of slot 128
+``+test=lanes``             with ``+case_dir=tests/extended``, back-to-back blocks on one
+                            lane sharing vertices and a continuation on the same lane (R2),
+                            back-to-back full blocks and a literal-heavy block of quads (R7),
+                            slots 128 to 255 in both ways of every set, and the top slot bit
+                            of every set and way read right after triangles on the other side
+                            of slot 128, then repeated blocks on lane 0 and configuration
+                            writes of unchanged values (see Extended cases)
 ``+test=credits_scarce``    interleaved traffic with one L2 credit, one-triangle blocks that
                             fill the packer trackers, short blocks that fill the staging
                             slots, and literal blocks that fill each lane's record queue
@@ -709,10 +711,43 @@ left out of ``join_send``, caught on the ``workload`` trace), and a pushed recor
 ``pbc_tb`` passes both.
 
 
+Extended cases
+--------------
+
+Sign-off allows a bench twelve runs, and ``pbc_tb`` has twelve, so new traffic for the released
+bench extends a released case instead of taking a run of its own. ``tests/gen_extended_cases.py``
+writes ``tests/extended/<name>.stim`` and ``.exp``: the released case of that name, a drain, and
+then records of its own. The generator stops when the records or the model's writes of the
+released part differ from ``tests/cases``. The run keeps the case's name, so the L2 slice model
+returns credits exactly as in the released run, and the released part runs cycle for cycle as
+before. CI's step ``extended-cases-current`` fails when the committed folder differs from what
+the generator writes.
+
+=========  =================================================================================
+case       records after the released ``lanes``
+=========  =================================================================================
+``lanes``  the region size and the edge seed written again with the values in force, then six
+           blocks of two triangles on tag 0, each followed by a drain and opened again with
+           the same first triangle and a new third vertex, with 1, 2 or 3 idle cycles between
+           the two triangles of the repeat
+=========  =================================================================================
+
+After a drain every lane is free, so each block opens on lane 0, the lane that the lane level's
+mutants are placed in. The three edges of the first triangle hash to one bank, so the triangle
+writes only its first two edges, and the second triangle writes the third one. In the repeat
+the second triangle looks that edge up in the cycle after the start's resolve, two idle cycles
+after the first triangle, when the edge table still holds the entry of the earlier block. Only
+the valid bits that the start has cleared make the lookup miss, as in the model. With bits
+cleared one cycle late it matches, the history ring still holds the earlier block's second
+triangle, and the lane codes an edge reuse of the triangle itself. The gaps of 1 and 3 cycles
+keep the case useful if the lane's timing moves by a cycle. The rewrites of unchanged values
+reach the distributor's branches that leave the lanes' configuration current.
+
+
 Mutants
 -------
 
-Sign-off draws mutants from the RTL of each level and runs the eleven runs against each. One
+Sign-off draws mutants from the RTL of each level and runs the twelve runs against each. One
 check serves mainly to catch them: the lane rate, which fails logic that stalls a lane or the
 tiler port. A survivor that changes nothing the ports can show, or only what the specification
 leaves free, is kept:
@@ -726,13 +761,29 @@ packer slot round robin (``after_pick``)        changes only the order of a lane
                                                 is free apart from the header
 packer output priority (``turn``, and the       changes only which lane's word or header goes
 header preference of one lane)                  first, which is free
-lane edge valid clock gate enable inverted      the valid bits take their update one cycle late
-                                                from the held last-triangle fields, and a lane
-                                                takes at most one triangle every two cycles, so
-                                                the next lookup sees the same bits
-lane issue sum bit 3 stuck at 0                 issue stops once the backlog and the records in
-                                                flight reach 4, and their sum peaks at 4 in
-                                                every run, so bit 3 is never set
+lane issue sum bit 3 stuck at 0                 the sum matters only with no record at stage 1,
+                                                so at most two records are in stages 2 to 5,
+                                                and the backlog is at most 4. The sum never
+                                                exceeds 6, so bit 3 is never set.
+lane vertex table: test pin of the write clock  the write clock of table copy 0 then runs in
+gate inverted (``scan_en`` at ``SE`` of         every cycle, and the macro writes only with its
+``u_vertex.g_copy[0].u_ram.u_write_gate``)      write enable, so no word changes
+lane vertex table: tag bit 17 of the second     insert queue entries 2 to 4 are never the first
+vertex taken as 1 in its compare with insert    source of a lookup. The insert admission at a
+queue entry 2, way 0 (``s2_index[56]`` stuck    load of four leaves at most two entries older
+at 1)                                           than the last triangle's inserts when the next
+                                                triangle looks up, and the last triangle's
+                                                inserts are sources ahead of the queue. A
+                                                scratch checker bound into the vertex stage
+                                                found no entry 2 to 4 first in about 232,000
+                                                way lookups of the twelve runs and the top's
+                                                extra run.
+lane output: the pack's count of first codes    the count only times the pack, through its due
+set to 2 instead of 0 after a full joined beat  rule and its age at a held join. A higher count
+(bit 1 of the constant, lane 3 at the top)      sends the rest of a full beat earlier as a short
+                                                code beat, which changes the timing of the
+                                                lane's code beats but no bit of a block's code
+                                                stream, so no written word
 ==============================================  =================================================
 
 Two survivors of the top's last sign-off cannot change a written word under any input that the
@@ -753,7 +804,7 @@ stuck at 1 in its clock gate enable)            while the queue is empty, and th
                                                 has held more than two.
 ==============================================  =================================================
 
-Two more were caught by new traffic:
+Three more were caught by new traffic:
 
 ==============================================  =================================================
 mutant                                          case that catches it
@@ -770,20 +821,29 @@ of the occupancy change stuck at 1              mostly two triangles a beat and 
                                                 its last record in steps of one and two. After
                                                 two records and no pop, the room flags counted
                                                 one record too many near the top.
+lane edge table: valid clock gate enable        ``lanes`` in ``tests/extended``: a block
+inverted, so that the valid bits take each      repeated on lane 0, whose second triangle looks
+update one cycle late and none at a reset       up the edge that the first could not write in
+                                                the cycle after the start's resolve, when only
+                                                the cleared valid bits keep it from the earlier
+                                                block's entry (see Extended cases)
 ==============================================  =================================================
 
 With these cases and the extra benches above, the top's mutant run catches 28 of the 30 mutants
-drawn over all modules and 18 of the 20 in control logic, and the lane's catches 26 of 30 and 19
-of 20. The lane's released bench alone catches 25 of 30, one short of the release bar. Two
-survivors are new with the lane's code packing:
+drawn over all modules and 18 of the 20 in control logic, and the lane's catches 26 of 30 and 20
+of 20. The released bench alone catches the same at the top, and 26 of 30 and 19 of 20 at the
+lane, where only the lane replay catches the issue stage's ``ending`` inverted. Two survivors are
+new with the lane's code packing:
 
 ==============================================  =================================================
 mutant                                          reason it stays
 ==============================================  =================================================
 lane output: bit 0 of a constant written to     the reset value of every entry's age is
-the record queue's ages inverted (named by      overwritten at its push before any read. The
-sign-off only as a constant of the age array)   pushed age of 1, the array's other constant, was
-                                                caught by the lane replay when made by hand.
+the record queue's ages inverted (named by      overwritten at its push before any read, and
+sign-off only as a constant of the age array,   every age reaches 3 within three cycles of the
+in its netlist the reset value of record 3)     reset's release. The pushed age of 1, the
+                                                array's other constant, was caught by the lane
+                                                replay when made by hand.
 lane list read-ahead buffer: one entry written  an entry at or above the fill point is not yet
 at every read (``fill == i`` stuck at 1, lane   valid, so a write there is overwritten before it
 2 at the top)                                   is used. Sign-off does not name the entry, and
@@ -802,6 +862,33 @@ list), while a start must wait for the block two before it to finish. These beat
 five starts, so at most 15 trackers are in use at once, and tracker 15, the last one taken, is
 never used. Across the committed runs no lane used more than 13 at once. One-triangle blocks on
 a single index with bursty credits reached 14, which takes tracker 13, and no run has reached 15.
+
+
+Coverage
+--------
+
+The twelve runs reach every line and branch of the RTL except three branches, one of them also a
+line, that no input can reach. The lane's branches stand at 377 of 379 (99.5%), and the top's at
+784 of 787 (99.6%) with 2,031 of 2,032 lines. Each miss is left counted:
+
+==============================================  =================================================
+branch                                          reason it is not reached
+==============================================  =================================================
+``pbc_lane_output``, the pack's age at a held   a join is held only while the packed bits are
+join taken from the pack                        not due, and bits that hold a first code are due
+(``pack_firsts != 0``)                          from an age of 2. A held join of an arriving
+                                                record leaves the age at 1, and the lane issues
+                                                at most one record every two cycles, so the next
+                                                record finds the pack due. A stored record has
+                                                an age of at least 1 and leaves the pack's age
+                                                at 2.
+``pbc_lane_output``, the pack data's clock      the clock gate opens only in reset or for a held
+with no load (the ``else`` of ``hold_join``)    join, a sent pack or a sent join, and each of
+                                                them takes an earlier branch
+``pbc_distributor``, the ``default`` of the     a configuration slot is written only when its
+configuration field                             field is accepted, and every accepted field has
+                                                its own item
+==============================================  =================================================
 
 
 Checks seen to fail

@@ -44,7 +44,7 @@ row names another. Releases 1.0 to 2.0 rebuild from their own commits with `make
 | workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 310.43 mW, lane 49.02 mW, packer 42.87 mW (goals missed, open) | signoff_8 |
 | static IR drop | 0.75% a partition, 2.25% top | lane 0.35%, packer 0.40%, top 1.16% | signoff_8 |
 | outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.0% (miss, kept at release 2.0's width) | `make check-floorplan` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 19/20 (25 by the released bench alone), packer 26 and 19, top 28 and 18; lane branches 99.5% | signoff_8 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 99.5%, top 99.6% | signoff_8, lane and top with the extended `lanes` case |
 | trunk, mean arrival, taps | release 2.1's clock work, deferred | open as listed in `scripts/targets.pending` | signoff_8 |
 | CI time | 30 minutes | 1,153 s for the last landing before release 2.1 | CI |
 
@@ -68,6 +68,7 @@ and is not committed. The flow's stages and settings are described in `flow/READ
 | `make scan-sim reset-x-sim index-sim check-reset-stage reset-edge-netlist` | scan shift and capture on the routed netlists, four-state reset, lane index checks, reset stage, reset edges on the routed netlists |
 | `make handoff` | GDS, abstract, timing models at SS and FF, flat netlist, SPEF and SDC by mode; the abstract and models are committed in `handoff/` |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases` from the reference model |
+| `python3 tests/gen_extended_cases.py` | regenerates `tests/extended`, released cases with traffic of their own appended, which the bench's runs read |
 
 ## Status
 
@@ -92,10 +93,11 @@ Open:
   310.43 mW against 308.1 (`signoff/pending`), from the repair's logic and a larger clock tree;
 - the lane's rows at 68.0% against the 63% that sized the fixed outline;
 - no `make signoff` from a clean checkout of the final commit and no `make signoff-release`; at a
-  release the lane's mutants would count the released bench alone, 25 of 30 against 26;
+  release the lane's mutants count the released bench alone, 26 of 30 against the bar of 26;
 - lane branch coverage 99.5% (99.7% in release 2.0), and mutants below release 2.0's in places
-  (lane 26 of 30 against 27, top control 18 of 20 against 19), with the new survivors in the
-  verification reference;
+  (lane 26 of 30 against 27, top control 18 of 20 against 19). The verification reference gives
+  the reason for every survivor and every missed branch: each is unreachable from the ports or
+  changes only the timing of writes, which the bench does not judge;
 - release 2.1's clock work (published arrival, trunk, taps, spine) is deferred, and its misses
   stand in `scripts/targets.pending` as release 2.0 measured them; the spine flow stays in the
   tree as `TOP_CLOCK_TREE = spine`, not the default;
