@@ -76,3 +76,7 @@ Records
   routed to GDS, flat timing and the target checks, and the listed misses open.
 - ``power_estimate.rst``: release 2.0's macro clock power estimated from the workload's port
   activity on release 1.1's RTL, and the power goals proposed from it.
+- ``signoff_8.rst``: release 2.1's lane code-bus repair laid out and signed off, with the lane's
+  input hold at FF missed.
+- ``signoff_9.rst``: the port budgets of the flow's two-corner sessions judged as sign-off
+  judges them, from a clean clone, with rows lane-rel21b, packer-rel21b and top-rel21b.

@@ -32,3 +32,6 @@ top-rel2,pbc,place,2a79c3b,44.9,0.0,-43.4,n/a,n/a,80580,84,57920,4.2
 lane-rel21,pbc_lane,final,56861c1,14.1,0.0,-2.3,n/a,0,4739,68,31507,7.1
 packer-rel21,pbc_packer,final,56861c1,16.1,0.0,5.0,n/a,0,8468,63,49133,15.8
 top-rel21,pbc,final,56861c1,45.9,0.0,10.6,n/a,0,n/a,n/a,77617,5.8
+lane-rel21b,pbc_lane,final,a84b26e,7.2,0.0,4.0,n/a,0,4760,68,31677,4.5
+packer-rel21b,pbc_packer,final,a84b26e,8.8,0.0,6.1,n/a,0,8590,63,51140,19.1
+top-rel21b,pbc,final,a84b26e,36.3,0.0,8.8,n/a,0,n/a,n/a,78471,5.5
