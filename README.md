@@ -8,7 +8,7 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 (`pbc`, with the distributor, reset, L2 port and corridor), five copies of the lane partition
 (`pbc_lane`) and one packer partition (`pbc_packer`), with 46 SRAM macros.
 
-![The routed strip of release 2.1's build: distributor region, five lanes and the packer above the corridor](runs/signoff_8_pbc.png)
+![The routed strip of release 2.1's build of a84b26e: distributor region, five lanes and the packer above the corridor](runs/signoff_9_pbc.png)
 
 The strip is 701.6 by 139.2 um. From the west it holds the distributor region, five lanes and
 the packer, above an 18 um corridor that carries every east-west bus.
@@ -17,18 +17,18 @@ the packer, above an 18 um corridor that carries every east-west bus.
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 2.1 | `56861c1` (layout), `376efd7` (hand-off views) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI | `runs/signoff_8.rst` |
+| 2.1 | `a84b26e` (layout of `6574f80`, hand-off views `a5bc1ff`) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI; port budgets of two-corner sessions | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
 | 2.0 | `2a79c3b` | workload power: macro clock gates, qualified reads, register gates | `runs/signoff_7.rst` |
 | 1.1 | `e1940cb` | the reset port stage | `runs/signoff_6.rst`, `runs/eco_1.rst` |
 | 1.0 | `d21cf98` | first release | `runs/signoff_4.rst` |
 
-Release 2.1 is not signed off. `make signoff` on the build of `56861c1` gave `SIGNOFF PASS` at
-`pbc_packer` only: the lane misses hold at FF by 2.3 ps at 34 `tri_data` inputs, the lane's and
-the strip's workload power are over their goals, and the top's `rebuilt` check compared release
-2.0's hand-off models with the new ones, which were committed after the run. These misses, and
-the clock tree misses of `make check-targets` below, are listed in `signoff/pending` and
-`scripts/targets.pending`, so that sign-off now reports them as open. Figures below come from that build (run record `runs/signoff_8.rst`) unless a
-row names another. Releases 1.0 to 2.0 rebuild from their own commits with `make signoff`.
+Release 2.1 is not signed off. `make signoff` from a clean clone of `a84b26e` passed every
+project check and gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF OPEN` at `pbc_lane` and
+`pbc`. The only open items are the lane's and the strip's workload power goals, listed in
+`signoff/pending`, and at the top the lane's open verdict. The layout is byte for byte that of
+the clone of `6574f80` built just before it. Figures below come from that build (run record
+`runs/signoff_9.rst`) unless a row names another. Releases 1.0 to 2.0 rebuild from their own
+commits with `make signoff`.
 
 ## Targets and results
 
@@ -36,17 +36,17 @@ row names another. Releases 1.0 to 2.0 rebuild from their own commits with `make
 |---|---|---|---|
 | lane rate, separate quads | about 0.47 triangles a cycle | 0.457 (0.334 in release 2.0); two literals a triangle 0.448, three 0.322 | `make rate-sim` |
 | strip and lane throughput | 2,000 and 500 per 1000 cycles | 2,000.0 and 500.5 | bench `workload` |
-| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +14.1 ps setup, **-2.3 ps hold at FF (miss)**; packer +16.1, +5.0 ps; top +45.9 ps, +10.6 ps at FF | signoff_8 |
-| flat setup and hold, both modes | no violation | +30.7 ps setup at SS, +7.3 ps hold at FF; boundary hops at least 19.6 ps at FF | signoff_8 |
-| partition insertion | 245 ps within 15, spread at most 40 | lanes 259.2 to 260.3 ps (**two over 260**, spread 34.1), packer 248.0 ps (**spread 47.9, miss**) | signoff_8 |
-| insertion and skew, flat | at most 650 ps; 120 ps | **latest sink 667.8 ps (miss)**, skew 75.5 ps at SS | signoff_8 |
-| hold cells, every inserted one | under 7% of cell area | lane 5.18%, packer 5.12%, top 2.95% (release 2.0 by this rule: 5.29, 4.47, 2.99) | signoff_8 |
-| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 310.43 mW, lane 49.02 mW, packer 42.87 mW (goals missed, open) | signoff_8 |
-| static IR drop | 0.75% a partition, 2.25% top | lane 0.35%, packer 0.40%, top 1.16% | signoff_8 |
+| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +7.2 ps setup, +4.0 ps hold at FF; packer +8.8, +6.1 ps; top +36.3, +8.8 ps | signoff_9 |
+| flat setup and hold, both modes | no violation | +28.3 ps setup at SS, +6.3 ps hold at FF; boundary hops at least 21.8 ps at FF | signoff_9 |
+| partition insertion | 245 ps within 15, spread at most 40 | lanes 260.3 to 260.7 ps (**all five over 260**, spread 33.2), packer 247.2 ps (**spread 46.9, miss**) | signoff_9 |
+| insertion and skew, flat | at most 650 ps; 120 ps | latest sink 583.4 ps, skew 49.6 ps at SS | signoff_9 |
+| hold cells, every inserted one | under 7% of cell area | lane 5.35%, packer 6.54%, top 3.66% (release 2.0 by this rule: 5.29, 4.47, 2.99) | signoff_9 |
+| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 311.40 mW, lane 49.12 mW, packer 42.97 mW (**goals missed**, open) | signoff_9 |
+| static IR drop | 0.75% a partition, 2.25% top | lane 0.38%, packer 0.40%, top 1.16% | signoff_9 |
 | outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.0% (miss, kept at release 2.0's width) | `make check-floorplan` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 99.5%, top 99.6% | signoff_8, lane and top with the extended `lanes` case |
-| trunk, mean arrival, taps | release 2.1's clock work, deferred | open as listed in `scripts/targets.pending` | signoff_8 |
-| CI time | 30 minutes | 1,153 s for the last landing before release 2.1 | CI |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 99.5%, top 99.6% | signoff_9 |
+| trunk, mean arrival, taps | release 2.1's clock work, deferred | trunk and SS mean arrival (563.4 ps) met; FF mean arrival 366.2 ps and the taps open as listed in `scripts/targets.pending` | signoff_9 |
+| CI time | 30 minutes | 1,327 s for the landing of `6b6c572` | CI |
 
 ## Building and signing off
 
@@ -82,29 +82,39 @@ Closed in release 2.1:
   `check_targets.py hold-share`, the ECO's pads included;
 - coverage in CI's function checks at every level; the extra benches for coverage and mutants
   (`quads_lanes` at the top, a lane replay of recorded traces), held current in CI;
+- the lane's input hold at FF: the flow's sessions with both corners loaded now move the port
+  budgets by the gap between their shared reference register and the registers at each corner's
+  mean (`constraints/pbc_reference_gaps.tcl`), and read the wires before the SDC, so the ECO
+  sees what sign-off sees; the lane's hold at FF is +4.0 ps;
+- the released bench's `lanes` run reads an extended case (`tests/extended`, with its
+  generator) that catches the lane's edge valid gate mutant;
+- one `make signoff` from a clean clone of the final flow commit, every project check passing;
 - the documents' corrections on tiler stream cycles, rates of sequential and short blocks,
   ignored configuration bits, a late reset fall and a pending row's figure.
 
 Open:
-- the lane's hold at FF: 34 `tri_data` inputs up to 2.3 ps short at sign-off. Their port gate
-  clocks them late, and the flow's ECO neither sees the miss (its two-corner session reads the
-  fast corner's hold about 10 ps high) nor pads them within its setup margin;
-- workload power over the goals of release 2.0's estimate: lane 49.02 mW against 48.6, strip
-  310.43 mW against 308.1 (`signoff/pending`), from the repair's logic and a larger clock tree;
+- workload power over the goals of release 2.0's estimate: lane 49.12 mW against 48.6, strip
+  311.40 mW against 308.1 (`signoff/pending`), from the repair's logic and a larger clock tree,
+  so the lane and the top are `SIGNOFF OPEN`; the specification's 400 mW is met;
+- `make signoff-release` on the same build gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF
+  FAIL` at `pbc_lane` and `pbc` on the power goals alone (and at the top on the lane's verdict),
+  since a release allows nothing open; the lane's released bench catches 26 of its 30 mutants,
+  at the bar;
 - the lane's rows at 68.0% against the 63% that sized the fixed outline;
-- no `make signoff` from a clean checkout of the final commit and no `make signoff-release`; at a
-  release the lane's mutants count the released bench alone, 26 of 30 against the bar of 26;
 - lane branch coverage 99.5% (99.7% in release 2.0), and mutants below release 2.0's in places
   (lane 26 of 30 against 27, top control 18 of 20 against 19). The verification reference gives
   the reason for every survivor and every missed branch: each is unreachable from the ports or
   changes only the timing of writes, which the bench does not judge;
-- release 2.1's clock work (published arrival, trunk, taps, spine) is deferred, and its misses
-  stand in `scripts/targets.pending` as release 2.0 measured them; the spine flow stays in the
-  tree as `TOP_CLOCK_TREE = spine`, not the default;
-- the clock trees in flat timing: the latest sink at 667.8 ps against the specification's 650
-  (643.5 ps on the first layout of the same build: the top's builder tree moved by about 24 ps),
-  lanes 1 and 3 at 260.3 and 260.1 ps against the published 245 within 15, and the packer's
-  spread at 47.9 ps against 40; `make check-targets` fails on the first two;
+- release 2.1's clock work (published arrival, trunk, taps, spine) is deferred. The top's tree
+  came out a level shallower in this build than in that of `56861c1` (latest sink 583.4 against
+  667.8 ps), so its trunk, SS mean arrival and latest sink now meet their figures; the FF mean
+  arrival (366.2 ps against 350 within 15) and the taps stay listed in `scripts/targets.pending`,
+  and the spine flow stays in the tree as `TOP_CLOCK_TREE = spine`, not the default;
+- every lane's tree at 260.3 to 260.7 ps from its pin against the published 245 within 15
+  (listed), and the packer's spread at 46.9 ps against 40;
+- the packer's hold cells at 6.54% of its cell area, up from 5.12%, since its route stage's
+  repair now reads the ports with the gaps and its own ECO input margin (8 ps) was set before
+  them;
 - the plan's misses of earlier releases: the trunk's stability, the top's derated global-route
   capacity and the packer's port offset.
 
