@@ -868,25 +868,31 @@ Coverage
 --------
 
 The twelve runs reach every line and branch of the RTL except three branches, one of them also a
-line, that no input can reach. The lane's branches stand at 377 of 379 (99.5%), and the top's at
-784 of 787 (99.6%) with 2,031 of 2,032 lines. Each miss is left counted:
+line, that no input can reach. The two in the lane's output stage are left out of the count by
+exclusions in the sign-off configurations of the lane and the top, with the reasons below. An
+exclusion takes every point of its line, so the covered arms on those two lines are left out
+too (five points in all). The lane then stands at 100% of its lines and branches, and the top at
+2,031 of 2,032 lines and 99.9% of its branches. Counted in full, the lane's branches are 377 of
+379 (99.5%).
 
 ==============================================  =================================================
 branch                                          reason it is not reached
 ==============================================  =================================================
 ``pbc_lane_output``, the pack's age at a held   a join is held only while the packed bits are
 join taken from the pack                        not due, and bits that hold a first code are due
-(``pack_firsts != 0``)                          from an age of 2. A held join of an arriving
+(``pack_firsts != 0``), excluded                from an age of 2. A held join of an arriving
                                                 record leaves the age at 1, and the lane issues
                                                 at most one record every two cycles, so the next
                                                 record finds the pack due. A stored record has
                                                 an age of at least 1 and leaves the pack's age
                                                 at 2.
 ``pbc_lane_output``, the pack data's clock      the clock gate opens only in reset or for a held
-with no load (the ``else`` of ``hold_join``)    join, a sent pack or a sent join, and each of
-                                                them takes an earlier branch
+with no load (the ``else`` of ``hold_join``),   join, a sent pack or a sent join, and each of
+excluded                                        them takes an earlier branch. It opens without a
+                                                load only in scan shift, and the bench holds
+                                                ``scan_en`` at 0.
 ``pbc_distributor``, the ``default`` of the     a configuration slot is written only when its
-configuration field                             field is accepted, and every accepted field has
+configuration field, counted                    field is accepted, and every accepted field has
                                                 its own item
 ==============================================  =================================================
 

@@ -66,3 +66,16 @@ max = 48.6
 top = "pbc_tb_lane_replay"
 files = ["tb/pbc_tb_lane_replay.sv"]
 plusargs = ["+trace=tests/rate/quads_lanes_lane0.trace", "+trace=tests/rate/mixed_gaps_lane4.trace", "+trace=tests/rate/workload_lane0.trace"]
+
+# records reach stage 5 two cycles apart at the least, so the cycle after a hold of code in
+# the pack never brings a second record to hold while the first's bits are young
+[[coverage.exclude]]
+module = "pbc_lane_output"
+text = ["pack_age <= (pack_firsts != 2'd0) ? pack_age + 2'd1 : head_age + 2'd1;"]
+reason = "a second hold in the cycle after the first needs records at stage 5 in two cycles in a row, and issue spaces them by two"
+
+# the pack register's gate opens only for a load, except in scan shift
+[[coverage.exclude]]
+module = "pbc_lane_output"
+text = ["end else if (hold_join) begin"]
+reason = "the pack register is clocked without a load only while scan_en is high, which the functional bench never drives"
