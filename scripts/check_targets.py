@@ -3,7 +3,7 @@
 
 Usage:
   check_targets.py CHECK [--pending FILE] [--arrival FILE] INPUT...
-  check_targets.py clock REPORT...        flat arrival, insertion, skew, trunk and taps (flow/flat_timing.tcl reports)
+  check_targets.py clock REPORT...        flat arrival, insertion, skew, partition spread, trunk and taps (flow/flat_timing.tcl reports)
   check_targets.py flat REPORT...         flat setup and hold, and every boundary hop's hold
   check_targets.py hold-share SUMMARY...  hold cells as a share of cell area (final summaries)
   check_targets.py slvt NETLIST...        SLVT cells as a share of standard cells
@@ -30,6 +30,8 @@ LATEST_SINK_PLAN_PS = {"SS": 630.0}
 # partition insertion published for SS, held within the tolerance in the strip
 PUBLISHED_INSERTION_PS = {"SS": 245.0}
 INSERTION_TOLERANCE_PS = 15.0
+# spread of the sinks inside each partition, at every corner
+PARTITION_SPREAD_PS = 40.0
 # the strip's mean arrival, held to its published figure at every corner, and the
 # trunk to the published figure less the partition's, at SS
 ARRIVAL_TOLERANCE_PS = 15.0
@@ -166,6 +168,11 @@ def check_clock(checker, paths, arrival_path=ARRIVAL_FILE):
                 checker.item(abs(float(pin) - far[0]) <= TAP_TOLERANCE_PS,
                              f"{label} tap of {inst}: {pin} ps against the far tap's {far[0]:.1f} "
                              f"(within {TAP_TOLERANCE_PS:.0f})")
+        for level in partitions:
+            match = levels[level]
+            checker.item(float(match.group(6)) <= PARTITION_SPREAD_PS,
+                         f"{label} spread of {level}: {match.group(6)} ps over {match.group(2)} sinks "
+                         f"(at most {PARTITION_SPREAD_PS:.0f})")
         for level, match in sorted(levels.items()):
             print(f"  {label} {level}: mean {match.group(4)} ps, spread {match.group(6)} ps")
 

@@ -17,7 +17,7 @@ hold into u_a: 4.0 ps x/Q -> u_a/y/D
 hold out of u_a: 2.0 ps u_a/q/Q -> z/D
 hold u_a to u_b: none
 insertion top                  pins    100 min  500.0 mean  520.0 max  540.0 spread   40.0 ps
-insertion u_a                  pins    200 min  510.0 mean  530.0 max  560.0 spread   50.0 ps
+insertion u_a                  pins    200 min  520.0 mean  530.0 max  560.0 spread   40.0 ps
 insertion all                  pins    300 min  500.0 mean  525.0 max  560.0 spread   60.0 ps
 insertion u_packer             pins     50 min  505.0 mean  515.0 max  530.0 spread   25.0 ps
 trunk u_a                  pin  290.0 ps partition mean  240.0 ps
@@ -57,6 +57,8 @@ def test_good_flat_report_passes(tmp_path):
     ("partition mean  240.0 ps", "partition mean  195.0 ps"),
     ("partition mean  240.0 ps", "partition mean  261.0 ps"),
     ("mode func corner SS", "mode func"),
+    ("min  520.0 mean  530.0 max  560.0 spread   40.0", "min  519.9 mean  530.0 max  560.0 spread   40.1"),
+    ("max  530.0 spread   25.0 ps", "max  530.0 spread   41.0 ps"),
 ])
 def test_clock_fails(tmp_path, old, new):
     assert run(tmp_path, "clock", [FLAT.replace(old, new)]) == 1
