@@ -783,7 +783,10 @@ set to 2 instead of 0 after a full joined beat  rule and its age at a held join.
 (bit 1 of the constant, lane 3 at the top)      sends the rest of a full beat earlier as a short
                                                 code beat, which changes the timing of the
                                                 lane's code beats but no bit of a block's code
-                                                stream, so no written word
+                                                stream, so no written word. Made by hand in all
+                                                five lanes, it left every run passing with the
+                                                same cycle counts (``reset_mid`` one cycle
+                                                shorter) and the workload's lane rate at 500.5.
 ==============================================  =================================================
 
 Two survivors of the top's last sign-off cannot change a written word under any input that the
@@ -801,7 +804,9 @@ whenever the write pointer is 0 (``push``       six rows queued. A code credit g
 stuck at 1 in its clock gate enable)            while the queue is empty, and the 16 beats that
                                                 can follow complete at most five blocks, so the
                                                 queue never holds more than five rows. No run
-                                                has held more than two.
+                                                has held more than two, nor have nine scratch
+                                                cases of 600 blocks of one or two triangles
+                                                under plenty, scarce and bursty L2 credits.
 ==============================================  =================================================
 
 Three more were caught by new traffic:

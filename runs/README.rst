@@ -80,3 +80,6 @@ Records
   input hold at FF missed.
 - ``signoff_9.rst``: the port budgets of the flow's two-corner sessions judged as sign-off
   judges them, from a clean clone, with rows lane-rel21b, packer-rel21b and top-rel21b.
+- ``signoff_10.rst``: the lane output stage's unreachable branches excluded from coverage, the
+  partitions' clock spread judged by the target check, and the lane's power rise split by part,
+  from a clean clone, with rows lane-rel21c, packer-rel21c and top-rel21c.

@@ -35,3 +35,6 @@ top-rel21,pbc,final,56861c1,45.9,0.0,10.6,n/a,0,n/a,n/a,77617,5.8
 lane-rel21b,pbc_lane,final,a84b26e,7.2,0.0,4.0,n/a,0,4760,68,31677,4.5
 packer-rel21b,pbc_packer,final,a84b26e,8.8,0.0,6.1,n/a,0,8590,63,51140,19.1
 top-rel21b,pbc,final,a84b26e,36.3,0.0,8.8,n/a,0,n/a,n/a,78471,5.5
+lane-rel21c,pbc_lane,final,2202333,7.2,0.0,4.0,n/a,0,4760,68,31677,4.5
+packer-rel21c,pbc_packer,final,2202333,8.8,0.0,6.1,n/a,0,8590,63,51140,19.1
+top-rel21c,pbc,final,2202333,36.3,0.0,8.8,n/a,0,n/a,n/a,78471,5.5

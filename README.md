@@ -8,7 +8,7 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 (`pbc`, with the distributor, reset, L2 port and corridor), five copies of the lane partition
 (`pbc_lane`) and one packer partition (`pbc_packer`), with 46 SRAM macros.
 
-![The routed strip of release 2.1's build of a84b26e: distributor region, five lanes and the packer above the corridor](runs/signoff_9_pbc.png)
+![The routed strip of release 2.1's build of 2202333: distributor region, five lanes and the packer above the corridor](runs/signoff_10_pbc.png)
 
 The strip is 701.6 by 139.2 um. From the west it holds the distributor region, five lanes and
 the packer, above an 18 um corridor that carries every east-west bus.
@@ -17,18 +17,19 @@ the packer, above an 18 um corridor that carries every east-west bus.
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 2.1 | `a84b26e` (layout of `6574f80`, hand-off views `a5bc1ff`) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI; port budgets of two-corner sessions | `runs/signoff_8.rst`, `runs/signoff_9.rst` |
+| 2.1 | `2202333` (layout of `6574f80`, hand-off views `a5bc1ff`) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI; port budgets of two-corner sessions | `runs/signoff_8.rst`, `runs/signoff_9.rst`, `runs/signoff_10.rst` |
 | 2.0 | `2a79c3b` | workload power: macro clock gates, qualified reads, register gates | `runs/signoff_7.rst` |
 | 1.1 | `e1940cb` | the reset port stage | `runs/signoff_6.rst`, `runs/eco_1.rst` |
 | 1.0 | `d21cf98` | first release | `runs/signoff_4.rst` |
 
-Release 2.1 is not signed off. `make signoff` from a clean clone of `a84b26e` passed every
+Release 2.1 is not signed off. `make signoff` from a clean clone of `2202333` passed every
 project check and gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF OPEN` at `pbc_lane` and
 `pbc`. The only open items are the lane's and the strip's workload power goals, listed in
-`signoff/pending`, and at the top the lane's open verdict. The layout is byte for byte that of
-the clone of `6574f80` built just before it. Figures below come from that build (run record
-`runs/signoff_9.rst`) unless a row names another. Releases 1.0 to 2.0 rebuild from their own
-commits with `make signoff`.
+`signoff/pending`, and at the top the lane's open verdict. Every level's layout is the same file
+as in the builds of `a84b26e` and `6574f80`. Figures below come from the build of `2202333`
+(run record `runs/signoff_10.rst`, which repeats `runs/signoff_9.rst` in every figure but
+coverage) unless a row names another. Releases 1.0 to 2.0 rebuild from their own commits with
+`make signoff`.
 
 ## Targets and results
 
@@ -36,16 +37,16 @@ commits with `make signoff`.
 |---|---|---|---|
 | lane rate, separate quads | about 0.47 triangles a cycle | 0.457 (0.334 in release 2.0); two literals a triangle 0.448, three 0.322 | `make rate-sim` |
 | strip and lane throughput | 2,000 and 500 per 1000 cycles | 2,000.0 and 500.5 | bench `workload` |
-| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +7.2 ps setup, +4.0 ps hold at FF; packer +8.8, +6.1 ps; top +36.3, +8.8 ps | signoff_9 |
-| flat setup and hold, both modes | no violation | +28.3 ps setup at SS, +6.3 ps hold at FF; boundary hops at least 21.8 ps at FF | signoff_9 |
-| partition insertion | 245 ps within 15, spread at most 40 | lanes 260.3 to 260.7 ps (**all five over 260**, spread 33.2), packer 247.2 ps (**spread 46.9, miss**) | signoff_9 |
-| insertion and skew, flat | at most 650 ps; 120 ps | latest sink 583.4 ps, skew 49.6 ps at SS | signoff_9 |
-| hold cells, every inserted one | under 7% of cell area | lane 5.35%, packer 6.54%, top 3.66% (release 2.0 by this rule: 5.29, 4.47, 2.99) | signoff_9 |
-| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 311.40 mW, lane 49.12 mW, packer 42.97 mW (**goals missed**, open) | signoff_9 |
-| static IR drop | 0.75% a partition, 2.25% top | lane 0.38%, packer 0.40%, top 1.16% | signoff_9 |
+| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +7.2 ps setup, +4.0 ps hold at FF; packer +8.8, +6.1 ps; top +36.3, +8.8 ps | signoff_10 |
+| flat setup and hold, both modes | no violation | +28.3 ps setup at SS, +6.3 ps hold at FF; boundary hops at least 21.8 ps at FF | signoff_10 |
+| partition insertion | 245 ps within 15, spread at most 40 | lanes 260.3 to 260.7 ps (**all five over 260**, spread 33.2), packer 247.2 ps (**spread 46.9 at SS, miss**, listed) | signoff_10 |
+| insertion and skew, flat | at most 650 ps; 120 ps | latest sink 583.4 ps, skew 49.6 ps at SS | signoff_10 |
+| hold cells, every inserted one | under 7% of cell area | lane 5.35%, packer 6.54%, top 3.66% (release 2.0 by this rule: 5.29, 4.47, 2.99) | signoff_10 |
+| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 311.40 mW, lane 49.12 mW, packer 42.97 mW (**goals missed**, open) | signoff_10 |
+| static IR drop | 0.75% a partition, 2.25% top | lane 0.38%, packer 0.40%, top 1.16% | signoff_10 |
 | outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.0% (miss, kept at release 2.0's width) | `make check-floorplan` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 99.5%, top 99.6% | signoff_9 |
-| trunk, mean arrival, taps | release 2.1's clock work, deferred | trunk and SS mean arrival (563.4 ps) met; FF mean arrival 366.2 ps and the taps open as listed in `scripts/targets.pending` | signoff_9 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 100% and top 99.9% with two unreachable lane branches excluded (lane 99.5% counted in full) | signoff_10 |
+| trunk, mean arrival, taps | release 2.1's clock work, deferred | trunk and SS mean arrival (563.4 ps) met; FF mean arrival 366.2 ps and the taps open as listed in `scripts/targets.pending` | signoff_10 |
 | CI time | 30 minutes | 1,327 s for the landing of `6b6c572` | CI |
 
 ## Building and signing off
@@ -89,29 +90,37 @@ Closed in release 2.1:
 - the released bench's `lanes` run reads an extended case (`tests/extended`, with its
   generator) that catches the lane's edge valid gate mutant;
 - one `make signoff` from a clean clone of the final flow commit, every project check passing;
+- the lane output stage's two unreachable branches excluded from coverage with their reasons,
+  so the lane's lines and branches are covered in full;
+- each partition's clock spread in the strip judged by `check_targets.py clock` at every
+  corner;
 - the documents' corrections on tiler stream cycles, rates of sequential and short blocks,
   ignored configuration bits, a late reset fall and a pending row's figure.
 
 Open:
 - workload power over the goals of release 2.0's estimate: lane 49.12 mW against 48.6, strip
-  311.40 mW against 308.1 (`signoff/pending`), from the repair's logic and a larger clock tree,
-  so the lane and the top are `SIGNOFF OPEN`; the specification's 400 mW is met;
+  311.40 mW against 308.1 (`signoff/pending`), so the lane and the top are `SIGNOFF OPEN`; the
+  specification's 400 mW is met. Of the lane's 0.78 mW rise in its cells, about 0.6 mW is the
+  pack's shifters and registers and the rest a larger clock tree and repair (run record
+  `runs/signoff_10.rst`). No power change was made after that analysis;
 - `make signoff-release` on the same build gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF
   FAIL` at `pbc_lane` and `pbc` on the power goals alone (and at the top on the lane's verdict),
   since a release allows nothing open; the lane's released bench catches 26 of its 30 mutants,
   at the bar;
 - the lane's rows at 68.0% against the 63% that sized the fixed outline;
-- lane branch coverage 99.5% (99.7% in release 2.0), and mutants below release 2.0's in places
-  (lane 26 of 30 against 27, top control 18 of 20 against 19). The verification reference gives
-  the reason for every survivor and every missed branch: each is unreachable from the ports or
-  changes only the timing of writes, which the bench does not judge;
+- mutants below release 2.0's in places (lane 26 of 30 against 27, top control 18 of 20
+  against 19). Traffic aimed at the lane's tag compare survivor and the top's two control
+  survivors caught none of them. The verification reference gives the reason for every
+  survivor: each is unreachable from the ports or changes only the timing of writes, which the
+  bench does not judge;
 - release 2.1's clock work (published arrival, trunk, taps, spine) is deferred. The top's tree
   came out a level shallower in this build than in that of `56861c1` (latest sink 583.4 against
   667.8 ps), so its trunk, SS mean arrival and latest sink now meet their figures; the FF mean
   arrival (366.2 ps against 350 within 15) and the taps stay listed in `scripts/targets.pending`,
   and the spine flow stays in the tree as `TOP_CLOCK_TREE = spine`, not the default;
-- every lane's tree at 260.3 to 260.7 ps from its pin against the published 245 within 15
-  (listed), and the packer's spread at 46.9 ps against 40;
+- every lane's tree at 260.3 to 260.7 ps from its pin against the published 245 within 15, and
+  the packer's spread at 46.9 ps at SS against 40, where two staging macros are clocked ahead of
+  its flip-flops (both listed in `scripts/targets.pending`);
 - the packer's hold cells at 6.54% of its cell area, up from 5.12%, since its route stage's
   repair now reads the ports with the gaps and its own ECO input margin (8 ps) was set before
   them;
