@@ -47,7 +47,7 @@ coverage) unless a row names another. Releases 1.0 to 2.0 rebuild from their own
 | outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.0% (miss, kept at release 2.0's width) | `make check-floorplan` |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 100% and top 99.9% with two unreachable lane branches excluded (lane 99.5% counted in full) | signoff_10 |
 | trunk, mean arrival, taps | release 2.1's clock work, deferred | trunk and SS mean arrival (563.4 ps) met; FF mean arrival 366.2 ps and the taps open as listed in `scripts/targets.pending` | signoff_10 |
-| CI time | 30 minutes | 1,327 s for the landing of `6b6c572` | CI |
+| CI time | 30 minutes | 1,072 s for the landing of `2eabc43`; 1,405 s in a rehearsal of `20700cf` from a clean clone | CI |
 
 ## Building and signing off
 
