@@ -83,3 +83,5 @@ Records
 - ``signoff_10.rst``: the lane output stage's unreachable branches excluded from coverage, the
   partitions' clock spread judged by the target check, and the lane's power rise split by part,
   from a clean clone, with rows lane-rel21c, packer-rel21c and top-rel21c.
+- ``power_trials_1.rst``: three lane layouts with held shifter inputs or larger clock tree
+  clusters, measured for workload power against the lane's goal; none is in the tree.

@@ -102,7 +102,9 @@ Open:
   311.40 mW against 308.1 (`signoff/pending`), so the lane and the top are `SIGNOFF OPEN`; the
   specification's 400 mW is met. Of the lane's 0.78 mW rise in its cells, about 0.6 mW is the
   pack's shifters and registers and the rest a larger clock tree and repair (run record
-  `runs/signoff_10.rst`). No power change was made after that analysis;
+  `runs/signoff_10.rst`). Lane trials with the shifters' inputs held at zero or larger clock
+  tree clusters came to 48.79 to 49.05 mW, none at the goal (`runs/power_trials_1.rst`), and
+  none is in the tree;
 - `make signoff-release` on the same build gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF
   FAIL` at `pbc_lane` and `pbc` on the power goals alone (and at the top on the lane's verdict),
   since a release allows nothing open; the lane's released bench catches 26 of its 30 mutants,
