@@ -495,10 +495,14 @@ The checks cover these registers, all of which hold their value unless loaded:
 ======  =======================  ==============================  ===============================  ======
 level   module                   registers                       load conditions                  checks
 ======  =======================  ==============================  ===============================  ======
-lane    ``pbc_lane_vertex``      ``valid``, ``ptr``              reset, resolved triangle          10
-                                 (``u_state_gate``)              (``s4_tri``), block start flush
-lane    ``pbc_lane_edge``        ``valid`` (``u_valid_gate``)    reset, resolved triangle, block   5
-                                                                 start
+lane    ``pbc_lane_vertex``      ``g_state[g].group_valid``,     reset, resolved triangle          160
+                                 ``g_state[g].group_ptr``, 16    (``s4_tri``) with a new vertex
+                                 groups of 8 sets, each behind   in the group, block start flush
+                                 its ``u_gate``
+lane    ``pbc_lane_edge``        ``g_valid_bank[b].g_valid[g]``  reset, resolved triangle with an  40
+                                 ``.group_valid``, 8 groups of   edge written into the group,
+                                 16 sets, each behind its        block start
+                                 ``u_gate``
 lane    ``pbc_lane_output``      ``g_context[c].held``, the      start record issued for context   10
                                  start record with the region    ``c``
                                  size
@@ -519,7 +523,7 @@ packer  ``pbc_packer_context``   ``g_ctx[c]`` end fields:        end beat of con
                                  ``end_flags``
 ======  =======================  ==============================  ===============================  ======
 
-That is 30 checks in the five lanes, 190 in the packer's five lanes and 220 in all. No counter
+That is 215 checks in the five lanes, 190 in the packer's five lanes and 405 in all. No counter
 is behind a register gate. Queue pointers and counts, the credit counters, the packer's stream
 positions (``ctx_bits``, ``ctx_list``), its live word counts and ``free_count``, and the
 configuration registers of the distributor and the lane (``region_size``, the hash seeds) all
@@ -531,9 +535,8 @@ level   registers behind a register gate and not checked
 ======  ====================================================================================
 lane    pipeline stages 1 to 4 (``u_s1_gate`` to ``u_s4_gate``), input queue entries
         (``pbc_lane_intake``), code beat queue entries (``pbc_lane_output``), the last
-        vertex writes (``g_recent``), and the vertex table's ``top`` bits, which load from
-        the last triangle at every open edge, reset included, and are read only under their
-        valid bit
+        vertex writes (``g_recent``), and the vertex table's ``g_state[g].group_top`` bits,
+        which have no reset and are read only under their valid bit
 packer  partial rows and the staging write row (``pbc_packer_bits``), the operation register
         (``u_op_gate``), the reader's rows, ``region_base``, ``low_sum`` and ``word_addr``,
         the header queue entries, and the write port's ``wr_addr`` and ``wr_data``
@@ -544,7 +547,7 @@ top     tiler input queue entries, the distributor's slot bodies, the L2 port's 
 ``make register-gate-sim`` runs every case in ``tests/cases`` on the top's RTL with the file
 bound, and fails when any of the following holds for a case:
 
-- the log is missing or holds other than 220 ``register gate check`` lines
+- the log is missing or holds other than 405 ``register gate check`` lines
 - a check judged no edge
 - the log holds a ``REGISTER GATE FAIL`` line
 - the simulator exits with an error, or the log holds ``BENCH FAIL`` or lacks ``BENCH PASS``
@@ -554,20 +557,19 @@ every case passes. Trackers 13 to 15 of the packer's lanes are taken in no case,
 base checks judge held edges only.
 
 ``make register-gate-sim-bad`` runs ``scripts/register_gate_bad.py``, which copies ``rtl`` into
-``build/register_gate_bad`` with the reset term taken out of the vertex table's state gate
-(``.enable(s4_tri)``), runs ``make register-gate-sim`` on the copy, and passes only when that
-fails and every case has a ``REGISTER GATE FAIL`` line on ``u_vertex.valid``. On the copy every
-case fails on ``valid`` and ``ptr`` in all five lanes, while the bench itself passes every case.
-At the first reset edge the enable is still unknown:
+``build/register_gate_bad`` with the reset term taken out of the vertex table's state group
+gates (``.enable(s4_tri && (flush || hit))``), runs ``make register-gate-sim`` on the copy, and
+passes only when that fails and every case has a ``REGISTER GATE FAIL`` line on a
+``u_vertex.g_state[g].group_valid``. On the copy every case fails on the 160 group checks of the
+five lanes' vertex state, while the bench itself passes every case. At the first reset edge the
+enables are still unknown:
 
 .. code-block:: text
 
-   REGISTER GATE FAIL: dut.g_lane[0].u_lane.u_vertex.valid loads at edge 4 with its gate
-   unknown: xxxx...xxxx before the edge, 0000...0000 by its load conditions
+   REGISTER GATE FAIL: dut.g_lane[0].u_lane.u_vertex.g_state[0].group_valid loads at edge 4
+   with its gate unknown: xxxx before the edge, 0000 by its load conditions
 
-In ``reset_mid`` the gate is also shut through the reset in mid-run, and from edge 489 on lane
-0 keeps valid bits set where the reset clears them (78 faults on ``valid`` in that lane). The bench holds ``scan_en``
-low, so the gates are never seen open in shift here.
+The bench holds ``scan_en`` low, so the gates are never seen open in shift here.
 
 
 Throughput

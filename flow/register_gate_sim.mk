@@ -4,8 +4,9 @@ REGISTER_GATE_SIM_RTL ?= $(RTL_pbc)
 REGISTER_GATE_SIM_CHECKS ?= tb/pbc_tb_register_gates.sv
 REGISTER_GATE_SIM_CASES ?= $(sort $(basename $(notdir $(wildcard tests/cases/*.stim))))
 
-# five lanes of 6 registers and five packer lanes of 38
-REGISTER_GATE_SIM_REGISTERS := 220
+# five lanes of 43 registers (vertex state in 16 groups of valid bits and pointers, edge valid
+# bits in 8 groups, two start contexts and the pack) and five packer lanes of 38
+REGISTER_GATE_SIM_REGISTERS := 405
 
 REGISTER_GATE_SIM_SOURCES = $(REGISTER_GATE_SIM_RTL) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
   $(GATE_SIM_BENCH) $(REGISTER_GATE_SIM_CHECKS)
@@ -51,7 +52,7 @@ register-gate-sim:
 # that gate's registers
 REGISTER_GATE_BAD_DIR := $(BUILD)/register_gate_bad
 REGISTER_GATE_BAD_SCRIPT := scripts/register_gate_bad.py
-REGISTER_GATE_BAD_REGISTER := u_lane.u_vertex.valid
+REGISTER_GATE_BAD_REGISTER := u_lane.u_vertex.g_state.[0-9]*..group_valid
 
 .PHONY: register-gate-sim-bad
 register-gate-sim-bad:

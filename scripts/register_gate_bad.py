@@ -2,15 +2,15 @@
 """Bad input for the register gate checks.
 
     register_gate_bad.py DIR    copy rtl/ to DIR/rtl, take the reset term out of the vertex
-                                table state gate's enable, and print the copy's files
+                                table state groups' gate enable, and print the copy's files
 """
 import os
 import shutil
 import sys
 
 PATH = "rtl/lane/pbc_lane_vertex.sv"
-BEFORE = "u_state_gate (\n    .clk(clk),\n    .enable(s4_tri || !rst_n),"
-AFTER = "u_state_gate (\n    .clk(clk),\n    .enable(s4_tri),"
+BEFORE = "u_gate (\n      .clk(clk),\n      .enable(!rst_n || (s4_tri && (flush || hit))),"
+AFTER = "u_gate (\n      .clk(clk),\n      .enable(s4_tri && (flush || hit)),"
 
 FOLDERS = ("common", "lane", "packer", "top")
 
@@ -34,7 +34,7 @@ def main():
     with open(target) as source:
         text = source.read()
     if text.count(BEFORE) != 1:
-        sys.exit(f"register-gate-sim-bad: FAIL, {PATH} holds the state gate's enable "
+        sys.exit(f"register-gate-sim-bad: FAIL, {PATH} holds the state groups' gate enable "
                  f"{text.count(BEFORE)} times, not once")
     with open(target, "w") as source:
         source.write(text.replace(BEFORE, AFTER))

@@ -110,11 +110,14 @@ module pbc_tb_register_gate_check #(
 endmodule
 
 // vertex table set state: valid bits and replacement pointers
-module pbc_tb_vertex_state_check (
+module pbc_tb_vertex_state_check #(
+  parameter int GROUPS = 16,
+  localparam int GROUP_SETS = 128 / GROUPS
+) (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  scan_en,
-  input logic                  enable,
+  input logic [GROUPS-1:0]     enable,
   input logic                  s4_tri,
   input logic                  flush,
   input logic [2:0]            last_new,
@@ -160,32 +163,40 @@ module pbc_tb_vertex_state_check (
     end
   end
 
-  pbc_tb_register_gate_check #(.REGISTER("valid"), .WIDTH(256), .LEVELS(2)) u_valid (
-    .clk(clk),
-    .reset_n(rst_n),
-    .enable(enable),
-    .scan_en(scan_en),
-    .value(valid),
-    .next(next_valid)
-  );
+  // each group of sets behind its own gate
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    pbc_tb_register_gate_check #(.REGISTER("group_valid"), .ARRAY("g_state"), .INDEX(g), .WIDTH(2 * GROUP_SETS),
+                                 .LEVELS(3)) u_valid (
+      .clk(clk),
+      .reset_n(rst_n),
+      .enable(enable[g]),
+      .scan_en(scan_en),
+      .value(valid[g * GROUP_SETS +: GROUP_SETS]),
+      .next(next_valid[g * GROUP_SETS +: GROUP_SETS])
+    );
 
-  pbc_tb_register_gate_check #(.REGISTER("ptr"), .WIDTH(128), .LEVELS(2)) u_ptr (
-    .clk(clk),
-    .reset_n(rst_n),
-    .enable(enable),
-    .scan_en(scan_en),
-    .value(ptr),
-    .next(next_ptr)
-  );
+    pbc_tb_register_gate_check #(.REGISTER("group_ptr"), .ARRAY("g_state"), .INDEX(g), .WIDTH(GROUP_SETS),
+                                 .LEVELS(3)) u_ptr (
+      .clk(clk),
+      .reset_n(rst_n),
+      .enable(enable[g]),
+      .scan_en(scan_en),
+      .value(ptr[g * GROUP_SETS +: GROUP_SETS]),
+      .next(next_ptr[g * GROUP_SETS +: GROUP_SETS])
+    );
+  end
 
 endmodule
 
 // edge table valid bits
-module pbc_tb_edge_valid_check (
+module pbc_tb_edge_valid_check #(
+  parameter int BANK_GROUPS = 4,
+  localparam int GROUP_SETS = 64 / BANK_GROUPS
+) (
   input logic             clk,
   input logic             rst_n,
   input logic             scan_en,
-  input logic             enable,
+  input logic [1:0][BANK_GROUPS-1:0] enable,
   input logic             s4_tri,
   input logic             last_start,
   input logic [2:0]       last_written,
@@ -215,14 +226,20 @@ module pbc_tb_edge_valid_check (
     end
   end
 
-  pbc_tb_register_gate_check #(.REGISTER("valid"), .WIDTH(128), .LEVELS(2)) u_valid (
-    .clk(clk),
-    .reset_n(rst_n),
-    .enable(enable),
-    .scan_en(scan_en),
-    .value(valid),
-    .next(next_valid)
-  );
+  // each group of sets of a bank behind its own gate
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
+      pbc_tb_register_gate_check #(.REGISTER("group_valid"), .ARRAY(b == 0 ? "g_valid_bank[0].g_valid" : "g_valid_bank[1].g_valid"),
+                                   .INDEX(g), .WIDTH(GROUP_SETS), .LEVELS(4)) u_valid (
+        .clk(clk),
+        .reset_n(rst_n),
+        .enable(enable[b][g]),
+        .scan_en(scan_en),
+        .value(valid[b][g * GROUP_SETS +: GROUP_SETS]),
+        .next(next_valid[b][g * GROUP_SETS +: GROUP_SETS])
+      );
+    end
+  end
 
 endmodule
 
@@ -465,7 +482,12 @@ bind pbc_lane_vertex pbc_tb_vertex_state_check u_register_state (
   .clk(clk),
   .rst_n(rst_n),
   .scan_en(scan_en),
-  .enable(u_state_gate.enable),
+  .enable({g_state[15].u_gate.enable, g_state[14].u_gate.enable, g_state[13].u_gate.enable,
+            g_state[12].u_gate.enable, g_state[11].u_gate.enable, g_state[10].u_gate.enable,
+            g_state[9].u_gate.enable, g_state[8].u_gate.enable, g_state[7].u_gate.enable,
+            g_state[6].u_gate.enable, g_state[5].u_gate.enable, g_state[4].u_gate.enable,
+            g_state[3].u_gate.enable, g_state[2].u_gate.enable, g_state[1].u_gate.enable,
+            g_state[0].u_gate.enable}),
   .s4_tri(s4_tri),
   .flush(flush),
   .last_new(last_new),
@@ -479,7 +501,10 @@ bind pbc_lane_edge pbc_tb_edge_valid_check u_register_valid (
   .clk(clk),
   .rst_n(rst_n),
   .scan_en(scan_en),
-  .enable(u_valid_gate.enable),
+  .enable({g_valid_bank[1].g_valid[3].u_gate.enable, g_valid_bank[1].g_valid[2].u_gate.enable,
+            g_valid_bank[1].g_valid[1].u_gate.enable, g_valid_bank[1].g_valid[0].u_gate.enable,
+            g_valid_bank[0].g_valid[3].u_gate.enable, g_valid_bank[0].g_valid[2].u_gate.enable,
+            g_valid_bank[0].g_valid[1].u_gate.enable, g_valid_bank[0].g_valid[0].u_gate.enable}),
   .s4_tri(s4_tri),
   .last_start(last_start),
   .last_written(last_written),

@@ -155,29 +155,49 @@ module pbc_lane_edge (
     end
   end
 
-  // valid bits
+  // valid bits, in groups of sixteen sets of a bank. A group is clocked only when a resolved
+  // triangle writes an edge into one of its sets or a block start clears the table.
+  localparam int GROUP_SETS = 16;
+  localparam int BANK_GROUPS = 64 / GROUP_SETS;
+
   logic [1:0][63:0] valid;
-  logic             valid_clk;
 
-  pbc_clock_gate u_valid_gate (
-    .clk(clk),
-    .enable(s4_tri || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(valid_clk)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_valid_bank
+    for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_valid
+      logic                  hit;
+      logic                  group_clk;
+      logic [GROUP_SETS-1:0] group_valid;
 
-  always_ff @(posedge valid_clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      if (last_start) begin
-        valid <= '0;
-      end
-      for (int k = 0; k < 3; k++) begin
-        if (last_written[k]) begin
-          valid[last_place[k].bank][last_place[k].set] <= 1'b1;
+      always_comb begin
+        hit = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          hit = hit || (last_written[k] && last_place[k].bank == b && last_place[k].set[5:4] == g);
         end
       end
+
+      pbc_clock_gate u_gate (
+        .clk(clk),
+        .enable(!rst_n || (s4_tri && (last_start || hit))),
+        .scan_en(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          group_valid <= '0;
+        end else begin
+          if (last_start) begin
+            group_valid <= '0;
+          end
+          for (int k = 0; k < 3; k++) begin
+            if (last_written[k] && last_place[k].bank == b && last_place[k].set[5:4] == g) begin
+              group_valid[last_place[k].set[3:0]] <= 1'b1;
+            end
+          end
+        end
+      end
+
+      assign valid[b][g * GROUP_SETS +: GROUP_SETS] = group_valid;
     end
   end
 

@@ -217,55 +217,78 @@ module pbc_lane_vertex (
     end
   end
 
-  // valid, top slot bit and replacement pointer of every set
+  // valid, top slot bit and replacement pointer of every set, in groups of eight sets. A
+  // group is clocked only when a resolved triangle adds a vertex to one of its sets or a block
+  // start clears the table, so that a triangle clocks at most three groups.
+  localparam int GROUPS = 16;
+  localparam int GROUP_SETS = 128 / GROUPS;
+
   logic [127:0][1:0] valid;
   logic [127:0][1:0] top;
   logic [127:0]      ptr;
-  logic              state_clk;
 
-  pbc_clock_gate u_state_gate (
-    .clk(clk),
-    .enable(s4_tri || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(state_clk)
-  );
+  for (genvar g = 0; g < GROUPS; g++) begin : g_state
+    logic                       hit;
+    logic                       group_clk;
+    logic [GROUP_SETS-1:0][1:0] group_valid;
+    logic [GROUP_SETS-1:0][1:0] group_top;
+    logic [GROUP_SETS-1:0]      group_ptr;
 
-  always_ff @(posedge state_clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      ptr <= '0;
-    end else begin
-      for (int s = 0; s < 128; s++) begin
-        logic toggle;
-        toggle = 1'b0;
-        for (int w = 0; w < 2; w++) begin
-          if (flush) begin
-            valid[s][w] <= 1'b0;
+    always_comb begin
+      hit = 1'b0;
+      for (int q = 0; q < 3; q++) begin
+        hit = hit || (last_new[q] && last_set[q][6:3] == g);
+      end
+    end
+
+    pbc_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || (s4_tri && (flush || hit))),
+      .scan_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        group_valid <= '0;
+        group_ptr <= '0;
+      end else begin
+        for (int i = 0; i < GROUP_SETS; i++) begin
+          logic toggle;
+          toggle = 1'b0;
+          for (int w = 0; w < 2; w++) begin
+            if (flush) begin
+              group_valid[i][w] <= 1'b0;
+            end
+            for (int q = 0; q < 3; q++) begin
+              if (last_new[q] && last_set[q] == g * GROUP_SETS + i && last_way[q] == w) begin
+                group_valid[i][w] <= 1'b1;
+              end
+            end
           end
           for (int q = 0; q < 3; q++) begin
-            if (last_new[q] && last_set[q] == s && last_way[q] == w) begin
-              valid[s][w] <= 1'b1;
+            toggle = toggle ^ (last_new[q] && last_set[q] == g * GROUP_SETS + i);
+          end
+          group_ptr[i] <= (group_ptr[i] && !flush) ^ toggle;
+        end
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < GROUP_SETS; i++) begin
+        for (int w = 0; w < 2; w++) begin
+          for (int q = 0; q < 3; q++) begin
+            if (last_new[q] && last_set[q] == g * GROUP_SETS + i && last_way[q] == w) begin
+              group_top[i][w] <= last_slot[q][7];
             end
           end
         end
-        for (int q = 0; q < 3; q++) begin
-          toggle = toggle ^ (last_new[q] && last_set[q] == s);
-        end
-        ptr[s] <= (ptr[s] && !flush) ^ toggle;
       end
     end
-  end
 
-  always_ff @(posedge state_clk) begin
-    for (int s = 0; s < 128; s++) begin
-      for (int w = 0; w < 2; w++) begin
-        for (int q = 0; q < 3; q++) begin
-          if (last_new[q] && last_set[q] == s && last_way[q] == w) begin
-            top[s][w] <= last_slot[q][7];
-          end
-        end
-      end
-    end
+    assign valid[g * GROUP_SETS +: GROUP_SETS] = group_valid;
+    assign top[g * GROUP_SETS +: GROUP_SETS] = group_top;
+    assign ptr[g * GROUP_SETS +: GROUP_SETS] = group_ptr;
   end
 
   // merge the macro words with every write they may lack
