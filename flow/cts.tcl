@@ -272,6 +272,39 @@ proc sink_spread {pins} {
 
 set connected_pins {}
 
+# a chain of delay buffers on a net, beside a macro's gates; returns the net at its end and
+# the chain's buffers and nets
+set ::delay_count 0
+proc macro_delay_chain {net count x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_MACRO_DELAY_CELL)]
+  set insts {}
+  set nets {}
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master macro_delay_$::delay_count]
+    set output [odb::dbNet_create $block macro_delay_net_$::delay_count]
+    incr ::delay_count
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend insts $buffer
+    lappend nets $output
+    set net $output
+  }
+  return [list $net $insts $nets]
+}
+
+proc remove_delay_chain {chain} {
+  foreach buffer [lindex $chain 1] {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net [lindex $chain 2] {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc latest_macro_pin {pins} {
   set latest 0.0
   foreach pin $pins {
@@ -317,31 +350,39 @@ dict for {macro_name gate_clocks} $gates_of {
   lassign [[lindex [dict get $macro_pin_of $macro_name] 0] getAvgXY] found x y
   set candidates [concat [branch_nets [$block findNet $branch] $ungated_names] \
     [branch_nets [nearest_leaf $x $y $leaves] $ungated_names] [nets_near $x $y $ungated $::env(CTS_CLUSTER_DIAMETER)]]
+  # Where every net clocks the macro ahead of the registers, the gates may also hang behind a
+  # chain of up to CTS_MACRO_DELAY_MAX delay buffers on the net, which the same measure judges.
   set best ""
   foreach net [lsort -unique $candidates] {
-    foreach gate_clock $gate_clocks {
-      $gate_clock connect $net
-    }
-    estimate_parasitics -placement
-    set arrival [latest_macro_pin $pins]
-    set spread [sink_spread [concat $flop_pins $connected_pins $pins]]
-    set error [expr {abs($arrival - $flop_mean)}]
-    if {$best eq "" || $spread < $best_spread - 1.0 || ($spread < $best_spread + 1.0 && $error < $best_error)} {
-      set best $net
-      set best_spread $spread
-      set best_error $error
-      set best_arrival $arrival
-    }
-    foreach gate_clock $gate_clocks {
-      $gate_clock disconnect
+    for {set delays 0} {$delays <= $::env(CTS_MACRO_DELAY_MAX)} {incr delays} {
+      set chain [macro_delay_chain $net $delays $x $y]
+      foreach gate_clock $gate_clocks {
+        $gate_clock connect [lindex $chain 0]
+      }
+      estimate_parasitics -placement
+      set arrival [latest_macro_pin $pins]
+      set spread [sink_spread [concat $flop_pins $connected_pins $pins]]
+      set error [expr {abs($arrival - $flop_mean)}]
+      if {$best eq "" || $spread < $best_spread - 1.0 || ($spread < $best_spread + 1.0 && $error < $best_error)} {
+        set best $net
+        set best_delays $delays
+        set best_spread $spread
+        set best_error $error
+        set best_arrival $arrival
+      }
+      foreach gate_clock $gate_clocks {
+        $gate_clock disconnect
+      }
+      remove_delay_chain $chain
     }
   }
+  set chain [macro_delay_chain $best $best_delays $x $y]
   foreach gate_clock $gate_clocks {
-    $gate_clock connect $best
+    $gate_clock connect [lindex $chain 0]
   }
   lappend connected_pins {*}$pins
-  puts [format "macro gates of %s on %s, pins at %.1f ps against %.1f, sinks spread %.1f ps, branch %s of %d capture registers" \
-    $macro_name [$best getName] $best_arrival $flop_mean $best_spread $branch $captures]
+  puts [format "macro gates of %s on %s behind %d delay buffers, pins at %.1f ps against %.1f, sinks spread %.1f ps, branch %s of %d capture registers" \
+    $macro_name [$best getName] $best_delays $best_arrival $flop_mean $best_spread $branch $captures]
 }
 estimate_parasitics -placement
 
