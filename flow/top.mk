@@ -134,7 +134,11 @@ check-floorplan: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.don
 include flow/route_settings.mk
 include flow/cts_settings.mk
 CTS_ROOT_BUFFER_pbc := BUFx24_ASAP7_75t_L
-CTS_BUFFERS_pbc := BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# With BUFx12 in the list the builder took it for trunk stages and large leaves on the
+# placement of the lanes with finer table gates: 960 leaves, slews of 46 ps at the registers
+# and an estimated latency of 363 to 660 ps. Without it the same placement gave 1,126 leaves,
+# 38 ps and 298 to 581 ps (run record signoff_11).
+CTS_BUFFERS_pbc := BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 # Clusters of 50 sinks within 60 um took the top's tree from 638 to 555 ps of
 # estimated latency against 30 within 40 um, with fewer levels over its

@@ -27,8 +27,9 @@ SKEW_LIMIT_PS = 120.0
 HOLD_SHARE_LIMIT_PCT = 7.0
 SLVT_LIMIT_PCT = 32.0
 LATEST_SINK_PLAN_PS = {"SS": 630.0}
-# partition insertion published for SS, held within the tolerance in the strip
-PUBLISHED_INSERTION_PS = {"SS": 245.0}
+# partition insertion published for SS, held within the tolerance in the strip: the first
+# pattern that matches a partition's instance gives its figure
+PUBLISHED_INSERTION_PS = {"SS": [("g_lane_*", 230.0), ("*", 245.0)]}
 INSERTION_TOLERANCE_PS = 15.0
 # spread of the sinks inside each partition, at every corner
 PARTITION_SPREAD_PS = 40.0
@@ -149,8 +150,13 @@ def check_clock(checker, paths, arrival_path=ARRIVAL_FILE):
         partitions = sorted(level for level in levels if level not in ("top", "all"))
         if sorted(inst for inst, pin, inside in trunks) != partitions:
             checker.item(False, f"{label}: trunk lines for {len(trunks)} partitions, insertion lines for {len(partitions)}")
-        published = PUBLISHED_INSERTION_PS.get(corner)
+        figures = PUBLISHED_INSERTION_PS.get(corner)
         for inst, pin, inside in trunks:
+            published = None
+            if figures is not None:
+                published = next((figure for pattern, figure in figures if fnmatch.fnmatchcase(inst, pattern)), None)
+                if published is None:
+                    checker.item(False, f"{label} insertion of {inst}: no published figure")
             if published is not None:
                 checker.item(abs(float(inside) - published) <= INSERTION_TOLERANCE_PS,
                              f"{label} insertion of {inst}: mean {inside} ps from its clock pin "

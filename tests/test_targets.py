@@ -64,6 +64,19 @@ def test_clock_fails(tmp_path, old, new):
     assert run(tmp_path, "clock", [FLAT.replace(old, new)]) == 1
 
 
+LANE = FLAT.replace("insertion u_a  ", "insertion g_lane_0_u_lane").replace("trunk u_a  ", "trunk g_lane_0_u_lane") \
+    .replace("partition mean  240.0 ps", "partition mean  231.0 ps").replace("pin  290.0 ps", "pin  294.0 ps")
+
+
+def test_lane_holds_its_own_published_insertion(tmp_path):
+    # the lanes are published at 230 ps, the other partitions at 245
+    assert run(tmp_path, "clock", [LANE]) == 0
+    assert run(tmp_path, "clock", [LANE.replace("partition mean  231.0 ps", "partition mean  245.1 ps")]) == 1
+    assert run(tmp_path, "clock", [LANE.replace("partition mean  231.0 ps", "partition mean  214.9 ps")]) == 1
+    # its trunk counts from the published arrival less 230 ps
+    assert run(tmp_path, "clock", [LANE.replace("pin  294.0 ps", "pin  279.0 ps")]) == 1
+
+
 def test_clock_at_ff_passes_a_latest_sink_over_the_plan(tmp_path):
     ff = FLAT.replace("corner SS", "corner FF").replace("mean  525.0 max  560.0", "mean  335.0 max  560.0")
     assert run(tmp_path, "clock", [ff.replace("max  560.0 spread   60.0 ps\n", "max  631.0 spread   60.0 ps\n")]) == 0
