@@ -59,8 +59,9 @@ run                         covers
                             back-to-back full blocks and a literal-heavy block of quads (R7),
                             slots 128 to 255 in both ways of every set, and the top slot bit
                             of every set and way read right after triangles on the other side
-                            of slot 128, then repeated blocks on lane 0 and configuration
-                            writes of unchanged values (see Extended cases)
+                            of slot 128, then repeated blocks on lane 0, configuration
+                            writes of unchanged values and the vertex table's top bits and
+                            valid bits in chosen sets (see Extended cases)
 ``+test=credits_scarce``    interleaved traffic with one L2 credit, one-triangle blocks that
                             fill the packer trackers, short blocks that fill the staging
                             slots, and literal blocks that fill each lane's record queue
@@ -499,8 +500,8 @@ lane    ``pbc_lane_vertex``      ``g_state[g].group_valid``,     reset, resolved
                                  ``g_state[g].group_ptr``, 16    (``s4_tri``) with a new vertex
                                  groups of 8 sets, each behind   in the group, block start flush
                                  its ``u_gate``
-lane    ``pbc_lane_edge``        ``g_valid_bank[b].g_valid[g]``  reset, resolved triangle with an  40
-                                 ``.group_valid``, 8 groups of   edge written into the group,
+lane    ``pbc_lane_edge``        ``g_valid_bank[b].g_valid[g]``  reset, resolved triangle with     40
+                                 ``.group_valid``, 8 groups of   an edge written into the group,
                                  16 sets, each behind its        block start
                                  ``u_gate``
 lane    ``pbc_lane_output``      ``g_context[c].held``, the      start record issued for context   10
@@ -731,7 +732,13 @@ case       records after the released ``lanes``
 ``lanes``  the region size and the edge seed written again with the values in force, then six
            blocks of two triangles on tag 0, each followed by a drain and opened again with
            the same first triangle and a new third vertex, with 1, 2 or 3 idle cycles between
-           the two triangles of the repeat
+           the two triangles of the repeat; then, with the other lanes parked, two blocks on
+           lane 4 in which a vertex first in its triangle is the second insert into set 87
+           since the start (way 1), at slot 128 and then at slot 3, and is hit again four
+           triangles later; then two blocks on lane 0: the first leaves a vertex in each way
+           of set 125, and the second inserts a vertex into way 1 of set 93, first in a
+           triangle whose second vertex is new in set 120, and then looks both vertices of
+           set 125 up again
 =========  =================================================================================
 
 After a drain every lane is free, so each block opens on lane 0, the lane that the lane level's
@@ -744,6 +751,14 @@ cleared one cycle late it matches, the history ring still holds the earlier bloc
 triangle, and the lane codes an edge reuse of the triangle itself. The gaps of 1 and 3 cycles
 keep the case useful if the lane's timing moves by a cycle. The rewrites of unchanged values
 reach the distributor's branches that leave the lanes' configuration current.
+
+The blocks on lane 4 write way 1 of set 87's top slot bit from the first vertex of a triangle,
+once with 1 and once with 0, and read it back once the insert has left the queue, so a write
+term of that vertex that fails for that set and way shows as a slot off by 128 in one of the two
+blocks. The blocks on lane 0 test that a vertex table set takes valid bits only from inserts
+into its own number: set 93 differs from set 125 in bit 5 alone, and the insert beside a vertex
+of set 120 opens the clock of the group of sets 120 to 127. Both vertices of set 125 must miss
+after the start, since their macro words still hold the earlier block's tags.
 
 
 Mutants
@@ -836,11 +851,31 @@ update one cycle late and none at a reset       up the edge that the first could
                                                 block's entry (see Extended cases)
 ==============================================  =================================================
 
-With these cases and the extra benches above, the top's mutant run catches 28 of the 30 mutants
-drawn over all modules and 18 of the 20 in control logic, and the lane's catches 26 of 30 and 20
-of 20. The released bench alone catches the same at the top, and 26 of 30 and 19 of 20 at the
-lane, where only the lane replay catches the issue stage's ``ending`` inverted. Two survivors are
-new with the lane's code packing:
+The vertex table's state in groups (release 2.1) changed the mutants that sign-off draws. Two
+survivors of the new draw got the blocks on lanes 4 and 0 in ``tests/extended`` (see Extended
+cases): at the top, the insert term of vertex 0 inverted for the top slot bit of way 1 of set 87
+in lane 4, and at the lane, bit 5 of vertex 0's set stuck at 1 in the valid bit term of set 125.
+Each was run by hand on sign-off's mutant bench of the build of ``17dd0c0`` with the new case
+(``+signoff_mutant=92`` at the top, ``29`` at the lane) and fails there, while the unmutated bench
+passes. The figures of the mutant runs are those of run record ``signoff_11``.
+
+One survivor of the new draw stays, with the lane's macro gate ``scan_en`` inversion, its age
+constant and its tag compare bit below:
+
+==============================================  =================================================
+mutant                                          reason it stays
+==============================================  =================================================
+lane edge table: the clock gate enable of the   the group's next state is a function of the last
+valid bits of bank 0, sets 32 to 47, stuck at   triangle's places and start flag, which change
+1                                               at the edge that ends its resolve, the edge
+                                                before its ``s4_tri`` edge, so a gate open at
+                                                every edge loads the same bits again. After a reset the
+                                                first triangle is a block start, whose flush
+                                                clears the bits before any lookup that could
+                                                match. The mutant changes the power only.
+==============================================  =================================================
+
+Two survivors are new with the lane's code packing:
 
 ==============================================  =================================================
 mutant                                          reason it stays

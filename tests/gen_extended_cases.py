@@ -49,6 +49,55 @@ def repeated_blocks(s, rng):
         s.drain()
 
 
+def top_bit_first(s, rng):
+    # With every other lane parked, lane 4 takes two blocks. In each, a vertex new in set 87 takes
+    # way 0, and a later one, first in its triangle, takes way 1: at slot 128 in the first block
+    # and at slot 3 in the second. Four triangles later that insert has left the queue, and a hit
+    # reads its slot's top bit from the table.
+    target = 87
+    others = [v for v in range(128) if v != target]
+    parked = gen_cases.park(s)
+    s.note("lane 4: a new vertex first in its triangle writes way 1 of set 87's top slot bit, at "
+           "slot 128 in one block and slot 3 in the next, and is hit again four triangles later")
+    pool = [gen_cases.in_set(v, rng) for v in others]
+    pool.insert(1, gen_cases.in_set(target, rng))
+    first = [tuple(pool[i:i + 3]) for i in range(0, 126, 3)]
+    first.append((pool[126], pool[127], pool[0]))
+    second = [(gen_cases.in_set(others[5], rng), gen_cases.in_set(target, rng), gen_cases.in_set(others[6], rng))]
+    for tag, triangles in ((0, first), (1, second)):
+        vertex = gen_cases.in_set(target, rng)
+        fill = [gen_cases.in_set(v, rng) for v in rng.sample(others, 14)]
+        triangles.append((vertex, fill[0], fill[1]))
+        triangles += [tuple(fill[i:i + 3]) for i in range(2, 14, 3)]
+        triangles.append((fill[2], vertex, fill[5]))
+        s.block(tag, triangles)
+    gen_cases.unpark(s, parked)
+
+
+def alias_set_insert(s, rng):
+    # On lane 0, one block leaves two vertices in set 125, one in each way. In the next block a
+    # vertex new in set 93, which differs from 125 in bit 5 alone, takes way 1 as the first vertex
+    # of a triangle whose second vertex is new in set 120, in the same group of eight sets as 125.
+    # Four triangles later both vertices of set 125 are looked up again: the block's start has
+    # cleared their valid bits, so both miss and come as literals.
+    others = [v for v in range(128) if v not in (93, 120, 125)]
+    s.note("lane 0: a vertex new in way 1 of set 93, whose number differs from 125 in bit 5 alone, "
+           "beside one new in set 120, after a block that left a vertex in each way of set 125, "
+           "and both of those looked up again")
+    kept = [gen_cases.in_set(125, rng) for _ in range(2)]
+    fill = [gen_cases.in_set(v, rng) for v in rng.sample(others, 10)]
+    s.block(0, [(kept[0], fill[0], fill[1]), (fill[2], kept[1], fill[3]), tuple(fill[4:7]),
+                tuple(fill[7:10])])
+    s.drain()
+    fill = [gen_cases.in_set(v, rng) for v in rng.sample(others, 25)]
+    triangles = [(gen_cases.in_set(93, rng), fill[0], fill[1]), tuple(fill[2:5]), tuple(fill[5:8]),
+                 (gen_cases.in_set(93, rng), gen_cases.in_set(120, rng), fill[8])]
+    triangles += [tuple(fill[i:i + 3]) for i in range(9, 21, 3)]
+    triangles += [(kept[1], fill[21], fill[22]), (fill[23], kept[0], fill[24])]
+    s.block(1, triangles)
+    s.drain()
+
+
 def locked_prefix(stimulus, name):
     # the run must replay the released case unchanged before its own records
     records = model.parse_stim((gen_cases.CASES / f"{name}.stim").read_text())
@@ -67,6 +116,10 @@ def lanes():
     s.note("the case lanes ends here; every block is written and every lane is free")
     same_values(s)
     repeated_blocks(s, random.Random(21))
+    s.drain()
+    top_bit_first(s, random.Random(31))
+    s.drain()
+    alias_set_insert(s, random.Random(41))
     return s
 
 
