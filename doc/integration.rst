@@ -126,47 +126,60 @@ strip's published arrival within 30 ps. Any further difference comes off the set
 margin of that interface.
 
 =============================================  ===============  ===============  ==========
-figure (run ``flat_4``)                        SS               FF               limit
+figure (run ``signoff_11``)                    SS               FF               limit
 =============================================  ===============  ===============  ==========
-mean arrival over every sink, published        600.8 ps         384.8 ps
-mean arrival of the top's own registers        615.4 ps         398.7 ps
-earliest sink                                  555.3 ps         350.5 ps
-latest sink                                    634.2 ps         410.3 ps         650 ps
-skew over the 71,266 sinks                     78.8 ps          59.8 ps          120 ps
+mean arrival over every sink                   550.6 ps         362.8 ps
+published mean arrival                         555 ps           350 ps           within 15
+                                                                                 ps
+mean arrival of the top's own registers        557.3 ps         374.8 ps
+earliest sink                                  517.5 ps         333.7 ps
+latest sink                                    580.0 ps         391.9 ps         650 ps
+skew over the 72,421 sinks                     62.5 ps          58.1 ps          120 ps
 =============================================  ===============  ===============  ==========
 
 Sinks are every flip-flop and macro clock pin of the routed strip, and arrivals are taken without
-derates. The published arrival follows the top's tree, which is built again with every layout and
-moves between builds with small changes of placement (up to 18.4 ps at a partition pin between
-placement densities of 0.85 and 0.86, run ``pbc_trunk_2``), so the figures of the release run
-apply, and a new layout publishes its own.
+derates. The published arrival at SS was set from the routed spine (run ``pbc_spine_1``); the FF
+figure is provisional. The top's tree is built again with every layout and moves between builds
+with small changes of placement (up to 18.4 ps at a partition pin between placement densities of
+0.85 and 0.86, run ``pbc_trunk_2``), so each layout measures its figures again against the
+published ones.
 
 
 Insertion budgets
 -----------------
 
 Each partition publishes its insertion from its ``clk`` pin to its sinks, and the top's tree is
-built to it. The tolerance and the spread are checked at SS. The FF figures are measured only.
+built to it: the tree builder takes each partition pin as a sink with the insertion of its
+timing view. The insertion is held to its published figure within 15 ps at SS, and the spread of
+each partition's sinks to at most 40 ps at every corner (``check_targets.py clock``). The trunk to
+each pin is published as the strip's mean arrival less the partition's figure, within 15 ps. The
+FF insertion is measured only.
 
-==========================  =============  ===============================  ================
-figure                      target at SS   ``pbc_lane`` (``flat_4``)        ``pbc_packer``
-                                                                            (``flat_4``)
-==========================  =============  ===============================  ================
-mean insertion at SS        245 ps,        245.9 to 247.2 ps                234.1 ps
-                            within 15 ps
-spread at SS                at most 40 ps  35.6 ps                          33.0 ps
-mean insertion at FF                       147.1 to 147.7 ps                138.8 ps
-spread at FF                               22.4 ps                          23.2 ps
-trunk, ``clk`` to the       at most 300    327.6 to 353.8 ps at SS,         354.5 ps at SS,
-partition's pin             ps             214.4 to 236.6 ps at FF          238.6 ps at FF
-==========================  =============  ===============================  ================
+==========================  ==============  ===============================  ================
+figure (``signoff_11``)     target          ``pbc_lane``                     ``pbc_packer``
+==========================  ==============  ===============================  ================
+published insertion at SS                   230 ps                           245 ps
+mean insertion at SS        within 15 ps    230.0 to 230.3 ps                254.2 ps
+spread at SS                at most 40 ps   33.3 ps                          34.4 ps
+mean insertion at FF                        137.4 to 137.6 ps                152.7 ps
+spread at FF                at most 40 ps   23.3 ps                          24.7 ps
+trunk, ``clk`` to the       published       325 ps within 15: 308.0 to       310 ps within 15:
+partition's pin at SS       arrival less    334.4 ps                         281.7 ps
+                            the figure
+trunk at FF                                 210.2 to 231.0 ps                194.9 ps
+==========================  ==============  ===============================  ================
 
 The lane figures cover the five copies, and count the 14 macro clock pins of each lane and the
-11 of the packer with the registers. The lane holds its figure with one ``BUFx4_ASAP7_75t_L``
-ahead of its tree's root, and the packer's tree has no buffer ahead of its root. The trunk misses
-its limit on all six branches, by 27.6 to 54.5 ps, because the top's tree came out a level deeper
-than in release 1.1, and stands in the project's list of open misses. The partitions' timing views are written with no
-driving cell on ``clk``, so their clock latency is that of the tree alone.
+11 of the packer with the registers. The lane's tree has leaves of up to 40 sinks within 60 um
+and one ``BUFx4_ASAP7_75t_L`` ahead of its root. Its figure was 245 ps until the larger leaves
+brought it to 230 ps; a longer root delay cost the lane's input ports their setup or hold margin
+in trial layouts (run ``signoff_11``), so the figure was measured again and published at 230 ps.
+The packer's tree has no buffer ahead of its root, and the gates of its staging macros hang
+behind one or two ``BUFx2_ASAP7_75t_L`` where the register tree has no late enough net. The
+trunks to lane 1 (308.0 ps) and to the packer (281.7 ps) miss their figures, since the builder
+holds each pin at its registers' arrival less the partition's insertion only roughly, and stand
+in the project's list of open misses with the taps. The partitions' timing views are written
+with no driving cell on ``clk``, so their clock latency is that of the tree alone.
 
 
 Reset

@@ -382,6 +382,11 @@ two ``BUFx4`` ahead of its tree's root, so that its insertion in the strip held 
 figure. In release 2.0 the lane's tree is a level deeper (path depth 5 to 7 against 5 to 6), and
 behind two buffers its insertion came to 272 ps in the strip, so it keeps one. The packer's port registers later got clock gates of their own (see below), which brought
 its insertion to 260.7 ps behind a ``BUFx12`` ahead of its root, so that buffer was taken out.
+In release 2.1 the lane's leaves take up to 40 sinks within 60 um, for workload power, and
+behind one ``BUFx4`` its insertion came to 230 ps in the strip. A second buffer ahead of the root
+cost the lane's input ports their setup or hold margin in trial layouts, so the lane's figure was
+measured again and is published at 230 ps (run record ``signoff_11``); its trunk branch is the
+published arrival less 230 ps.
 
 Registers behind a clock gate are the majority in both partitions, and the port budgets count
 from the mean arrival over all registers. A partition's ungated port registers therefore hang on
@@ -393,25 +398,33 @@ from 6.4 ps at SS and 2.0 ps at FF to 4.2 and 3.8 ps in the lane, and from 12.2 
 ==========================  ======================  ============================================
 published figure            planned                 published, and in the strip
 ==========================  ======================  ============================================
-``pbc_lane`` insertion      about 300 ps at SS      245 ps at SS within 15 ps, spread at most
-                                                    40 ps; routed in the strip 246.0 to 251.8
-                                                    ps (spread 26.1 ps), 146 to 150 ps at FF
+``pbc_lane`` insertion      about 300 ps at SS      230 ps at SS within 15 ps, spread at most
+                                                    40 ps; routed in the strip 230.0 to 230.3
+                                                    ps (spread 33.3 ps), 137.4 to 137.6 ps at
+                                                    FF
 ``pbc_packer`` insertion    about 300 ps at SS      245 ps at SS within 15 ps, spread at most
-                                                    40 ps; routed in the strip 246.9 ps (spread
-                                                    33.1 ps), 148.2 ps at FF
-each trunk branch           585 ps less the         at most 300 ps; 286.0 to 308.4 ps at SS and
-                            partition figure        191.3 to 208.9 ps at FF (three branches over)
-mean register arrival       at most 585 ps at SS    554.9 ps at SS and 358.2 ps at FF over every
-                                                    sink of the strip; the top's own registers
-                                                    565.5 and 367.7 ps
-latest sink, skew           650 ps, 120 ps          580.4 ps; 53.7 ps at SS and 47.2 ps at FF
+                                                    40 ps; routed in the strip 254.2 ps (spread
+                                                    34.4 ps), 152.7 ps at FF
+each trunk branch           585 ps less the         the published arrival less the partition's
+                            partition figure        figure within 15 ps (325 and 310 ps); 308.0
+                                                    to 334.4 ps to the lanes and 281.7 ps to the
+                                                    packer at SS (two branches short), 194.9 to
+                                                    231.0 ps at FF
+mean register arrival       at most 585 ps at SS    published 555 ps at SS within 15; 550.6 ps
+                                                    at SS and 362.8 ps at FF over every sink of
+                                                    the strip; the top's own registers 557.3
+                                                    and 374.8 ps
+latest sink, skew           650 ps, 120 ps          580.0 ps; 62.5 ps at SS and 58.1 ps at FF
 ==========================  ======================  ============================================
 
-The figures in the strip come from the flat timing of the release run, ``make signoff`` on a
-clean checkout of commit ``d21cf98`` (run record ``signoff_4``). The tree builder holds each
+The figures in the strip come from the flat timing of release 2.1's build (run record
+``signoff_11``); the release 1.0 run is ``make signoff`` on a clean checkout of commit
+``d21cf98`` (run record ``signoff_4``). The tree builder holds each
 partition pin at the arrival of the top's own 29,000 registers less the partition's figure, so
 the trunk follows the top's tree: it came to 337.6 to 349.7 ps in the build of ``3c7e6e9``, to
-293.5 to 309.0 ps in that of ``a89d0a6``, and to 286.0 to 308.4 ps in the release. Between two
+293.5 to 309.0 ps in that of ``a89d0a6``, to 286.0 to 308.4 ps in release 1.0, and to 281.7 to
+334.4 ps in release 2.1, where a build with ``BUFx12`` among the top tree's buffers had come to
+347.5 to 370.5 ps. Between two
 builds that differ only in placement density (0.85 and 0.86) the pins moved by up to 18.4 ps
 (run record ``pbc_trunk_2``), against the plan's 5 ps. A trunk of the plan's own was built and
 routed (run record ``pbc_trunk_1``): a stem and three levels of halves along the corridor, ten
@@ -532,8 +545,10 @@ of the branch that clocks the registers capturing the macro's read data, from th
 the root, the nets of the branch of the leaf nearest the macro pin, and every ungated net driven
 from within a cluster's diameter (40 um) of the pin. Each is tried with the gates on it, and the
 one that leaves the partition's flip-flops and macro pins the least spread is kept, then the one
-that brings the macro pins nearest the registers' mean arrival. Both gates of a 1R1W macro take
-the same net.
+that brings the macro pins nearest the registers' mean arrival. Where every candidate clocks the
+macro ahead of the registers, the gates may hang behind one or two ``BUFx2_ASAP7_75t_L`` on the
+net, which delay the macro but put no second gate in its path; the packer's staging macros take
+them (run record ``power_trials_2``). Both gates of a 1R1W macro take the same net.
 
 Two simpler rules were tried first (run record ``gating_1``). Aiming each gate's net at the
 registers' mean less a nominal gate delay of 54 ps left the macro pins 36 ps (lane) and 21 ps
