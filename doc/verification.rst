@@ -857,7 +857,10 @@ cases): at the top, the insert term of vertex 0 inverted for the top slot bit of
 in lane 4, and at the lane, bit 5 of vertex 0's set stuck at 1 in the valid bit term of set 125.
 Each was run by hand on sign-off's mutant bench of the build of ``17dd0c0`` with the new case
 (``+signoff_mutant=92`` at the top, ``29`` at the lane) and fails there, while the unmutated bench
-passes. The figures of the mutant runs are those of run record ``signoff_11``.
+passes. In run record ``signoff_11`` the top's mutant run catches 28 of the 30 mutants drawn
+over all modules and 18 of the 20 in control logic, the released bench alone the same; the
+lane's catches 27 of 30 and 19 of 20, the released bench alone 27 and 18, where only the lane
+replay catches the issue stage's ``ending`` inverted; and the packer's 26 and 19.
 
 One survivor of the new draw stays, with the lane's macro gate ``scan_en`` inversion, its age
 constant and its tag compare bit below:
@@ -873,6 +876,8 @@ valid bits of bank 0, sets 32 to 47, stuck at   triangle's places and start flag
                                                 first triangle is a block start, whose flush
                                                 clears the bits before any lookup that could
                                                 match. The mutant changes the power only.
+                                                Sign-off proved three like mutants of the
+                                                groups' hit terms equivalent in the same run.
 ==============================================  =================================================
 
 Two survivors are new with the lane's code packing:

@@ -85,3 +85,10 @@ Records
   from a clean clone, with rows lane-rel21c, packer-rel21c and top-rel21c.
 - ``power_trials_1.rst``: three lane layouts with held shifter inputs or larger clock tree
   clusters, measured for workload power against the lane's goal; none is in the tree.
+- ``power_trials_2.rst``: lane layouts with larger leaves, other tree buffers, root delays and
+  the table state in groups, measured for workload power and insertion, the packer's macro delay
+  buffers, and why reads whose word decides nothing are not gated.
+- ``lane_rows_1.rst``: three attempts at the lane's starting utilization at the floorplan stage.
+- ``signoff_11.rst``: release 2.1 signed off from a clean clone, with the lane's and the strip's
+  workload power under their goals, the packer's spread and the lanes' republished insertion
+  met, the top's tree without ``BUFx12``, and rows lane-rel21d, packer-rel21d and top-rel21d.

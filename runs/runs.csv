@@ -38,3 +38,6 @@ top-rel21b,pbc,final,a84b26e,36.3,0.0,8.8,n/a,0,n/a,n/a,78471,5.5
 lane-rel21c,pbc_lane,final,2202333,7.2,0.0,4.0,n/a,0,4760,68,31677,4.5
 packer-rel21c,pbc_packer,final,2202333,8.8,0.0,6.1,n/a,0,8590,63,51140,19.1
 top-rel21c,pbc,final,2202333,36.3,0.0,8.8,n/a,0,n/a,n/a,78471,5.5
+lane-rel21d,pbc_lane,final,17dd0c0,4.0,0.0,0.8,n/a,0,4719,68,31395,6.7
+packer-rel21d,pbc_packer,final,17dd0c0,10.2,0.0,5.2,n/a,0,8568,63,50704,20.0
+top-rel21d,pbc,final,117e631,33.9,0.0,6.9,n/a,0,n/a,n/a,76619,5.5

@@ -8,7 +8,7 @@ parameter buffer through the L2 slice. It is one ASAP7 strip at 1.2 GHz (833 ps)
 (`pbc`, with the distributor, reset, L2 port and corridor), five copies of the lane partition
 (`pbc_lane`) and one packer partition (`pbc_packer`), with 46 SRAM macros.
 
-![The routed strip of release 2.1's build of 2202333: distributor region, five lanes and the packer above the corridor](runs/signoff_10_pbc.png)
+![The routed strip of release 2.1's build of 4d9812c: distributor region, five lanes and the packer above the corridor](runs/signoff_11_pbc.png)
 
 The strip is 701.6 by 139.2 um. From the west it holds the distributor region, five lanes and
 the packer, above an 18 um corridor that carries every east-west bus.
@@ -17,19 +17,17 @@ the packer, above an 18 um corridor that carries every east-west bus.
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 2.1 | `2202333` (layout of `6574f80`, hand-off views `a5bc1ff`) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI; port budgets of two-corner sessions | `runs/signoff_8.rst`, `runs/signoff_9.rst`, `runs/signoff_10.rst` |
+| 2.1 | `4d9812c` (partition layouts of `17dd0c0`, top of `117e631`, hand-off views `54d3c30`) | lane code beats packed across triangles, list read-ahead, insert admission; SRAM check derate; hold cell rule; coverage in CI; port budgets of two-corner sessions; lane table state in gated groups and a leaner lane tree for workload power; packer macros clocked with its registers; the lanes' insertion republished at 230 ps | `runs/signoff_8.rst` to `runs/signoff_11.rst` |
 | 2.0 | `2a79c3b` | workload power: macro clock gates, qualified reads, register gates | `runs/signoff_7.rst` |
 | 1.1 | `e1940cb` | the reset port stage | `runs/signoff_6.rst`, `runs/eco_1.rst` |
 | 1.0 | `d21cf98` | first release | `runs/signoff_4.rst` |
 
-Release 2.1 is not signed off. `make signoff` from a clean clone of `2202333` passed every
-project check and gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF OPEN` at `pbc_lane` and
-`pbc`. The only open items are the lane's and the strip's workload power goals, listed in
-`signoff/pending`, and at the top the lane's open verdict. Every level's layout is the same file
-as in the builds of `a84b26e` and `6574f80`. Figures below come from the build of `2202333`
-(run record `runs/signoff_10.rst`, which repeats `runs/signoff_9.rst` in every figure but
-coverage) unless a row names another. Releases 1.0 to 2.0 rebuild from their own commits with
-`make signoff`.
+Release 2.1 is signed off. `make signoff` from a clean clone of `4d9812c` gave `SIGNOFF PASS`
+at `pbc_lane`, `pbc_packer` and `pbc` and passed every project check, and `make
+signoff-release` on the same build gave `SIGNOFF PASS` at every level. Figures below come from that build (run
+record `runs/signoff_11.rst`) unless a row names another run. The lane and packer layouts are
+the same files as in the build of `17dd0c0`, and the top's as in that of `117e631`. Releases
+1.0 to 2.0 rebuild from their own commits with `make signoff`.
 
 ## Targets and results
 
@@ -37,17 +35,17 @@ coverage) unless a row names another. Releases 1.0 to 2.0 rebuild from their own
 |---|---|---|---|
 | lane rate, separate quads | about 0.47 triangles a cycle | 0.457 (0.334 in release 2.0); two literals a triangle 0.448, three 0.322 | `make rate-sim` |
 | strip and lane throughput | 2,000 and 500 per 1000 cycles | 2,000.0 and 500.5 | bench `workload` |
-| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +7.2 ps setup, +4.0 ps hold at FF; packer +8.8, +6.1 ps; top +36.3, +8.8 ps | signoff_10 |
-| flat setup and hold, both modes | no violation | +28.3 ps setup at SS, +6.3 ps hold at FF; boundary hops at least 21.8 ps at FF | signoff_10 |
-| partition insertion | 245 ps within 15, spread at most 40 | lanes 260.3 to 260.7 ps (**all five over 260**, spread 33.2), packer 247.2 ps (**spread 46.9 at SS, miss**, listed) | signoff_10 |
-| insertion and skew, flat | at most 650 ps; 120 ps | latest sink 583.4 ps, skew 49.6 ps at SS | signoff_10 |
-| hold cells, every inserted one | under 7% of cell area | lane 5.35%, packer 6.54%, top 3.66% (release 2.0 by this rule: 5.29, 4.47, 2.99) | signoff_10 |
-| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane | strip 311.40 mW, lane 49.12 mW, packer 42.97 mW (**goals missed**, open) | signoff_10 |
-| static IR drop | 0.75% a partition, 2.25% top | lane 0.38%, packer 0.40%, top 1.16% | signoff_10 |
-| outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.0% (miss, kept at release 2.0's width) | `make check-floorplan` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 26/30 and 20/20 (26 and 19 by the released bench alone), packer 26 and 19, top 28 and 18; branches lane 100% and top 99.9% with two unreachable lane branches excluded (lane 99.5% counted in full) | signoff_10 |
-| trunk, mean arrival, taps | release 2.1's clock work, deferred | trunk and SS mean arrival (563.4 ps) met; FF mean arrival 366.2 ps and the taps open as listed in `scripts/targets.pending` | signoff_10 |
-| CI time | 30 minutes | 1,072 s for the landing of `2eabc43`; 1,405 s in a rehearsal of `20700cf` from a clean clone | CI |
+| setup and hold, routed, both modes, SS, TT and FF | no negative slack | lane +4.0 ps setup, +0.8 ps hold; packer +10.2, +5.2 ps; top +33.9, +6.9 ps | signoff_11 |
+| flat setup and hold, both modes | no violation | +26.9 ps setup at SS, +5.4 ps hold at FF; boundary hops at least 24.4 ps at FF | signoff_11 |
+| partition insertion at SS | published figure within 15 (lanes 230 ps, packer 245 ps); spread at most 40 at every corner | lanes 230.0 to 230.3 ps, spread 33.3 ps; packer 254.2 ps, spread 34.4 ps | signoff_11 |
+| insertion and skew, flat | at most 650 ps; 120 ps | latest sink 580.0 ps, skew 62.5 ps at SS | signoff_11 |
+| hold cells, every inserted one | under 7% of cell area | lane 5.02%, packer 6.38%, top 2.78% | signoff_11 |
+| workload power | 400 mW; goals 308.1 mW strip, 48.6 mW lane, 43.3 mW packer | strip 307.32 mW, lane 48.33 mW, packer 43.13 mW (311.40, 49.12 and 42.97 before) | signoff_11 |
+| static IR drop | 0.75% a partition, 2.25% top | lane 0.31%, packer 0.42%, top 1.15% | signoff_11 |
+| outline, utilization | die 97,700 um2; 63% to start | 701.6 by 139.2 um; lane rows 68.2% (**miss**, listed; three attempts in `runs/lane_rows_1.rst`) | `make check-floorplan` |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 27/30 and 19/20 (27 and 18 by the released bench alone), packer 26 and 19, top 28 and 18; lines and branches lane 100% and top 99.95% and 99.87%, with two unreachable lane branches excluded | signoff_11 |
+| mean arrival, trunk, taps | release 2.1's clock work | mean arrival 550.6 ps at SS and 362.8 ps at FF (published 555 and 350 within 15) met; trunks to lane 1 (308.0 ps) and the packer (281.7 ps) and the taps open, listed in `scripts/targets.pending` | signoff_11 |
+| CI time | 30 minutes | 1,386 s for the landing of `6e0ad47` | CI |
 
 ## Building and signing off
 
@@ -77,55 +75,58 @@ Closed in release 2.1:
 - a lane on literal-heavy blocks: code beats packed across triangles, four list beats read
   ahead, and the vertex insert admission at a load of four; `make rate-sim` fails on release
   2.0's lane (0.334) and passes at 0.457, in `make signoff` and CI;
+- the workload power goals: the lane's vertex and edge table state sits in groups of sets, each
+  clocked only when a resolved triangle writes into it or a block start clears the table, and
+  the lane's tree takes leaves of up to 40 sinks within 60 um; the lane draws 48.33 mW (49.12
+  before) and the strip 307.32 mW (311.40), both under their goals (run records
+  `runs/power_trials_2.rst`, `runs/signoff_11.rst`);
+- the packer's spread: its staging macros' gates hang behind one or two delay buffers where no
+  net of its register tree is late enough, and every sink of the packer lies within 34.4 ps at
+  SS in the strip (46.9 before);
+- the lanes' insertion: their larger leaves bring it to 230.0 to 230.3 ps from the pin in the
+  strip, a longer root delay left the lane's input ports short of setup or hold in every trial,
+  so the figure is measured again and published at 230 ps within 15 in the integration notes,
+  and `check_targets.py clock` holds each partition to its own figure;
+- the top's tree built from `BUFx16f` and `BUFx24` alone, which brought the mean arrival back to
+  550.6 ps at SS (594.8 with `BUFx12` on the new placement) and the FF mean arrival to 362.8 ps,
+  within the published 350 ps;
 - the SRAM derate on the macros' setup and hold checks, in every partition SDC and the flat SDCs
   (`make check-sram-derate`);
 - hold cells counted by one rule (`flow/hold_cells.tcl`) in the repair's stop, the summaries and
-  `check_targets.py hold-share`, the ECO's pads included;
+  `check_targets.py hold-share`, the ECO's pads included; the packer stands at 6.38%;
 - coverage in CI's function checks at every level; the extra benches for coverage and mutants
   (`quads_lanes` at the top, a lane replay of recorded traces), held current in CI;
-- the lane's input hold at FF: the flow's sessions with both corners loaded now move the port
-  budgets by the gap between their shared reference register and the registers at each corner's
-  mean (`constraints/pbc_reference_gaps.tcl`), and read the wires before the SDC, so the ECO
-  sees what sign-off sees; the lane's hold at FF is +4.0 ps;
+- the lane's input hold at FF, with the port budgets moved by the reference gaps of the flow's
+  two-corner sessions (`constraints/pbc_reference_gaps.tcl`);
 - the released bench's `lanes` run reads an extended case (`tests/extended`, with its
-  generator) that catches the lane's edge valid gate mutant;
-- one `make signoff` from a clean clone of the final flow commit, every project check passing;
-- the lane output stage's two unreachable branches excluded from coverage with their reasons,
-  so the lane's lines and branches are covered in full;
-- each partition's clock spread in the strip judged by `check_targets.py clock` at every
-  corner;
-- the documents' corrections on tiler stream cycles, rates of sequential and short blocks,
-  ignored configuration bits, a late reset fall and a pending row's figure.
+  generator) whose traffic catches the lane's edge valid gate mutant and two mutants of the
+  table groups;
+- the lane output stage's two unreachable branches excluded from coverage with their reasons;
+- each partition's clock spread judged by `check_targets.py clock` at every corner, as the
+  integration notes now state;
+- `make signoff` from a clean clone of `4d9812c`, with `SIGNOFF PASS` at every level and every
+  project check passing, and `make signoff-release` on that build passing at every level; the
+  commits after `4d9812c` change only documents and run records, none of them an input of the
+  build.
 
 Open:
-- workload power over the goals of release 2.0's estimate: lane 49.12 mW against 48.6, strip
-  311.40 mW against 308.1 (`signoff/pending`), so the lane and the top are `SIGNOFF OPEN`; the
-  specification's 400 mW is met. Of the lane's 0.78 mW rise in its cells, about 0.6 mW is the
-  pack's shifters and registers and the rest a larger clock tree and repair (run record
-  `runs/signoff_10.rst`). Lane trials with the shifters' inputs held at zero or larger clock
-  tree clusters came to 48.79 to 49.05 mW, none at the goal (`runs/power_trials_1.rst`), and
-  none is in the tree;
-- `make signoff-release` on the same build gave `SIGNOFF PASS` at `pbc_packer` and `SIGNOFF
-  FAIL` at `pbc_lane` and `pbc` on the power goals alone (and at the top on the lane's verdict),
-  since a release allows nothing open; the lane's released bench catches 26 of its 30 mutants,
-  at the bar;
-- the lane's rows at 68.0% against the 63% that sized the fixed outline;
-- mutants below release 2.0's in places (lane 26 of 30 against 27, top control 18 of 20
-  against 19). Traffic aimed at the lane's tag compare survivor and the top's two control
-  survivors caught none of them. The verification reference gives the reason for every
-  survivor: each is unreachable from the ports or changes only the timing of writes, which the
-  bench does not judge;
-- release 2.1's clock work (published arrival, trunk, taps, spine) is deferred. The top's tree
-  came out a level shallower in this build than in that of `56861c1` (latest sink 583.4 against
-  667.8 ps), so its trunk, SS mean arrival and latest sink now meet their figures; the FF mean
-  arrival (366.2 ps against 350 within 15) and the taps stay listed in `scripts/targets.pending`,
-  and the spine flow stays in the tree as `TOP_CLOCK_TREE = spine`, not the default;
-- every lane's tree at 260.3 to 260.7 ps from its pin against the published 245 within 15, and
-  the packer's spread at 46.9 ps at SS against 40, where two staging macros are clocked ahead of
-  its flip-flops (both listed in `scripts/targets.pending`);
-- the packer's hold cells at 6.54% of its cell area, up from 5.12%, since its route stage's
-  repair now reads the ports with the gaps and its own ECO input margin (8 ps) was set before
-  them;
+- the lane's rows start at 68.2% against the 63% that sized the fixed outline, listed in
+  `scripts/floorplan.pending`: synthesis at high effort (67.6%), the packer and the distributor
+  region narrowed to 64% with the width shared among the lanes (67.7%), and both (67.0%) fall
+  short, and the 259 um2 that 64% needs is three quarters of what the code-bus repair added
+  (`runs/lane_rows_1.rst`);
+- release 2.1's clock work beyond the published arrival: the trunks to lane 1 (308.0 ps against
+  325 within 15) and to the packer (281.7 ps against 310 within 15) and the taps (the lanes' pins
+  26.3 to 52.7 ps after the packer's at SS) stay listed in `scripts/targets.pending`; the spine
+  flow stays in the tree as `TOP_CLOCK_TREE = spine`, not the default, and its
+  `PARTITION_INSERTION_PS` still names the earlier 246.5 ps;
+- the lane's hold at FF is +0.8 ps in sign-off, on its input ports;
+- the lane's control mutants by the released bench alone are 18 of 20 against 19 before: the
+  new draw holds the edge valid group gate's enable stuck at 1, which loads the same bits again
+  and changes the power only; the verification reference gives the reason for every survivor;
+- gating reads whose macro word decides nothing (about 2.2 mW a lane on the workload) is not
+  done, since the released bench's gate checks hold every read gate open exactly at the reads
+  that stage 2 takes (`runs/power_trials_2.rst`);
 - the plan's misses of earlier releases: the trunk's stability, the top's derated global-route
   capacity and the packer's port offset.
 
